@@ -1,0 +1,60 @@
+{
+  "top": "jmm_top",
+  "files": [
+    "rtl/jmm_pkg.sv",
+    "rtl/jmm_clock_gate.sv",
+    "rtl/jmm_clock_mux.sv",
+    "rtl/jmm_sync.sv",
+    "rtl/jmm_reset_sync.sv",
+    "rtl/jmm_sram_64x256.sv",
+    "rtl/jmm_sram_256x128.sv",
+    "rtl/jmm_regfile_32x46.sv",
+    "rtl/jmm_pe.sv",
+    "rtl/jmm_tile.sv",
+    "rtl/jmm_stream_skid.sv",
+    "rtl/jmm_operand_buffer.sv",
+    "rtl/jmm_weight_stage.sv",
+    "rtl/jmm_desc_queue.sv",
+    "rtl/jmm_scheduler.sv",
+    "rtl/jmm_operand_bcast.sv",
+    "rtl/jmm_weight_dist.sv",
+    "rtl/jmm_reduce_column.sv",
+    "rtl/jmm_reduce.sv",
+    "rtl/jmm_result_out.sv",
+    "rtl/jmm_regs.sv",
+    "rtl/jmm_apb_bridge.sv",
+    "rtl/jmm_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "bench": {
+    "top": "jmm_tb",
+    "files": ["tb/jmm_model_pkg.sv", "tb/jmm_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=short",
+      "+test=segments",
+      "+test=special",
+      "+test=credits",
+      "+test=apb",
+      "+test=resets +seed=3"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/jmm_model_pkg.sv",
+  "macros": ["fakeram7_64x256", "fakeram_256x128", "fakeregfile_32x46", "jmm_tile"],
+  "platform": "asap7",
+  "flow": {"config": "flow/top/config.mk", "sdc": ["constraints/jmm_top.func.sdc"]},
+  "goal": {"figure": "bench_macs_per_cycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,437 @@
+Willamette-JMM specification
+============================
+
+Willamette-JMM is the jagged-dense matrix-multiply engine of the recommendation training accelerator. It takes a
+stream of FP8 activation rows of 32 elements, cut into segments of any length, and multiplies each row of a
+segment by that segment's 32 x 8 weight block. For each row it returns eight FP32 results. Segments follow
+each other in the row stream with no gap, and the array does not drain at a segment boundary.
+
+The engine accepts one row per cycle at 1.0 GHz, which is 256 multiply-accumulates per cycle. It is hardened in
+two levels: ``jmm_tile``, placed sixteen times, and ``jmm_top``, which holds the tiles, the seven SRAMs and the
+logic between them. The kit is ASAP7 and the flow is OpenROAD-flow-scripts with the project's Tcl hooks.
+
+The ports, the stream and credit rules and the register map are given in the interface specification. This
+document covers the arithmetic, the units, the pipeline, the memories, the floorplan, clocks, resets, scan and
+power.
+
+Configuration
+-------------
+
+The number of PE rows per tile, ``PE_ROWS`` in the package ``jmm_pkg``, moves area and throughput more than any
+other parameter. Either 8 or 4 is allowed. We build 8, and all cycle numbers in this document are for 8. With 4
+rows a tile takes two cycles per row, the throughput halves to 128 MACs per cycle and the reload lead grows from
+1 to 4 cycles. ``jmm_pkg`` derives those constants from ``PE_ROWS``, and nothing else of the 4-row configuration
+is implemented.
+
+Arithmetic
+----------
+
+Operands
+~~~~~~~~
+
+Activations and weights are OCP FP8 E4M3 with subnormals. A byte holds the sign in bit 7, the exponent E in bits
+6:3 and the mantissa M in bits 2:0.
+
+============  =====================  ================================
+E             value                  note
+============  =====================  ================================
+1 to 15       (8 + M) x 2^(E - 10)   normal, largest 448
+0             M x 2^-9               subnormal and zero
+15, M = 7     NaN                    0x7F and 0xFF, there is no infinity
+============  =====================  ================================
+
+A finite operand is a whole number of 2^-9 units, fewer than 2^18 in magnitude. A product is therefore a whole
+number of 2^-18 units, fewer than 2^36 in magnitude (448 x 448 = 200,704 < 2^18).
+
+Partial sums
+~~~~~~~~~~~~
+
+A PE adds its product to the partial sum from the PE row above, in 48-bit two's complement with the LSB at
+2^-18. Eight products are below 2^39 units, and a legal tile partial sum therefore has bits 47 to 39 equal.
+The sum is exact.
+
+A NaN needs no extra wire. A PE whose product is NaN (either operand NaN, NaN times zero included) or whose
+incoming partial sum is NaN outputs the code 48'h8000_0000_0000. Its bits 47:46 are 10, which no legal sum has.
+
+Reduction and rounding
+~~~~~~~~~~~~~~~~~~~~~~
+
+For output column j the reduction adds the four K-slice partial sums exactly. The sum S is below 2^41 units. The
+segment's scale (a signed 8-bit field of the descriptor, -128 to 127) multiplies the value by 2^scale, and the
+product is rounded once to FP32. The rounding uses an unbounded exponent. The value is rounded to 24
+significant bits first, and the range is checked afterwards.
+
+- If any of the four partial sums has bits 47:46 = 10, the result is 0x7FC00000.
+- If S = 0, the result is +0 (0x00000000).
+- Otherwise let m = \|S\| and p = floor(log2 m), which lies in 0 to 40. For p <= 23 the significand is exact.
+  For p > 23 the low p - 23 bits are dropped with round-to-nearest-even (guard bit and sticky bit), and a carry
+  out to 2^24 increments p.
+- The exponent is e = p + scale - 18. For e < -126 the result is a zero with the sign of S, because FP32
+  subnormals are flushed. For e > 127 it is an infinity with the sign of S. Otherwise the result is
+  sign << 31 | (e + 127) << 23 | significand[22:0].
+
+The result of column j is therefore round(2^scale x sum over k = 0..31 of a[k] x w[k][j]), and the reference
+model and the RTL agree bit for bit.
+
+Units
+-----
+
+=====  ==================  ===============================================================================
+level  unit                function
+=====  ==================  ===============================================================================
+top    stream inputs       two-entry skid buffer on each AXI4-Stream, ``tready`` from a flop
+top    operand buffer      two 64 x 256 SRAM banks, one written and one read, which change roles when the
+                           reader needs rows
+top    weight stage        four 256 x 128 SRAMs as two 256-bit banks, 64 block slots with a full flag each
+top    descriptor queue    32 x 46 two-port register file used as a 32-entry FIFO
+top    scheduler           pops descriptors, starts weight reloads, issues rows, keeps the result credits
+top    operand broadcast   sends quarter-row q to the four tiles of K-slice q
+top    weight              sends 16 bits per cycle to each tile during a reload
+       distribution
+top    reduction           per output column, sums four partial sums, applies the scale, rounds to FP32
+top    result output       output registers of the result link, credit input flop
+top    register file       status and counters in the ``clk`` domain
+top    APB bridge          APB3 slave in the ``pclk`` domain with a four-phase request and acknowledge to
+                           the register file
+tile   input registers     operand, weight and control inputs registered at the pins
+tile   PE array            8 x 2 weight-stationary systolic array, two weight buffers in each PE
+tile   output              deskew of column 0 and the 96-bit partial-sum register
+=====  ==================  ===============================================================================
+
+Tile t = 4g + q sits in K-slice q (activation elements 8q to 8q+7) and column group g (output columns 2g and
+2g+1). Element 8q+i of a row enters PE row i of each tile in K-slice q, and PE row i of tile t holds the weights
+W[8q+i][2g] in column 0 and W[8q+i][2g+1] in column 1.
+
+Pipeline
+--------
+
+We count cycles from the cycle in which the scheduler issues a row (cycle 0). "At cycle c" means driven by a flop
+loaded at the clock edge that starts cycle c. No stage after issue can stall, and the numbers below are fixed.
+
+=====  =====================================================================================================
+cycle  stage
+=====  =====================================================================================================
+-1     issue decision in the scheduler (row buffered, credit held, weights ready)
+0      issue: operand SRAM address and chip enable from flops loaded by the decision; the row's sideband (scale,
+       tag, end-of-segment, end-of-batch) enters the reduction's delay line
+1      operand SRAM read data (the macro's own output register)
+2      operand broadcast register at the spine, one 64-bit copy per tile with ``act_valid`` and ``act_bsel``
+3      tile input register
+4+i    PE row i, column 0, stage 1: decode, 4 x 4 mantissa product, exponent sum, NaN
+5+i    PE row i, column 0, stage 2: alignment to the 48-bit fixed point with the sign applied
+6+i    PE row i, column 0, stage 3: accumulation with the partial sum of row i-1 (row 0 adds zero)
+7+i    PE row i, column 1, stage 3 (the activation reaches column 1 one cycle later through column 0)
+14     column 0 deskew register
+15     tile partial-sum register, 96 bits (``PSUM_CYCLE`` = 3 + 3 + 8 + 1)
+16     capture at the spine
+17-18  4:2 compression and carry-propagate add
+19     magnitude
+20     leading-zero count and normalizing shift
+21     rounding, exponent with scale, special cases
+22     transport toward the east edge
+23     result port: ``res_valid``, ``res_data``, ``res_tag``, ``res_eos``, ``res_last`` from flops
+=====  =====================================================================================================
+
+Element i enters PE row i through i skew registers, and row i of the tile works on a row i cycles after row 0.
+The reduction latency, from the tile partial-sum register at cycle 15 to the result port at cycle 23, is 8
+cycles and fixed. The credit loop and the reload timing below depend on it, and long wires at the spine are
+covered by the two transport stages (16 and 22), not by extra stages.
+
+Weight reload
+~~~~~~~~~~~~~
+
+A reload copies one block from its slot into the tiles in 8 beats. Beat r carries block rows r, 8+r, 16+r and
+24+r, which are the weights of PE row r in the four K-slices. For a reload that starts at cycle R:
+
+======================  =============================================
+cycle                   event
+======================  =============================================
+R - 1                   reload decision in the scheduler
+R + r                   weight SRAM read of beat r
+R + r + 1               weight SRAM read data
+R + r + 2               spine distribution register
+R + r + 3               tile input register (``wt_data``, ``wt_valid``, ``wt_row``, ``wt_bsel``)
+R + r + 4 and later     PE row r holds the new weights in buffer ``wt_bsel``, both columns
+======================  =============================================
+
+The tile writes PE row r straight from its input register with no per-row delay. The beat order alone gives
+the reload its skew. Activation row a reads the weights of PE row r at cycle a+3+r in column 0 and a+4+r in
+column 1.
+
+Segment s, counted from 0 after a core reset, uses buffer s mod 2 in all tiles, and ``act_bsel`` = s mod 2
+travels with each of its rows and ``wt_bsel`` = s mod 2 with each of its reload beats. The scheduler keeps these
+rules:
+
+- The first row of segment s+1 issues no earlier than R(s+1) + 1 (``RELOAD_LEAD`` = 1) and after the last row of
+  segment s. The row then reaches PE row r at a+3+r >= R+r+4, when the new weights are in place.
+- The reload for segment s+1 starts no earlier than the cycle after the last row of segment s-1 issues, because
+  it overwrites the buffer that segment s-1 used.
+- The reload starts no earlier than 8 cycles after the previous reload started, and only when its slot is full.
+
+The reload needs no spare cycle. With the last row of segment s-1 issued at cycle a and R(s+1) = a+1, that row
+reads PE row r for the last time in column 1 during cycle a+4+r, and the new weights are written at the clock
+edge that ends that cycle (the start of R+r+4 = a+5+r). The write and the last read are in one clock domain with
+a fixed pipeline. A read during a cycle sees the value from before the edge that ends it. A gap of one
+more cycle would buy nothing and would cost throughput.
+
+Throughput
+~~~~~~~~~~
+
+A row issues when a row is buffered, a result credit is held and its segment's weights are ready by the rules
+above. In steady state a segment of L rows therefore costs max(L, 8) cycles. Segments of 8 rows or more
+run at one row per cycle, 256 MACs per cycle, and shorter ones cost 8 cycles each. The sustained rate also needs
+the result receiver to hold at least 27 credits and new weight blocks to alternate slot parity, both given in the
+interface specification.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instances
+     - macro
+     - size (um)
+     - use
+   * - ``u_opbank0``, ``u_opbank1``
+     - ``fakeram7_64x256``
+     - 33.25 x 46.80
+     - operand banks, address = write or read count
+   * - ``u_wbank0_lo``, ``u_wbank0_hi``, ``u_wbank1_lo``, ``u_wbank1_hi``
+     - ``fakeram_256x128``
+     - 16.72 x 84.00
+     - weight banks, bank = slot[0], address {slot[5:1], beat}, lo = beat bits 127:0, hi = bits 255:128
+   * - ``u_descq``
+     - ``fakeregfile_32x46``
+     - 6.08 x 16.80
+     - descriptor FIFO
+
+The seven macros take 8,830 um2. Each sits behind a wrapper (``jmm_sram_64x256``, ``jmm_sram_256x128``,
+``jmm_regfile_32x46``) and has a behavioural model for simulation, because the kit ships no usable model of
+``fakeram7_64x256`` and the register file's model has the wrong ports. The single-port macros are written or
+read in a cycle, never both, and read data appears in the cycle after the address.
+
+- Operand bank. Rows are written in arrival order into the writer bank at its write count and read in order from
+  the reader bank. A bank holds at most 64 rows. In a cycle in which the reader bank is empty (its last row has
+  been taken) and the writer bank holds at least one row, the banks change roles, and the scheduler can take the
+  first row of the new reader bank in that cycle. A partly filled bank is handed over at once, which avoids the
+  stall at batch ends that a bank closed by a row count would give.
+- Weight bank. Slot s lives in bank s[0] at rows {s[5:1], 0} to {s[5:1], 7}. Splitting the banks on slot[0]
+  lets a block be written into one bank while a reload reads the other. A reload read and a stream write to one
+  bank in one cycle go to the reload, and the write waits.
+- Descriptor FIFO. The 32-entry FIFO holds assembled 46-bit descriptors. The register file has separate read and
+  write ports, and the FIFO never reads the entry that it writes in the same cycle.
+
+Floorplan
+---------
+
+::
+
+   west: op_, wt_, desc_ (M6)                                         east: res_ (M6)
+   +---------+--+---------+--------------------------+---------+--+---------+
+   | t12 MY  |  | t13 MY  | SRAM  |  central  | SRAM | t14 R0  |  | t15 R0  |  g = 3
+   +---------+  +---------+ col   |  logic    | col  +---------+  +---------+
+   | t8  MY  |  | t9  MY  | left  |  column   | right| t10 R0  |  | t11 R0  |  g = 2
+   +---------+  +---------+ (MY)  |           | (R0) +---------+  +---------+
+   | t4  MY  |  | t5  MY  |       |           |      | t6  R0  |  | t7  R0  |  g = 1
+   +---------+  +---------+       |           |      +---------+  +---------+
+   | t0  MY  |  | t1  MY  |       |           |      | t2  R0  |  | t3  R0  |  g = 0
+   +---------+--+---------+--------------------------+---------+--+---------+
+      q = 0        q = 1            spine, 95 um          q = 2        q = 3
+                 south: clk, rst_n, pclk, presetn, apb_, scan_, test_mode (M5, M7)
+
+Die columns are K-slices and die rows are column groups. The four partial sums of column group g arrive at the
+spine at the height of tile row g, and the adders of columns 2g and 2g+1 sit there. Quarter-row q leaves the
+spine at every tile row toward die column q. All tile pins are on the tile's west edge in R0. The west tiles are
+therefore MY and the east tiles R0, which turns all tile pins toward the spine. The outer tiles reach the spine
+over the inner tiles on M6, with repeaters only in the 8 um channels.
+
+Tile size
+~~~~~~~~~
+
+We size the tile from a netlist that already has scan flops (SDFHx1 at 0.365 um2 against 0.292 um2 for the
+plain flop, about 2,600 flops per tile) and an allowance for hold buffers. That gives about 3,000 um2 of cells,
+so 62% starting utilization needs about 4,850 um2. The height must be a whole number of 0.27 um rows:
+
+- height 245 rows x 0.27 um = 66.15 um
+- width 74 um
+- area 4,895 um2, 61.3% at 3,000 um2 of cells
+
+Die size
+~~~~~~~~
+
+- Width: four tiles of 74 um, two 8 um channels between the inner and outer tiles and a 95 um spine give 407 um.
+  With about 2 um at the west and east edges the die is 411 um.
+- Height: four tile rows of 66.15 um and three 8 um channels give 288.6 um. With about 2 um at the south and north
+  edges the die is 293 um.
+- The outline is 411 x 293 um, about 120,400 um2, with an aspect ratio of 1.40.
+
+Spine
+~~~~~
+
+The spine holds the SRAMs in two columns, the left one MY and the right one R0, which turns the SRAM pins (all on
+the macro's left edge in R0, on M4) toward the central logic column. Bank 0 of each kind is on the left and bank 1 on
+the right, and the descriptor register file sits beside the scheduler. The operand SRAMs are staggered, the left
+one at the bottom and the right one at the top, so that a 33.25 um operand macro faces a 16.72 um weight
+macro across the centre. The spine width follows from the widest cross-section:
+
+=====================================================  ==========
+item                                                   width (um)
+=====================================================  ==========
+strip free of macros along each inner tile's pin edge  2 x 8
+operand macro facing a weight macro                    33.25 + 16.72
+hold-buffer strip along each SRAM pin edge             2 x 3
+central logic column at the narrowest point            about 23
+spine                                                  about 95
+=====================================================  ==========
+
+Where two weight macros face each other the central column widens to about 40 um. The 8 um strips take the via
+stacks and repeaters of the 195 pins of each inner tile and the over-the-tile routes of the outer one. The 3 um
+strips take the hold buffers of the SRAM inputs (about 50 ps at each corner, about five buffers per input, some
+5,700 cells). We review the spine width at the first global route from the congestion map.
+
+Wire lengths
+~~~~~~~~~~~~
+
+Paths between the levels are register to register within one cycle and carry at most 200 um of wire. The longest
+run from an outer tile's partial-sum register to the capture register in the central column: 74 um across the
+inner tile, 8 um of channel and about 60 um inside the spine, about 140 um in all. The operand broadcast to an
+outer tile's input register covers the same distance in the other direction.
+
+Layers
+~~~~~~
+
+Tiles route on M1 to M5 and have their supply pins on M5. The top routes signals on M1 to M7 and has its supply
+mesh on M8 and M9, joined to the tiles' M5 pins and to M5 straps over the SRAMs. The stream pins are on M6 on the
+west edge, the result pins on M6 on the east edge, and clocks, resets, APB and scan on the south edge on M5 and
+M7.
+
+Clocks
+------
+
+- ``clk`` (1.0 GHz) enters at the centre of the south edge and its tree runs up the spine, with branches at each
+  tile row.
+- Each tile builds its own tree. The top delivers ``clk`` to each tile pin earlier by that tile's insertion delay,
+  so that top and tile registers see one arrival. The skew targets at SS are 25 ps inside a level and 40 ps across
+  levels.
+- ``pclk`` (100 MHz, asynchronous to ``clk``) clocks only the APB bridge. It enters on the south edge next to the
+  APB pins.
+- The bridge clock comes from the clock mux wrapper ``jmm_clock_mux``. In ``test_mode`` it selects ``clk``, and
+  all chains shift on one clock. The select is static, and the wrapper is an instanced AND-OR cell because the
+  kit has no clock mux.
+- Clock gates are the kit's ICG behind the wrapper ``jmm_clock_gate``. The gate's test enable is ``scan_en``, and
+  the gate is also open while its domain's synchronized reset is asserted, because a synchronous reset acts only
+  on a clock edge.
+- The register file and the APB bridge exchange a level request and a level acknowledge through two-flop
+  synchronizers (``jmm_sync``). The request's address and data are held stable while the request is high, and
+  cross without a synchronizer.
+
+The timing corners are SS at 0.63 V and 100 C for setup and hold, and FF for hold. Setup uncertainty is 30 ps
+and hold uncertainty 10 ps on ``clk``, and 300 ps on ``pclk``. The modes are ``func`` and ``shift``, in which
+``clk`` and ``pclk`` run at 100 MHz.
+
+Resets
+------
+
+``rst_n`` resets the core clock domain and ``presetn`` the APB bridge. Both are active low and asserted
+asynchronously. Each is released through a two-flop synchronizer (``jmm_reset_sync``) in its own domain, and in
+``test_mode`` the synchronized reset follows the pin. All other flops are scan flops with a synchronous reset,
+because no ASAP7 scan flop has an asynchronous reset, or have no reset at all (pure datapath). The top sends a
+registered synchronous reset to each tile.
+
+``rst_n`` is the reset of the whole core clock domain of the system. It also resets the abutting DMA and the
+result receiver, because the streams carry no framing that could realign a source that was reset alone.
+
+===========================  ========================================================================================
+event                        effect
+===========================  ========================================================================================
+``rst_n`` alone              Clears the skid buffers, the operand buffer counts, the slot flags, the descriptor queue,
+                             the scheduler, the credit counter, the valid bits of all pipelines and the register
+                             file. Segment parity restarts at 0. SRAM contents, PE weights and datapath flops are not
+                             cleared and are not used before they are written again. All ``tready`` outputs and
+                             ``res_valid`` are low while the core is in reset. APB transfers complete with
+                             ``apb_pslverr``, as does a transfer in progress when the reset asserts, unless
+                             its acknowledge has already reached the bridge.
+``presetn`` alone            Returns the APB bridge to idle. The core and its traffic are not affected and the
+                             registers keep their values. A write in progress may or may not have taken effect.
+both                         Both of the above. The bridge is idle and the core empty when both are released.
+===========================  ========================================================================================
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+- ``rst_n`` must be low for at least 50 ns (five ``pclk`` periods). The core itself needs only a few ``clk``
+  cycles: one for the clock gates to open, one for the registered tile reset and one for the registers behind it.
+  The length is set by the APB side. The bridge sees the core reset through a two-flop synchronizer on ``pclk``,
+  which takes up to three ``pclk`` edges, and then completes its transfer with ``apb_pslverr`` and drops its
+  request. The low request must then cross to ``clk`` before the core leaves reset, otherwise the register file
+  would perform a stale request after the reset. That is about 32 ns, and 50 ns leaves more than a ``pclk``
+  period of margin.
+- ``presetn`` must be low for at least four ``pclk`` periods. The bridge drops its request at the first ``pclk``
+  edge, the register file drops its acknowledge within a few ``clk`` cycles, and the bridge's acknowledge
+  synchronizer must then see the low acknowledge at two more ``pclk`` edges. The bridge then leaves reset idle,
+  with no acknowledge of an old transfer in flight. The fourth period is margin for the phase of ``pclk`` against
+  the release.
+
+After ``rst_n`` rises, the synchronizer releases the core at the second rising ``clk`` edge. ``res_credit``
+pulses sampled at the third rising edge after the rise or later are counted, as the interface specification
+states.
+
+Scan
+----
+
+Scan flops replace the plain flops after floorplan, and the chains are stitched by location after global
+placement. A tile has four chains (``scan_in[3:0]`` to ``scan_out[3:0]``), of about 650 flops each. In the RTL
+the tile's ``scan_out`` is tied low and the flow stitches it.
+
+The top has eight chains. Chain c runs from ``scan_in[c]`` through the top's own segment c, then through chains 0
+to 3 of tile 2c and chains 0 to 3 of tile 2c+1, to ``scan_out[c]``. The RTL of the top already wires tile
+``scan_out[k]`` to the next ``scan_in``, tile 2c ``scan_in[0]`` from ``scan_in[c]`` and tile 2c+1 ``scan_out[3]``
+to ``scan_out[c]``. A lockup latch is placed wherever a chain passes between clock trees (top to tile and tile to
+tile), because the two trees' skew is not balanced for shift.
+
+In ``test_mode`` the bridge runs on ``clk`` and both reset synchronizers follow their pins, and the whole design
+shifts and captures on one clock. The ``shift`` constraints set ``test_mode`` to 1 and leave ``scan_en`` free, so
+the paths between the bridge and the register file are timed as synchronous paths at 100 MHz in both shift and
+capture.
+
+Power
+-----
+
+The static IR drop limit of 3% per rail is shared between the levels, because their drops add: 2.5% for the top
+and 0.5% for the tile. The top's M8 and M9 mesh has a bump on each rail every 50 um, modelled as source points on
+the M9 straps under a 16 um pad. The SRAMs are analysed at fixed powers: 6 mW per 64 x 256, 4 mW per 256 x 128
+and 1 mW for the 32 x 46, 29 mW in all. The spine's density (those 29 mW and about 10 mW of logic in about
+0.02 mm2) is what sets the top's share. In the top's analysis each hardened tile's power, from the tile's
+power run, is applied at its supply pins.
+
+Budgets
+-------
+
+========================================  ==========================================================================
+item                                      figure
+========================================  ==========================================================================
+cells                                     16 x 20,000 tile + 17,000 top = 337,000, plus about 5,700 SRAM hold
+                                          buffers at the top
+tile outline                              74 x 66.15 um (245 rows), 62% starting utilization
+die outline                               411 x 293 um, 1.40:1
+channels                                  8 um
+SRAM area                                 8,830 um2
+reduction latency                         8 cycles, partial-sum register (cycle 15) to result port (cycle 23)
+throughput                                256 MACs per cycle at ``PE_ROWS`` = 8
+clock                                     ``clk`` 1.0 GHz, ``pclk`` 100 MHz, shift 100 MHz
+port delay outside the block, each way    streams 0.4 ns, result link 0.5 ns, APB 4.5 ns
+paths between levels                      register to register, at most 200 um of wire, one cycle
+clock skew at SS                          25 ps inside a level, 40 ps across levels
+static IR drop                            2.5% top + 0.5% tile = 3% per rail
+threshold voltage                         LVT for most cells, SLVT at most 32% of cells
+========================================  ==========================================================================
+
+Verification
+------------
+
+The reference model is a SystemVerilog package that computes result rows from descriptors, weight blocks and rows,
+bit for bit as in the section Arithmetic. The top testbench checks each result row against it and prints
+``FIGURE macs_per_cycle``, which is 256 times the number of result rows over the cycles from the first to the last
+result row of the sustained workload. The tile is tested in place by the same testbench. The runs that cover each
+finding of the design review are listed in the design review.

@@ -1,0 +1,35 @@
+include = "signoff/jmm_tile.limits.toml"
+design = "designs/jmm_tile.json"
+
+[files]
+synth = "build/jmm_tile/results/asap7/jmm_tile/base/1_2_yosys.v"
+odb = "build/jmm_tile/results/asap7/jmm_tile/base/6_final.odb"
+gds = "build/jmm_tile/results/asap7/jmm_tile/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/jmm_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/jmm_tile.shift.sdc"]
+
+# MEMORIES OF THE TOP, FOR THE BENCH
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["tb/models/fakeregfile_32x46.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after floorplan and stitched by location after global placement"
