@@ -1,0 +1,83 @@
+TILE_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+TILE_PROJECT := $(abspath $(TILE_DIR)/../..)
+TILE_WORK := $(TILE_PROJECT)/build/jmm_tile
+TILE_RESULTS := $(TILE_WORK)/results/asap7/jmm_tile/base
+TILE_STAMPS := $(TILE_WORK)/stamps
+TILE_VIEWS := $(TILE_WORK)/views
+FLOW_HOME ?= /opt/orfs/flow
+
+# The platform overwrites DONT_USE_CELLS, so it is given on the command line. DFFHQx4 has no
+# scan twin, so synthesis must map every register to DFFHQN.
+TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+TILE_SYNTH_DONT_USE := $(TILE_DONT_USE) *_ASAP7_75t_R *_ASAP7_75t_SL
+TILE_THREADS := 6
+TILE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(TILE_DIR)/config.mk \
+	WORK_HOME=$(TILE_WORK) \
+	NUM_CORES=$(TILE_THREADS)
+
+TILE_RTL := $(addprefix $(TILE_PROJECT)/rtl/,jmm_pkg.sv jmm_clock_gate.sv jmm_pe.sv jmm_tile.sv)
+TILE_FLOW_SDC := $(TILE_PROJECT)/constraints/jmm_tile.flow.sdc
+
+# CONTENT STAMPS
+# A stage reruns when the content of its inputs changes: its own section of config.mk, the
+# DESIGN section, the cells kept from use and its scripts. A stamp whose hash is unchanged keeps
+# its old time, so make leaves the stages after it alone.
+define tile_stamp
+$(TILE_STAMPS)/$(1).md5: $(3) $(TILE_DIR)/config.mk $(TILE_DIR)/tile.mk
+	@mkdir -p $(TILE_STAMPS)
+	@{ echo '$(TILE_SYNTH_DONT_USE)'; $(foreach section,DESIGN $(2),awk '/^# $(section)$$$$/ {on = 1; next} /^# [A-Z ]+$$$$/ {on = 0} on' $(TILE_DIR)/config.mk;) md5sum $(3); } | md5sum > $$@.$$$$$$$$; \
+	if cmp -s $$@.$$$$$$$$ $$@; then rm $$@.$$$$$$$$; else mv $$@.$$$$$$$$ $$@; fi
+endef
+
+$(eval $(call tile_stamp,synth,SYNTHESIS,$(TILE_RTL) $(TILE_FLOW_SDC)))
+$(eval $(call tile_stamp,floorplan,FLOORPLAN,$(TILE_DIR)/pins.tcl $(TILE_DIR)/pdn.tcl $(TILE_PROJECT)/flow/common/scan_swap.tcl))
+$(eval $(call tile_stamp,place,PLACEMENT,$(TILE_PROJECT)/flow/common/scan_stitch.tcl))
+$(eval $(call tile_stamp,cts,CLOCK TREE,$(TILE_DIR)/cts_repair.tcl $(TILE_DIR)/parasitics.tcl $(TILE_FLOW_SDC)))
+$(eval $(call tile_stamp,route,ROUTING,))
+$(eval $(call tile_stamp,views,VIEWS,$(TILE_DIR)/write_views.tcl $(TILE_FLOW_SDC)))
+
+# STAGES
+$(TILE_RESULTS)/1_synth.odb: $(TILE_STAMPS)/synth.md5
+	$(TILE_ORFS) DONT_USE_CELLS='$(TILE_SYNTH_DONT_USE)' do-yosys-canonicalize do-yosys do-1_synth
+
+$(TILE_RESULTS)/2_floorplan.odb: $(TILE_RESULTS)/1_synth.odb $(TILE_STAMPS)/floorplan.md5
+	$(TILE_ORFS) DONT_USE_CELLS='$(TILE_DONT_USE)' do-floorplan
+
+$(TILE_RESULTS)/3_place.odb: $(TILE_RESULTS)/2_floorplan.odb $(TILE_STAMPS)/place.md5
+	$(TILE_ORFS) DONT_USE_CELLS='$(TILE_DONT_USE)' do-place
+
+$(TILE_RESULTS)/4_cts.odb: $(TILE_RESULTS)/3_place.odb $(TILE_STAMPS)/cts.md5
+	$(TILE_ORFS) DONT_USE_CELLS='$(TILE_DONT_USE)' do-cts
+
+$(TILE_RESULTS)/5_route.odb: $(TILE_RESULTS)/4_cts.odb $(TILE_STAMPS)/route.md5
+	$(TILE_ORFS) DONT_USE_CELLS='$(TILE_DONT_USE)' do-route
+
+$(TILE_RESULTS)/6_final.gds: $(TILE_RESULTS)/5_route.odb
+	$(TILE_ORFS) DONT_USE_CELLS='$(TILE_DONT_USE)' do-finish do-gds
+
+# Each view is written in a session with one corner loaded, so the fast view keeps its own
+# clock-to-output times.
+$(TILE_VIEWS)/jmm_tile.lef: $(TILE_RESULTS)/6_final.gds $(TILE_STAMPS)/views.md5
+	for corner in slow fast; do \
+		$(TILE_ORFS) DONT_USE_CELLS='$(TILE_DONT_USE)' VIEW_CORNER=$$corner VIEW_DIR=$(TILE_VIEWS) \
+			RUN_LOG_NAME_STEM=views_$$corner run RUN_SCRIPT=$(TILE_DIR)/write_views.tcl || exit 1; \
+	done
+
+# TARGETS
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-views tile-outline tile-check
+tile-synth: $(TILE_RESULTS)/1_synth.odb
+tile-floorplan: $(TILE_RESULTS)/2_floorplan.odb
+tile-place: $(TILE_RESULTS)/3_place.odb
+tile-cts: $(TILE_RESULTS)/4_cts.odb
+tile-route: $(TILE_RESULTS)/5_route.odb
+tile-final: $(TILE_RESULTS)/6_final.gds
+tile-views: $(TILE_VIEWS)/jmm_tile.lef
+
+tile-outline: $(TILE_RESULTS)/2_floorplan.odb
+	$(TILE_ORFS) DONT_USE_CELLS='$(TILE_DONT_USE)' run RUN_SCRIPT=$(TILE_DIR)/size_outline.tcl
+
+tile-check: $(TILE_RESULTS)/3_place.odb
+	cd $(TILE_PROJECT) && TILE_CONFIG=$(TILE_DIR)/config.mk \
+		FLOORPLAN_ODB=$(TILE_RESULTS)/2_floorplan.odb PLACED_ODB=$(TILE_RESULTS)/3_place.odb \
+		openroad -threads $(TILE_THREADS) -exit -no_init $(TILE_DIR)/check_floorplan.tcl

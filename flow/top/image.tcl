@@ -1,0 +1,15 @@
+read_db $::env(TOP_ODB)
+
+# PLACEMENT VIEW
+# Macros, standard cells and pins, without the supply mesh and wires
+gui::set_display_controls "Layers/*" visible false
+gui::set_display_controls "Nets/*" visible false
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Misc/Instances/*" visible false
+gui::set_display_controls "Misc/Instances/Names" visible true
+gui::set_display_controls "Misc/Instances/Blockages" visible true
+gui::set_display_controls "Misc/Scale bar" visible true
+gui::set_display_controls "Shape Types/Pins" visible true
+set die [[ord::get_db_block] getDieArea]
+set area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
+save_image -area $area -width 2000 $::env(TOP_IMAGE)
