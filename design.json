@@ -27,34 +27,76 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "jmm_tb",
-    "files": ["tb/jmm_model_pkg.sv", "tb/jmm_tb.sv"],
+    "files": [
+      "tb/jmm_model_pkg.sv",
+      "tb/jmm_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases/arithmetic.hex"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
       "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
       "+test=short",
       "+test=segments",
       "+test=special",
       "+test=credits",
       "+test=apb",
-      "+test=resets +seed=3"
+      "+test=resets +seed=1",
+      "+test=resets +seed=2"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/jmm_model_pkg.sv",
-  "macros": ["fakeram7_64x256", "fakeram_256x128", "fakeregfile_32x46", "jmm_tile"],
+  "macros": [
+    "fakeram7_64x256",
+    "fakeram_256x128",
+    "fakeregfile_32x46",
+    "jmm_tile"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/top/config.mk", "sdc": ["constraints/jmm_top.func.sdc"]},
-  "goal": {"figure": "bench_macs_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/top/config.mk",
+    "sdc": [
+      "constraints/jmm_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_macs_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

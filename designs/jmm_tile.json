@@ -8,9 +8,17 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "jmm_tb",
     "files": [
@@ -37,26 +45,42 @@
       "tb/jmm_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases/arithmetic.hex"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "instance": "dut.g_tile[0].u_tile",
     "plusargs": [
       "+test=workload",
       "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
       "+test=short",
       "+test=segments",
       "+test=special",
       "+test=credits",
       "+test=apb",
-      "+test=resets +seed=3"
+      "+test=resets +seed=1",
+      "+test=resets +seed=2"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/jmm_model_pkg.sv",
   "macros": [],
   "platform": "asap7",
-  "flow": {"config": "flow/tile/config.mk", "sdc": ["constraints/jmm_tile.func.sdc"]},
-  "goal": {"figure": "cells", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/tile/config.mk",
+    "sdc": [
+      "constraints/jmm_tile.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
