@@ -28,5 +28,7 @@ ci-function:
 	$(SIGNOFF) run signoff/jmm_tile.toml --only lock,design,bench -j $(THREADS) --out $(OUT)/jmm_tile.function
 	$(SIGNOFF) run signoff/jmm_top.toml --only lock,design,bench -j $(THREADS) --out $(OUT)/jmm_top.function
 
--include flow/tile/tile.mk
--include flow/top/top.mk
+include flow/tile/tile.mk
+include flow/top/top.mk
+include flow/checks.mk
+-include flow/physical_checks.mk

@@ -21,6 +21,7 @@ set_case_analysis 1 [get_ports test_mode]
 set data_inputs [get_ports {rst_n act_* wt_* scan_in*}]
 set data_outputs [get_ports {psum_data* scan_out*}]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $data_inputs
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports clk]
 set_load 4 $data_outputs
 
 # PORT BUDGETS

@@ -45,7 +45,7 @@ module jmm_reduce
   sideband_t [LAST_CYCLE:0]             sideband;
   logic [SCALE_CYCLE:0][SCALE_W-1:0]    scale;
 
-  assign sideband[0] = '{tag: iss_tag, eos: iss_eos, last: iss_last};
+  assign sideband[0] = {iss_tag, iss_eos, iss_last};
   assign scale[0] = iss_scale;
 
   for (genvar cycle = 1; cycle <= LAST_CYCLE; cycle++) begin : g_delay

@@ -51,8 +51,8 @@ module jmm_reduce_column
   logic [K_SLICES-1:0][1:0]       capture_code_q;
   logic [K_SLICES-1:0][SUM_W-1:0] capture_sum_q;
 
-  always_ff @(posedge stage_clk[CAPTURE]) begin
-    for (int slice = 0; slice < K_SLICES; slice++) begin
+  for (genvar slice = 0; slice < K_SLICES; slice++) begin : g_capture
+    always_ff @(posedge stage_clk[CAPTURE]) begin
       capture_code_q[slice] <= psum[slice][PSUM_W-1 -: 2];
       capture_sum_q[slice] <= psum[slice][SUM_W-1:0];
     end

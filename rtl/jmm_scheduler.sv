@@ -62,7 +62,7 @@ module jmm_scheduler
   // prefetched one. Reloads go in order, and a reload may start only for
   // entry 0 or for entry 1 once entry 0 has its weights, which keeps every
   // segment two back from a reload fully issued.
-  segment_t            entry_q [ENTRIES];
+  segment_t [ENTRIES-1:0] entry_q;
   logic                parity_q;
   logic [GAP_W-1:0]    gap_q;         // cycles until the next reload may start
   logic                gap_done_q;
@@ -103,9 +103,9 @@ module jmm_scheduler
   logic [CREDIT_W-1:0] credit_next;
   logic [GAP_W-1:0]    gap_next;
   logic [GAP_W-1:0]    lead_next;
-  segment_t            updated [ENTRIES];
-  segment_t            shifted [ENTRIES];
-  segment_t            entry_next [ENTRIES];
+  segment_t [ENTRIES-1:0] updated;
+  segment_t [ENTRIES-1:0] shifted;
+  segment_t [ENTRIES-1:0] entry_next;
   segment_t            incoming;
   logic [ENTRIES-1:0]  before_valid;
 

@@ -33,3 +33,22 @@ hold = { scan_en = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and stitched by location after global placement"
+
+# PORTS
+# Every tile port meets a register of the top within one cycle; the top takes 600 ps of it
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+# A chain passes between tiles through the top, which takes 4 ns of the 10 ns shift cycle
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0

@@ -32,7 +32,7 @@ model = ["tb/models/fakeregfile_32x46.sv"]
 name = "jmm_tile"
 lef = "build/jmm_tile/views/jmm_tile.lef"
 gds = "build/jmm_tile/results/asap7/jmm_tile/base/6_final.gds"
-lib = { slow = "build/jmm_tile/views/jmm_tile_slow.lib", fast = "build/jmm_tile/views/jmm_tile_fast.lib" }
+lib = { slow = "build/jmm_tile/views/jmm_tile_slow.lib", typical = "build/jmm_tile/views/jmm_tile_typical.lib", fast = "build/jmm_tile/views/jmm_tile_fast.lib" }
 
 # CROSSINGS
 [[crossing]]

@@ -38,10 +38,15 @@ export PLACE_DENSITY = 0.70
 # CLOCK TREE
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TILE_ROOT)/flow/tile/cts_repair.tcl
-# Hold inside the tile reads a few ps worse in the top's flat timing than alone
-export HOLD_SLACK_MARGIN = 15
+# Hold inside the tile reads a few ps worse in the top's flat timing than alone. A margin of
+# 15 ps doubled the hold buffers and gained 1 ps after extraction.
+export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
+
+# VIEWS
+# The top's power and clock-slew checks run at the typical corner
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)

@@ -26,14 +26,14 @@ TILE_FLOW_SDC := $(TILE_PROJECT)/constraints/jmm_tile.flow.sdc
 define tile_stamp
 $(TILE_STAMPS)/$(1).md5: $(3) $(TILE_DIR)/config.mk $(TILE_DIR)/tile.mk
 	@mkdir -p $(TILE_STAMPS)
-	@{ echo '$(TILE_SYNTH_DONT_USE)'; $(foreach section,DESIGN $(2),awk '/^# $(section)$$$$/ {on = 1; next} /^# [A-Z ]+$$$$/ {on = 0} on' $(TILE_DIR)/config.mk;) md5sum $(3); } | md5sum > $$@.$$$$$$$$; \
+	@{ echo '$(TILE_SYNTH_DONT_USE)'; $(foreach section,DESIGN $(2),awk '/^# $(subst _, ,$(section))$$$$/ {on = 1; next} /^# [A-Z ]+$$$$/ {on = 0} on' $(TILE_DIR)/config.mk;) md5sum $(3); } | md5sum > $$@.$$$$$$$$; \
 	if cmp -s $$@.$$$$$$$$ $$@; then rm $$@.$$$$$$$$; else mv $$@.$$$$$$$$ $$@; fi
 endef
 
 $(eval $(call tile_stamp,synth,SYNTHESIS,$(TILE_RTL) $(TILE_FLOW_SDC)))
 $(eval $(call tile_stamp,floorplan,FLOORPLAN,$(TILE_DIR)/pins.tcl $(TILE_DIR)/pdn.tcl $(TILE_PROJECT)/flow/common/scan_swap.tcl))
 $(eval $(call tile_stamp,place,PLACEMENT,$(TILE_PROJECT)/flow/common/scan_stitch.tcl))
-$(eval $(call tile_stamp,cts,CLOCK TREE,$(TILE_DIR)/cts_repair.tcl $(TILE_DIR)/parasitics.tcl $(TILE_FLOW_SDC)))
+$(eval $(call tile_stamp,cts,CLOCK_TREE,$(TILE_DIR)/cts_repair.tcl $(TILE_DIR)/parasitics.tcl $(TILE_FLOW_SDC)))
 $(eval $(call tile_stamp,route,ROUTING,))
 $(eval $(call tile_stamp,views,VIEWS,$(TILE_DIR)/write_views.tcl $(TILE_FLOW_SDC)))
 
@@ -59,7 +59,7 @@ $(TILE_RESULTS)/6_final.gds: $(TILE_RESULTS)/5_route.odb
 # Each view is written in a session with one corner loaded, so the fast view keeps its own
 # clock-to-output times.
 $(TILE_VIEWS)/jmm_tile.lef: $(TILE_RESULTS)/6_final.gds $(TILE_STAMPS)/views.md5
-	for corner in slow fast; do \
+	for corner in slow typical fast; do \
 		$(TILE_ORFS) DONT_USE_CELLS='$(TILE_DONT_USE)' VIEW_CORNER=$$corner VIEW_DIR=$(TILE_VIEWS) \
 			RUN_LOG_NAME_STEM=views_$$corner run RUN_SCRIPT=$(TILE_DIR)/write_views.tcl || exit 1; \
 	done

@@ -1,0 +1,73 @@
+CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+CHECKS_WORK := $(CHECKS_ROOT)/build/checks
+CHECKS_PYTHON ?= python3
+TILE_FINAL_NETLIST := $(CHECKS_ROOT)/build/jmm_tile/results/asap7/jmm_tile/base/6_final.v
+TOP_FINAL_NETLIST := $(CHECKS_ROOT)/build/jmm_top/results/asap7/jmm_top/base/6_final.v
+TOP_SYNTH_NETLIST := $(CHECKS_ROOT)/build/jmm_top/results/asap7/jmm_top/base/1_2_yosys.v
+SRAM_MODELS := $(addprefix --macro-model $(CHECKS_ROOT)/tb/models/,fakeram7_64x256.sv fakeram_256x128.sv fakeregfile_32x46.sv)
+
+.PHONY: checks check-scan-tile check-scan-top check-xprop check-latency
+.PHONY: check-faults fault-scan-enable fault-scan-cut fault-xprop fault-latency
+
+checks: check-scan-tile check-scan-top check-xprop check-latency
+
+# PROJECT CHECKS
+check-scan-tile:
+	cd $(CHECKS_ROOT) && $(CHECKS_PYTHON) scripts/scan_shift.py --level jmm_tile --netlist $(TILE_FINAL_NETLIST) \
+		--work $(CHECKS_WORK)/scan_tile --timeout 900
+
+# The top simulates the tile's final netlist in each of its sixteen places
+check-scan-top:
+	cd $(CHECKS_ROOT) && $(CHECKS_PYTHON) scripts/scan_shift.py --level jmm_top --netlist $(TOP_FINAL_NETLIST) \
+		--block-netlist $(TILE_FINAL_NETLIST) $(SRAM_MODELS) --work $(CHECKS_WORK)/scan_top --timeout 7200
+
+check-xprop:
+	cd $(CHECKS_ROOT) && $(CHECKS_PYTHON) scripts/xprop_reset.py --work $(CHECKS_WORK)/xprop_reset
+
+check-latency:
+	cd $(CHECKS_ROOT) && $(CHECKS_PYTHON) scripts/reduction_latency.py --netlist $(TOP_SYNTH_NETLIST)
+
+# FAULT DEMONSTRATIONS
+# Each check runs on a damaged copy under build/ and must fail for the damage's reason
+check-faults: fault-scan-enable fault-scan-cut fault-xprop fault-latency
+
+fault-scan-enable:
+	@mkdir -p $(CHECKS_WORK)/fault_scan_enable
+	cd $(CHECKS_ROOT) && $(CHECKS_PYTHON) tests/faults/scan_chain_break.py $(TILE_FINAL_NETLIST) \
+		$(CHECKS_WORK)/fault_scan_enable/jmm_tile.v --pin SE
+	cd $(CHECKS_ROOT) && if $(CHECKS_PYTHON) scripts/scan_shift.py --level jmm_tile --netlist $(CHECKS_WORK)/fault_scan_enable/jmm_tile.v \
+		--work $(CHECKS_WORK)/fault_scan_enable > $(CHECKS_WORK)/fault_scan_enable/result.txt; then \
+		echo "scan_shift passed a flop that captures functional data"; exit 1; fi
+	cat $(CHECKS_WORK)/fault_scan_enable/result.txt
+	grep -q '^CHECK scan_shift jmm_tile FAIL .* wrong from cycle' $(CHECKS_WORK)/fault_scan_enable/result.txt
+
+fault-scan-cut:
+	@mkdir -p $(CHECKS_WORK)/fault_scan_cut
+	cd $(CHECKS_ROOT) && $(CHECKS_PYTHON) tests/faults/scan_chain_break.py $(TILE_FINAL_NETLIST) \
+		$(CHECKS_WORK)/fault_scan_cut/jmm_tile.v --pin SI
+	cd $(CHECKS_ROOT) && if $(CHECKS_PYTHON) scripts/scan_shift.py --level jmm_tile --netlist $(CHECKS_WORK)/fault_scan_cut/jmm_tile.v \
+		--work $(CHECKS_WORK)/fault_scan_cut > $(CHECKS_WORK)/fault_scan_cut/result.txt; then \
+		echo "scan_shift passed a cut chain"; exit 1; fi
+	cat $(CHECKS_WORK)/fault_scan_cut/result.txt
+	grep -q '^CHECK scan_shift jmm_tile FAIL .* reaches nothing' $(CHECKS_WORK)/fault_scan_cut/result.txt
+
+fault-xprop:
+	rm -rf $(CHECKS_WORK)/fault_xprop
+	mkdir -p $(CHECKS_WORK)/fault_xprop
+	cp -r $(CHECKS_ROOT)/rtl $(CHECKS_WORK)/fault_xprop/rtl
+	patch -s -d $(CHECKS_WORK)/fault_xprop -p1 < $(CHECKS_ROOT)/tests/faults/xprop_skid_no_reset.patch
+	cd $(CHECKS_ROOT) && if $(CHECKS_PYTHON) scripts/xprop_reset.py --rtl-dir $(CHECKS_WORK)/fault_xprop/rtl \
+		--work $(CHECKS_WORK)/fault_xprop/work > $(CHECKS_WORK)/fault_xprop/result.txt; then \
+		echo "xprop_reset passed a control flop without reset"; exit 1; fi
+	cat $(CHECKS_WORK)/fault_xprop/result.txt
+	grep -q '^CHECK xprop_reset jmm_top FAIL .*op_tready X/Z' $(CHECKS_WORK)/fault_xprop/result.txt
+
+fault-latency:
+	@mkdir -p $(CHECKS_WORK)/fault_latency
+	cd $(CHECKS_ROOT) && $(CHECKS_PYTHON) tests/faults/latency_extra_stage.py $(TOP_SYNTH_NETLIST) \
+		$(CHECKS_WORK)/fault_latency/jmm_top.v
+	cd $(CHECKS_ROOT) && if $(CHECKS_PYTHON) scripts/reduction_latency.py --netlist $(CHECKS_WORK)/fault_latency/jmm_top.v \
+		> $(CHECKS_WORK)/fault_latency/result.txt; then \
+		echo "reduction_latency passed a ninth register stage"; exit 1; fi
+	cat $(CHECKS_WORK)/fault_latency/result.txt
+	grep -q '^CHECK reduction_latency jmm_top FAIL cycles 9' $(CHECKS_WORK)/fault_latency/result.txt
