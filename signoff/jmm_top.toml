@@ -1,4 +1,4 @@
-include = "signoff/jmm_top.limits.toml"
+include = ["signoff/jmm_top.limits.toml", "signoff/jmm_top.power.toml"]
 design = "design.json"
 patience = 4
 

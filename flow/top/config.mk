@@ -17,14 +17,17 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 # MACRO VIEWS
 TILE_VIEWS ?= $(JMM_ROOT)/build/jmm_tile/views
 export TILE_LEF ?= $(TILE_VIEWS)/jmm_tile.lef
-TILE_LIB_SLOW ?= $(TILE_VIEWS)/jmm_tile_slow.lib
-TILE_LIB_FAST ?= $(TILE_VIEWS)/jmm_tile_fast.lib
+export TILE_LIB_SLOW ?= $(TILE_VIEWS)/jmm_tile_slow.lib
+export TILE_LIB_FAST ?= $(TILE_VIEWS)/jmm_tile_fast.lib
 SRAM_NAMES = fakeram7_64x256 fakeram_256x128 fakeregfile_32x46
 SRAM_LEFS = $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
 SRAM_LIBS = $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
 export ADDITIONAL_LEFS = $(TILE_LEF) $(SRAM_LEFS)
 export ADDITIONAL_LIBS = $(TILE_LIB_SLOW) $(SRAM_LIBS)
-export GDS_ALLOW_EMPTY = fake.* jmm_tile
+# The tile's layout goes into the top's GDS, while the fake SRAMs have none
+TILE_GDS ?= $(JMM_ROOT)/build/jmm_tile/results/asap7/jmm_tile/base/6_final.gds
+export ADDITIONAL_GDS = $(TILE_GDS)
+export GDS_ALLOW_EMPTY = fake.*
 
 # CORNERS
 export CORNER = WC
@@ -32,6 +35,7 @@ export ASAP7_USE_VT = LVT RVT SLVT
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_LIB_SLOW) $(SRAM_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_LIB_FAST) $(SRAM_LIBS)
+export LAYER_PARASITICS_FILE = $(TOP_FLOW)/parasitics.tcl
 
 # SYNTHESIS
 # Adders are mapped by ABC for delay instead of the stock full-adder cells
@@ -59,6 +63,7 @@ export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 export PIN_STRIP_WIDTH = 8.0
 export HOLD_STRIP_WIDTH = 3.0
+export POST_FLOORPLAN_TCL = $(TOP_FLOW)/scan_swap.tcl
 
 # PINS
 export IO_CONSTRAINTS = $(TOP_FLOW)/pins.tcl
@@ -73,6 +78,7 @@ export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 export PLACE_DENSITY = 0.55
 # Routability mode kept reverting at 0.3 overflow and then diverged (GPL-0305); congestion is judged at global route
 export GPL_ROUTABILITY_DRIVEN = 0
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW)/detail_place.tcl
 export ENABLE_DPO = 0
 
@@ -86,3 +92,4 @@ export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/layer_rc.tcl
+export POST_FINAL_REPORT_TCL = $(TOP_FLOW)/final_report.tcl

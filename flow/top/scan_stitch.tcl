@@ -1,0 +1,176 @@
+source $::env(TOP_FLOW)/floorplan_util.tcl
+
+set block [ord::get_db_block]
+set clock_net [[$block findBTerm clk] getNet]
+set ::lockup_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_L]
+
+proc pin_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    utl::error FLW 20 "no shape on [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [list $x $y]
+}
+
+proc inst_xy {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# Lockup latch on a chain that crosses from one clock tree to another, clocked by the launching side.
+# DLLx1 is transparent while its clock is low, so it holds the launching register's old bit for half a
+# cycle after the rising edge, which covers any skew between the two trees.
+proc insert_lockup {name clock input_net load_iterm} {
+  set block [ord::get_db_block]
+  set latch [odb::dbInst_create $block $::lockup_master $name]
+  [$latch findITerm CLK] connect $clock
+  [$latch findITerm D] connect $input_net
+  $load_iterm disconnect
+  set output_net [odb::dbNet_create $block "${name}_q"]
+  [$latch findITerm Q] connect $output_net
+  $load_iterm connect $output_net
+
+  set driver [$input_net getFirstOutput]
+  set from [expr {$driver eq "NULL" ? [pin_xy $load_iterm] : [pin_xy $driver]}]
+  set to [pin_xy $load_iterm]
+  $latch setLocation [expr {([lindex $from 0] + [lindex $to 0]) / 2}] [expr {([lindex $from 1] + [lindex $to 1]) / 2}]
+  $latch setPlacementStatus PLACED
+  return $output_net
+}
+
+# Serpentine walk in bands two rows high, west to east and back
+proc serpentine {entries} {
+  set band_height [expr {2 * [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]}]
+  set walk {}
+  foreach entry $entries {
+    lassign $entry x y inst
+    set band [expr {$y / $band_height}]
+    lappend walk [list $band [expr {$band % 2 ? -$x : $x}] $inst]
+  }
+  set order {}
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $walk]] {
+    lappend order [lindex $entry 2]
+  }
+  return $order
+}
+
+proc stitch {previous flops} {
+  set block [ord::get_db_block]
+  foreach inst $flops {
+    [$inst findITerm SI] connect $previous
+    set output [$inst findITerm QN]
+    set previous [$output getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "scan_[$inst getName]_qn"]
+      $output connect $previous
+    }
+  }
+  return $previous
+}
+
+# TILES
+# Top chain c runs through tiles 2c and 2c+1, whose own four chains the RTL already joins in order
+set tile_of {}
+foreach inst [insts_of jmm_tile] {
+  regexp {(\d+)\D*$} [$inst getName] -> index
+  dict set tile_of $index $inst
+}
+set chain_count [llength [get_ports scan_in*]]
+if {[dict size $tile_of] != 2 * $chain_count || [llength [get_ports scan_out*]] != $chain_count} {
+  utl::error FLW 21 "[dict size $tile_of] tiles, $chain_count scan inputs, [llength [get_ports scan_out*]] scan outputs"
+}
+
+# TOP SEGMENTS
+# The top's flops are cut into four bands of equal count from south to north, one for each tile row,
+# and each band into a west and an east half, so that segment c lies beside the tiles of chain c:
+# tiles 2c and 2c+1 sit in tile row c / 2, west of the spine for even c and east of it for odd c.
+# The APB bridge's flops run on pclk in functional mode and on clk through the bridge clock mux in test
+# mode, a tree of their own. They form one run at the head of the chain that passes closest to them.
+set bridge_insts {}
+foreach register [all_registers -clock pclk -edge_triggered] {
+  dict set bridge_insts [sta::sta_to_db_inst $register] 1
+}
+set flops {}
+set bridge_flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    lassign [inst_xy $inst] x y
+    if {[dict exists $bridge_insts $inst]} {
+      lappend bridge_flops [list $x $y $inst]
+    } else {
+      lappend flops [list $x $y $inst]
+    }
+  }
+}
+set flop_count [llength $flops]
+set flops [lsort -integer -index 1 $flops]
+set row_count [expr {$chain_count / 2}]
+set segments {}
+for {set row 0} {$row < $row_count} {incr row} {
+  set band [lrange $flops [expr {$row * $flop_count / $row_count}] [expr {($row + 1) * $flop_count / $row_count - 1}]]
+  set band [lsort -integer -index 0 $band]
+  set half [expr {[llength $band] / 2}]
+  lappend segments [lrange $band 0 [expr {$half - 1}]] [lrange $band $half end]
+}
+
+set bridge_x 0.0
+set bridge_y 0.0
+foreach entry $bridge_flops {
+  set bridge_x [expr {$bridge_x + [lindex $entry 0] / double([llength $bridge_flops])}]
+  set bridge_y [expr {$bridge_y + [lindex $entry 1] / double([llength $bridge_flops])}]
+}
+set bridge_chain 0
+set best inf
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  foreach entry [lindex $segments $chain] {
+    set gap [distance [list $bridge_x $bridge_y] [lrange $entry 0 1]]
+    if {$gap < $best} {
+      set best $gap
+      set bridge_chain $chain
+    }
+  }
+}
+
+# CHAINS
+# Each segment starts at the end far from its first tile, so that it ends next to that tile's scan input
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set first_tile [dict get $tile_of [expr {2 * $chain}]]
+  set second_tile [dict get $tile_of [expr {2 * $chain + 1}]]
+  set tile_input [$first_tile findITerm "scan_in\[0\]"]
+  set tile_target [pin_xy $tile_input]
+
+  set walk [serpentine [lindex $segments $chain]]
+  if {[distance [inst_xy [lindex $walk 0]] $tile_target] < [distance [inst_xy [lindex $walk end]] $tile_target]} {
+    set walk [lreverse $walk]
+  }
+
+  $tile_input disconnect
+  set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set lockups 0
+  set bridge_count 0
+  if {$chain == $bridge_chain && [llength $bridge_flops] > 0} {
+    set bridge_walk [serpentine $bridge_flops]
+    set bridge_count [llength $bridge_walk]
+    set previous [stitch $previous $bridge_walk]
+    set bridge_clock [[[lindex $bridge_walk end] findITerm CLK] getNet]
+    set previous [insert_lockup "scan_lockup${chain}_bridge_top" $bridge_clock $previous [[lindex $walk 0] findITerm SI]]
+    incr lockups
+  }
+  set previous [stitch $previous $walk]
+
+  # Top tree to the first tile, and the first tile's tree to the second's
+  insert_lockup "scan_lockup${chain}_top_tile" $clock_net $previous $tile_input
+  set between [[$first_tile findITerm "scan_out\[3\]"] getNet]
+  insert_lockup "scan_lockup${chain}_tile_tile" $clock_net $between [$second_tile findITerm "scan_in\[0\]"]
+  incr lockups 2
+
+  set port [[[$second_tile findITerm "scan_out\[3\]"] getNet] getBTerms]
+  if {[llength $port] != 1 || [[lindex $port 0] getName] ne "scan_out\[$chain\]"} {
+    utl::error FLW 22 "tile [$second_tile getName] scan_out\[3\] does not reach scan_out\[$chain\]"
+  }
+  puts "Scan chain $chain: $bridge_count bridge flops, [llength $walk] top flops, [$first_tile getName], [$second_tile getName], $lockups lockup latches"
+}
