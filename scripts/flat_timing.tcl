@@ -1,9 +1,3 @@
-# Flat setup and hold of jmm_top with every jmm_tile copy linked from its netlist, in one
-# mode at one corner. Each tile copy gets the tile's parasitics by read_spef -path, so paths
-# that cross the tile boundary are timed on both levels' wires. Run in sta from the project
-# root with FLAT_MODE (func or shift), FLAT_CORNER (slow or fast), FLAT_TOP and FLAT_TILE
-# (folders written by flat_timing.views.tcl) and FLOW_HOME set.
-
 set mode [expr {[info exists ::env(FLAT_MODE)] ? $::env(FLAT_MODE) : "?"}]
 set corner [expr {[info exists ::env(FLAT_CORNER)] ? $::env(FLAT_CORNER) : "?"}]
 
@@ -23,99 +17,12 @@ if {![file exists $sdc_file]} {
   fail "no constraints $sdc_file for mode $mode"
 }
 
-# INPUTS
-set views {}
-foreach {level folder} [list jmm_top $::env(FLAT_TOP) jmm_tile $::env(FLAT_TILE)] {
-  foreach suffix {v spef source} {
-    if {![file exists $folder/$level.$suffix]} {
-      fail "no $folder/$level.$suffix; write it with flat_timing.views.tcl"
-    }
-  }
-  set stream [open $folder/$level.source]
-  dict set views $level [string trim [read $stream]]
-  close $stream
-}
-if {![string match extracted* [dict get $views jmm_tile]]} {
-  fail "the tile's parasitics are not extracted ([dict get $views jmm_tile])"
-}
-
-# LIBERTY
-switch $corner {
-  slow { set kit_corner SS }
-  fast { set kit_corner FF }
-  default { fail "corner $corner is neither slow nor fast" }
-}
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-foreach vt {LVT RVT SLVT} {
-  foreach name [list AO_${vt}_${kit_corner}_nldm_211120.lib.gz INVBUF_${vt}_${kit_corner}_nldm_220122.lib.gz \
-      OA_${vt}_${kit_corner}_nldm_211120.lib.gz SIMPLE_${vt}_${kit_corner}_nldm_211120.lib.gz \
-      SEQ_${vt}_${kit_corner}_nldm_220123.lib] {
-    if {![file exists $lib_dir/asap7sc7p5t_$name]} {
-      fail "no Liberty $lib_dir/asap7sc7p5t_$name"
-    }
-    read_liberty $lib_dir/asap7sc7p5t_$name
-  }
-}
-# The SRAMs have typical views only; the SDC derates them
-foreach name {fakeram7_64x256 fakeram_256x128 fakeregfile_32x46} {
-  read_liberty $lib_dir/$name.lib
-}
-
-# NETLISTS
-read_verilog $::env(FLAT_TILE)/jmm_tile.v
-read_verilog $::env(FLAT_TOP)/jmm_top.v
-if {[catch {link_design jmm_top} message]} {
-  fail "link: $message"
-}
-set tiles [get_cells -filter "ref_name == jmm_tile" *]
-if {[llength $tiles] != 16} {
-  fail "[llength $tiles] jmm_tile instances linked, expected 16"
-}
-
-# PARASITICS
-# ASAP7 has one set of extraction rules, so the slow and the fast corner read the same files
-read_spef $::env(FLAT_TOP)/jmm_top.spef
-foreach tile $tiles {
-  read_spef -path [get_full_name $tile] $::env(FLAT_TILE)/jmm_tile.spef
-}
-# A driver without a load (an unread input, a dummy clock load, a spare tie) has no wire to annotate
-proc load_count {pin} {
-  set count 0
-  foreach vertex [$pin vertices] {
-    set edges [$vertex out_edge_iterator]
-    while {[$edges has_next]} {
-      if {[[$edges next] role] eq "wire"} {
-        incr count
-      }
-    }
-    $edges finish
-  }
-  return $count
-}
-with_output_to_variable report {report_parasitic_annotation -report_unannotated}
-if {![regexp {Found (\d+) unannotated drivers} $report -> count]} {
-  fail "cannot read report_parasitic_annotation: [string range $report 0 200]"
-}
-set unannotated {}
-foreach line [lrange [split $report "\n"] 1 end] {
-  set name [string trim $line]
-  if {$name eq "" || [regexp {^Found \d+ partially unannotated drivers} $name]} {
-    continue
-  }
-  set pin [get_pins -quiet $name]
-  if {![llength $pin]} {
-    set pin [[sta::top_instance] find_pin $name]
-  }
-  if {$pin eq "NULL" || $pin eq ""} {
-    fail "cannot find the unannotated driver $name"
-  }
-  if {[load_count $pin] > 0} {
-    lappend unannotated $name
-  }
-}
-if {[llength $unannotated] > 0} {
-  fail "[llength $unannotated] drivers with loads have no or partial parasitics, for example [lrange $unannotated 0 4]"
-}
+# DESIGN
+set load_level jmm_top
+set load_corner $corner
+set load_top $::env(FLAT_TOP)
+set load_tile $::env(FLAT_TILE)
+source [file join [file dirname [info script]] flat_timing.load.tcl]
 
 # CONSTRAINTS
 set ::clock_tree_built 1
@@ -146,7 +53,7 @@ foreach {side label} {max setup min hold} {
   if {![llength $found]} {
     fail "no $label path crosses the tile boundary"
   }
-  dict set cross $label [figure [tcl::mathfunc::min {*}[lmap path $found {$path slack}]]]
+  dict set cross $label [figure [sta::time_sta_ui [tcl::mathfunc::min {*}[lmap path $found {$path slack}]]]]
 }
 
 # RESULT

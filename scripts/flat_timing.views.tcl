@@ -1,8 +1,3 @@
-# Netlist and parasitics of one level for the flat timing and skew sessions, written from its
-# database. A routed database is extracted with the platform's rules. A database without
-# signal wires gets placement estimates instead, which the result lines mark as a stand-in.
-# Run in openroad with VIEW_ODB, VIEW_DIR and FLOW_HOME set.
-
 proc fail {message} {
   puts "ERROR flat_timing.views: $message"
   exit 1
@@ -51,6 +46,8 @@ foreach lib [[ord::get_db] getLibs] {
 write_verilog -remove_cells $physical $out/$design.v
 
 # PARASITICS
+# A database without signal wires (placement) gets estimated wires, and the source file
+# says so, so that every result line read from it names it as a stand-in.
 set wired 0
 foreach net [$block getNets] {
   if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {

@@ -1,8 +1,3 @@
-# Share of SLVT cells among the standard cells of the tile, the top's own cells and the whole
-# design (the top's own cells plus every tile copy). Fill, decap and tap cells (LEF class
-# CORE SPACER or CORE WELLTAP) are left out, as are macros. Tie cells, clock buffers and
-# hold buffers count. Run in openroad with VT_TILE_ODB and VT_TOP_ODB set.
-
 proc fail {message} {
   puts "CHECK vt_share jmm_top FAIL: $message"
   exit 1
@@ -19,7 +14,7 @@ foreach name {VT_TILE_ODB VT_TOP_ODB} {
 set limit [expr {[info exists ::env(VT_LIMIT_PCT)] ? $::env(VT_LIMIT_PCT) : 32.0}]
 
 # CELL COUNTS
-# Returns a dict of cell counts by flavor and the number of instances of each block master
+# Fill, decap and taps are left out, and so are macros. Tie cells, clock and hold buffers count.
 proc count_cells {file} {
   set db [odb::dbDatabase_create]
   if {[catch {odb::read_db $db $file} message]} {
