@@ -6,7 +6,7 @@ THREADS ?= 6
 SIGNOFF ?= signoff
 OUT := build/signoff
 
-.PHONY: help lint ci ci-function ci-early signoff views clean-signoff
+.PHONY: help lint ci ci-function ci-tile ci-top signoff views
 
 help:
 	@echo "make lint          Verilator and Yosys lint of the RTL"
@@ -23,10 +23,30 @@ lint:
 	  -y $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 	yosys -q -p 'read_slang $(RTL_FILES) --top jmm_top; hierarchy -check'
 
-# FUNCTION CHECKS
+# CI
+# Function checks at both levels, the tile placed with its floorplan check and early sign-off, and the top
+# synthesized, placed and checked against views of the placed tile.
+CI_CHECKS ?= lock,design,bench,mutants
+CI_TOP_WORK := $(CURDIR)/build/ci/jmm_top
+CI_TILE_VIEWS := $(CURDIR)/build/jmm_tile/views_placed
+CI_TOP_RESULTS := $(CI_TOP_WORK)/results/asap7/jmm_top/base
+
+ci: ci-function ci-tile ci-top
+
 ci-function:
-	$(SIGNOFF) run signoff/jmm_tile.toml --only lock,design,bench -j $(THREADS) --out $(OUT)/jmm_tile.function
-	$(SIGNOFF) run signoff/jmm_top.toml --only lock,design,bench -j $(THREADS) --out $(OUT)/jmm_top.function
+	$(SIGNOFF) run signoff/jmm_tile.toml --only $(CI_CHECKS) -j $(THREADS) --out $(OUT)/ci.jmm_tile.function
+	$(SIGNOFF) run signoff/jmm_top.toml --only $(CI_CHECKS) -j $(THREADS) --out $(OUT)/ci.jmm_top.function
+
+ci-tile: tile-check tile-place-views
+	$(SIGNOFF) run signoff/jmm_tile.toml --early $(TILE_RESULTS)/3_place.odb -j $(THREADS) --out $(OUT)/ci.jmm_tile.early
+
+ci-top: ci-tile
+	$(MAKE) --no-print-directory top-check-floorplan TOP_WORK=$(CI_TOP_WORK) TILE_VIEWS=$(CI_TILE_VIEWS)
+	$(SIGNOFF) run signoff/jmm_top.toml --early $(CI_TOP_RESULTS)/3_place.odb -D tile_views=$(CI_TILE_VIEWS) \
+	  -j $(THREADS) --out $(OUT)/ci.jmm_top.early
+
+# The top reads the tile's views: the routed tile's by default, the placed tile's in CI
+TILE_VIEWS ?= $(CURDIR)/build/jmm_tile/views
 
 include flow/tile/tile.mk
 include flow/top/top.mk

@@ -218,7 +218,9 @@ read in a cycle, never both, and read data appears in the cycle after the addres
   stall at batch ends that a bank closed by a row count would give.
 - Weight bank. Slot s lives in bank s[0] at rows {s[5:1], 0} to {s[5:1], 7}. Splitting the banks on slot[0]
   lets a block be written into one bank while a reload reads the other. A reload read and a stream write to one
-  bank in one cycle go to the reload, and the write waits.
+  bank in one cycle go to the reload, and the write waits. The waiting beat is held in the weight stage's write
+  register rather than in the skid buffer, so the skid buffer's pop never depends on the reload decision of the
+  same cycle. A first beat whose slot is full stays in the skid buffer.
 - Descriptor FIFO. The 32-entry FIFO holds assembled 46-bit descriptors. The register file has separate read and
   write ports, and the FIFO never reads the entry that it writes in the same cycle.
 

@@ -19,7 +19,7 @@ module jmm_reduce
 );
 
   localparam int LAST_CYCLE = RESULT_CYCLE - 1;
-  localparam int SCALE_CYCLE = PSUM_CYCLE + 5;   // scale enters the rounding stage
+  localparam int SCALE_CYCLE = PSUM_CYCLE + 4;   // last shared stage of the scale
 
   typedef struct packed {
     logic [TAG_W-1:0] tag;
@@ -79,7 +79,10 @@ module jmm_reduce
   end
 
   // COLUMNS
-  // Column 2g+c sums PE column c of the four tiles in column group g.
+  // Column 2g+c sums PE column c of the four tiles in column group g. Each
+  // column registers its own copy of the scale in its normalizing stage, so
+  // that no single register drives the rounding logic of all eight columns
+  // across the spine.
   for (genvar column = 0; column < N_COLS; column++) begin : g_column
     localparam int GROUP = column / PE_COLS;
     localparam int PE_COLUMN = column % PE_COLS;

@@ -10,7 +10,7 @@ module jmm_reduce_column
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [K_SLICES-1:0][PSUM_W-1:0]  psum,       // cycle 15
   /* verilator lint_on UNUSEDSIGNAL */
-  input  logic [SCALE_W-1:0]               scale,      // cycle 20
+  input  logic [SCALE_W-1:0]               scale,      // cycle 19
   output logic [31:0]                      result      // cycle 22
 );
 
@@ -172,11 +172,40 @@ module jmm_reduce_column
     end
   end
 
+  // EXPONENT LIMITS FROM THE SCALE
+  // The biased exponent is bias - zeros, with bias = scale + EXPONENT_BASE in 22 to 277. Its
+  // limits depend on the scale alone, so they are found here and the rounding stage only
+  // compares the 6-bit zero count against them.
+  localparam int BIAS_W = EXPONENT_W;
+  localparam int LIMIT_W = SHIFT_W + 1;
+  localparam int OVER_W = 5;
+  localparam int UNDER_CAP = 1 << SHIFT_W;                               // above every zero count
+  localparam int OVER_START = 254;                                       // largest normal biased exponent
+
+  logic [BIAS_W-1:0]        bias;
+  logic [7:0]               bias_low;
+  logic [7:0]               bias_high;
+  logic [LIMIT_W-1:0]       under_limit;
+  logic                     over_enable;
+  logic [OVER_W-1:0]        over_limit;
+
+  assign bias = {{(BIAS_W - SCALE_W){scale[SCALE_W-1]}}, scale} + BIAS_W'(EXPONENT_BASE);
+  assign bias_low = bias[7:0];
+  assign bias_high = bias[7:0] + 8'd1;
+  assign under_limit = (bias < BIAS_W'(UNDER_CAP)) ? LIMIT_W'(bias) : LIMIT_W'(UNDER_CAP);
+  assign over_enable = (bias >= BIAS_W'(OVER_START));
+  assign over_limit = OVER_W'(bias - BIAS_W'(OVER_START));
+
   logic                         normal_nan_q;
   logic                         normal_zero_q;
   logic                         normal_sign_q;
   logic [SUM_W-2:0]             normal_q;
   logic [SHIFT_W-1:0]           normal_zeros_q;
+  logic [7:0]                   normal_bias_low_q;
+  logic [7:0]                   normal_bias_high_q;
+  logic [LIMIT_W-1:0]           normal_under_limit_q;
+  logic                         normal_over_enable_q;
+  logic [OVER_W-1:0]            normal_over_limit_q;
 
   always_ff @(posedge stage_clk[NORMALIZE]) begin
     normal_nan_q <= magnitude_nan_q;
@@ -184,6 +213,11 @@ module jmm_reduce_column
     normal_sign_q <= magnitude_sign_q;
     normal_q <= normal;
     normal_zeros_q <= leading_zeros;
+    normal_bias_low_q <= bias_low;
+    normal_bias_high_q <= bias_high;
+    normal_under_limit_q <= under_limit;
+    normal_over_enable_q <= over_enable;
+    normal_over_limit_q <= over_limit;
   end
 
   // ROUNDING AND SPECIAL CASES
@@ -202,8 +236,13 @@ module jmm_reduce_column
   (* keep *) logic [GROUPS-1:0] group_carry;
   logic [FRACTION_W:0]          carry;
   logic [FRACTION_W-1:0]        rounded_fraction;
-  logic signed [EXPONENT_W-1:0] exponent_base;
-  logic [7:0]                   next_exponent;
+  logic [LIMIT_W-1:0]           zeros;
+  logic [7:0]                   exponent_low;
+  logic [7:0]                   exponent_high;
+  logic                         underflow_low;
+  logic                         underflow_high;
+  logic                         overflow_low;
+  logic                         overflow_high;
   logic                         underflow;
   logic                         overflow;
   logic [7:0]                   exponent_field;
@@ -238,14 +277,19 @@ module jmm_reduce_column
   assign carry[FRACTION_W] = round_up & (&group_ones);
   assign rounded_fraction = fraction ^ carry[FRACTION_W-1:0];
 
-  // biased exponent before rounding, and its limits for both outcomes of the rounding
-  assign exponent_base = {{(EXPONENT_W - SCALE_W){scale[SCALE_W-1]}}, scale}
-                       + EXPONENT_W'(EXPONENT_BASE)
-                       - EXPONENT_W'(normal_zeros_q);
-  assign next_exponent = exponent_base[7:0] + 8'd1;
-  assign underflow = carry[FRACTION_W] ? (exponent_base < 0) : (exponent_base < 1);
-  assign overflow = carry[FRACTION_W] ? (exponent_base > 253) : (exponent_base > 254);
-  assign exponent_field = carry[FRACTION_W] ? next_exponent : exponent_base[7:0];
+  // Biased exponent for both outcomes of the rounding, and its limits as zero counts. The
+  // rounding carry picks an outcome by AND-OR, not by a mux, because synthesis would share one
+  // subtractor between the two sides of a mux and feed the late carry in at its lowest bit.
+  assign zeros = LIMIT_W'(normal_zeros_q);
+  assign exponent_low = normal_bias_low_q - 8'(normal_zeros_q);
+  assign exponent_high = normal_bias_high_q - 8'(normal_zeros_q);
+  assign underflow_low = (zeros >= normal_under_limit_q);
+  assign underflow_high = (zeros > normal_under_limit_q);
+  assign overflow_low = normal_over_enable_q & (normal_zeros_q < SHIFT_W'(normal_over_limit_q));
+  assign overflow_high = normal_over_enable_q & (normal_zeros_q <= SHIFT_W'(normal_over_limit_q));
+  assign underflow = (carry[FRACTION_W] & underflow_high) | (~carry[FRACTION_W] & underflow_low);
+  assign overflow = (carry[FRACTION_W] & overflow_high) | (~carry[FRACTION_W] & overflow_low);
+  assign exponent_field = ({8{carry[FRACTION_W]}} & exponent_high) | ({8{~carry[FRACTION_W]}} & exponent_low);
 
   always_comb begin
     if (normal_nan_q) begin

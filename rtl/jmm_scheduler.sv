@@ -69,6 +69,17 @@ module jmm_scheduler
   logic [GAP_W-1:0]    lead_q;        // cycles until the newest segment may issue
   logic                lead_done_q;
 
+  // RELOAD TARGET
+  // The next segment to reload, kept in registers that follow the window
+  // exactly. Its slot is held one-hot, so the full flag of the target is an
+  // AND-OR over the flags instead of a 64:1 mux behind the window logic. The
+  // decision reaches the weight stream's write and the flags in the same
+  // cycle, and this keeps it short.
+  logic                target_wait_q;  // a segment waits for its reload
+  logic [SLOT_W-1:0]   target_slot_q;
+  logic [SLOTS-1:0]    target_select_q;
+  logic                target_release_q;
+
   // CREDIT STATE
   logic                credit_in_q;   // sampled port, no reset
   logic [CREDIT_W-1:0] credit_q;
@@ -96,8 +107,10 @@ module jmm_scheduler
   logic                head_done;
   logic                target_first;
   logic                target_second;
-  logic [SLOT_W-1:0]   target_slot;
-  logic                target_release;
+  logic                target_full;
+  logic                target_wait_next;
+  logic [SLOT_W-1:0]   target_slot_next;
+  logic                target_release_next;
   logic                reload;
   logic                credit_saturate;
   logic [CREDIT_W-1:0] credit_next;
@@ -121,9 +134,8 @@ module jmm_scheduler
   // RELOAD DECISION
   assign target_first = entry_q[0].valid & ~entry_q[0].reloaded;
   assign target_second = entry_q[0].reloaded & entry_q[1].valid & ~entry_q[1].reloaded;
-  assign target_slot = entry_q[0].reloaded ? entry_q[1].slot : entry_q[0].slot;
-  assign target_release = entry_q[0].reloaded ? entry_q[1].release_slot : entry_q[0].release_slot;
-  assign reload = (target_first | target_second) & gap_done_q & slot_full[target_slot];
+  assign target_full = |(slot_full & target_select_q);
+  assign reload = target_wait_q & gap_done_q & target_full;
 
   // DESCRIPTOR INTAKE
   assign desc_pop = desc_valid & ~entry_q[ENTRIES-1].valid;
@@ -181,6 +193,19 @@ module jmm_scheduler
     end
   end
 
+  // NEXT RELOAD TARGET
+  always_comb begin
+    if (entry_next[0].reloaded) begin
+      target_wait_next = entry_next[1].valid & ~entry_next[1].reloaded;
+      target_slot_next = entry_next[1].slot;
+      target_release_next = entry_next[1].release_slot;
+    end else begin
+      target_wait_next = entry_next[0].valid;
+      target_slot_next = entry_next[0].slot;
+      target_release_next = entry_next[0].release_slot;
+    end
+  end
+
   // RELOAD SPACING AND LEAD
   always_comb begin
     gap_next = gap_q;
@@ -223,6 +248,10 @@ module jmm_scheduler
       lead_done_q <= 1'b1;
       credit_q <= '0;
       credit_nonzero_q <= 1'b0;
+      target_wait_q <= 1'b0;
+      target_slot_q <= '0;
+      target_select_q <= '0;
+      target_release_q <= 1'b0;
     end else begin
       for (int index = 0; index < ENTRIES; index++) begin
         entry_q[index] <= entry_next[index];
@@ -234,6 +263,12 @@ module jmm_scheduler
       lead_done_q <= (lead_next == '0);
       credit_q <= credit_next;
       credit_nonzero_q <= (credit_next != '0);
+      target_wait_q <= target_wait_next;
+      target_slot_q <= target_slot_next;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        target_select_q[slot] <= (target_slot_next == SLOT_W'(slot));
+      end
+      target_release_q <= target_release_next;
     end
   end
 
@@ -287,8 +322,8 @@ module jmm_scheduler
   assign row_pop = issue;
   assign row_pop_bsel = entry_q[0].parity;
   assign reload_start = reload;
-  assign reload_slot = target_slot;
-  assign reload_release = target_release;
+  assign reload_slot = target_slot_q;
+  assign reload_release = target_release_q;
   assign reload_bsel = parity_q;
   assign iss_valid = iss_valid_q;
   assign iss_scale = iss_scale_q;

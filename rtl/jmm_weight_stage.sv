@@ -24,11 +24,17 @@ module jmm_weight_stage
   localparam logic [2:0] LAST_BEAT = 3'(BEATS_PER_BLOCK - 1);
 
   // SLOT FLAGS
+  // A block's flag is registered one cycle after its last beat is written
+  // and shown from fill_q in that cycle, so the flags seen outside keep
+  // their timing while the 64 flag registers stay off the write decision.
   logic [SLOTS-1:0]  full_q;
+  logic              fill_q;          // last beat of a block written in this cycle
+  logic [SLOTS-1:0]  flags;
 
   // STREAM WRITE STATE
-  logic [2:0]        write_beat_q;
-  logic [SLOT_W-1:0] write_slot_q;
+  logic [2:0]        write_beat_q;    // beat of the next write
+  logic [SLOT_W-1:0] write_slot_q;    // slot of the block, from its first beat
+  logic              hold_q;          // write register holds a beat not yet written
 
   // RELOAD READ STATE, for the read of this cycle
   logic              read_active_q;
@@ -52,28 +58,46 @@ module jmm_weight_stage
   logic              beat_bsel_q;
   logic              beat_bank_q;
 
+  logic              take;
+  logic              pending;
+  logic              first_beat;
   logic [SLOT_W-1:0] write_slot;
+  logic              slot_busy;
   logic              read_continue;
   logic              read_next;
   logic [SLOT_W-1:0] read_slot_next;
   logic [2:0]        read_beat_next;
   logic              conflict;
-  logic              accept;
+  logic              write;
   logic              block_done;
   logic              release_done;
 
-  // STREAM ACCEPT
-  // The slot is taken from wt_tdest on the first beat of a block. A reload
-  // read of the same bank in the next cycle wins and the beat waits.
-  assign write_slot = (write_beat_q == '0) ? in_dest : write_slot_q;
+  // STREAM WRITE
+  // A beat leaves the skid buffer when the write register is free and, for
+  // the first beat, its slot is empty. It waits in the write register while a
+  // reload reads its bank in the next cycle, so the skid buffer's pop does not
+  // depend on the reload decision of the same cycle. The write cycles are the
+  // same as if the beat had waited in the skid buffer.
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      flags[slot] = full_q[slot] | (fill_q & (write_slot_q == SLOT_W'(slot)));
+    end
+  end
+
+  assign first_beat = (write_beat_q == '0);
+  // the fill is compared apart from the flag lookup, which keeps the mux on registers
+  assign slot_busy = first_beat & (full_q[in_dest] | (fill_q & (write_slot_q == in_dest)));
+  assign take = in_valid & ~hold_q & ~slot_busy;
+  assign pending = hold_q | take;
+  assign write_slot = (first_beat & ~hold_q) ? in_dest : write_slot_q;
   assign read_continue = read_active_q & (read_beat_q != LAST_BEAT);
   assign read_next = reload_start | read_continue;
   assign read_slot_next = reload_start ? reload_slot : read_slot_q;
   assign read_beat_next = reload_start ? '0 : read_beat_q + 3'd1;
   assign conflict = read_next & (read_slot_next[0] == write_slot[0]);
-  assign in_ready = ~full_q[write_slot] & ~conflict;
-  assign accept = in_valid & in_ready;
-  assign block_done = accept & (write_beat_q == LAST_BEAT);
+  assign write = pending & ~conflict;
+  assign in_ready = ~hold_q & ~slot_busy;
+  assign block_done = write & (write_beat_q == LAST_BEAT);
 
   // The flag drops in the cycle that reads the last beat, so a scheduler
   // that starts its next reload then already sees a released slot as empty.
@@ -83,20 +107,26 @@ module jmm_weight_stage
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       full_q <= '0;
+      fill_q <= 1'b0;
       write_beat_q <= '0;
       write_slot_q <= '0;
+      hold_q <= 1'b0;
     end else begin
       for (int slot = 0; slot < SLOTS; slot++) begin
-        if (block_done & (write_slot == SLOT_W'(slot))) begin
+        if (fill_q & (write_slot_q == SLOT_W'(slot))) begin
           full_q[slot] <= 1'b1;
         end else if (release_done & (read_slot_q == SLOT_W'(slot))) begin
           full_q[slot] <= 1'b0;
         end
       end
-      if (accept) begin
+      fill_q <= block_done;
+      if (write) begin
         write_beat_q <= write_beat_q + 3'd1;
-        write_slot_q <= write_slot;
       end
+      if (take & first_beat) begin
+        write_slot_q <= in_dest;
+      end
+      hold_q <= pending & ~write;
     end
   end
 
@@ -126,8 +156,8 @@ module jmm_weight_stage
       bank_write_q <= '0;
     end else begin
       for (int bank = 0; bank < 2; bank++) begin
-        bank_enable_q[bank] <= (read_next & (read_slot_next[0] == 1'(bank))) | (accept & (write_slot[0] == 1'(bank)));
-        bank_write_q[bank] <= accept & (write_slot[0] == 1'(bank));
+        bank_enable_q[bank] <= (read_next & (read_slot_next[0] == 1'(bank))) | (write & (write_slot[0] == 1'(bank)));
+        bank_write_q[bank] <= write & (write_slot[0] == 1'(bank));
       end
     end
   end
@@ -144,7 +174,7 @@ module jmm_weight_stage
 
   jmm_clock_gate u_write_gate (
     .clk         (clk),
-    .enable      (accept),
+    .enable      (take),
     .reset_active(1'b0),
     .scan_en     (scan_en),
     .gated_clk   (write_clk)
@@ -206,7 +236,7 @@ module jmm_weight_stage
     beat_bank_q <= read_slot_q[0];
   end
 
-  assign slot_full = full_q;
+  assign slot_full = flags;
   assign wt_beat_data = beat_bank_q ? {high_read_data[1], low_read_data[1]} : {high_read_data[0], low_read_data[0]};
   assign wt_beat_valid = beat_valid_q;
   assign wt_beat_row = beat_row_q;

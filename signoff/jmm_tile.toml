@@ -52,3 +52,9 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the tile takes its reset from a register of the top, fed by the top synchronizer that follows the pin in test mode, and its clock gates open on scan_en, so nothing in the tile depends on test mode; the pin stays in the fixed tile interface"

@@ -3,7 +3,7 @@ TILE_PROJECT := $(abspath $(TILE_DIR)/../..)
 TILE_WORK := $(TILE_PROJECT)/build/jmm_tile
 TILE_RESULTS := $(TILE_WORK)/results/asap7/jmm_tile/base
 TILE_STAMPS := $(TILE_WORK)/stamps
-TILE_VIEWS := $(TILE_WORK)/views
+TILE_VIEW_DIR := $(TILE_WORK)/views
 FLOW_HOME ?= /opt/orfs/flow
 
 # The platform overwrites DONT_USE_CELLS, so it is given on the command line. DFFHQx4 has no
@@ -58,9 +58,9 @@ $(TILE_RESULTS)/6_final.gds: $(TILE_RESULTS)/5_route.odb
 
 # Each view is written in a session with one corner loaded, so the fast view keeps its own
 # clock-to-output times.
-$(TILE_VIEWS)/jmm_tile.lef: $(TILE_RESULTS)/6_final.gds $(TILE_STAMPS)/views.md5
+$(TILE_VIEW_DIR)/jmm_tile.lef: $(TILE_RESULTS)/6_final.gds $(TILE_STAMPS)/views.md5
 	for corner in slow typical fast; do \
-		$(TILE_ORFS) DONT_USE_CELLS='$(TILE_DONT_USE)' VIEW_CORNER=$$corner VIEW_DIR=$(TILE_VIEWS) \
+		$(TILE_ORFS) DONT_USE_CELLS='$(TILE_DONT_USE)' VIEW_CORNER=$$corner VIEW_DIR=$(TILE_VIEW_DIR) \
 			RUN_LOG_NAME_STEM=views_$$corner run RUN_SCRIPT=$(TILE_DIR)/write_views.tcl || exit 1; \
 	done
 
@@ -72,7 +72,7 @@ tile-place: $(TILE_RESULTS)/3_place.odb
 tile-cts: $(TILE_RESULTS)/4_cts.odb
 tile-route: $(TILE_RESULTS)/5_route.odb
 tile-final: $(TILE_RESULTS)/6_final.gds
-tile-views: $(TILE_VIEWS)/jmm_tile.lef
+tile-views: $(TILE_VIEW_DIR)/jmm_tile.lef
 
 tile-outline: $(TILE_RESULTS)/2_floorplan.odb
 	$(TILE_ORFS) DONT_USE_CELLS='$(TILE_DONT_USE)' run RUN_SCRIPT=$(TILE_DIR)/size_outline.tcl
@@ -81,3 +81,15 @@ tile-check: $(TILE_RESULTS)/3_place.odb
 	cd $(TILE_PROJECT) && TILE_CONFIG=$(TILE_DIR)/config.mk \
 		FLOORPLAN_ODB=$(TILE_RESULTS)/2_floorplan.odb PLACED_ODB=$(TILE_RESULTS)/3_place.odb \
 		openroad -threads $(TILE_THREADS) -exit -no_init $(TILE_DIR)/check_floorplan.tcl
+
+# Views of the placed tile, for the top's synthesis and early checks in CI
+TILE_PLACE_VIEWS := $(TILE_WORK)/views_placed
+
+$(TILE_PLACE_VIEWS)/jmm_tile.lef: $(TILE_RESULTS)/3_place.odb $(TILE_DIR)/write_views.tcl
+	for corner in slow typical fast; do \
+		$(TILE_ORFS) DONT_USE_CELLS='$(TILE_DONT_USE)' VIEW_CORNER=$$corner VIEW_DIR=$(TILE_PLACE_VIEWS) \
+			VIEW_STAGE=3_place RUN_LOG_NAME_STEM=views_placed_$$corner run RUN_SCRIPT=$(TILE_DIR)/write_views.tcl || exit 1; \
+	done
+
+.PHONY: tile-place-views
+tile-place-views: $(TILE_PLACE_VIEWS)/jmm_tile.lef

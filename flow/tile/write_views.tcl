@@ -5,12 +5,21 @@ set corner $::env(VIEW_CORNER)
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $lib
 }
-read_db $::env(RESULTS_DIR)/6_final.odb
-read_spef $::env(RESULTS_DIR)/6_final.spef
+# A view of the placed tile lets the top start before the tile is routed
+set stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "6_final"}]
+read_db $::env(RESULTS_DIR)/$stage.odb
+if {$stage eq "6_final"} {
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
 
-set ::clock_tree_built 1
+set ::clock_tree_built [expr {$stage eq "6_final"}]
 read_sdc $::env(TILE_SDC)
-set_propagated_clock [all_clocks]
+if {$stage eq "6_final"} {
+  set_propagated_clock [all_clocks]
+}
 report_worst_slack -max
 report_worst_slack -min
 
