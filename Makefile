@@ -50,5 +50,18 @@ TILE_VIEWS ?= $(CURDIR)/build/jmm_tile/views
 
 include flow/tile/tile.mk
 include flow/top/top.mk
+# HAND-OFF VIEWS
+# GDS, LEF, Liberty at SS, typical and FF, the final netlist, SPEF and SDC of both levels
+HANDOFF := $(CURDIR)/build/handoff
+
+views: tile-views top-views
+	mkdir -p $(HANDOFF)/jmm_tile $(HANDOFF)/jmm_top
+	cp $(TILE_VIEW_DIR)/jmm_tile.lef $(TILE_VIEW_DIR)/jmm_tile_*.lib $(HANDOFF)/jmm_tile/
+	cp $(TILE_RESULTS)/6_final.gds $(HANDOFF)/jmm_tile/jmm_tile.gds
+	cp $(TILE_RESULTS)/6_final.v $(HANDOFF)/jmm_tile/jmm_tile.v
+	cp $(TILE_RESULTS)/6_final.spef $(HANDOFF)/jmm_tile/jmm_tile.spef
+	cp constraints/jmm_tile.func.sdc constraints/jmm_tile.shift.sdc constraints/jmm_tile.flow.sdc $(HANDOFF)/jmm_tile/
+	cp $(TOP_VIEWS)/* $(HANDOFF)/jmm_top/
+
 include flow/checks.mk
 -include flow/physical_checks.mk

@@ -4,7 +4,7 @@ Design review
 The plan was reviewed independently before design work. Each finding below was shown with a concrete failing
 case, and the plan was fixed before the RTL was written. DR12 to DR15 were found afterwards by
 reading the plan against itself, and were fixed the same way. Bench runs are named by their ``test=`` argument,
-and flow checks by their ``make`` target or ``signoff`` check.
+the project's own checks by their ``make`` target, and the sign-off command's checks by name.
 
 .. list-table::
    :header-rows: 1
@@ -41,20 +41,21 @@ and flow checks by their ``make`` target or ``signoff`` check.
        lead leaves six weights late for the first two rows.
      - medium
      - ``RELOAD_LEAD`` in ``jmm_pkg`` is derived from ``PE_ROWS`` (1 at 8, 4 at 4). We build 8.
-     - ``test=short`` at the built ``PE_ROWS`` = 8
+     - ``test=short`` and ``test=segments`` at the built ``PE_ROWS`` = 8
    * - DR5
      - The credit loop is 27 cycles, so a 16-credit receiver allows 59% of full rate, and a bench with a deep
        receiver would report a rate the system cannot reach.
      - medium
      - The interface specification gives the loop (27 cycles) and the minimum of 27 credits.
-     - ``test=workload`` with a receiver of 27 credits, ``test=credits``
+     - ``test=workload`` with a receiver of exactly 27 credits, ``test=credits``; ``make check-latency``
+       holds the reduction at 8 cycles, on which the loop rests
    * - DR6
      - Slot flags and the credit counter behind a clock gate that is closed during reset keep their values
        after a synchronous reset.
      - high
      - The clock-gate wrapper opens the clock while its domain's synchronized reset is asserted.
-     - ``test=resets`` from a random state with slots full and credits held; four-state Icarus run with the
-       minimum reset length (``make four-state``)
+     - ``test=resets`` from a random state with slots full and credits held; ``make check-xprop``, a
+       four-state Icarus run in which no control output is unknown after the minimum reset
    * - DR7
      - A core reset in the middle of a weight block or descriptor misaligns every later one, and a receiver
        that was not reset does not resend the cleared credits.
@@ -66,28 +67,34 @@ and flow checks by their ``make`` target or ``signoff`` check.
      - Swapping in scan flops takes a 70 x 63 um tile from 61% to about 67% utilization, and 63 um is not a
        whole number of rows.
      - high
-     - The tile is sized from a netlist with scan flops and a hold-buffer allowance, 74 x 66.15 um (245 rows),
-       which gives a die of 411 x 293 um.
-     - ``make floorplan-check``, tile utilization after the scan swap
+     - The tile is sized from the netlist after the scan swap, with an allowance of one BUFx2 for every two
+       scan flops for hold, in whole rows: 67.392 x 60.210 um (219 core rows), which gives a die of
+       384.568 x 268.840 um. The first allowance of one per four was too small (tile run 2: 1,075 hold
+       buffers, 713 on scan-in pins).
+     - ``make tile-check``, utilization after the scan swap: 61.99% with the allowance
    * - DR9
      - The spine carries about 39 mW in 0.02 mm2, and with one source point per 50 um bump the top alone
        reaches about 3.2% drop.
      - medium
      - The 3% is split as 2.5% top and 0.5% tile, with a bump per rail every 50 um modelled under a 16 um pad.
-     - ``signoff`` ``ir`` at both levels, and the sum of the two (``make ir-total``)
+     - signoff's ir check at both levels, and the sum of the two (``make check-ir-total``)
    * - DR10
      - With 70 um tiles an inner tile's pin edge lies 2 um from an operand SRAM, leaving about 145 pins with no
        M4 exit and no room for repeaters.
      - medium
      - The operand SRAMs are staggered in height, and an 8 um strip free of macros runs along each inner tile's
        pin edge.
-     - first global route of the top with no overflow at the tile pin edges (``make top-global-route``)
+     - ``make top-check-floorplan`` (strips free of macros, SRAM orientations); global route of the top
+       (``make top-grt``) with no overflow (top run 7); ``make check-flat-timing`` across the tile pins
    * - DR11
      - About 5,700 hold buffers for the SRAM inputs were missing from the top's cell budget and have no room
        beside pins that fill every M4 track.
      - low
-     - They are budgeted, and a 3 um strip is kept along each SRAM pin edge.
-     - top placement and hold repair (``make top-place``), buffer count in the run record
+     - They are budgeted, and a 3 um strip is kept along each SRAM pin edge. Hard blockages broke
+       legalization because taps and end caps sit in the strips (top runs 2 to 5), so the flow legalizes
+       with the strips hard and then makes them soft.
+     - ``make top-check-floorplan``: the strips were empty after placement (top runs 5 and 7). The buffer count
+       waits for the top's hold repair
    * - DR12
      - The plan's memory table gave the weight address as {slot[4:0], beat}, which contradicts {slot[5:1],
        beat}, so slots n and n+32 would overwrite each other.
@@ -98,17 +105,24 @@ and flow checks by their ``make`` target or ``signoff`` check.
      - The top's IR analysis had no power for the sixteen tiles, so it read low.
      - medium
      - Each hardened tile's power from its own run is applied at its supply pins in the top's analysis.
-     - ``signoff`` ``ir`` at the top
+     - signoff's ir check at the top
    * - DR14
      - Credits returned just after ``rst_n`` rises can arrive while the counter is still in reset and be lost.
      - medium
      - The interface specification fixes the first counted edge (E3), and the receiver sends no credit
        earlier.
-     - ``test=resets``
+     - ``test=resets``, and every run, whose receiver model returns its credits from E3
    * - DR15
      - In scan capture the bridge and the register file share ``clk``, but the paths between them were timed in
        neither mode.
      - medium
      - The shift-mode constraints set ``test_mode`` to 1 and leave ``scan_en`` free, so these paths are timed
        as synchronous paths at 100 MHz.
-     - shift-mode timing run (``signoff`` ``slack``, mode ``shift``)
+     - signoff's slack check in mode ``shift``; ``make check-scan-tile`` and ``make check-scan-top``,
+       shift through every chain with the bridge on ``clk``
+
+Targets that no finding covers have their own checks as well: ``make tile-check`` also holds the tile's pins,
+supply pins, scan swap and chains, ``make top-check-floorplan`` the top's outline ratio, channels, pin sides and
+layers, ``make check-vt`` the SLVT share and ``make check-skew`` the clock skew inside and across the levels.
+The bench runs ``test=random``, ``test=special`` and ``test=apb`` cover the arithmetic, its special values and
+the register file, which no finding concerns.

@@ -10,9 +10,9 @@ The engine accepts one row per cycle at 1.0 GHz, which is 256 multiply-accumulat
 two levels: ``jmm_tile``, placed sixteen times, and ``jmm_top``, which holds the tiles, the seven SRAMs and the
 logic between them. The kit is ASAP7 and the flow is OpenROAD-flow-scripts with the project's Tcl hooks.
 
-The ports, the stream and credit rules and the register map are given in the interface specification. This
-document covers the arithmetic, the units, the pipeline, the memories, the floorplan, clocks, resets, scan and
-power.
+The ports, the stream and credit rules and the register map are given in the interface specification, and the
+connection of the hardened block in the integration notes. This document covers the arithmetic, the units, the
+pipeline, the memories, the floorplan, clocks, resets, scan and power.
 
 Configuration
 -------------
@@ -22,6 +22,9 @@ other parameter. Either 8 or 4 is allowed. We build 8, and all cycle numbers in 
 rows a tile takes two cycles per row, the throughput halves to 128 MACs per cycle and the reload lead grows from
 1 to 4 cycles. ``jmm_pkg`` derives those constants from ``PE_ROWS``, and nothing else of the 4-row configuration
 is implemented.
+
+We kept 8 rows after the first synthesis. The tile synthesizes to 17,162 cells, close to the estimate of 20,000
+per tile, while a 4-row tile would come to about half of that.
 
 Arithmetic
 ----------
@@ -239,74 +242,137 @@ Floorplan
    +---------+  +---------+       |           |      +---------+  +---------+
    | t0  MY  |  | t1  MY  |       |           |      | t2  R0  |  | t3  R0  |  g = 0
    +---------+--+---------+--------------------------+---------+--+---------+
-      q = 0        q = 1            spine, 95 um          q = 2        q = 3
+      q = 0        q = 1          spine, 94.93 um         q = 2        q = 3
                  south: clk, rst_n, pclk, presetn, apb_, scan_, test_mode (M5, M7)
 
 Die columns are K-slices and die rows are column groups. The four partial sums of column group g arrive at the
 spine at the height of tile row g, and the adders of columns 2g and 2g+1 sit there. Quarter-row q leaves the
-spine at every tile row toward die column q. All tile pins are on the tile's west edge in R0. The west tiles are
-therefore MY and the east tiles R0, which turns all tile pins toward the spine. The outer tiles reach the spine
-over the inner tiles on M6, with repeaters only in the 8 um channels.
+spine at every tile row toward die column q. All tile pins are on the tile's west edge in R0, on M4. The west
+tiles are therefore MY and the east tiles R0, which turns all tile pins toward the spine. The outer tiles reach
+the spine over the inner tiles on M6, with repeaters only in the 8 um channels.
+
+The figures below are measured on the built design. They replace the estimates made before synthesis, which assumed
+about 3,000 um2 of cells per tile.
 
 Tile size
 ~~~~~~~~~
 
-We size the tile from a netlist that already has scan flops (SDFHx1 at 0.365 um2 against 0.292 um2 for the
-plain flop, about 2,600 flops per tile) and an allowance for hold buffers. That gives about 3,000 um2 of cells,
-so 62% starting utilization needs about 4,850 um2. The height must be a whole number of 0.27 um rows:
+The outline is computed from the floorplan database after the scan swap (``make tile-outline``). It takes the cells
+there, well taps included, adds an allowance of one BUFx2 (0.073 um2) for every two scan flops for hold repair, and
+divides by the 62% starting utilization. The core keeps the aspect ratio of 1.12 of the first estimate in whole
+rows and sites, inside a margin of two rows.
 
-- height 245 rows x 0.27 um = 66.15 um
-- width 74 um
-- area 4,895 um2, 61.3% at 3,000 um2 of cells
+==========================================  ==================================================
+item                                        figure
+==========================================  ==================================================
+synthesized tile                            17,162 cells, 2,152 um2, 2,291 flops, all LVT
+scan swap (SDFHx1 for DFFHQNx1)             2,291 x 0.073 um2 = 167 um2
+hold allowance, one BUFx2 per two flops     1,146 x 0.073 um2 = 84 um2
+core                                        66.312 x 59.130 um, 219 rows of 0.27 um, 3,921 um2
+outline                                     67.392 x 60.210 um
+starting utilization (``make tile-check``)  61.99% with the allowance, 59.86% without it
+routed tile (tile run 3)                    about 19,500 cells, 2,545 um2
+==========================================  ==================================================
+
+The first allowance was one BUFx2 for every four scan flops, and it was too small. Hold repair in tile run 2
+inserted 1,075 buffers, 713 of them on scan-in pins, and took the tile to 66%. A shift path runs from one
+flop's output to the next flop's scan input over a few microns, and it needs delay rather than drive, about one
+buffer for every two flops.
+
+Synthesis maps to LVT alone, and repair may then swap a cell to SLVT or RVT where the slack calls for it. ABC
+left free picks SLVT wherever it is faster, which gave 35.7% SLVT before any repair (tile run 1).
 
 Die size
 ~~~~~~~~
 
-- Width: four tiles of 74 um, two 8 um channels between the inner and outer tiles and a 95 um spine give 407 um.
-  With about 2 um at the west and east edges the die is 411 um.
-- Height: four tile rows of 66.15 um and three 8 um channels give 288.6 um. With about 2 um at the south and north
-  edges the die is 293 um.
-- The outline is 411 x 293 um, about 120,400 um2, with an aspect ratio of 1.40.
+- Width: four tiles of 67.392 um, two 8 um channels and a 95 um spine give a core of 380.568 um. With 2 um at
+  the west and east edges the die is 384.568 um wide.
+- Height: four tile rows of 60.210 um and three 8 um channels give 264.840 um. With 2 um at the south and north
+  edges the die is 268.840 um high.
+- The outline is 384.568 x 268.840 um, 103,400 um2, with an aspect ratio of 1.430.
+
+Tile columns snap to the 0.054 um site grid and tile rows to the 0.048 um M4 track pitch, so that tile pins
+meet the top's tracks. The core also snaps to whole rows, which leaves the row channels a little under 8 um.
+
+================  ========================================  ==========================
+direction         tile lower edges (um)                     channels (um)
+================  ========================================  ==========================
+columns, x        2.052, 77.436, 239.760, 315.144           7.992 between tile columns
+rows, y           2.160, 70.272, 138.384, 206.496           7.902 between tile rows
+================  ========================================  ==========================
 
 Spine
 ~~~~~
 
-The spine holds the SRAMs in two columns, the left one MY and the right one R0, which turns the SRAM pins (all on
-the macro's left edge in R0, on M4) toward the central logic column. Bank 0 of each kind is on the left and bank 1 on
-the right, and the descriptor register file sits beside the scheduler. The operand SRAMs are staggered, the left
-one at the bottom and the right one at the top, so that a 33.25 um operand macro faces a 16.72 um weight
-macro across the centre. The spine width follows from the widest cross-section:
+The spine runs from x = 144.828 to 239.760 um (94.93 um). It holds the SRAMs in two columns, the left one MY
+and the right one R0, which turns the SRAM pins (all on the macro's left edge in R0, on M4) toward the central
+logic column. Bank 0 of each kind is on the left and bank 1 on the right. Each column is spread evenly over the
+height of the tile grid.
+
+============  ===========  ====================================================================
+column        orientation  macros, bottom to top
+============  ===========  ====================================================================
+left          MY           ``u_opbank0``, ``u_wbank0_lo``, ``u_descq``, ``u_wbank0_hi``
+right         R0           ``u_wbank1_lo``, ``u_wbank1_hi``, ``u_opbank1``
+============  ===========  ====================================================================
+
+The operand SRAMs sit at opposite ends, so that a 33.25 um operand macro always faces a 16.72 um weight macro
+across the centre, and the descriptor register file sits at mid height beside the scheduler. The spine width
+follows from the widest cross-section:
 
 =====================================================  ==========
 item                                                   width (um)
 =====================================================  ==========
 strip free of macros along each inner tile's pin edge  2 x 8
 operand macro facing a weight macro                    33.25 + 16.72
-hold-buffer strip along each SRAM pin edge             2 x 3
-central logic column at the narrowest point            about 23
-spine                                                  about 95
+halo and hold-buffer strip along each SRAM pin edge    2 x (1 + 3)
+central logic column at the narrowest point            about 21
+spine                                                  94.93
 =====================================================  ==========
 
-Where two weight macros face each other the central column widens to about 40 um. The 8 um strips take the via
-stacks and repeaters of the 195 pins of each inner tile and the over-the-tile routes of the outer one. The 3 um
-strips take the hold buffers of the SRAM inputs (about 50 ps at each corner, about five buffers per input, some
-5,700 cells). We review the spine width at the first global route from the congestion map.
+Where two weight macros face each other the central column widens to about 37 um. The 8 um strips take the via
+stacks and repeaters of the 195 pins of each inner tile and the over-the-tile routes of the outer one. The
+first global route of the top had no overflow (top run 7).
+
+The 3 um strips are kept for the hold buffers of the SRAM inputs, about 50 ps at each corner and about five buffers
+per input. They must stay free of logic through placement and are released before the clock tree, so that hold
+repair finds room at the SRAM pins. Hard blockages broke legalization, because well taps and row end caps sit in
+the strips, and soft ones let placement move cells in (top runs 2 to 5). The flow therefore legalizes and improves
+the placement with the strips hard, then makes them soft for the flow's own detailed placement with its improvement
+step off. The strips are empty after placement (``make top-check-floorplan``).
 
 Wire lengths
 ~~~~~~~~~~~~
 
 Paths between the levels are register to register within one cycle and carry at most 200 um of wire. The longest
-run from an outer tile's partial-sum register to the capture register in the central column: 74 um across the
-inner tile, 8 um of channel and about 60 um inside the spine, about 140 um in all. The operand broadcast to an
-outer tile's input register covers the same distance in the other direction.
+run goes from an outer tile's partial-sum register to the capture register in the central column: 67.4 um
+across the inner tile, 8 um of channel and about 55 um inside the spine (the pin strip, an operand macro and
+its hold strip), about 130 um in all. The operand broadcast to an outer tile's input register covers the same
+distance in the other direction.
 
-Layers
-~~~~~~
+Layers and pins
+~~~~~~~~~~~~~~~
 
 Tiles route on M1 to M5 and have their supply pins on M5. The top routes signals on M1 to M7 and has its supply
-mesh on M8 and M9, joined to the tiles' M5 pins and to M5 straps over the SRAMs. The stream pins are on M6 on the
-west edge, the result pins on M6 on the east edge, and clocks, resets, APB and scan on the south edge on M5 and
-M7.
+mesh on M8 and M9.
+
+=====  ======  =====  ============================================================================
+edge   layer   pins   ports
+=====  ======  =====  ============================================================================
+west   M6      556    ``op_``, ``wt_``, ``desc_``
+east   M6      274    ``res_valid``, ``res_data``, ``res_tag``, ``res_eos``, ``res_last``, ``res_credit``
+south  M5, M7  103    ``clk`` within 4 um of the centre, ``rst_n``, ``pclk``, ``presetn``, ``apb_``,
+                      ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+=====  ======  =====  ============================================================================
+
+Cell count
+~~~~~~~~~~
+
+The top synthesizes to 27,597 cells, against an estimate of 17,000 for the top's own logic. The reduction alone
+takes about 14,000 of them. Placement with the routed tile's views gives 30,692 logic cells at the top (top
+run 7). The block then holds about 19,500 x 16 + 31,000 = 343,000 placed cells, against about 337,000 estimated.
+The SRAM hold buffers (about 5,700 by estimate) are added by hold repair after the clock tree and are not in
+these figures.
 
 Clocks
 ------
@@ -383,7 +449,7 @@ Scan
 ----
 
 Scan flops replace the plain flops after floorplan, and the chains are stitched by location after global
-placement. A tile has four chains (``scan_in[3:0]`` to ``scan_out[3:0]``), of about 650 flops each. In the RTL
+placement. A tile has four chains (``scan_in[3:0]`` to ``scan_out[3:0]``), of about 570 flops each. In the RTL
 the tile's ``scan_out`` is tied low and the flow stitches it.
 
 The top has eight chains. Chain c runs from ``scan_in[c]`` through the top's own segment c, then through chains 0
@@ -401,23 +467,34 @@ Power
 -----
 
 The static IR drop limit of 3% per rail is shared between the levels, because their drops add: 2.5% for the top
-and 0.5% for the tile. The top's M8 and M9 mesh has a bump on each rail every 50 um, modelled as source points on
-the M9 straps under a 16 um pad. The SRAMs are analysed at fixed powers: 6 mW per 64 x 256, 4 mW per 256 x 128
-and 1 mW for the 32 x 46, 29 mW in all. The spine's density (those 29 mW and about 10 mW of logic in about
-0.02 mm2) is what sets the top's share. In the top's analysis each hardened tile's power, from the tile's
-power run, is applied at its supply pins.
+and 0.5% for the tile. The SRAMs are analysed at fixed powers: 6 mW per 64 x 256, 4 mW per 256 x 128 and 1 mW
+for the 32 x 46, 29 mW in all. The spine's density (those 29 mW and about 10 mW of logic in about 0.02 mm2) is
+what sets the top's share. In the top's analysis each hardened tile's power, from the tile's power run, is
+applied at its supply pins.
+
+- Tile. M1 and M2 rails follow the rows, and M5 straps at a 5.4 um pitch cross them. The M5 straps are the
+  tile's supply pins.
+- Top. The top has its own M1 and M2 rails and M5 straps under a mesh of M8 and M9 straps. The mesh reaches
+  each tile's M5 pins through 52 M5-to-M8 via stacks over the tile, and each SRAM through M5 straps over the
+  macro that pick up its M4 rails. Signals keep M6 and M7.
+- Bumps. Each rail has a bump every 50 um, with VSS offset from VDD by half a pitch in both directions. A bump
+  is modelled as feed points on the M9 straps of its net under its 16 um pad, 240 for VDD and 210 for VSS over
+  the die.
 
 Budgets
 -------
 
+Budgets and the figures of the built design:
+
 ========================================  ==========================================================================
 item                                      figure
 ========================================  ==========================================================================
-cells                                     16 x 20,000 tile + 17,000 top = 337,000, plus about 5,700 SRAM hold
-                                          buffers at the top
-tile outline                              74 x 66.15 um (245 rows), 62% starting utilization
-die outline                               411 x 293 um, 1.40:1
-channels                                  8 um
+cells                                     about 19,500 per routed tile x 16 + 31,000 placed at the top = 343,000,
+                                          against 337,000 estimated, SRAM hold buffers not yet included
+tile outline                              67.392 x 60.210 um (219 core rows), 61.99% starting utilization
+die outline                               384.568 x 268.840 um, 1.430:1
+channels                                  7.992 um between tile columns, 7.902 um between tile rows
+spine                                     94.93 um
 SRAM area                                 8,830 um2
 reduction latency                         8 cycles, partial-sum register (cycle 15) to result port (cycle 23)
 throughput                                256 MACs per cycle at ``PE_ROWS`` = 8

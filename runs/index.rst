@@ -1,0 +1,93 @@
+Runs
+====
+
+Each row is one run of a level's flow, from the stage it restarted at to the stage it reached. Timing is
+at the slow corner (SS, 0.63 V, 100 C) for setup and the fast corner (FF) for hold, with 30 ps and 10 ps of
+uncertainty and 5% derates. Before the clock tree the clocks are ideal. A record of each run that decided
+something follows the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - GR overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - tile 1
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 2,146
+     - :doc:`tile-01-vt-mix`
+   * - tile 2
+     - CTS
+     - +18.6
+     - 0
+     - +10.0
+     - n/a
+     - n/a
+     - 2,540
+     - :doc:`tile-02-hold-allowance`
+   * - tile 3
+     - final
+     - +21.6
+     - 0
+     - +6.75
+     - 0
+     - 0
+     - 2,545
+     - :doc:`tile-03-final`
+   * - tile 4
+     - final
+     - +13.7
+     - 0
+     - +7.83
+     - 0
+     - 0
+     - 2,606
+     - :doc:`tile-03-final`
+   * - top 1
+     - placement (failed)
+     - -1,693
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`top-01-scan-enable`
+   * - top 2-5
+     - placement
+     - -31.6
+     - -87.7
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`top-02-hold-strips`
+   * - top 7
+     - placement, GR probe
+     - -79.2 (GR -156.4)
+     - -1,634 (GR -4,034)
+     - n/a
+     - 0
+     - n/a
+     - 4,763
+     - :doc:`top-07-placed`
+
+.. toctree::
+   :hidden:
+
+   tile-01-vt-mix
+   tile-02-hold-allowance
+   tile-03-final
+   top-01-scan-enable
+   top-02-hold-strips
+   top-07-placed
