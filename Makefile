@@ -50,6 +50,16 @@ TILE_VIEWS ?= $(CURDIR)/build/jmm_tile/views
 
 include flow/tile/tile.mk
 include flow/top/top.mk
+# SIGN-OFF
+# Both levels from the checkout to GDS, the sign-off command at each level, tile first, then the
+# project's own checks. Every step runs; the target fails if any of them failed.
+signoff: views
+	status=0; \
+	$(SIGNOFF) run signoff/jmm_tile.toml -j $(THREADS) || status=1; \
+	$(SIGNOFF) run signoff/jmm_top.toml -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory -k checks check-physical || status=1; \
+	exit $$status
+
 # HAND-OFF VIEWS
 # GDS, LEF, Liberty at SS, typical and FF, the final netlist, SPEF and SDC of both levels
 HANDOFF := $(CURDIR)/build/handoff

@@ -227,6 +227,13 @@ cycles after the previous reload started and no earlier than the cycle after the
 issued. Its first row issues no earlier than the cycle after its reload started and after the last row of
 segment s-1. A segment of L rows costs max(L, 8) cycles in steady state.
 
+On an idle engine (no row in flight and every earlier segment issued), the first row of a segment has a fixed
+latency when its descriptor was accepted and its credits returned at least 100 cycles earlier. If its rows are also
+in the operand buffer by then and its block arrives last, ``res_valid`` of the first row is high 27 cycles after
+the cycle in which the eighth beat of the block is transferred. This includes the reload and its lead. If its block
+is in its slot by then and its rows arrive last, ``res_valid`` of the first row is high 26 cycles after the cycle
+in which that row is transferred.
+
 Result link
 -----------
 
@@ -236,8 +243,9 @@ end flags. Column j (0 to 7) of the result is in ``res_data[32j+31:32j]``:
    column j = round(2^scale x sum over k = 0..31 of a[k] x W[k][j])
 
 rounded as in the specification, section Arithmetic (exact sum, one round-to-nearest-even to FP32, flush of
-results below 2^-126 to a signed zero, overflow to a signed infinity, 0x7FC00000 for any NaN). ``res_data``,
-``res_tag``, ``res_eos`` and ``res_last`` are valid only in a cycle with ``res_valid`` high. The link has no
+results below 2^-126 to a signed zero, overflow to a signed infinity, 0x7FC00000 for any NaN). Outside a
+core reset, while ``res_valid`` is low, ``res_eos`` and ``res_last`` are low and ``res_data`` and ``res_tag`` keep
+the values of the last row. The link has no
 backpressure. The receiver accepts all rows, and the credits guarantee it room.
 
 Credits
@@ -312,6 +320,7 @@ request crosses to ``clk`` and the acknowledge returns through a two-flop synchr
 - A new request starts only after the acknowledge of the previous one has dropped. A transfer whose setup
   phase directly follows the previous transfer has four.
 - A transfer rejected because the core is in reset has none.
+- A transfer whose setup phase starts at the first ``pclk`` edge after ``presetn`` rises has four.
 
 A master must wait for ``apb_pready`` in any case, since the count depends on the clock frequencies and, in
 ``test_mode``, the bridge runs on ``clk``.

@@ -140,6 +140,10 @@ The reduction latency, from the tile partial-sum register at cycle 15 to the res
 cycles and fixed. The credit loop and the reload timing below depend on it, and long wires at the spine are
 covered by the two transport stages (16 and 22), not by extra stages.
 
+The tile clocks its PE array and partial-sum register only at the edges that move a row, from the edge that
+ends the row's cycle 3 to the edge that starts its cycle 15, and while ``rst_n`` is low. In every other cycle
+``psum_data`` holds its value, and inside such a window it carries a row's sum only in that row's cycle 15.
+
 Weight reload
 ~~~~~~~~~~~~~
 

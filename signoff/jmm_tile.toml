@@ -58,3 +58,10 @@ load_ff = 4.0
 what = "unread_input"
 names = ["test_mode"]
 reason = "the tile takes its reset from a register of the top, fed by the top synchronizer that follows the pin in test mode, and its clock gates open on scan_en, so nothing in the tile depends on test mode; the pin stays in the fixed tile interface"
+
+# TILE BENCH
+# Drives the tile's own pins, so it sees psum_data in the cycles that the top's bench cannot
+[[extra_bench]]
+top = "jmm_tile_tb"
+files = ["tb/jmm_model_pkg.sv", "tests/jmm_tile_tb.sv"]
+plusargs = ["+test=directed", "+test=random +seed=1", "+test=random +seed=2", "+test=resets +seed=3"]

@@ -2,6 +2,9 @@ include = ["signoff/jmm_top.limits.toml", "signoff/jmm_top.power.toml"]
 design = "design.json"
 patience = 4
 
+[vars]
+tile_views = "build/jmm_tile/views"
+
 [files]
 synth = "build/jmm_top/results/asap7/jmm_top/base/1_2_yosys.v"
 odb = "build/jmm_top/results/asap7/jmm_top/base/6_final.odb"
@@ -30,9 +33,9 @@ model = ["tb/models/fakeregfile_32x46.sv"]
 
 [[macro]]
 name = "jmm_tile"
-lef = "build/jmm_tile/views/jmm_tile.lef"
+lef = "$tile_views/jmm_tile.lef"
 gds = "build/jmm_tile/results/asap7/jmm_tile/base/6_final.gds"
-lib = { slow = "build/jmm_tile/views/jmm_tile_slow.lib", typical = "build/jmm_tile/views/jmm_tile_typical.lib", fast = "build/jmm_tile/views/jmm_tile_fast.lib" }
+lib = { slow = "$tile_views/jmm_tile_slow.lib", typical = "$tile_views/jmm_tile_typical.lib", fast = "$tile_views/jmm_tile_fast.lib" }
 
 # CROSSINGS
 [[crossing]]
