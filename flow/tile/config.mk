@@ -38,6 +38,7 @@ export PLACE_DENSITY = 0.70
 # CLOCK TREE
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TILE_ROOT)/flow/tile/cts_repair.tcl
+export CLOCK_BALANCE_TCL = $(TILE_ROOT)/flow/tile/cts_balance.tcl
 # Hold inside the tile reads a few ps worse in the top's flat timing than alone. A margin of
 # 15 ps doubled the hold buffers and gained 1 ps after extraction.
 export HOLD_SLACK_MARGIN = 10

@@ -3,6 +3,9 @@ set ::clock_tree_built 1
 read_sdc $::env(TILE_SDC)
 estimate_parasitics -placement
 
+source $::env(CLOCK_BALANCE_TCL)
+estimate_parasitics -placement
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -12,4 +12,5 @@ gui::set_display_controls "Misc/Scale bar" visible true
 gui::set_display_controls "Shape Types/Pins" visible true
 set die [[ord::get_db_block] getDieArea]
 set area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
-save_image -area $area -width 2000 $::env(TOP_IMAGE)
+set width [expr {[info exists ::env(TOP_IMAGE_WIDTH)] ? $::env(TOP_IMAGE_WIDTH) : 2000}]
+save_image -area $area -width $width $::env(TOP_IMAGE)
