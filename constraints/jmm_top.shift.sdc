@@ -19,14 +19,12 @@ set_disable_timing -from A1 -to Y [get_cells u_bridge_clock_mux.u_select]
 # PORT GROUPS
 set data_inputs [get_ports {op_tvalid op_tdata[*] wt_tvalid wt_tdata[*] wt_tdest[*] desc_tvalid desc_tdata[*] res_credit rst_n presetn scan_en test_mode scan_in[*]}]
 set data_outputs [get_ports {op_tready wt_tready desc_tready res_valid res_data[*] res_tag[*] res_eos res_last scan_out[*]}]
-set stream_outputs [get_ports {op_tready wt_tready desc_tready}]
 set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
 set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 $data_outputs
-set_load 4 $stream_outputs
 set_load 10 $apb_outputs
 
 # DERATES

@@ -81,6 +81,15 @@ something follows the table.
      - n/a
      - 4,763
      - :doc:`top-07-placed`
+   * - top 8
+     - placement
+     - -10.6 functional, -264.7 scan input of a tile
+     - -497.9
+     - n/a
+     - n/a
+     - n/a
+     - 5,573
+     - :doc:`top-08-rtl-fix`
 
 .. toctree::
    :hidden:
@@ -91,3 +100,4 @@ something follows the table.
    top-01-scan-enable
    top-02-hold-strips
    top-07-placed
+   top-08-rtl-fix

@@ -19,7 +19,7 @@ Targets
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 1.0 GHz, 30 ps uncertainty, 5% OCV | tile +17.0 ps (routed, extracted); top -79 ps placed before the RTL fix, RESULT_TOP_PLACE | signoff run jmm_tile; top run 7, top run 8 |
+| core clock, setup at SS 0.63 V 100 C | 1.0 GHz, 30 ps uncertainty, 5% OCV | tile +17.0 ps (routed, extracted); top placed: -10.6 ps on functional paths, -264.7 ps on a tile scan input (-79.2 ps before the RTL fix) | signoff run jmm_tile; top runs 7 and 8 |
 | hold at FF | 10 ps uncertainty | tile +6.8 ps; top not yet | signoff run jmm_tile |
 | throughput | at least 250 MACs per cycle | 256.00 | bench `test=workload` |
 | reduction latency, psum register to result port | at most 8 cycles | 8 on every path | `make check-latency` |
