@@ -7,7 +7,7 @@ TOP_SYNTH_NETLIST := $(CHECKS_ROOT)/build/jmm_top/results/asap7/jmm_top/base/1_2
 SRAM_MODELS := $(addprefix --macro-model $(CHECKS_ROOT)/tb/models/,fakeram7_64x256.sv fakeram_256x128.sv fakeregfile_32x46.sv)
 
 .PHONY: checks check-scan-tile check-scan-top check-xprop check-latency
-.PHONY: check-faults fault-scan-enable fault-scan-cut fault-xprop fault-latency
+.PHONY: check-faults fault-scan-enable fault-scan-cut fault-xprop fault-latency fault-supply
 
 checks: check-scan-tile check-scan-top check-xprop check-latency
 
@@ -29,7 +29,7 @@ check-latency:
 
 # FAULT DEMONSTRATIONS
 # Each check runs on a damaged copy under build/ and must fail for the damage's reason
-check-faults: fault-scan-enable fault-scan-cut fault-xprop fault-latency
+check-faults: fault-scan-enable fault-scan-cut fault-xprop fault-latency fault-supply
 
 fault-scan-enable:
 	@mkdir -p $(CHECKS_WORK)/fault_scan_enable
@@ -71,3 +71,13 @@ fault-latency:
 		echo "reduction_latency passed a ninth register stage"; exit 1; fi
 	cat $(CHECKS_WORK)/fault_latency/result.txt
 	grep -q '^CHECK reduction_latency jmm_top FAIL cycles 9' $(CHECKS_WORK)/fault_latency/result.txt
+
+fault-supply:
+	rm -rf $(CHECKS_WORK)/fault_supply
+	mkdir -p $(CHECKS_WORK)/fault_supply
+	cd $(CHECKS_ROOT) && PLACED_ODB=$(TILE_RESULTS)/3_place.odb OUT_ODB=$(CHECKS_WORK)/fault_supply/3_place.odb \
+		openroad -threads 1 -exit -no_init tests/faults/supply_cut.tcl > $(CHECKS_WORK)/fault_supply/cut.log
+	cd $(CHECKS_ROOT) && if TILE_CONFIG=flow/tile/config.mk FLOORPLAN_ODB=$(TILE_RESULTS)/2_floorplan.odb \
+		PLACED_ODB=$(CHECKS_WORK)/fault_supply/3_place.odb openroad -threads 1 -exit -no_init flow/tile/check_floorplan.tcl \
+		> $(CHECKS_WORK)/fault_supply/result.txt; then echo "tile-check passed a cell without power"; exit 1; fi
+	grep '^FAIL every supply pin on a supply net' $(CHECKS_WORK)/fault_supply/result.txt

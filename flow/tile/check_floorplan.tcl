@@ -199,6 +199,21 @@ foreach inst [$block getInsts] {
 }
 judge $scan_enable_ok "scan enable of every scan flop and clock gate from scan_en"
 
+# SUPPLY CONNECTIONS
+set unconnected 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+      incr unconnected
+      if {$unconnected <= 5} {
+        puts "  [$inst getName]/[[$iterm getMTerm] getName] is on no supply net"
+      }
+    }
+  }
+}
+judge [expr {$unconnected == 0}] "every supply pin on a supply net ($unconnected unconnected)"
+
 if {$failures > 0} {
   puts "Floorplan check: $failures failures"
   exit 1

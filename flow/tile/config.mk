@@ -34,6 +34,7 @@ export PDN_TCL = $(TILE_ROOT)/flow/tile/pdn.tcl
 # PLACEMENT
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TILE_ROOT)/flow/common/scan_stitch.tcl
 export PLACE_DENSITY = 0.70
+export POST_DETAIL_PLACE_TCL = $(TILE_ROOT)/flow/common/connect_supplies.tcl
 
 # CLOCK TREE
 export SKIP_CTS_REPAIR_TIMING = 1

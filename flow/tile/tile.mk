@@ -32,7 +32,7 @@ endef
 
 $(eval $(call tile_stamp,synth,SYNTHESIS,$(TILE_RTL) $(TILE_FLOW_SDC)))
 $(eval $(call tile_stamp,floorplan,FLOORPLAN,$(TILE_DIR)/pins.tcl $(TILE_DIR)/pdn.tcl $(TILE_PROJECT)/flow/common/scan_swap.tcl))
-$(eval $(call tile_stamp,place,PLACEMENT,$(TILE_PROJECT)/flow/common/scan_stitch.tcl))
+$(eval $(call tile_stamp,place,PLACEMENT,$(TILE_PROJECT)/flow/common/scan_stitch.tcl $(TILE_PROJECT)/flow/common/connect_supplies.tcl))
 $(eval $(call tile_stamp,cts,CLOCK_TREE,$(TILE_DIR)/cts_repair.tcl $(TILE_DIR)/cts_balance.tcl $(TILE_DIR)/parasitics.tcl $(TILE_FLOW_SDC)))
 $(eval $(call tile_stamp,route,ROUTING,))
 $(eval $(call tile_stamp,views,VIEWS,$(TILE_DIR)/write_views.tcl $(TILE_FLOW_SDC)))
