@@ -1,4 +1,3 @@
-# Willamette-JMM build and sign-off
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
 

@@ -1,8 +1,3 @@
-# Holds the tile to its floorplan and scan targets: starting utilization after the scan swap,
-# pins on the west edge on M4 grouped by function, supply pins on M5, routing up to M5, and
-# every register a scan flop on one of four chains from scan_in to scan_out.
-# Inputs: TILE_CONFIG (flow settings), FLOORPLAN_ODB and PLACED_ODB.
-
 set failures 0
 
 proc judge {ok message} {
