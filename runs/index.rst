@@ -54,6 +54,15 @@ something follows the table.
      - 0
      - 2,606
      - :doc:`tile-03-final`
+   * - tile 5
+     - sign-off
+     - +23.6
+     - 0
+     - +6.42
+     - 0
+     - 0
+     - 2,525
+     - :doc:`tile-05-signoff`
    * - top 1
      - placement (failed)
      - -1,693
@@ -97,6 +106,7 @@ something follows the table.
    tile-01-vt-mix
    tile-02-hold-allowance
    tile-03-final
+   tile-05-signoff
    top-01-scan-enable
    top-02-hold-strips
    top-07-placed
