@@ -25,7 +25,7 @@ lint:
 # CI
 # Function checks at both levels, the tile placed with its floorplan check and early sign-off, and the top
 # synthesized, placed and checked against views of the placed tile.
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_TOP_WORK := $(CURDIR)/build/ci/jmm_top
 CI_TILE_VIEWS := $(CURDIR)/build/jmm_tile/views_placed
 CI_TOP_RESULTS := $(CI_TOP_WORK)/results/asap7/jmm_top/base

@@ -26,6 +26,10 @@ is implemented.
 We kept 8 rows after the first synthesis. The tile synthesizes to 17,162 cells, close to the estimate of 20,000
 per tile, while a 4-row tile would come to about half of that.
 
+The RTL is frozen. It passes the bench, covers 100% of its lines and branches at both levels, and the placed
+top meets 1.0 GHz on its functional paths. A later RTL change needs a reason from a report, a review or a failing
+test, named in its commit.
+
 Arithmetic
 ----------
 
