@@ -28,7 +28,11 @@ set core_controls [get_ports {rst_n scan_en test_mode scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+# The hand-off timing views are written without a driver on the clock ports, which would add its delay to every arc
+if {![info exists ::env(TIMING_VIEW)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {clk pclk}]
+}
 set_load 4 $stream_outputs
 set_load 10 $result_outputs
 set_load 10 $apb_outputs

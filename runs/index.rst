@@ -26,7 +26,7 @@ something follows the table.
      - n/a
      - n/a
      - 2,146
-     - :doc:`tile-01-vt-mix`
+     - ``tile-01-vt-mix.rst``
    * - tile 2
      - CTS
      - +18.6
@@ -35,7 +35,7 @@ something follows the table.
      - n/a
      - n/a
      - 2,540
-     - :doc:`tile-02-hold-allowance`
+     - ``tile-02-hold-allowance.rst``
    * - tile 3
      - final
      - +21.6
@@ -44,7 +44,7 @@ something follows the table.
      - 0
      - 0
      - 2,545
-     - :doc:`tile-03-final`
+     - ``tile-03-final.rst``
    * - tile 4
      - final
      - +13.7
@@ -53,7 +53,7 @@ something follows the table.
      - 0
      - 0
      - 2,606
-     - :doc:`tile-03-final`
+     - ``tile-03-final.rst``
    * - tile 5
      - sign-off
      - +23.6
@@ -62,7 +62,7 @@ something follows the table.
      - 0
      - 0
      - 2,525
-     - :doc:`tile-05-signoff`
+     - ``tile-05-signoff.rst``
    * - top 1
      - placement (failed)
      - -1,693
@@ -71,7 +71,7 @@ something follows the table.
      - n/a
      - n/a
      - n/a
-     - :doc:`top-01-scan-enable`
+     - ``top-01-scan-enable.rst``
    * - top 2-5
      - placement
      - -31.6
@@ -80,7 +80,7 @@ something follows the table.
      - n/a
      - n/a
      - n/a
-     - :doc:`top-02-hold-strips`
+     - ``top-02-hold-strips.rst``
    * - top 7
      - placement, GR probe
      - -79.2 (GR -156.4)
@@ -89,8 +89,17 @@ something follows the table.
      - 0
      - n/a
      - 4,763
-     - :doc:`top-07-placed`
+     - ``top-07-placed.rst``
    * - top 8
+     - CTS (scratch, old RTL)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``top-08-scan-and-tree.rst``
+   * - top CI
      - placement
      - -10.6 functional, -264.7 scan input of a tile
      - -497.9
@@ -98,16 +107,23 @@ something follows the table.
      - n/a
      - n/a
      - 5,573
-     - :doc:`top-08-rtl-fix`
+     - ``top-ci-placement.rst``
+   * - top 9
+     - placement, CTS stopped
+     - 0 (worst +40.0)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 5,573
+     - ``top-08-scan-and-tree.rst``
+   * - top 10
+     - global route, repair running
+     - -56.5 after CTS, 0 after GR repair
+     - -694 after CTS
+     - -177.3 (FF, GR)
+     - 0
+     - n/a
+     - 6,190
+     - ``top-08-scan-and-tree.rst``
 
-.. toctree::
-   :hidden:
-
-   tile-01-vt-mix
-   tile-02-hold-allowance
-   tile-03-final
-   tile-05-signoff
-   top-01-scan-enable
-   top-02-hold-strips
-   top-07-placed
-   top-08-rtl-fix

@@ -79,12 +79,15 @@ export PLACE_DENSITY = 0.55
 # Routability mode kept reverting at 0.3 overflow and then diverged (GPL-0305); congestion is judged at global route
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(TOP_FLOW)/resize.tcl
 export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW)/detail_place.tcl
 export ENABLE_DPO = 0
 
 # CLOCK TREE AND REPAIR
 export HOLD_SLACK_MARGIN = 15
 export SKIP_CTS_REPAIR_TIMING = 1
+# Most registers sit behind clock gates, whose branches the builder keeps at similar depth
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -obstruction_aware -balance_levels
 export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 

@@ -2,15 +2,29 @@ source $::env(TOP_FLOW)/floorplan_util.tcl
 set block [ord::get_db_block]
 
 # SRAM CLOCKS
-# Each SRAM clock pin joins the leaf net of the register tree whose buffer stands nearest to it
+# Each SRAM clock pin joins the ungated leaf net of the register tree whose buffer stands nearest to it. A leaf is
+# ungated when the buffers above it lead back to the clk port without passing a clock gate.
+proc ungated {net} {
+  set clock_net [[[ord::get_db_block] findBTerm clk] getNet]
+  while {$net ne $clock_net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 1
+}
+
 set leaf_buffers {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
     continue
   }
-  set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
-  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    dict set leaf_buffers [$driver getInst] [$driver getNet]
+  set net [[$inst findITerm CLK] getNet]
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && ![dict exists $leaf_buffers [$driver getInst]] && [ungated $net]} {
+    dict set leaf_buffers [$driver getInst] $net
   }
 }
 foreach iterm $::sram_clock_pins {
@@ -30,18 +44,26 @@ foreach iterm $::sram_clock_pins {
     [[$iterm getMTerm] getName] [$best getName] [microns $best_distance]]
 }
 
+# CLOCK BALANCE
+# BUFx4 delay buffers, one at a time on the highest early nets, until every branch and tile is within 20 ps of the
+# latest leaf
+set_propagated_clock [all_clocks]
+source $::env(TOP_FLOW)/tile_clock.tcl
+report_tile_clock
+balance_clock 20 BUFx4_ASAP7_75t_L 12
+detailed_placement
+
 # PORT BUDGETS
-# Port delays count from the mean clock arrival of the built tree, so the constraints are read again
+# Port delays count from the mean clock arrival of the balanced tree, so the constraints are read again, once
 set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_DIR)/jmm_top.flow.sdc
 estimate_parasitics -placement
-
-# TILE CLOCK BALANCE
-source $::env(TOP_FLOW)/tile_clock.tcl
 report_tile_clock
-orfs_write_db $::env(RESULTS_DIR)/4_0_tree.odb
 
 # REPAIR
+# The kit's HB delay cells, which the platform's xp pattern keeps from use, give hold repair more delay per cell.
+# The APB paths need 300 ps of it, the clock uncertainty of pclk.
+unset_dont_use [get_lib_cells */HB*]
 repair_timing_helper
 detailed_placement
 check_placement -verbose

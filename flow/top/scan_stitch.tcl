@@ -34,10 +34,22 @@ proc insert_lockup {name clock input_net load_iterm} {
   [$latch findITerm Q] connect $output_net
   $load_iterm connect $output_net
 
-  set driver [$input_net getFirstOutput]
-  set from [expr {$driver eq "NULL" ? [pin_xy $load_iterm] : [pin_xy $driver]}]
-  set to [pin_xy $load_iterm]
-  $latch setLocation [expr {([lindex $from 0] + [lindex $to 0]) / 2}] [expr {([lindex $from 1] + [lindex $to 1]) / 2}]
+  # A latch into a tile starts just outside the tile's pin, any other halfway between its pins
+  lassign [pin_xy $load_iterm] x y
+  set load [$load_iterm getInst]
+  if {[[$load getMaster] isBlock]} {
+    set box [$load getBBox]
+    set gap [$block getDbUnitsPerMicron]
+    set x [expr {$x - [$box xMin] < [$box xMax] - $x ? [$box xMin] - $gap - [[$latch getMaster] getWidth] : [$box xMax] + $gap}]
+  } else {
+    set driver [$input_net getFirstOutput]
+    if {$driver ne "NULL"} {
+      lassign [pin_xy $driver] driver_x driver_y
+      set x [expr {($x + $driver_x) / 2}]
+      set y [expr {($y + $driver_y) / 2}]
+    }
+  }
+  $latch setLocation $x $y
   $latch setPlacementStatus PLACED
   return $output_net
 }
@@ -56,6 +68,35 @@ proc serpentine {entries} {
     lappend order [lindex $entry 2]
   }
   return $order
+}
+
+# The walk visits one clock gate's flops after another, so that neighbours on a chain share a branch of the tree
+# and their shift paths need no hold buffers. The gates are taken in the serpentine order of their centres.
+proc clock_source {inst} {
+  set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+  return [expr {$driver eq "NULL" ? "port" : [[$driver getInst] getName]}]
+}
+
+proc walk_by_gate {entries} {
+  set groups {}
+  foreach entry $entries {
+    dict lappend groups [clock_source [lindex $entry 2]] $entry
+  }
+  set centres {}
+  dict for {source members} $groups {
+    set x 0.0
+    set y 0.0
+    foreach entry $members {
+      set x [expr {$x + [lindex $entry 0] / double([llength $members])}]
+      set y [expr {$y + [lindex $entry 1] / double([llength $members])}]
+    }
+    lappend centres [list [expr {int($x)}] [expr {int($y)}] $source]
+  }
+  set walk {}
+  foreach source [serpentine $centres] {
+    lappend walk {*}[serpentine [dict get $groups $source]]
+  }
+  return $walk
 }
 
 proc stitch {previous flops} {
@@ -143,7 +184,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set tile_input [$first_tile findITerm "scan_in\[0\]"]
   set tile_target [pin_xy $tile_input]
 
-  set walk [serpentine [lindex $segments $chain]]
+  set walk [walk_by_gate [lindex $segments $chain]]
   if {[distance [inst_xy [lindex $walk 0]] $tile_target] < [distance [inst_xy [lindex $walk end]] $tile_target]} {
     set walk [lreverse $walk]
   }
@@ -153,7 +194,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set lockups 0
   set bridge_count 0
   if {$chain == $bridge_chain && [llength $bridge_flops] > 0} {
-    set bridge_walk [serpentine $bridge_flops]
+    set bridge_walk [walk_by_gate $bridge_flops]
     set bridge_count [llength $bridge_walk]
     set previous [stitch $previous $bridge_walk]
     set bridge_clock [[[lindex $bridge_walk end] findITerm CLK] getNet]

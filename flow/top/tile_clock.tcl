@@ -1,3 +1,5 @@
+# Clock arrival procedures, the same that the constraints read
+source /opt/signoff/sdc.tcl
 source $::env(TOP_FLOW)/floorplan_util.tcl
 
 # Clock insertion inside the tile at one corner, midway between the earliest and the latest register, from
@@ -8,8 +10,8 @@ proc tile_insertion {liberty} {
   close $handle
   set times {}
   foreach kind {min max} {
-    if {![regexp "timing_type : ${kind}_clock_tree_path;\\s*cell_rise\\(scalar\\) \\{\\s*values\\(\"(\[0-9.\]+)\"\\)" \
-      $text -> time]} {
+    set pattern "timing_type : ${kind}_clock_tree_path;\\s*cell_rise\\(scalar\\)\\s*.\\s*values\\(\"(\[0-9.\]+)\"\\)"
+    if {![regexp $pattern $text -> time]} {
       utl::error FLW 30 "no ${kind}_clock_tree_path in $liberty"
     }
     lappend times $time
@@ -17,32 +19,194 @@ proc tile_insertion {liberty} {
   return [expr {([lindex $times 0] + [lindex $times 1]) / 2.0}]
 }
 
-# Top registers' mean arrival against the arrival at the tile registers (clock pin plus the tile's own
-# insertion), in ps for each corner
-proc report_tile_clock {} {
-  set insertion [dict create slow [tile_insertion $::env(TILE_LIB_SLOW)] fast [tile_insertion $::env(TILE_LIB_FAST)]]
-  lassign [::clock_arrival::measure clk] name pins means
-  set spread {}
-  dict for {pin corners} $pins {
+proc tile_insertions {} {
+  return [dict create slow [tile_insertion $::env(TILE_LIB_SLOW)] fast [tile_insertion $::env(TILE_LIB_FAST)]]
+}
+
+# Arrival at a clock pin in ps at each corner
+proc pin_arrival {pin} {
+  set times [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise 1]
+  return [dict map {corner time} [dict get $times clk] {expr {$time * 1e12}}]
+}
+
+# CLOCK SINKS
+# {leaf net {corner ps}}: the mean arrival of the top registers on each net that clocks them directly, and
+# {tile {corner ps}}: the arrival at each tile's registers, its clock pin plus the tile's own insertion
+proc leaf_arrivals {} {
+  set sums {}
+  set counts {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    set net [$pin net]
     dict for {corner time} $corners {
-      dict lappend spread $corner [expr {$time * 1e12}]
+      dict set sums $net $corner [expr {([dict exists $sums $net $corner] ? [dict get $sums $net $corner] : 0.0) + $time * 1e12}]
+    }
+    dict incr counts $net
+  }
+  return [dict map {net corners} $sums {dict map {corner sum} $corners {expr {$sum / [dict get $counts $net]}}}]
+}
+
+proc tile_arrivals {} {
+  set insertion [tile_insertions]
+  set found {}
+  foreach inst [insts_of jmm_tile] {
+    dict for {corner time} [pin_arrival "[$inst getName]/clk"] {
+      dict set found $inst $corner [expr {$time + [dict get $insertion $corner]}]
     }
   }
-  set tile_arrivals {}
-  foreach inst [insts_of jmm_tile] {
-    set vertex [lindex [[get_pins "[$inst getName]/clk"] vertices] 0]
-    set times [::clock_arrival::at_vertex $vertex rise 1]
-    dict for {corner time} [dict get $times clk] {
-      dict lappend tile_arrivals $corner [expr {$time * 1e12 + [dict get $insertion $corner]}]
+  return $found
+}
+
+proc spread {values} {
+  set low [tcl::mathfunc::min {*}$values]
+  set high [tcl::mathfunc::max {*}$values]
+  return [format "%.1f to %.1f ps (%.1f)" $low $high [expr {$high - $low}]]
+}
+
+# Top registers against tile registers at each corner
+proc report_tile_clock {} {
+  lassign [::clock_arrival::measure clk] name pins means
+  set registers {}
+  dict for {pin corners} $pins {
+    dict for {corner time} $corners {
+      dict lappend registers $corner [expr {$time * 1e12}]
+    }
+  }
+  set tiles {}
+  dict for {inst corners} [tile_arrivals] {
+    dict for {corner time} $corners {
+      dict lappend tiles $corner $time
     }
   }
   dict for {corner mean} $means {
-    set top [dict get $spread $corner]
-    set tiles [dict get $tile_arrivals $corner]
-    set tile_mean [expr {[tcl::mathop::+ {*}$tiles] / [llength $tiles]}]
-    puts [format "TILE CLOCK %s: top registers %.1f to %.1f ps (mean %.1f), tile registers %.1f to %.1f ps (mean %.1f, insertion %.1f), tile mean - top mean %.1f ps" \
-      $corner [tcl::mathfunc::min {*}$top] [tcl::mathfunc::max {*}$top] [expr {$mean * 1e12}] \
-      [tcl::mathfunc::min {*}$tiles] [tcl::mathfunc::max {*}$tiles] $tile_mean [dict get $insertion $corner] \
+    set tile_times [dict get $tiles $corner]
+    set tile_mean [expr {[tcl::mathop::+ {*}$tile_times] / [llength $tile_times]}]
+    puts [format "TILE CLOCK %s: top registers %s mean %.1f, tile registers %s mean %.1f, tile mean - top mean %.1f ps" \
+      $corner [spread [dict get $registers $corner]] [expr {$mean * 1e12}] [spread $tile_times] $tile_mean \
       [expr {$tile_mean - $mean * 1e12}]]
+  }
+}
+
+# BALANCE
+# The tree builder balances gated branches and the tiles' insertion only coarsely. The tree is walked from the
+# root, and each net whose sinks are all early at the slow corner gets delay buffers ahead of its loads, as many as
+# its latest sink allows, so that one chain high in the tree serves a whole branch. A tile counts with its own
+# insertion, so its registers meet the top's, and an early tile on a shared net gets a chain of its own.
+set ::clock_delay_count 0
+
+# Puts count buffers in series between a net's driver and the given loads, all of them by default
+proc delay_loads {net count cell {loads {}}} {
+  if {![llength $loads]} {
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+  }
+  for {set step 0} {$step < $count} {incr step} {
+    set driver [sta::sta_to_db_pin [lindex [sta::net_driver_pins $net] 0]]
+    lassign [$driver getAvgXY] found x y
+    set name clkdelay_[incr ::clock_delay_count]
+    insert_buffer -buffer_cell $cell -load_pins $loads -location [list [microns $x] [microns $y]] \
+      -buffer_name $name -net_name $name
+    set net [get_nets -of_objects [lindex $loads 0]]
+  }
+  return $count
+}
+
+# Arrival of each clock sink at the slow corner, by pin name: top registers and tiles (with their insertion)
+proc sink_arrivals {} {
+  set found {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    dict set found [get_full_name $pin] [expr {[dict get $corners slow] * 1e12}]
+  }
+  set insertion [dict get [tile_insertions] slow]
+  foreach inst [insts_of jmm_tile] {
+    set pin [get_pins "[$inst getName]/clk"]
+    dict set found [get_full_name $pin] [expr {[dict get [pin_arrival $pin] slow] + $insertion}]
+  }
+  return $found
+}
+
+# Clock cells pass the tree on; every other load on a clock net is a sink
+proc clock_cell {pin} {
+  set cells [get_cells -of_objects $pin]
+  if {![llength $cells] || [get_property $pin direction] ne "input"} {
+    return 0
+  }
+  return [regexp {^(BUF|INV|ICG)} [get_property $cells ref_name]]
+}
+
+# Net driven by the clock cell of an input pin, empty when its output is open
+proc output_net {pin} {
+  set outputs [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"]
+  if {![llength $outputs]} {
+    return ""
+  }
+  set net [get_nets -quiet -of_objects $outputs]
+  return [expr {$net eq "NULL" ? "" : $net}]
+}
+
+proc latest_below {net arrivals} {
+  if {![llength $net]} {
+    return ""
+  }
+  set key [get_full_name $net]
+  if {[dict exists $::clock_latest $key]} {
+    return [dict get $::clock_latest $key]
+  }
+  set latest ""
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    if {[clock_cell $pin]} {
+      set below [latest_below [output_net $pin] $arrivals]
+    } elseif {[dict exists $arrivals [get_full_name $pin]]} {
+      set below [dict get $arrivals [get_full_name $pin]]
+    } else {
+      continue
+    }
+    if {$below ne "" && ($latest eq "" || $below > $latest)} {
+      set latest $below
+    }
+  }
+  dict set ::clock_latest $key $latest
+  return $latest
+}
+
+# One buffer on the highest nets that are early by more than the threshold, then the tree is timed again
+proc balance_net {net arrivals target threshold cell} {
+  if {![llength $net]} {
+    return 0
+  }
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  set latest [latest_below $net $arrivals]
+  if {$latest eq ""} {
+    return 0
+  }
+  if {$target - $latest > $threshold} {
+    return [delay_loads $net 1 $cell $loads]
+  }
+  set inserted 0
+  foreach pin $loads {
+    if {[clock_cell $pin]} {
+      incr inserted [balance_net [output_net $pin] $arrivals $target $threshold $cell]
+    } elseif {[string match */clk [get_full_name $pin]] && [dict exists $arrivals [get_full_name $pin]]} {
+      if {$target - [dict get $arrivals [get_full_name $pin]] > $threshold} {
+        incr inserted [delay_loads $net 1 $cell [list $pin]]
+      }
+    }
+  }
+  return $inserted
+}
+
+proc balance_clock {threshold cell rounds} {
+  set root [get_nets [[[[ord::get_db_block] findBTerm clk] getNet] getName]]
+  set target ""
+  for {set round 0} {$round < $rounds} {incr round} {
+    estimate_parasitics -placement
+    set arrivals [sink_arrivals]
+    set ::clock_latest {}
+    if {$target eq ""} {
+      set target [tcl::mathfunc::max {*}[dict values [dict map {net corners} [leaf_arrivals] {dict get $corners slow}]]]
+    }
+    set inserted [balance_net $root $arrivals $target $threshold $cell]
+    puts [format "Clock balance round %d: target %.1f ps at the slow corner, %d delay buffers" $round $target $inserted]
+    if {$inserted == 0} {
+      break
+    }
   }
 }

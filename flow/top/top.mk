@@ -32,7 +32,7 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(addprefix $(TOP_DIR
   pins.tcl pdn.tcl scan_swap.tcl parasitics.tcl)
 	$(TOP_ORFS) do-floorplan
 
-$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(addprefix $(TOP_DIR)/,scan_stitch.tcl detail_place.tcl)
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(addprefix $(TOP_DIR)/,scan_stitch.tcl resize.tcl detail_place.tcl)
 	$(TOP_ORFS) do-place
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(addprefix $(TOP_DIR)/,pre_cts.tcl post_cts.tcl tile_clock.tcl)
@@ -82,6 +82,7 @@ top-check-floorplan: $(TOP_RESULTS)/3_place.odb
 TOP_STAGE ?= 6_final
 top-image: $(TOP_RESULTS)/$(TOP_STAGE).odb
 	QT_QPA_PLATFORM=offscreen TOP_ODB=$< TOP_IMAGE=$(TOP_WORK)/jmm_top_$(TOP_STAGE).png \
+	  $(if $(filter 5_% 6_%,$(TOP_STAGE)),TOP_IMAGE_ROUTED=1) \
 	  taskset -c $(TOP_CPUS) openroad -gui -no_splash -exit $(TOP_DIR)/image.tcl
 
 top-clean:

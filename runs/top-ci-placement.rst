@@ -1,8 +1,8 @@
-Top run 8: placed after the RTL fix
-===================================
+CI placement of the top after the RTL fix
+=========================================
 
-Run 8 is the placement that ``make ci`` makes: the top with the reload and scale paths cut in the RTL (see
-:doc:`top-07-placed`), the top's own scan chains stitched, against views of the placed tile. It ran in
+This is the placement that ``make ci`` makes: the top with the reload and scale paths cut in the RTL (see
+``top-07-placed.rst``), the top's own scan chains stitched, against views of the placed tile. It ran in
 ``build/ci/jmm_top`` with 4 threads.
 
 ::
