@@ -1,7 +1,8 @@
 Tile runs 3 and 4: routed tile
 ==============================
 
-Run 3 took the resized tile to GDS. Run 4 repeated the whole chain from the floorplan with a hold margin of
+Run 3 took the resized tile to GDS. After placement, with ideal clocks and the scan flops, clock gates, 5%
+derates and 30 ps of uncertainty in, it read setup WNS +49.9 ps at SS and TNS 0. Run 4 repeated the whole chain from the floorplan with a hold margin of
 15 ps in place of 10.
 
 .. list-table::
