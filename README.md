@@ -23,14 +23,14 @@ Targets
 | hold | at FF, 10 ps uncertainty | tile +6.4 ps; top after the clock tree -163 ps | tile run 5; top run 10 |
 | throughput | at least 250 MACs per cycle | 256.00 | bench `test=workload` |
 | reduction latency, psum register to result port | at most 8 cycles | 8 on every path | `make check-latency` |
-| SLVT share | at most 32% of cells | tile 0.4%, top 4.0% placed, whole 0.75% | `make check-vt` |
+| SLVT share | at most 32% of cells | tile 0.41%, top 3.41% after the clock tree, whole 0.79% | `make check-vt` on tile run 5 and top run 10 |
 | static IR drop per rail | 3% (top 2.5%, tile 0.5%) | tile 0.36%; top open | tile run 5 |
 | tile starting utilization | 62% | 61.99% after the scan swap | `make tile-check` |
 | channels between tiles | at most 8 um | 7.992 um and 7.902 um | `make top-check-floorplan` |
 | outline | about 1.4:1, wide | 384.57 x 268.84 um, 1.430:1 | `make top-check-floorplan` |
 | clock skew at SS | 25 ps inside a level, 40 ps across | tile 16.8 ps; top registers 178.5 ps after the clock tree, tile mean 4.3 ps from the top's | tile run 5; top run 10 |
 | scan | 4 chains per tile, 8 at the top | tile: 4 chains of 572 or 573 flops, shift passes | `make check-scan-tile` |
-| cells | about 337,000 | 18,796 x 16 tiles + 30,692 top = 331,428 placed | tile run 5; top run 7 |
+| cells | about 337,000 | 343,783 with the top's clock tree and hold cells (tiles 18,796 each placed) | `make check-vt` on tile run 5 and top run 10 |
 | routing layers | tile M1-M5; top M1-M7, M8-M9 power | tile M2-M5; top M2-M7 signal, M8/M9 mesh | `make tile-check`, `make top-check-floorplan` |
 | power, sustained workload | not specified | 12.12 mW per tile | tile run 5 |
 
