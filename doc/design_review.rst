@@ -100,12 +100,13 @@ the project's own checks by their ``make`` target, and the sign-off command's ch
        beat}, so slots n and n+32 would overwrite each other.
      - high
      - The plan uses {slot[5:1], beat} throughout.
-     - ``test=segments``, all 64 slots filled before any release
+     - ``test=segments``, all 64 slots filled before any release, and a check of each slot bit for aliasing
    * - DR13
      - The top's IR analysis had no power for the sixteen tiles, so it read low.
      - medium
      - Each hardened tile's power from its own run is applied at its supply pins in the top's analysis.
-     - signoff's ir check at the top
+     - signoff's ir check at the top, and ``make check-ir-total``, which fails if either level's drop is
+       missing
    * - DR14
      - Credits returned just after ``rst_n`` rises can arrive while the counter is still in reset and be lost.
      - medium
