@@ -86,8 +86,8 @@ export ENABLE_DPO = 0
 # CLOCK TREE AND REPAIR
 export HOLD_SLACK_MARGIN = 15
 export SKIP_CTS_REPAIR_TIMING = 1
-# Most registers sit behind clock gates, whose branches the builder keeps at similar depth
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -obstruction_aware -balance_levels
+# Gated branches and the tiles are balanced after the tree by tile_clock.tcl (-balance_levels is obsolete here)
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -obstruction_aware
 export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 

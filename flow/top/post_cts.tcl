@@ -45,13 +45,14 @@ foreach iterm $::sram_clock_pins {
 }
 
 # CLOCK BALANCE
-# BUFx4 delay buffers, one at a time on the highest early nets, until every branch and tile is within 20 ps of the
-# latest leaf
+# BUFx24 delay buffers, about 18 ps each at the slow corner, on the highest early nets until every branch, group
+# of early registers and tile is within 6 ps of the latest leaf
 set_propagated_clock [all_clocks]
 source $::env(TOP_FLOW)/tile_clock.tcl
 report_tile_clock
-balance_clock 20 BUFx4_ASAP7_75t_L 12
-detailed_placement
+balance_clock 6 18 BUFx24_ASAP7_75t_L 20
+estimate_parasitics -placement
+report_tile_clock
 
 # PORT BUDGETS
 # Port delays count from the mean clock arrival of the balanced tree, so the constraints are read again, once

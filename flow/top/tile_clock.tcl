@@ -30,12 +30,15 @@ proc pin_arrival {pin} {
 }
 
 # CLOCK SINKS
-# {leaf net {corner ps}}: the mean arrival of the top registers on each net that clocks them directly, and
+# {leaf net {corner ps}}: the mean arrival of the top flip-flops on each net that clocks them directly, and
 # {tile {corner ps}}: the arrival at each tile's registers, its clock pin plus the tile's own insertion
 proc leaf_arrivals {} {
   set sums {}
   set counts {}
   dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    if {[lockup_latch $pin]} {
+      continue
+    }
     set net [$pin net]
     dict for {corner time} $corners {
       dict set sums $net $corner [expr {([dict exists $sums $net $corner] ? [dict get $sums $net $corner] : 0.0) + $time * 1e12}]
@@ -66,9 +69,14 @@ proc spread {values} {
 proc report_tile_clock {} {
   lassign [::clock_arrival::measure clk] name pins means
   set registers {}
+  set latches {}
   dict for {pin corners} $pins {
     dict for {corner time} $corners {
-      dict lappend registers $corner [expr {$time * 1e12}]
+      if {[lockup_latch $pin]} {
+        dict lappend latches $corner [expr {$time * 1e12}]
+      } else {
+        dict lappend registers $corner [expr {$time * 1e12}]
+      }
     }
   }
   set tiles {}
@@ -83,24 +91,40 @@ proc report_tile_clock {} {
     puts [format "TILE CLOCK %s: top registers %s mean %.1f, tile registers %s mean %.1f, tile mean - top mean %.1f ps" \
       $corner [spread [dict get $registers $corner]] [expr {$mean * 1e12}] [spread $tile_times] $tile_mean \
       [expr {$tile_mean - $mean * 1e12}]]
+    if {[dict exists $latches $corner]} {
+      puts [format "TILE CLOCK %s: lockup latches %s" $corner [spread [dict get $latches $corner]]]
+    }
   }
 }
 
 # BALANCE
 # The tree builder balances gated branches and the tiles' insertion only coarsely. The tree is walked from the
-# root, and each net whose sinks are all early at the slow corner gets delay buffers ahead of its loads, as many as
-# its latest sink allows, so that one chain high in the tree serves a whole branch. A tile counts with its own
-# insertion, so its registers meet the top's, and an early tile on a shared net gets a chain of its own.
+# root at the slow corner: a net whose sinks below are all early gets delay buffers ahead of all its loads, so that
+# one chain high in the tree serves a whole branch, and the early sinks of a net with late ones get a buffer of
+# their own. A tile counts with its own insertion, so its registers meet the top's. The scan lockup latches pass
+# data on the low phase and set no target.
 set ::clock_delay_count 0
 
-# Puts count buffers in series between a net's driver and the given loads, all of them by default
+# Puts count buffers in series between a net's driver and the given loads, all of them by default. They stand at
+# the driver, whose place is legal, and a group of registers split from their net gets its buffer at its centre.
 proc delay_loads {net count cell {loads {}}} {
+  set all [get_pins -of_objects $net -filter "direction == input"]
   if {![llength $loads]} {
-    set loads [get_pins -of_objects $net -filter "direction == input"]
+    set loads $all
   }
-  for {set step 0} {$step < $count} {incr step} {
+  if {[llength $loads] == [llength $all]} {
     set driver [sta::sta_to_db_pin [lindex [sta::net_driver_pins $net] 0]]
     lassign [$driver getAvgXY] found x y
+  } else {
+    set x 0
+    set y 0
+    foreach load $loads {
+      lassign [[sta::sta_to_db_pin $load] getAvgXY] found load_x load_y
+      set x [expr {$x + $load_x / double([llength $loads])}]
+      set y [expr {$y + $load_y / double([llength $loads])}]
+    }
+  }
+  for {set step 0} {$step < $count} {incr step} {
     set name clkdelay_[incr ::clock_delay_count]
     insert_buffer -buffer_cell $cell -load_pins $loads -location [list [microns $x] [microns $y]] \
       -buffer_name $name -net_name $name
@@ -109,11 +133,17 @@ proc delay_loads {net count cell {loads {}}} {
   return $count
 }
 
+proc lockup_latch {pin} {
+  return [string match DLL* [get_property [get_cells -of_objects [get_pins $pin]] ref_name]]
+}
+
 # Arrival of each clock sink at the slow corner, by pin name: top registers and tiles (with their insertion)
 proc sink_arrivals {} {
   set found {}
   dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
-    dict set found [get_full_name $pin] [expr {[dict get $corners slow] * 1e12}]
+    if {![lockup_latch $pin]} {
+      dict set found [get_full_name $pin] [expr {[dict get $corners slow] * 1e12}]
+    }
   }
   set insertion [dict get [tile_insertions] slow]
   foreach inst [insts_of jmm_tile] {
@@ -167,8 +197,14 @@ proc latest_below {net arrivals} {
   return $latest
 }
 
-# One buffer on the highest nets that are early by more than the threshold, then the tree is timed again
-proc balance_net {net arrivals target threshold cell} {
+# Buffers for a need in ps: one per step, at most three in a round, so that the tree is timed again before more
+proc delay_count {need step} {
+  return [expr {min(3, max(1, int($need / $step)))}]
+}
+
+# Delay on the highest nets whose sinks are all early by more than the threshold, and on the early sinks of nets
+# that also have late ones
+proc balance_net {net arrivals target threshold step cell} {
   if {![llength $net]} {
     return 0
   }
@@ -178,35 +214,56 @@ proc balance_net {net arrivals target threshold cell} {
     return 0
   }
   if {$target - $latest > $threshold} {
-    return [delay_loads $net 1 $cell $loads]
+    return [delay_loads $net [delay_count [expr {$target - $latest}] $step] $cell $loads]
   }
   set inserted 0
+  set early {}
+  set early_latest ""
   foreach pin $loads {
     if {[clock_cell $pin]} {
-      incr inserted [balance_net [output_net $pin] $arrivals $target $threshold $cell]
-    } elseif {[string match */clk [get_full_name $pin]] && [dict exists $arrivals [get_full_name $pin]]} {
-      if {$target - [dict get $arrivals [get_full_name $pin]] > $threshold} {
-        incr inserted [delay_loads $net 1 $cell [list $pin]]
+      incr inserted [balance_net [output_net $pin] $arrivals $target $threshold $step $cell]
+    } elseif {[dict exists $arrivals [get_full_name $pin]]} {
+      set time [dict get $arrivals [get_full_name $pin]]
+      if {$target - $time > $threshold} {
+        lappend early $pin
+        if {$early_latest eq "" || $time > $early_latest} {
+          set early_latest $time
+        }
       }
     }
+  }
+  if {[llength $early]} {
+    incr inserted [delay_loads $net [delay_count [expr {$target - $early_latest}] $step] $cell $early]
   }
   return $inserted
 }
 
-proc balance_clock {threshold cell rounds} {
-  set root [get_nets [[[[ord::get_db_block] findBTerm clk] getNet] getName]]
+# The target is the latest mean of a leaf net's registers or of a tile's registers
+proc balance_target {} {
+  set times [dict values [dict map {net corners} [leaf_arrivals] {dict get $corners slow}]]
+  dict for {inst corners} [tile_arrivals] {
+    lappend times [dict get $corners slow]
+  }
+  return [tcl::mathfunc::max {*}$times]
+}
+
+# Balances to the latest leaf, legalizing each round's buffers before the tree is timed again, so that the moves
+# of legalization are seen and mended by the next round
+proc balance_clock {threshold step cell rounds} {
   set target ""
+  set root [get_nets [[[[ord::get_db_block] findBTerm clk] getNet] getName]]
   for {set round 0} {$round < $rounds} {incr round} {
     estimate_parasitics -placement
     set arrivals [sink_arrivals]
     set ::clock_latest {}
     if {$target eq ""} {
-      set target [tcl::mathfunc::max {*}[dict values [dict map {net corners} [leaf_arrivals] {dict get $corners slow}]]]
+      set target [balance_target]
     }
-    set inserted [balance_net $root $arrivals $target $threshold $cell]
+    set inserted [balance_net $root $arrivals $target $threshold $step $cell]
     puts [format "Clock balance round %d: target %.1f ps at the slow corner, %d delay buffers" $round $target $inserted]
     if {$inserted == 0} {
       break
     }
+    detailed_placement
   }
 }
