@@ -28,11 +28,4 @@ foreach master_name {fakeram7_64x256 fakeram_256x128 fakeregfile_32x46} {
 }
 puts "Clock pins of SRAMs held off the tree: [llength $::sram_clock_pins]"
 
-# LEGALIZER REACH
-# A gated branch of the tree can have sinks on both sides of a tile, and the builder then leaves its buffer on the
-# tile's top edge, outside every row and beyond the legalizer's default reach of 500 sites and 100 rows. The
-# legalization of this step may move cells further.
-rename ::detailed_placement ::detailed_placement_near
-proc ::detailed_placement {args} {
-  ::detailed_placement_near -max_displacement {2000 400} {*}$args
-}
+source $::env(TOP_FLOW)/legalizer.tcl
