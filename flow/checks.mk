@@ -7,7 +7,7 @@ TOP_SYNTH_NETLIST := $(CHECKS_ROOT)/build/jmm_top/results/asap7/jmm_top/base/1_2
 SRAM_MODELS := $(addprefix --macro-model $(CHECKS_ROOT)/tb/models/,fakeram7_64x256.sv fakeram_256x128.sv fakeregfile_32x46.sv)
 
 .PHONY: checks check-scan-tile check-scan-top check-xprop check-latency
-.PHONY: check-faults fault-scan-enable fault-scan-cut fault-xprop fault-latency fault-supply
+.PHONY: check-faults fault-scan-enable fault-scan-cut fault-scan-period fault-scan-mode fault-xprop fault-latency fault-supply
 
 checks: check-scan-tile check-scan-top check-xprop check-latency
 
@@ -29,7 +29,7 @@ check-latency:
 
 # FAULT DEMONSTRATIONS
 # Each check runs on a damaged copy under build/ and must fail for the damage's reason
-check-faults: fault-scan-enable fault-scan-cut fault-xprop fault-latency fault-supply
+check-faults: fault-scan-enable fault-scan-cut fault-scan-period fault-scan-mode fault-xprop fault-latency fault-supply
 
 fault-scan-enable:
 	@mkdir -p $(CHECKS_WORK)/fault_scan_enable
@@ -50,6 +50,23 @@ fault-scan-cut:
 		echo "scan_shift passed a cut chain"; exit 1; fi
 	cat $(CHECKS_WORK)/fault_scan_cut/result.txt
 	grep -q '^CHECK scan_shift jmm_tile FAIL .* reaches nothing' $(CHECKS_WORK)/fault_scan_cut/result.txt
+
+# The stimulus is damaged instead of the netlist: shift at the functional 1 ns, and scan_en raised before test_mode
+fault-scan-period:
+	@mkdir -p $(CHECKS_WORK)/fault_scan_period
+	cd $(CHECKS_ROOT) && if $(CHECKS_PYTHON) scripts/scan_shift.py --level jmm_tile --netlist $(TILE_FINAL_NETLIST) \
+		--work $(CHECKS_WORK)/fault_scan_period --fault fast-clock > $(CHECKS_WORK)/fault_scan_period/result.txt; then \
+		echo "scan_shift passed a 1 ns shift clock"; exit 1; fi
+	cat $(CHECKS_WORK)/fault_scan_period/result.txt
+	grep -q '^CHECK scan_shift jmm_tile FAIL .* shift_period [1-9][0-9]* of ' $(CHECKS_WORK)/fault_scan_period/result.txt
+
+fault-scan-mode:
+	@mkdir -p $(CHECKS_WORK)/fault_scan_mode
+	cd $(CHECKS_ROOT) && if $(CHECKS_PYTHON) scripts/scan_shift.py --level jmm_tile --netlist $(TILE_FINAL_NETLIST) \
+		--work $(CHECKS_WORK)/fault_scan_mode --fault scan-enable-outside-test-mode > $(CHECKS_WORK)/fault_scan_mode/result.txt; then \
+		echo "scan_shift passed scan_en raised with test_mode low"; exit 1; fi
+	cat $(CHECKS_WORK)/fault_scan_mode/result.txt
+	grep -q '^CHECK scan_shift jmm_tile FAIL .* test_mode_only [1-9][0-9]* of .* first scan_en at ' $(CHECKS_WORK)/fault_scan_mode/result.txt
 
 fault-xprop:
 	rm -rf $(CHECKS_WORK)/fault_xprop

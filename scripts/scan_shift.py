@@ -17,7 +17,11 @@ INVERTING_PREFIXES = ("INV", "CKINV")
 LATCH_PREFIXES = ("DLL", "DHL")
 SETTLE_CYCLES = 128
 PERIOD_NS = 10
+FUNCTIONAL_PERIOD_NS = 1
+RISE_WINDOW_NS = 10  # ten 1 ns cycles from a rising launching edge
+FALL_WINDOW_NS = 4.5  # five 1 ns cycles from a falling one, launched by a lockup latch
 FLOP_DELAY_NS = 0.02
+FAULTS = ("fast-clock", "scan-enable-outside-test-mode")
 
 
 def fail(level, message):
@@ -185,7 +189,19 @@ def scan_flops(levels, name):
 
 
 # HARNESS
-def write_harness(path, module, lengths, inversions, seed):
+def tile_scan_inputs(levels, name):
+    # The flow's multicycle paths end at the tiles' scan_in pins: the level's own port, or each tile's pins in the top
+    if name == "jmm_tile":
+        return [("scan_in", "scan_in", 1)]
+    watched = []
+    for cell, instance, pins in levels[name].module.instances:
+        if cell in levels and "scan_in" in pins:
+            label = instance.lstrip("\\")
+            watched.append((f"{label}/scan_in", f"u_dut.{instance} .scan_in", 0))
+    return watched
+
+
+def write_harness(path, module, lengths, inversions, seed, watched, period, fault):
     chains = len(lengths)
     cycles = max(lengths) + SETTLE_CYCLES
     generator = random.Random(seed)
@@ -193,43 +209,141 @@ def write_harness(path, module, lengths, inversions, seed):
     connections = []
     for port in module.ports:
         direction = module.direction[port]
-        if port == "scan_in":
-            value = "scan_in"
-        elif port == "scan_out":
-            value = "scan_out"
-        elif port == "clk":
-            value = "clk"
-        elif port in ("scan_en", "test_mode", "rst_n", "presetn"):
+        if port in ("scan_in", "scan_out", "clk", "scan_en", "test_mode"):
+            value = port
+        elif port in ("rst_n", "presetn"):
             value = "1'b1"
         elif direction == "input":
             value = "'0"
         else:
             value = ""
         connections.append(f"    .{port}({value})")
+    first_enable = "scan_en" if fault == "scan-enable-outside-test-mode" else "test_mode"
+    second_enable = "test_mode" if fault == "scan-enable-outside-test-mode" else "scan_en"
+    watchers = []
+    for label, reference, from_port in watched:
+        watchers += [
+            f"  always @({reference}) begin",
+            f"    note_input_change(\"{label}\", 1'b{from_port});",
+            "  end",
+            "",
+        ]
     lines = [
         "`timescale 1ns/1ps",
         "module scan_shift_tb;",
         f"  localparam int CHAINS = {chains};",
         f"  localparam int CYCLES = {cycles};",
+        f"  localparam realtime PERIOD = {period:g};",
+        f"  localparam realtime RISE_WINDOW = {RISE_WINDOW_NS:g};",
+        f"  localparam realtime FALL_WINDOW = {FALL_WINDOW_NS:g};",
         "",
         "  int length [CHAINS];",
         "  logic invert [CHAINS];",
         "  logic [CYCLES-1:0] pattern [CHAINS];",
         "  logic clk = 1'b0;",
+        "  logic test_mode = 1'b0;",
+        "  logic scan_en = 1'b0;",
         "  logic [CHAINS-1:0] scan_in = '0;",
         "  wire [CHAINS-1:0] scan_out;",
         "  int errors [CHAINS];",
         "  int unknowns [CHAINS];",
         "  int first_error [CHAINS];",
         "",
-        f"  always #{PERIOD_NS // 2} clk = ~clk;",
+        "  always #(PERIOD / 2) clk = ~clk;",
         "",
         f"  {module.name} u_dut (",
         ",\n".join(connections),
         "  );",
         "",
+        "  // TEST MODE ONLY",
+        "  // The flow's multicycle paths from scan_en and to the tiles' scan_in pins rely on both changing only in test mode",
+        "  int mode_changes = 0;",
+        "  int mode_violations = 0;",
+        "  string mode_first = \"none\";",
+        "",
+        "  task automatic note_mode(input string name);",
+        "    mode_changes++;",
+        "    if (test_mode !== 1'b1) begin",
+        "      mode_violations++;",
+        "      if (mode_violations == 1) begin",
+        "        mode_first = $sformatf(\"%s at %0.3f ns\", name, $realtime);",
+        "      end",
+        "    end",
+        "  endtask",
+        "",
+        "  // SHIFT PERIOD",
+        "  // Ten 1 ns cycles let the flow capture 10 ns after a rising launching edge, five cycles 4.5 ns after a falling one, and shift must not capture sooner",
+        "  realtime last_rise = -1.0;",
+        "  realtime last_fall = -1.0;",
+        "  realtime enable_deadline = -1.0;",
+        "  realtime input_deadline = -1.0;",
+        "  string enable_change = \"\";",
+        "  string input_change = \"\";",
+        "  int period_checks = 0;",
+        "  int period_violations = 0;",
+        "  string period_first = \"none\";",
+        "",
+        "  // A port is timed from the rising edge of its input delay, a lockup latch from the falling edge",
+        "  function automatic realtime capture_deadline(input bit from_port);",
+        "    if (!from_port && last_fall > last_rise) begin",
+        "      return last_fall + FALL_WINDOW;",
+        "    end",
+        "    return last_rise + RISE_WINDOW;",
+        "  endfunction",
+        "",
+        "  task automatic note_input_change(input string name, input bit from_port);",
+        "    if (last_rise >= 0.0 && capture_deadline(from_port) > input_deadline) begin",
+        "      input_deadline = capture_deadline(from_port);",
+        "      input_change = $sformatf(\"%s at %0.3f ns\", name, $realtime);",
+        "    end",
+        "  endtask",
+        "",
+        "  task automatic check_capture(input string change, input realtime deadline);",
+        "    period_checks++;",
+        "    if ($realtime < deadline - 0.001) begin",
+        "      period_violations++;",
+        "      if (period_violations == 1) begin",
+        "        period_first = $sformatf(\"%s captured at %0.3f ns before %0.3f ns\", change, $realtime, deadline);",
+        "      end",
+        "    end",
+        "  endtask",
+        "",
+        "  always @(scan_en) begin",
+        "    if ($realtime > 0.0) begin",
+        "      note_mode(\"scan_en\");",
+        "    end",
+        "    if (last_rise >= 0.0 && enable_deadline < 0.0) begin",
+        "      enable_deadline = capture_deadline(1'b1);",
+        "      enable_change = $sformatf(\"scan_en at %0.3f ns\", $realtime);",
+        "    end",
+        "  end",
+        "",
+        "  always @(scan_in) begin",
+        "    if ($realtime > 0.0) begin",
+        "      note_mode(\"scan_in\");",
+        "    end",
+        "  end",
+        "",
+    ] + watchers + [
+        "  always @(posedge clk) begin",
+        "    if (enable_deadline >= 0.0) begin",
+        "      check_capture(enable_change, enable_deadline);",
+        "    end",
+        "    if (input_deadline >= 0.0 && scan_en === 1'b1) begin",
+        "      check_capture(input_change, input_deadline);",
+        "    end",
+        "    enable_deadline = -1.0;",
+        "    input_deadline = -1.0;",
+        "    last_rise = $realtime;",
+        "  end",
+        "",
+        "  always @(negedge clk) begin",
+        "    last_fall = $realtime;",
+        "  end",
+        "",
         "  // SHIFT",
-        "  // scan_in changes at the falling edge; scan_out is read just before the rising edge",
+        f"  // {first_enable} rises a cycle before {second_enable}. scan_in changes at the falling edge and scan_out is read",
+        "  // just before the rising edge. After the shift scan_en falls for one capture edge.",
         "  initial begin",
     ] + [
         f"    length[{chain}] = {lengths[chain]};\n    invert[{chain}] = 1'b{inversions[chain]};\n    pattern[{chain}] = {cycles}'b{patterns[chain][::-1]};"
@@ -240,11 +354,15 @@ def write_harness(path, module, lengths, inversions, seed):
         "      unknowns[chain] = 0;",
         "      first_error[chain] = -1;",
         "    end",
+        "    #(PERIOD);",
+        f"    {first_enable} = 1'b1;",
+        "    #(PERIOD);",
+        f"    {second_enable} = 1'b1;",
         "    for (int cycle = 0; cycle < CYCLES; cycle++) begin",
         "      for (int chain = 0; chain < CHAINS; chain++) begin",
         "        scan_in[chain] = pattern[chain][cycle];",
         "      end",
-        f"      #{PERIOD_NS // 2 - 1};",
+        "      #(PERIOD * 0.4);",
         "      for (int chain = 0; chain < CHAINS; chain++) begin",
         "        if (cycle >= length[chain]) begin",
         "          if (scan_out[chain] !== 1'b0 && scan_out[chain] !== 1'b1) begin",
@@ -258,12 +376,16 @@ def write_harness(path, module, lengths, inversions, seed):
         "          end",
         "        end",
         "      end",
-        f"      #{PERIOD_NS // 2 + 1};",
+        "      #(PERIOD * 0.6);",
         "    end",
+        "    scan_en = 1'b0;",
+        "    #(PERIOD);",
         "    for (int chain = 0; chain < CHAINS; chain++) begin",
         "      $display(\"CHAIN %0d length %0d inverted %0d checked %0d errors %0d unknown %0d first_error_cycle %0d\",",
         "               chain, length[chain], invert[chain], CYCLES - length[chain], errors[chain], unknowns[chain], first_error[chain]);",
         "    end",
+        "    $display(\"ASSERT test_mode_only checked %0d violations %0d first %s\", mode_changes, mode_violations, mode_first);",
+        "    $display(\"ASSERT shift_period checked %0d violations %0d first %s\", period_checks, period_violations, period_first);",
         "    $display(\"SHIFT DONE\");",
         "    $finish;",
         "  end",
@@ -292,6 +414,7 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--timeout", type=int, default=1800)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--fault", choices=FAULTS, help="damaged stimulus for the fault targets")
     arguments = parser.parse_args()
     level = arguments.level
 
@@ -351,7 +474,11 @@ def main():
 
     # SIMULATION
     harness = os.path.join(arguments.work, "scan_shift_tb.sv")
-    write_harness(harness, modules[level], lengths, inversions, arguments.seed)
+    watched = tile_scan_inputs(levels, level)
+    if not watched:
+        fail(level, "no tile scan_in pins to watch")
+    period = FUNCTIONAL_PERIOD_NS if arguments.fault == "fast-clock" else PERIOD_NS
+    write_harness(harness, modules[level], lengths, inversions, arguments.seed, watched, period, arguments.fault)
     binary = os.path.join(arguments.work, "scan_shift.vvp")
     sources = [harness, cell_file] + arguments.macro_model + arguments.block_netlist + [arguments.netlist]
     compile_log = os.path.join(arguments.work, "compile.log")
@@ -374,10 +501,28 @@ def main():
         print(f"chain {chain}: shifted {checked} bits after {length} cycles, {errors} wrong, {unknowns} unknown")
         if int(errors) or int(unknowns):
             broken.append(f"chain {chain} {errors} wrong from cycle {first}")
+
+    # EXCEPTION ASSERTIONS
+    assertions = dict((name, (int(checked), int(violations), first)) for name, checked, violations, first
+                      in re.findall(r"^ASSERT (\w+) checked (\d+) violations (\d+) first (.*)$", output, re.MULTILINE))
+    descriptions = {
+        "test_mode_only": "scan_en and scan_in changes with test_mode low",
+        "shift_period": "captures of a scan_en or tile scan_in change inside the multicycle window",
+    }
+    for name, description in descriptions.items():
+        if name not in assertions:
+            fail(level, f"no result of assertion {name}, see {simulation_log}")
+        checked, violations, first = assertions[name]
+        print(f"assertion {name}: {checked} checked, {violations} {description}")
+        if checked == 0:
+            broken.append(f"{name} checked nothing")
+        elif violations:
+            broken.append(f"{name} {violations} of {checked} {description}, first {first}")
     flops = sum(lengths)
     if broken:
         fail(level, f"chains {chain_count} flops {flops} " + ", ".join(broken))
-    print(f"CHECK {NAME} {level} PASS chains {chain_count} flops {flops} lockups {lockups}")
+    counts = " ".join(f"{name} {assertions[name][0]}" for name in descriptions)
+    print(f"CHECK {NAME} {level} PASS chains {chain_count} flops {flops} lockups {lockups} {counts}")
 
 
 main()
