@@ -44,6 +44,32 @@ from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "outside resets, asserted asynchronously and released through two-flop synchronizers"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.req", "u_regs.ack", "core_in_reset_q"]
+reason = "the register bridge's four-phase request and acknowledge, and the core's reset state, each through a two-flop synchronizer (interface, section APB behaviour)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.req_write", "u_apb_bridge.req_addr", "u_apb_bridge.req_wdata"]
+reason = "held from the request's rise until its acknowledge falls; the core reads them only while its synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.ack_rdata", "u_regs.ack_err"]
+reason = "held from the acknowledge's rise until the request falls; the bridge takes them only when its synchronized acknowledge rises"
+
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup*"]
+reason = "lockup latches where a scan chain passes between the top's and a tile's clock trees, or between tiles (specification, section Scan)"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[0]", "apb_pwdata[3]", "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "the only writable register bits are the STATUS W1C flags in bits 2:1 (interface, section Registers); the other write data bits have no register"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
