@@ -127,3 +127,39 @@ something follows the table.
      - 6,190
      - ``top-08-scan-and-tree.rst``
 
+   * - top 12
+     - final, 0 router violations
+     - -88.7 after GR repair; -206.3 signed-off checks
+     - -228 after GR repair
+     - +15 (FF, GR); -63.2 func FF, -581.4 shift SS signed-off checks
+     - 0
+     - 0
+     - 7,237
+     - ``top-12-routed.rst``
+   * - top 13
+     - global route, stopped
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - ``top-12-routed.rst``
+   * - tile 6
+     - sign-off, clean checkout
+     - +23.6
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 2,525
+     - ``top-14-clean-signoff.rst``
+   * - top 14
+     - sign-off, clean checkout
+     - -235.1
+     - see record
+     - -542.6 (shift SS)
+     - 0
+     - 0 router; 5,038 deck (V6)
+     - 7,148
+     - ``top-14-clean-signoff.rst``

@@ -8,31 +8,37 @@ cycle) at 1.0 GHz. The block is hardened in ASAP7 in two levels: `jmm_tile`, an 
 systolic sub-array placed sixteen times, and `jmm_top`, which holds the tiles, seven SRAMs, the operand
 broadcast, the 8-cycle reduction to FP32, the scheduler and the APB register file.
 
-![jmm_top floorplan after placement: sixteen tiles in a 4 x 4 grid and the SRAM columns of the spine](doc/jmm_top_layout.png)
+![jmm_top routed (top run 14, from a clean checkout): sixteen tiles in a 4 x 4 grid, the SRAM columns and the logic of the spine, signal and clock wires on M2 to M7](doc/jmm_top_routed.png)
 
 The design is **not signed off**. `jmm_tile` passes the whole sign-off run (`SIGNOFF PASS jmm_tile`, tile run
-5). `jmm_top` is placed and has its clock tree, but it has not reached routing, so its sign-off run and the
-project's checks that need a routed top are open; each stands in `signoff/pending`. The RTL is frozen.
+5, repeated bit for bit from a clean checkout in tile run 6). `jmm_top` reaches GDS from a clean checkout with no
+router violation (top run 14, `make signoff`), and its sign-off run passes placement, grid, routing, power, LVS,
+corners, parasitics, SDC, constraints, exceptions, bench, coverage and mutants. It misses timing, clock skew at
+the port registers, clock and data slew, IR drop, gate-level simulation of the APB run and the RTL comparison;
+each stands in `signoff/pending` with its figure and cause, and `runs/top-14-clean-signoff.rst` gives the
+tool's lines. The root cause of most misses is the top's clock tree: balanced to 30.5 ps on placement
+estimates, it spreads over 225 ps once its leaf nets are routed through the crowded spine (top run 12). The RTL
+is frozen.
 
 Targets
 -------
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 1.0 GHz, 30 ps uncertainty, 5% OCV | tile +23.6 ps, routed and extracted; top placed: +40 ps at worst (-79.2 ps before the RTL fix), after the clock tree -56.5 ps | tile run 5; top runs 7, 9 and 10 |
-| hold | at FF, 10 ps uncertainty | tile +6.4 ps; top after the clock tree -163 ps | tile run 5; top run 10 |
+| core clock, setup at SS 0.63 V 100 C | 1.0 GHz, 30 ps uncertainty, 5% OCV | tile +23.6 ps; top -235.1 ps, 134 endpoints, at the weight skid buffer; both routed and extracted | tile runs 5 and 6; top run 14 |
+| hold | at FF, 10 ps uncertainty | tile +6.4 ps; top -10.6 ps func FF, -542.6 ps in shift at SS into the APB bridge | tile runs 5 and 6; top run 14 |
 | throughput | at least 250 MACs per cycle | 256.00 | bench `test=workload` |
 | reduction latency, psum register to result port | at most 8 cycles | 8 on every path | `make check-latency` |
 | SLVT share | at most 32% of cells | tile 0.41%, top 3.41% after the clock tree, whole 0.79% | `make check-vt` on tile run 5 and top run 10 |
-| static IR drop per rail | 3% (top 2.5%, tile 0.5%) | tile 0.36%; top open | tile run 5 |
+| static IR drop per rail | 3% (top 2.5%, tile 0.5%) | tile 0.36%; top VDD 7.97%, VSS 7.57% at the descriptor register file (missed) | tile run 5; top run 14 |
 | tile starting utilization | 62% | 61.99% after the scan swap | `make tile-check` |
 | channels between tiles | at most 8 um | 7.992 um and 7.902 um | `make top-check-floorplan` |
 | outline | about 1.4:1, wide | 384.57 x 268.84 um, 1.430:1 | `make top-check-floorplan` |
-| clock skew at SS | 25 ps inside a level, 40 ps across | tile 16.8 ps; top registers 178.5 ps after the clock tree, tile mean 4.3 ps from the top's | tile run 5; top run 10 |
-| scan | 4 chains per tile, 8 at the top | tile: 4 chains of 572 or 573 flops, shift passes | `make check-scan-tile` |
+| clock skew at SS | 25 ps inside a level, 40 ps across | tile 16.8 ps; top flip-flops 29.9 ps after the tree on placement estimates, tile mean 0.1 ps from the top's, but 225 ps on global routes and port registers up to 124.9 ps from the mean (missed) | tile run 5; top runs 12 and 14 |
+| scan | 4 chains per tile, 8 at the top | tile: 4 chains of 572 or 573 flops, shift passes; top: 8 chains through 44,920 flops shift on the netlist after the tree | `make check-scan-tile`; `scripts/scan_shift.py` on top run 10 |
 | cells | about 337,000 | 343,783 with the top's clock tree and hold cells (tiles 18,796 each placed) | `make check-vt` on tile run 5 and top run 10 |
 | routing layers | tile M1-M5; top M1-M7, M8-M9 power | tile M2-M5; top M2-M7 signal, M8/M9 mesh | `make tile-check`, `make top-check-floorplan` |
-| power, sustained workload | not specified | 12.12 mW per tile | tile run 5 |
+| power, sustained workload | not specified | 12.12 mW per tile; 296.4 mW the whole block, SRAMs at the power stated in the limits | tile run 5; top run 14 |
 
 Runs are named as in `runs/index.rst`. Timing through the SRAMs rests on the kit's typical-only SRAM models,
 with a 10% derate, so those figures are estimates.
