@@ -56,7 +56,8 @@ rows are gone. The misses, each now in ``signoff/pending``:
      - the same leaf nets, and port buffers far from their pins
    * - ir
      - VDD 7.97%, VSS 7.57% (at most 2.5%)
-     - at the descriptor register file; the grid around it is not yet examined
+     - at the descriptor register file in the spine, where the grid feeds its M5 straps from M8 through via
+       stacks of 2 x 2 cuts only (``flow/top/pdn.tcl``); a wider grid was not tried
    * - drc
      - V6.S.1-2-3, 5,038 markers
      - the power grid's M6 to M7 via arrays at the default cut pitch
