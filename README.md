@@ -14,7 +14,8 @@ The design is **not signed off**. `jmm_tile` passes the whole sign-off run (`SIG
 5, repeated bit for bit from a clean checkout in tile run 6). `jmm_top` reaches GDS from a clean checkout with no
 router violation (top run 14, `make signoff`), and its sign-off run passes placement, grid, routing, power, LVS,
 corners, parasitics, SDC, constraints, exceptions, bench, coverage and mutants. It misses timing, clock skew at
-the port registers, clock and data slew, IR drop, gate-level simulation of the APB run and the RTL comparison;
+the port registers, clock and data slew, IR drop, DRC (V6 spacing in the power grid's via stacks), equivalence
+at the tiles' rewired scan inputs, gate-level simulation of the APB run and the RTL comparison;
 each stands in `signoff/pending` with its figure and cause, and `runs/top-14-clean-signoff.rst` gives the
 tool's lines. The root cause of most misses is the top's clock tree: balanced to 30.5 ps on placement
 estimates, it spreads over 225 ps once its leaf nets are routed through the crowded spine (top run 12). The RTL
