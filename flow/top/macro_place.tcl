@@ -87,7 +87,18 @@ set right_column [list \
   [sram_inst fakeram7_64x256 u_opbank1]]
 
 set top_limit [expr {$column_top - 0.048}]
-foreach inst $left_column y [stack_column $left_column [lindex $row_y 0] $top_limit] {
+set left_y [stack_column $left_column [lindex $row_y 0] $top_limit]
+# The descriptor register file draws its whole supply current at its centre in the drop analysis, and the grid's
+# M8 pairs straddle the tile rows' centre lines: its centre goes on the centre line of tile row 2, between the
+# weight banks around it
+set descq_height [microns [[[lindex $left_column 2] getMaster] getHeight]]
+set descq_y [snap [expr {[lindex $row_y 2] + $tile_height / 2.0 - $descq_height / 2.0}] 0.048 down]
+set below_top [expr {[lindex $left_y 1] + [microns [[[lindex $left_column 1] getMaster] getHeight]]}]
+if {$descq_y < $below_top + 2.0 || $descq_y + $descq_height > [lindex $left_y 3] - 2.0} {
+  utl::error FLW 4 "descriptor register file at $descq_y does not fit between its neighbours"
+}
+lset left_y 2 $descq_y
+foreach inst $left_column y $left_y {
   place_fixed $inst [snap $spine_left 0.054 up] $y MY
 }
 foreach inst $right_column y [stack_column $right_column [lindex $row_y 0] $top_limit] {

@@ -54,6 +54,11 @@ balance_clock 6 18 BUFx24_ASAP7_75t_L 20
 estimate_parasitics -placement
 report_tile_clock
 
+# BRIDGE TEST CLOCK
+source $::env(TOP_FLOW)/bridge_clock.tcl
+bridge_test_clock BUFx24_ASAP7_75t_L 20
+detailed_placement
+
 # PORT BUDGETS
 # Port delays count from the mean clock arrival of the balanced tree, so the constraints are read again, once
 set ::clock_tree_built 1

@@ -45,7 +45,7 @@ $(eval $(call top_stamp,synth,SOURCES MACRO_VIEWS CORNERS SYNTHESIS,$(TOP_RTL) $
 $(eval $(call top_stamp,floorplan,FLOORPLAN PINS POWER_GRID,$(addprefix $(TOP_DIR)/,floorplan_util.tcl macro_place.tcl \
   pins.tcl pdn.tcl scan_swap.tcl parasitics.tcl)))
 $(eval $(call top_stamp,place,PLACEMENT,$(addprefix $(TOP_DIR)/,scan_stitch.tcl resize.tcl detail_place.tcl)))
-$(eval $(call top_stamp,cts,CLOCK_TREE_AND_REPAIR,$(addprefix $(TOP_DIR)/,pre_cts.tcl post_cts.tcl tile_clock.tcl \
+$(eval $(call top_stamp,cts,CLOCK_TREE_AND_REPAIR,$(addprefix $(TOP_DIR)/,pre_cts.tcl post_cts.tcl tile_clock.tcl bridge_clock.tcl \
   legalizer.tcl parasitics.tcl) $(TOP_SDC)))
 $(eval $(call top_stamp,route,ROUTING,$(TOP_DIR)/legalizer.tcl))
 # The tile's layout is merged into the top's GDS at the final stage
