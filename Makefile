@@ -18,9 +18,9 @@ RTL_FILES := $(shell python3 -c 'import json;print(" ".join(json.load(open("desi
 MODEL_FILES := tb/models/fakeram7_64x256.sv tb/models/fakeram_256x128.sv tb/models/fakeregfile_32x46.sv
 
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL --top-module jmm_top $(RTL_FILES) $(MODEL_FILES) \
-	  -y $(FLOW_HOME)/platforms/asap7/verilog/stdcell
-	yosys -q -p 'read_slang $(RTL_FILES) --top jmm_top; hierarchy -check'
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM --top-module jmm_top $(RTL_FILES) $(MODEL_FILES) \
+	  -y tb/cells -y $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+	yosys -q -p 'read_slang $(RTL_FILES) $(MODEL_FILES) $(wildcard tb/cells/*.sv) --top jmm_top; hierarchy -check'
 
 # CI
 # Function checks at both levels, the tile placed with its floorplan check and early sign-off, and the top

@@ -37,7 +37,8 @@ module jmm_operand_bcast
       bsel_q <= row_bsel;
     end
 
-    always_ff @(posedge clk) begin
+    // kept, or synthesis merges the sixteen copies
+    (* keep *) always_ff @(posedge clk) begin
       if (!rst_n) begin
         valid_q <= 1'b0;
       end else begin

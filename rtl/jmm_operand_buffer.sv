@@ -31,7 +31,8 @@ module jmm_operand_buffer
   // SRAM CONTROLS
   logic [1:0]         bank_enable_q;
   logic [1:0]         bank_write_q;
-  logic [OP_AW-1:0]   bank_address_q [2];
+  logic [OP_AW-1:0]   bank_address_0_q;
+  logic [OP_AW-1:0]   bank_address_1_q;
   logic [ROW_W-1:0]   write_data_q;
   logic               write_clk;
   logic [ROW_W-1:0]   bank_read_data [2];
@@ -107,10 +108,10 @@ module jmm_operand_buffer
     end
   end
 
+  // one vector per bank, so the netlist keeps the register names
   always_ff @(posedge clk) begin
-    for (int bank = 0; bank < 2; bank++) begin
-      bank_address_q[bank] <= (writer_bank == 1'(bank)) ? writer_count[OP_AW-1:0] : reader_address;
-    end
+    bank_address_0_q <= writer_bank ? reader_address : writer_count[OP_AW-1:0];
+    bank_address_1_q <= writer_bank ? writer_count[OP_AW-1:0] : reader_address;
   end
 
   jmm_clock_gate u_write_gate (
@@ -130,7 +131,7 @@ module jmm_operand_buffer
     .clk         (clk),
     .chip_enable (bank_enable_q[0]),
     .write_enable(bank_write_q[0]),
-    .address     (bank_address_q[0]),
+    .address     (bank_address_0_q),
     .write_data  (write_data_q),
     .read_data   (bank_read_data[0])
   );
@@ -139,13 +140,14 @@ module jmm_operand_buffer
     .clk         (clk),
     .chip_enable (bank_enable_q[1]),
     .write_enable(bank_write_q[1]),
-    .address     (bank_address_q[1]),
+    .address     (bank_address_1_q),
     .write_data  (write_data_q),
     .read_data   (bank_read_data[1])
   );
 
   // READ PIPELINE
-  always_ff @(posedge clk) begin
+  // kept, or synthesis merges them with equal registers elsewhere
+  (* keep *) always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_valid_q <= 1'b0;
       row_valid_q <= 1'b0;

@@ -31,7 +31,8 @@ module jmm_reduce
   logic [LAST_CYCLE:1] valid_q;
   logic [LAST_CYCLE:0] row_valid;                // row held at each cycle after issue
 
-  always_ff @(posedge clk) begin
+  // kept, or synthesis merges it with the operand buffer's row valid
+  (* keep *) always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid_q <= '0;
     end else begin

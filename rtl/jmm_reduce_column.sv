@@ -213,10 +213,15 @@ module jmm_reduce_column
     normal_sign_q <= magnitude_sign_q;
     normal_q <= normal;
     normal_zeros_q <= leading_zeros;
-    normal_bias_low_q <= bias_low;
     normal_bias_high_q <= bias_high;
     normal_under_limit_q <= under_limit;
     normal_over_enable_q <= over_enable;
+  end
+
+  // kept apart: bit 0 of the low bias, the high bias and the overflow limit are one bit of the bias,
+  // and synthesis would share one register between them
+  (* keep *) always_ff @(posedge stage_clk[NORMALIZE]) begin
+    normal_bias_low_q <= bias_low;
     normal_over_limit_q <= over_limit;
   end
 

@@ -279,7 +279,8 @@ module jmm_scheduler
   end
 
   // ROW SIDEBAND REGISTERS
-  always_ff @(posedge clk) begin
+  // kept, or synthesis merges the valid with the operand buffer's read valid
+  (* keep *) always_ff @(posedge clk) begin
     if (!rst_n) begin
       iss_valid_q <= 1'b0;
       iss_scale_q <= '0;

@@ -139,8 +139,9 @@ module jmm_top
   );
 
   // Each tile gets its own reset register, placed beside its pins
-  always_ff @(posedge clk) begin
-    for (int tile = 0; tile < TILES; tile++) begin
+  // kept, or synthesis merges the copies into one
+  for (genvar tile = 0; tile < TILES; tile++) begin : g_tile_reset
+    (* keep *) always_ff @(posedge clk) begin
       tile_rst_n_q[tile] <= core_rst_n;
     end
   end

@@ -43,7 +43,8 @@ module jmm_weight_dist
       bsel_q <= wt_beat_bsel;
     end
 
-    always_ff @(posedge clk) begin
+    // kept, or synthesis merges the sixteen copies
+    (* keep *) always_ff @(posedge clk) begin
       if (!rst_n) begin
         valid_q <= 1'b0;
       end else begin
