@@ -82,6 +82,10 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(TOP_FLOW)/resize.tcl
 export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW)/detail_place.tcl
 export ENABLE_DPO = 0
+# Repair keeps slews and loads a fifth inside their limits: routed nets come out longer than their estimates, and
+# 270 pins were over 320 ps at SS after routing (top run 14)
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # CLOCK TREE AND REPAIR
 export HOLD_SLACK_MARGIN = 15
@@ -95,5 +99,6 @@ export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/legalizer.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_clock.tcl
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/layer_rc.tcl
 export POST_FINAL_REPORT_TCL = $(TOP_FLOW)/final_report.tcl

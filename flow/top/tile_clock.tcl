@@ -104,6 +104,14 @@ proc report_tile_clock {} {
 # their own. A tile counts with its own insertion, so its registers meet the top's. The scan lockup latches pass
 # data on the low phase and set no target.
 set ::clock_delay_count 0
+# Parasitics of the balance: placement estimates after the tree, global routes after global routing, where each
+# round's buffers are routed incrementally before the tree is timed again. The prefix names the delay buffers.
+if {![info exists ::clock_parasitics]} {
+  set ::clock_parasitics placement
+}
+if {![info exists ::clock_delay_prefix]} {
+  set ::clock_delay_prefix clkdelay
+}
 
 # Puts count buffers in series between a net's driver and the given loads, all of them by default. They stand at
 # the driver, whose place is legal, and a group of registers split from their net gets its buffer at its centre.
@@ -125,7 +133,7 @@ proc delay_loads {net count cell {loads {}}} {
     }
   }
   for {set step 0} {$step < $count} {incr step} {
-    set name clkdelay_[incr ::clock_delay_count]
+    set name ${::clock_delay_prefix}_[incr ::clock_delay_count]
     insert_buffer -buffer_cell $cell -load_pins $loads -location [list [microns $x] [microns $y]] \
       -buffer_name $name -net_name $name
     set net [get_nets -of_objects [lindex $loads 0]]
@@ -253,17 +261,29 @@ proc balance_clock {threshold step cell rounds} {
   set target ""
   set root [get_nets [[[[ord::get_db_block] findBTerm clk] getNet] getName]]
   for {set round 0} {$round < $rounds} {incr round} {
-    estimate_parasitics -placement
+    estimate_parasitics -$::clock_parasitics
     set arrivals [sink_arrivals]
     set ::clock_latest {}
     if {$target eq ""} {
       set target [balance_target]
     }
+    if {$::clock_parasitics eq "global_routing"} {
+      global_route -start_incremental
+    }
+    # A target above every sink's arrival, after routes changed, falls to the latest one
+    set latest [latest_below $root $arrivals]
+    if {$target - $latest > $threshold} {
+      puts [format "Clock balance round %d: target %.1f ps falls to the latest sink at %.1f ps" $round $target $latest]
+      set target $latest
+    }
     set inserted [balance_net $root $arrivals $target $threshold $step $cell]
     puts [format "Clock balance round %d: target %.1f ps at the slow corner, %d delay buffers" $round $target $inserted]
+    detailed_placement
+    if {$::clock_parasitics eq "global_routing"} {
+      global_route -end_incremental
+    }
     if {$inserted == 0} {
       break
     }
-    detailed_placement
   }
 }

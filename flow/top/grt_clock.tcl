@@ -1,0 +1,44 @@
+# CLOCK BALANCE ON GLOBAL ROUTES
+# The tree is balanced on placement estimates, where a long clock net is costed at its Steiner length on M5. Routed,
+# the long nets of the weight skid buffer's gated trees run over the west tiles at about twice that length and
+# arrive up to 180 ps after the mean (top runs 12 and 16). The balance runs again on the parasitics of the global
+# routes, each round's buffers routed incrementally, and repair follows on the changed tree.
+# An error inside the step shows its Tcl stack
+if {[catch {
+  source $::env(TOP_FLOW)/floorplan_util.tcl
+  source $::env(TOP_FLOW)/legalizer.tcl
+  # The maze router stops on a new net beside the tree's non-default rules (GRT-0183), so the tree's nets route
+  # with the default rule from here on
+  set rules 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr rules
+    }
+  }
+  puts "Clock nets without their non-default rule: $rules"
+  set ::clock_parasitics global_routing
+  set ::clock_delay_prefix grtdelay
+  source $::env(TOP_FLOW)/tile_clock.tcl
+  estimate_parasitics -global_routing
+  report_tile_clock
+  balance_clock 6 18 BUFx24_ASAP7_75t_L 12
+  estimate_parasitics -global_routing
+  report_tile_clock
+
+  # REPAIR
+  global_route -start_incremental
+  repair_timing_helper
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  report_tile_clock
+  report_worst_slack -max
+  report_worst_slack -min
+
+  # The guides were written before this step; the router follows the changed routes
+  write_guides $::env(RESULTS_DIR)/route.guide
+} message]} {
+  puts $::errorInfo
+  error $message
+}
