@@ -22,11 +22,12 @@ TILE_FLOW_SDC := $(TILE_PROJECT)/constraints/jmm_tile.flow.sdc
 # CONTENT STAMPS
 # A stage reruns when the content of its inputs changes: its own section of config.mk, the
 # DESIGN section, the cells kept from use and its scripts. A stamp whose hash is unchanged keeps
-# its old time, so make leaves the stages after it alone.
+# its old time, so make leaves the stages after it alone. Paths stay out of the hash, so a
+# checkout elsewhere keeps its stamps.
 define tile_stamp
 $(TILE_STAMPS)/$(1).md5: $(3) $(TILE_DIR)/config.mk $(TILE_DIR)/tile.mk
 	@mkdir -p $(TILE_STAMPS)
-	@{ echo '$(TILE_SYNTH_DONT_USE)'; $(foreach section,DESIGN $(2),awk '/^# $(subst _, ,$(section))$$$$/ {on = 1; next} /^# [A-Z ]+$$$$/ {on = 0} on' $(TILE_DIR)/config.mk;) md5sum $(3); } | md5sum > $$@.$$$$$$$$; \
+	@{ echo '$(TILE_SYNTH_DONT_USE)'; $(foreach section,DESIGN $(2),awk '/^# $(subst _, ,$(section))$$$$/ {on = 1; next} /^# [A-Z ]+$$$$/ {on = 0} on' $(TILE_DIR)/config.mk;) md5sum $(3) | cut -d ' ' -f 1; } | md5sum > $$@.$$$$$$$$; \
 	if cmp -s $$@.$$$$$$$$ $$@; then rm $$@.$$$$$$$$; else mv $$@.$$$$$$$$ $$@; fi
 endef
 
@@ -73,6 +74,17 @@ tile-cts: $(TILE_RESULTS)/4_cts.odb
 tile-route: $(TILE_RESULTS)/5_route.odb
 tile-final: $(TILE_RESULTS)/6_final.gds
 tile-views: $(TILE_VIEW_DIR)/jmm_tile.lef
+
+# Adopts the results already in TILE_WORK as built from this checkout's content, for a work area copied from
+# another checkout or stamped before the hash left paths out: each stage's result is touched after its stamp and
+# after the stage before it, so nothing reruns. Use it only when the results match the checkout's content.
+.PHONY: tile-stamps tile-adopt
+tile-stamps: $(addprefix $(TILE_STAMPS)/,synth.md5 floorplan.md5 place.md5 cts.md5 route.md5 views.md5)
+tile-adopt: tile-stamps
+	for file in 1_synth.odb 2_floorplan.odb 3_place.odb 4_cts.odb 5_route.odb 6_final.gds; do \
+	  if [ -e $(TILE_RESULTS)/$$file ]; then touch $(TILE_RESULTS)/$$file; sleep 0.01; fi; \
+	done
+	if [ -e $(TILE_VIEW_DIR)/jmm_tile.lef ]; then touch $(TILE_VIEW_DIR)/jmm_tile.lef $(TILE_VIEW_DIR)/*.lib; fi
 
 tile-outline: $(TILE_RESULTS)/2_floorplan.odb
 	$(TILE_ORFS) DONT_USE_CELLS='$(TILE_DONT_USE)' run RUN_SCRIPT=$(TILE_DIR)/size_outline.tcl
