@@ -163,3 +163,12 @@ something follows the table.
      - 0 router; 5,038 deck (V6)
      - 7,148
      - ``top-14-clean-signoff.rst``
+   * - top 15
+     - sign-off and own checks, clean checkout
+     - -235.1
+     - see record
+     - -542.6 (shift SS)
+     - 0
+     - 0 router; 5,038 deck (V6)
+     - 7,148
+     - ``top-15-clean-signoff.rst``

@@ -26,4 +26,5 @@ jmm_top,period_ns,1
 jmm_top,power_mw,296.379
 jmm_top,setup_slack_ns,-0.235083
 jmm_top,synth_cells,28435
+jmm_top,timed_endpoints,47601
 jmm_top,wire_length_um,839505
