@@ -30,6 +30,14 @@ The RTL is frozen. It passes the bench, covers 100% of its lines and branches at
 top meets 1.0 GHz on its functional paths. A later RTL change needs a reason from a report, a review or a failing
 test, named in its commit.
 
+Changes after the freeze:
+
+- Registers that synthesis merged stay apart (commit fd1e693): the per-tile reset and valid registers, which
+  the floorplan wants beside each tile, the read valids of the operand buffer, the scheduler and the reduction,
+  and the normalize stage's bias bits; the operand banks' addresses became two named vectors. Reason: the
+  sign-off RTL comparison of top run 15, where RTL registers without a partner in the netlist made 1,105
+  registers differ. The function is unchanged; the bench and coverage results stand.
+
 Arithmetic
 ----------
 
