@@ -172,3 +172,12 @@ something follows the table.
      - 0 router; 5,038 deck (V6)
      - 7,148
      - ``top-15-clean-signoff.rst``
+   * - top 16
+     - sign-off
+     - -196.9
+     - see record
+     - -84.0 (shift SS)
+     - 0
+     - 0 router; 6 deck (M6.W.2)
+     - 7,118
+     - ``top-16-grid-bridge.rst``

@@ -8,38 +8,44 @@ cycle) at 1.0 GHz. The block is hardened in ASAP7 in two levels: `jmm_tile`, an 
 systolic sub-array placed sixteen times, and `jmm_top`, which holds the tiles, seven SRAMs, the operand
 broadcast, the 8-cycle reduction to FP32, the scheduler and the APB register file.
 
-![jmm_top routed (top run 14, from a clean checkout): sixteen tiles in a 4 x 4 grid, the SRAM columns and the logic of the spine, signal and clock wires on M2 to M7](doc/jmm_top_routed.png)
+![jmm_top routed (top run 16): sixteen tiles in a 4 x 4 grid, the SRAM columns and the logic of the spine, signal and clock wires on M2 to M7](doc/jmm_top_routed.png)
 
 The design is **not signed off**. `jmm_tile` passes the whole sign-off run (`SIGNOFF PASS jmm_tile`, tile run
-5, repeated bit for bit from a clean checkout in tile run 6). `jmm_top` reaches GDS from a clean checkout with no
-router violation (top run 14, `make signoff`), and its sign-off run passes placement, grid, routing, power, LVS,
-corners, parasitics, SDC, constraints, exceptions, bench, coverage and mutants. It misses timing, clock skew at
-the port registers, clock and data slew, IR drop, DRC (V6 spacing in the power grid's via stacks), equivalence
-at the tiles' rewired scan inputs, gate-level simulation of the APB run and the RTL comparison;
-each stands in `signoff/pending` with its figure and cause, and `runs/top-14-clean-signoff.rst` gives the
-tool's lines. The root cause of most misses is the top's clock tree: balanced to 30.5 ps on placement
-estimates, it spreads over 225 ps once its leaf nets are routed through the crowded spine (top run 12). The RTL
-is frozen.
+5, repeated bit for bit from a clean checkout in tile run 6). `make signoff` ran from a clean checkout to its end
+(tile run 6, top run 15): both levels reach GDS with no router violation, both sign-off runs and the project's
+own checks ran, and `runs/signoff.csv` holds their figures. The top's scan shift, four-state reset, reduction
+latency and SLVT checks pass; flat timing, clock skew and the IR sum miss.
+
+Top run 16 moved the power grid's M8 pairs onto the tile rows and joined the APB bridge's test clock after the
+tree: IR drop fell from 7.97% to 2.67% (VDD) and V6 spacing is clean, shift-mode hold from -542.6 ps to -84.0 ps.
+The top still misses setup (-196.9 ps at SS), hold (-12.1 ps at FF in the functional mode), clock skew at the
+port registers (115.8 ps against 50 ps) and clock slew, data slew, IR drop (VDD 2.67% at the register file, VSS
+4.10% at a corner tile, against 2.5%), DRC (six M6 width markers in the register file's grid) and the
+comparison of the 16 tile scan inputs that the scan stitching rewires. Each stands in `signoff/pending` with
+its figure and cause; `runs/top-16-grid-bridge.rst` and `runs/top-15-clean-signoff.rst` give the tool's
+lines. The root cause of most timing misses is the clock of the weight skid buffer's registers near the west
+ports: its gated trees run long nets over the west tiles, which arrive 100 to 150 ps after the mean once routed.
+The RTL is frozen; one change after the freeze, with its reason, is listed in the specification.
 
 Targets
 -------
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 1.0 GHz, 30 ps uncertainty, 5% OCV | tile +23.6 ps; top -235.1 ps, 134 endpoints, at the weight skid buffer; both routed and extracted | tile runs 5 and 6; top run 14 |
-| hold | at FF, 10 ps uncertainty | tile +6.4 ps; top -10.6 ps func FF, -542.6 ps in shift at SS into the APB bridge | tile runs 5 and 6; top run 14 |
+| core clock, setup at SS 0.63 V 100 C | 1.0 GHz, 30 ps uncertainty, 5% OCV | tile +23.6 ps; top -196.9 ps, 173 endpoints (-235.1 ps in top runs 14 and 15); both routed and extracted | tile runs 5 and 6; top run 16 |
+| hold | at FF, 10 ps uncertainty | tile +6.4 ps; top -12.1 ps func FF, -84.0 ps in shift at SS into the APB bridge (-542.6 ps in top run 15) | tile runs 5 and 6; top run 16 |
 | throughput | at least 250 MACs per cycle | 256.00 | bench `test=workload` |
 | reduction latency, psum register to result port | at most 8 cycles | 8 on every path | `make check-latency` |
-| SLVT share | at most 32% of cells | tile 0.41%, top 3.41% after the clock tree, whole 0.79% | `make check-vt` on tile run 5 and top run 10 |
-| static IR drop per rail | 3% (top 2.5%, tile 0.5%) | tile 0.36%; top VDD 7.97%, VSS 7.57% at the descriptor register file (missed) | tile run 5; top run 14 |
+| SLVT share | at most 32% of cells | tile 0.41%, top 3.46%, whole 0.81% of 345,903 cells | `make check-vt`, top run 15 |
+| static IR drop per rail | 3% (top 2.5%, tile 0.5%) | tile 0.36%; top VDD 2.67% at the descriptor register file, VSS 4.10% at a corner tile (missed; 7.97% and 7.57% in top run 15) | tile run 5; top run 16 |
 | tile starting utilization | 62% | 61.99% after the scan swap | `make tile-check` |
 | channels between tiles | at most 8 um | 7.992 um and 7.902 um | `make top-check-floorplan` |
 | outline | about 1.4:1, wide | 384.57 x 268.84 um, 1.430:1 | `make top-check-floorplan` |
-| clock skew at SS | 25 ps inside a level, 40 ps across | tile 16.8 ps; top flip-flops 29.9 ps after the tree on placement estimates, tile mean 0.1 ps from the top's, but 225 ps on global routes and port registers up to 124.9 ps from the mean (missed) | tile run 5; top runs 12 and 14 |
-| scan | 4 chains per tile, 8 at the top | tile: 4 chains of 572 or 573 flops, shift passes; top: 8 chains through 44,920 flops shift on the netlist after the tree | `make check-scan-tile`; `scripts/scan_shift.py` on top run 10 |
-| cells | about 337,000 | 343,783 with the top's clock tree and hold cells (tiles 18,796 each placed) | `make check-vt` on tile run 5 and top run 10 |
+| clock skew at SS | 25 ps inside a level, 40 ps across | tile 16.8 ps; top 161.5 ps routed, across levels 161.5 ps (`make check-skew`, top run 15); port registers up to 115.8 ps from the mean (top run 16); 33.6 ps after the tree on placement estimates (missed) | tile run 5; top runs 15 and 16 |
+| scan | 4 chains per tile, 8 at the top | tile: 4 chains of 572 or 573 flops, shift passes; top: 8 chains through 44,920 flops and 17 lockup latches shift on the routed netlist | `make check-scan-tile`, `make check-scan-top`, top run 15 |
+| cells | about 337,000 | 345,903 routed (tiles 18,796 each) | `make check-vt`, top run 15 |
 | routing layers | tile M1-M5; top M1-M7, M8-M9 power | tile M2-M5; top M2-M7 signal, M8/M9 mesh | `make tile-check`, `make top-check-floorplan` |
-| power, sustained workload | not specified | 12.12 mW per tile; 296.4 mW the whole block, SRAMs at the power stated in the limits | tile run 5; top run 14 |
+| power, sustained workload | not specified | 12.12 mW per tile; 295.5 mW the whole block, SRAMs at the power stated in the limits | tile run 5; top run 16 |
 
 Runs are named as in `runs/index.rst`. Timing through the SRAMs rests on the kit's typical-only SRAM models,
 with a 10% derate, so those figures are estimates.
