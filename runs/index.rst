@@ -181,3 +181,12 @@ something follows the table.
      - 0 router; 6 deck (M6.W.2)
      - 7,118
      - ``top-16-grid-bridge.rst``
+   * - top 17
+     - sign-off
+     - -326.6
+     - see record
+     - -58.2 (shift SS)
+     - 0
+     - 0 router; 6 deck (M6.W.2)
+     - 7,506
+     - ``top-17-rtl-margins-grt-balance.rst``
