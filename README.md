@@ -23,7 +23,9 @@ port registers (115.8 ps against 50 ps) and clock slew, data slew, IR drop (VDD 
 4.10% at a corner tile, against 2.5%), DRC (six M6 width markers in the register file's grid) and the
 comparison of the 16 tile scan inputs that the scan stitching rewires. Each stands in `signoff/pending` with
 its figure and cause; `runs/top-16-grid-bridge.rst` and `runs/top-15-clean-signoff.rst` give the tool's
-lines. The root cause of most timing misses is the clock of the weight skid buffer's registers near the west
+lines. Top run 17, on the flow and RTL of this checkout, cut the slew misses from 366 pins to 27 and the port
+registers' distance from the mean to 92.0 ps, but its setup is -326.6 ps on the bridge's scan input under the
+1 ns clk-to-pclk max delay (`runs/top-17-rtl-margins-grt-balance.rst`); the picture shows top run 16. The root cause of most timing misses is the clock of the weight skid buffer's registers near the west
 ports: its gated trees run long nets over the west tiles, which arrive 100 to 150 ps after the mean once routed.
 The RTL is frozen; one change after the freeze, with its reason, is listed in the specification.
 
