@@ -1,3 +1,4 @@
+set ::flow_times_scan 1
 source $::env(CONSTRAINTS_DIR)/jmm_top.func.sdc
 
 # The flow keeps scan_en free so that hold repair covers the shift paths as well
@@ -10,9 +11,10 @@ set_multicycle_path 9 -hold -from [get_ports scan_en]
 
 # The tiles' scan inputs shift only in test mode, where clk runs at the 10 ns of the shift mode. A bit launched on
 # the rising edge gets ten cycles for setup, like scan_en; one that a lockup latch launches on the falling edge
-# meets the next rising edge 5 ns later at the shift period, so it gets five cycles, 4.5 ns. The hold checks stay
-# at the launching edge. The scan shift simulation asserts both windows at every tile's scan_in pins, in
-# scripts/scan_shift.py as shift_period.
+# meets the next rising edge 5 ns later at the shift period, so it gets five cycles, 4.5 ns. Each tile's scan_in[0]
+# comes from such a latch, and on the first tile of a chain the latch passes scan_in on while it is open, a path
+# launched on the rising edge by the port's input delay. The hold checks stay at the launching edge. The scan shift
+# simulation asserts both windows at every tile's scan_in pins, in scripts/scan_shift.py as shift_period.
 set_multicycle_path 10 -setup -rise_from [get_clocks clk] -to [get_pins {g_tile*/scan_in[*]}]
 set_multicycle_path 9 -hold -rise_from [get_clocks clk] -to [get_pins {g_tile*/scan_in[*]}]
 set_multicycle_path 5 -setup -fall_from [get_clocks clk] -to [get_pins {g_tile*/scan_in[*]}]

@@ -16,6 +16,14 @@ set_case_analysis 0 [get_ports scan_en]
 # The AO22 of the bridge clock mux keeps an unconditional arc from its clk input, which case analysis leaves
 # enabled, so clk would also clock the bridge. Functional mode cuts that arc.
 set_disable_timing -from B1 -to Y [get_cells u_bridge_clock_mux.u_select]
+# The scan flops keep an unconditional check at SI beside their scan_en-conditioned ones, so case analysis leaves
+# the shift paths timed at 1 GHz. With scan_en low no flop takes SI, and a tile's scan inputs reach only its scan
+# flops' SI pins, so these paths carry no functional data (scripts/scan_paths.py proves both on the netlists). The
+# flow's SDC sets flow_times_scan and keeps them, for hold repair on the shift paths.
+if {![info exists ::flow_times_scan]} {
+  set_false_path -to [get_pins */SI]
+  set_false_path -to [get_pins {g_tile*/scan_in[*]}]
+}
 
 # PORT GROUPS
 set stream_inputs [get_ports {op_tvalid op_tdata[*] wt_tvalid wt_tdata[*] wt_tdest[*] desc_tvalid desc_tdata[*]}]

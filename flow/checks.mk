@@ -9,7 +9,7 @@ SRAM_MODELS := $(addprefix --macro-model $(CHECKS_ROOT)/tb/models/,fakeram7_64x2
 .PHONY: checks check-scan-tile check-scan-top check-xprop check-latency
 .PHONY: check-faults fault-scan-enable fault-scan-cut fault-scan-period fault-scan-mode fault-xprop fault-latency fault-supply
 
-checks: check-scan-tile check-scan-top check-xprop check-latency
+checks: check-scan-tile check-scan-top check-xprop check-latency check-scan-paths
 
 # PROJECT CHECKS
 check-scan-tile:
@@ -24,12 +24,13 @@ check-scan-top:
 check-xprop:
 	cd $(CHECKS_ROOT) && $(CHECKS_PYTHON) scripts/xprop_reset.py --work $(CHECKS_WORK)/xprop_reset
 
+# The top's final netlist, with scan and repair in it, from the work area in TOP_WORK
 check-latency:
-	cd $(CHECKS_ROOT) && $(CHECKS_PYTHON) scripts/reduction_latency.py --netlist $(TOP_SYNTH_NETLIST)
+	cd $(CHECKS_ROOT) && $(CHECKS_PYTHON) scripts/reduction_latency.py --netlist $(TOP_RESULTS)/6_final.v
 
 # FAULT DEMONSTRATIONS
 # Each check runs on a damaged copy under build/ and must fail for the damage's reason
-check-faults: fault-scan-enable fault-scan-cut fault-scan-period fault-scan-mode fault-xprop fault-latency fault-supply
+check-faults: fault-scan-enable fault-scan-cut fault-scan-period fault-scan-mode fault-xprop fault-latency fault-supply fault-scan-paths
 
 fault-scan-enable:
 	@mkdir -p $(CHECKS_WORK)/fault_scan_enable
@@ -98,3 +99,41 @@ fault-supply:
 		PLACED_ODB=$(CHECKS_WORK)/fault_supply/3_place.odb openroad -threads 1 -exit -no_init flow/tile/check_floorplan.tcl \
 		> $(CHECKS_WORK)/fault_supply/result.txt; then echo "tile-check passed a cell without power"; exit 1; fi
 	grep '^FAIL every supply pin on a supply net' $(CHECKS_WORK)/fault_supply/result.txt
+
+# SCAN PATHS
+# Proof behind the functional mode's false paths to the scan inputs. The Liberty files are the flow's own lists for
+# the top at both corners, less the tile's views, since the tile is read from its netlist.
+.PHONY: check-scan-paths fault-scan-paths
+FLOW_HOME ?= /opt/orfs/flow
+SCAN_PATHS_LIBERTY = $(filter-out %: %/jmm_tile_slow.lib %/jmm_tile_fast.lib,$(shell MAKEFLAGS= $(MAKE) --no-print-directory -s \
+	-C $(FLOW_HOME) DESIGN_CONFIG=$(CHECKS_ROOT)/flow/top/config.mk print-SLOW_LIB_FILES print-FAST_LIB_FILES))
+scan_paths = cd $(CHECKS_ROOT) && $(CHECKS_PYTHON) scripts/scan_paths.py --liberty $(1) --tile-netlist $(2) --top-netlist $(3)
+
+check-scan-paths:
+	$(call scan_paths,$(SCAN_PATHS_LIBERTY),$(TILE_FINAL_NETLIST),$(TOP_FINAL_NETLIST))
+
+# Four damaged inputs, each run alone: a Liberty whose next state takes SI with SE low, a tile scan input that also
+# feeds a functional D pin, a scan flop whose SE is tied high, and a tile scan input driven by a logic gate
+fault-scan-paths:
+	rm -rf $(CHECKS_WORK)/fault_scan_paths
+	mkdir -p $(CHECKS_WORK)/fault_scan_paths/liberty
+	cd $(CHECKS_ROOT) && $(CHECKS_PYTHON) tests/faults/scan_path_damage.py liberty-reads-scan-in $(SCAN_PATHS_LIBERTY) \
+		--target $(CHECKS_WORK)/fault_scan_paths/liberty > $(CHECKS_WORK)/fault_scan_paths/liberty.txt
+	cd $(CHECKS_ROOT) && $(CHECKS_PYTHON) tests/faults/scan_path_damage.py scan-in-to-data $(TILE_FINAL_NETLIST) \
+		--target $(CHECKS_WORK)/fault_scan_paths/scan_in_to_data.v
+	cd $(CHECKS_ROOT) && $(CHECKS_PYTHON) tests/faults/scan_path_damage.py scan-enable-high $(TILE_FINAL_NETLIST) \
+		--target $(CHECKS_WORK)/fault_scan_paths/scan_enable_high.v
+	cd $(CHECKS_ROOT) && $(CHECKS_PYTHON) tests/faults/scan_path_damage.py tile-scan-in-from-logic $(TOP_FINAL_NETLIST) \
+		--target $(CHECKS_WORK)/fault_scan_paths/tile_scan_in_from_logic.v
+	if $(call scan_paths,$$(cat $(CHECKS_WORK)/fault_scan_paths/liberty.txt),$(TILE_FINAL_NETLIST),$(TOP_FINAL_NETLIST)) \
+		> $(CHECKS_WORK)/fault_scan_paths/liberty.result; then echo "scan_paths passed a scan flop that takes SI with SE low"; exit 1; fi
+	grep '^CHECK scan_paths liberty FAIL .* reads SI with SE at 0' $(CHECKS_WORK)/fault_scan_paths/liberty.result
+	if $(call scan_paths,$(SCAN_PATHS_LIBERTY),$(CHECKS_WORK)/fault_scan_paths/scan_in_to_data.v,$(TOP_FINAL_NETLIST)) \
+		> $(CHECKS_WORK)/fault_scan_paths/scan_in_to_data.result; then echo "scan_paths passed a tile scan input into a D pin"; exit 1; fi
+	grep '^CHECK scan_paths tile_scan_in FAIL .*scan_in\[0\] reaches SDF\w* .*/D ' $(CHECKS_WORK)/fault_scan_paths/scan_in_to_data.result
+	if $(call scan_paths,$(SCAN_PATHS_LIBERTY),$(CHECKS_WORK)/fault_scan_paths/scan_enable_high.v,$(TOP_FINAL_NETLIST)) \
+		> $(CHECKS_WORK)/fault_scan_paths/scan_enable_high.result; then echo "scan_paths passed a scan enable tied high"; exit 1; fi
+	grep '^CHECK scan_paths scan_enable FAIL .*/SE on .b1, 1 with scan_en at 0' $(CHECKS_WORK)/fault_scan_paths/scan_enable_high.result
+	if $(call scan_paths,$(SCAN_PATHS_LIBERTY),$(TILE_FINAL_NETLIST),$(CHECKS_WORK)/fault_scan_paths/tile_scan_in_from_logic.v) \
+		> $(CHECKS_WORK)/fault_scan_paths/tile_scan_in_from_logic.result; then echo "scan_paths passed a tile scan input from logic"; exit 1; fi
+	grep '^CHECK scan_paths scan_sources FAIL .*/scan_in\[0\] driven by [A-Z]' $(CHECKS_WORK)/fault_scan_paths/tile_scan_in_from_logic.result
