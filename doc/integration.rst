@@ -68,10 +68,25 @@ The macro's supply pins are the M9 straps of its M8 and M9 mesh, which reaches t
 M5 straps (the specification, section Power). The static IR drop of 3% per rail is shared out: 2.5% for the
 top's own grid and 0.5% inside each tile.
 
-The top's share was analysed with one bump per rail every 50 um, VSS offset from VDD by half a pitch in both
-directions. Each bump feeds the M9 straps of its net under a 16 um pad, which gives 240 VDD and 210 VSS feed
-points over the macro. The chip's bumps and grid must feed the macro at least that densely, otherwise the top's
-2.5% does not hold. The SRAMs are counted at 6 mW per 64 x 256, 4 mW per 256 x 128 and 1 mW for the 32 x 46.
+The chip must place its bumps over the macro as below. The power grid and the IR figures assume this map, and
+the top's 2.5% does not hold with fewer bumps or a different offset. Coordinates are in the macro's own frame,
+with the origin at its south-west corner in R0.
+
+=====================  ==========================================================================
+item                   requirement
+=====================  ==========================================================================
+pitch                  50 um in x and y for each rail
+VSS bumps              at (50 i, 50 j), so one VSS bump sits on the macro's origin
+VDD bumps              at (25 + 50 i, 25 + 50 j), offset by half a pitch in both directions
+pad                    16 x 16 um, on the macro's M9 straps of its own net
+bumps at the edges     every bump whose pad overlaps the outline feeds the straps under it
+=====================  ==========================================================================
+
+Both rails are treated alike. A bump feeds each M9 strap of its net under its pad, modelled as points 2 um apart
+along the pad's height, and a pad that overlaps the outline only in part feeds the straps under that part. The
+feed points are generated from the placed top by ``flow/top/bump_sources.tcl`` into the sign-off configuration.
+The SRAMs are counted at 6 mW per 64 x 256, 4 mW per 256 x 128 and 1 mW for the 32 x 46, on top of the power that
+their models give at the workload.
 
 Clocks
 ------

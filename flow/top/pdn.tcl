@@ -8,9 +8,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # M8 PAIRS ON THE TILE ROWS
 # The drop analysis draws a macro's whole current at the centre of each of its supply pins, so a tile's current
 # enters its M5 straps at the tile's centre line, 0.12 um straps at 3.9 ohm/um. A VSS and a VDD strap on M8 straddle
-# each tile row's centre line, four pairs to a tile row. pdngen puts the first strap (VSS) of a pair at the offset
-# from the core's edge, and the VDD strap one width and one spacing above it.
-set m8_width 1.6
+# each tile row's centre line, eight pairs to a tile row. pdngen puts the first strap (VSS) of a pair at the offset
+# from the core's edge, and the VDD strap one width and one spacing above it. With four pairs of 1.6 um and M9 at
+# 1.6 um on an 8 um pitch the corner tiles dropped 2.9% on VSS against the bump map of the integration notes (probe
+# on top run 17's placement), 1.9% with this grid. M8 and M9 carry no signals, and the deck allows 2 um at most.
+set m8_width 1.8
 set m8_spacing 1.0
 set block [ord::get_db_block]
 set core_bottom [microns [[$block getCoreArea] yMin]]
@@ -23,7 +25,7 @@ set tile_centres [lsort -real -unique $tile_centres]
 if {[llength $tile_centres] != 4} {
   utl::error FLW 40 "expected four tile row centres, found $tile_centres"
 }
-set m8_pitch [expr {([lindex $tile_centres 1] - [lindex $tile_centres 0]) / 4.0}]
+set m8_pitch [expr {([lindex $tile_centres 1] - [lindex $tile_centres 0]) / 8.0}]
 set m8_offset [expr {fmod([lindex $tile_centres 0] - $core_bottom - ($m8_width + $m8_spacing) / 2.0, $m8_pitch)}]
 puts [format "M8 pairs: pitch %.3f um, offset %.3f um, centre lines %s" $m8_pitch $m8_offset $tile_centres]
 
@@ -37,7 +39,7 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.5
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset $m8_offset
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.8 -spacing 1.2 -pitch 6.0 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 6 -max_columns 2
@@ -59,10 +61,10 @@ add_pdn_connect -grid srams -layers {M5 M8} -cut_pitch 0.078 -max_rows 6 -max_co
 
 # DESCRIPTOR REGISTER FILE
 # 6.5 mW in 6 x 17 um: its centre sits on a tile row's centre line (macro_place.tcl), under an M8 pair, and wide
-# M5 straps at half the pitch with twelve-cut stacks carry its current down (top run 14: 7.97% drop with the SRAM
-# grid's straps, 2 x 2 cuts and the M8 pitch of 16.2 um)
+# M5 straps at half the pitch carry its current down. The stacks stop at eight cuts, since twelve made M6 pads
+# wider than the deck's 640 nm (M6.W.2, top run 17).
 define_pdn_grid -macro -name regfile -cells fakeregfile_32x46 -voltage_domains CORE -halo {1 1 1 1} \
   -grid_over_boundary
 add_pdn_stripe -grid regfile -layer M5 -width 0.312 -spacing 0.228 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid regfile -layers {M4 M5}
-add_pdn_connect -grid regfile -layers {M5 M8} -cut_pitch 0.078 -max_rows 12
+add_pdn_connect -grid regfile -layers {M5 M8} -cut_pitch 0.078 -max_rows 8

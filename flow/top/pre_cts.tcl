@@ -29,6 +29,8 @@ foreach master_name {fakeram7_64x256 fakeram_256x128 fakeregfile_32x46} {
 puts "Clock pins of SRAMs held off the tree: [llength $::sram_clock_pins]"
 
 source $::env(TOP_FLOW)/legalizer.tcl
+source $::env(TOP_FLOW)/clock_gates.tcl
+detailed_placement
 
 # BRIDGE TEST CLOCK
 # In test mode the APB bridge's registers take clk through input B1 of the clock mux. The tree builder takes that
