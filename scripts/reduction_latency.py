@@ -54,8 +54,9 @@ def build_graph(module, kit, blocks):
         sequential = "CLK" in directions
         if cell.startswith("ICG"):
             continue
-        if sequential and not cell.startswith(("DFF", "SDF")):
-            raise netlist.NetlistError(f"{cell} ({instance}) is neither a flip-flop nor a clock gate")
+        # A scan lockup latch counts as a stage. It feeds only SI pins, which join nothing.
+        if sequential and not cell.startswith(("DFF", "SDF", "DLL", "DHL")):
+            raise netlist.NetlistError(f"{cell} ({instance}) is neither a flip-flop, a latch nor a clock gate")
         registers += sequential
         outputs = [bit for pin, bits in pins.items() if directions.get(pin) == "output" for bit in bits]
         inputs = [bit for pin, bits in pins.items() if directions.get(pin) == "input" and pin not in NON_DATA_PINS for bit in bits]
