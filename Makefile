@@ -5,7 +5,7 @@ THREADS ?= 6
 SIGNOFF ?= signoff
 OUT := build/signoff
 
-.PHONY: help lint ci ci-function ci-tile ci-top signoff views
+.PHONY: help lint ci ci-function ci-flow ci-tile ci-top signoff views
 
 help:
 	@echo "make lint          Verilator and Yosys lint of the RTL"
@@ -23,28 +23,38 @@ lint:
 	yosys -q -p 'read_slang $(RTL_FILES) $(MODEL_FILES) $(wildcard tb/cells/*.sv) --top jmm_top; hierarchy -check'
 
 # CI
-# Function checks at both levels, the tile placed with its floorplan check and early sign-off, and the top
-# synthesized, placed and checked against views of the placed tile.
+# Function checks at both levels, the tile to global placement and the top to its floorplan, each with its
+# floorplan check and early sign-off. The top reads views of the globally placed tile. Its early sign-off reads
+# the floorplan, the first database with the scan flops that the functional SDC names.
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_TOP_WORK := $(CURDIR)/build/ci/jmm_top
-CI_TILE_VIEWS := $(CURDIR)/build/jmm_tile/views_placed
 CI_TOP_RESULTS := $(CI_TOP_WORK)/results/asap7/jmm_top/base
+# The top's flow pins itself to TOP_CPUS, so CI hands it the cores that CI itself was given
+CI_CPUS := $(shell python3 -c 'import os; print(",".join(str(cpu) for cpu in sorted(os.sched_getaffinity(0))))')
 
-ci: ci-function ci-tile ci-top
+# The function checks leave cores idle while they prove mutants, so the flow runs beside them. The flow itself
+# runs one job at a time, because ORFS names several of its steps in one call of make.
+ci:
+	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-function ci-flow
+
+ci-flow:
+	$(MAKE) --no-print-directory -j 1 ci-tile ci-top
 
 ci-function:
 	$(SIGNOFF) run signoff/jmm_tile.toml --only $(CI_CHECKS) -j $(THREADS) --out $(OUT)/ci.jmm_tile.function
 	$(SIGNOFF) run signoff/jmm_top.toml --only $(CI_CHECKS) -j $(THREADS) --out $(OUT)/ci.jmm_top.function
 
-ci-tile: tile-check tile-place-views
-	$(SIGNOFF) run signoff/jmm_tile.toml --early $(TILE_RESULTS)/3_place.odb -j $(THREADS) --out $(OUT)/ci.jmm_tile.early
+ci-tile:
+	$(MAKE) --no-print-directory tile-check TILE_CHECK_STAGE=3_3_place_gp TILE_THREADS=$(THREADS)
+	$(SIGNOFF) run signoff/jmm_tile.toml --early $(TILE_RESULTS)/3_3_place_gp.odb -j $(THREADS) --out $(OUT)/ci.jmm_tile.early
 
-ci-top: ci-tile
-	$(MAKE) --no-print-directory top-check-floorplan TOP_WORK=$(CI_TOP_WORK) TILE_VIEWS=$(CI_TILE_VIEWS)
-	$(SIGNOFF) run signoff/jmm_top.toml --early $(CI_TOP_RESULTS)/3_place.odb -D tile_views=$(CI_TILE_VIEWS) \
+ci-top:
+	$(MAKE) --no-print-directory top-check-floorplan TOP_WORK=$(CI_TOP_WORK) TILE_VIEWS=$(TILE_GLOBAL_VIEWS) \
+	  TILE_THREADS=$(THREADS) TOP_THREADS=$(THREADS) TOP_CPUS=$(CI_CPUS)
+	$(SIGNOFF) run signoff/jmm_top.toml --early $(CI_TOP_RESULTS)/2_floorplan.odb -D tile_views=$(TILE_GLOBAL_VIEWS) \
 	  -j $(THREADS) --out $(OUT)/ci.jmm_top.early
 
-# The top reads the tile's views: the routed tile's by default, the placed tile's in CI
+# The top reads the tile's views: the routed tile's by default, the globally placed tile's in CI
 TILE_VIEWS ?= $(CURDIR)/build/jmm_tile/views
 
 include flow/tile/tile.mk
@@ -60,17 +70,18 @@ signoff: views
 	exit $$status
 
 # HAND-OFF VIEWS
-# GDS, LEF, Liberty at SS, typical and FF, the final netlist, SPEF and SDC of both levels
-HANDOFF := $(CURDIR)/build/handoff
+# flow/handoff.mk reads the final results in TILE_WORK and TOP_WORK and writes only to HANDOFF, so `make handoff`
+# also serves for a work area built elsewhere
+HANDOFF ?= $(CURDIR)/build/handoff
+HANDOFF_MAKE = $(MAKE) --no-print-directory -f flow/handoff.mk TILE_WORK=$(TILE_WORK) TOP_WORK=$(TOP_WORK) \
+  TILE_VIEWS=$(TILE_VIEWS) HANDOFF=$(HANDOFF) HANDOFF_CPUS=$(TOP_CPUS)
 
+.PHONY: handoff handoff-fault-lef
 views: tile-views top-views
-	mkdir -p $(HANDOFF)/jmm_tile $(HANDOFF)/jmm_top
-	cp $(TILE_VIEW_DIR)/jmm_tile.lef $(TILE_VIEW_DIR)/jmm_tile_*.lib $(HANDOFF)/jmm_tile/
-	cp $(TILE_RESULTS)/6_final.gds $(HANDOFF)/jmm_tile/jmm_tile.gds
-	cp $(TILE_RESULTS)/6_final.v $(HANDOFF)/jmm_tile/jmm_tile.v
-	cp $(TILE_RESULTS)/6_final.spef $(HANDOFF)/jmm_tile/jmm_tile.spef
-	cp constraints/jmm_tile.func.sdc constraints/jmm_tile.shift.sdc constraints/jmm_tile.flow.sdc $(HANDOFF)/jmm_tile/
-	cp $(TOP_VIEWS)/* $(HANDOFF)/jmm_top/
+	$(HANDOFF_MAKE)
+
+handoff handoff-fault-lef:
+	$(HANDOFF_MAKE) $@
 
 include flow/checks.mk
 -include flow/physical_checks.mk

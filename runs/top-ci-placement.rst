@@ -1,7 +1,8 @@
 CI placement of the top after the RTL fix
 =========================================
 
-This is the placement that ``make ci`` makes: the top with the reload and scale paths cut in the RTL (see
+This was the placement that ``make ci`` made until CI stopped the top at its floorplan (see the record "CI time
+on a clean checkout"): the top with the reload and scale paths cut in the RTL (see
 ``top-07-placed.rst``), the top's own scan chains stitched, against views of the placed tile. It ran in
 ``build/ci/jmm_top`` with 4 threads.
 

@@ -89,9 +89,11 @@ tile-adopt: tile-stamps
 tile-outline: $(TILE_RESULTS)/2_floorplan.odb
 	$(TILE_ORFS) DONT_USE_CELLS='$(TILE_DONT_USE)' run RUN_SCRIPT=$(TILE_DIR)/size_outline.tcl
 
-tile-check: $(TILE_RESULTS)/3_place.odb
+# CI checks the globally placed tile (TILE_CHECK_STAGE=3_3_place_gp)
+TILE_CHECK_STAGE ?= 3_place
+tile-check: $(TILE_RESULTS)/$(TILE_CHECK_STAGE).odb
 	cd $(TILE_PROJECT) && TILE_CONFIG=$(TILE_DIR)/config.mk \
-		FLOORPLAN_ODB=$(TILE_RESULTS)/2_floorplan.odb PLACED_ODB=$(TILE_RESULTS)/3_place.odb \
+		FLOORPLAN_ODB=$(TILE_RESULTS)/2_floorplan.odb PLACED_ODB=$(TILE_RESULTS)/$(TILE_CHECK_STAGE).odb \
 		openroad -threads $(TILE_THREADS) -exit -no_init $(TILE_DIR)/check_floorplan.tcl
 
 # Views of the placed tile, for the top's synthesis and early checks in CI
@@ -105,3 +107,24 @@ $(TILE_PLACE_VIEWS)/jmm_tile.lef: $(TILE_RESULTS)/3_place.odb $(TILE_DIR)/write_
 
 .PHONY: tile-place-views
 tile-place-views: $(TILE_PLACE_VIEWS)/jmm_tile.lef
+
+# CI
+# CI takes the tile through global placement only. The views of the globally placed tile give the top its
+# outline, pins and arcs for synthesis, floorplan and early checks, without resizing and detailed placement.
+# The port and timing buffers of global placement join the supply nets only after detailed placement in the
+# full flow, so here the same script runs right after global placement.
+$(TILE_RESULTS)/3_3_place_gp.odb: $(TILE_RESULTS)/2_floorplan.odb $(TILE_STAMPS)/place.md5
+	$(TILE_ORFS) DONT_USE_CELLS='$(TILE_DONT_USE)' POST_GLOBAL_PLACE_TCL=$(TILE_PROJECT)/flow/common/connect_supplies.tcl \
+		do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+TILE_GLOBAL_VIEWS := $(TILE_WORK)/views_global
+
+$(TILE_GLOBAL_VIEWS)/jmm_tile.lef: $(TILE_RESULTS)/3_3_place_gp.odb $(TILE_STAMPS)/views.md5
+	for corner in slow typical fast; do \
+		$(TILE_ORFS) DONT_USE_CELLS='$(TILE_DONT_USE)' VIEW_CORNER=$$corner VIEW_DIR=$(TILE_GLOBAL_VIEWS) \
+			VIEW_STAGE=3_3_place_gp RUN_LOG_NAME_STEM=views_global_$$corner run RUN_SCRIPT=$(TILE_DIR)/write_views.tcl || exit 1; \
+	done
+
+.PHONY: tile-global-place tile-global-views
+tile-global-place: $(TILE_RESULTS)/3_3_place_gp.odb
+tile-global-views: $(TILE_GLOBAL_VIEWS)/jmm_tile.lef

@@ -111,9 +111,31 @@ foreach box [hold_strip_boxes] {
     }
   }
   verdict [expr {$others == 0}] [format "hold strip %.2f %.2f %.2f %.2f holds %d other cells" $x0 $y0 $x1 $y1 $others]
+  set kept 0
+  foreach blockage [$block getBlockages] {
+    lassign [inst_box $blockage] a0 b0 a1 b1
+    if {$a0 <= $x0 + 0.01 && $b0 <= $y0 + 0.01 && $a1 >= $x1 - 0.01 && $b1 >= $y1 - 0.01} {
+      set kept 1
+    }
+  }
+  verdict $kept [format "hold strip %.2f %.2f %.2f %.2f under a placement blockage" $x0 $y0 $x1 $y1]
 }
 
 # PINS
+# The flow places the pins after global placement. On the floorplan they are placed here, in memory only, by
+# the flow's own constraints and layers.
+set unplaced_pins 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND} && [llength [$bterm getBPins]] == 0} {
+    incr unplaced_pins
+  }
+}
+if {$unplaced_pins > 0} {
+  puts "INFO $unplaced_pins pins unplaced, placed by $::env(IO_CONSTRAINTS)"
+  source $::env(IO_CONSTRAINTS)
+  place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V)
+}
+
 proc pin_side {bterm} {
   global die_left die_bottom die_right die_top
   foreach bpin [$bterm getBPins] {

@@ -118,8 +118,8 @@ top-adopt: top-stamps
 	done
 	if [ -e $(TOP_VIEWS)/jmm_top.lef ]; then touch $(TOP_VIEWS)/jmm_top.lef; fi
 
-top-check-floorplan: $(TOP_RESULTS)/3_place.odb
-	TOP_ODB=$(TOP_RESULTS)/3_place.odb $(TOP_ORFS) run RUN_SCRIPT=$(TOP_DIR)/check_floorplan.tcl
+top-check-floorplan: $(TOP_RESULTS)/2_floorplan.odb
+	TOP_ODB=$(TOP_RESULTS)/2_floorplan.odb $(TOP_ORFS) run RUN_SCRIPT=$(TOP_DIR)/check_floorplan.tcl
 
 # Display controls need the GUI, which runs offscreen here. TOP_STAGE picks the database.
 TOP_STAGE ?= 6_final

@@ -1,0 +1,136 @@
+HANDOFF_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOW_HOME ?= /opt/orfs/flow
+TILE_WORK ?= $(HANDOFF_ROOT)/build/jmm_tile
+TOP_WORK ?= $(HANDOFF_ROOT)/build/jmm_top
+TILE_VIEWS ?= $(TILE_WORK)/views
+HANDOFF ?= $(HANDOFF_ROOT)/build/handoff
+HANDOFF_CPUS ?= 9-14
+HANDOFF_THREADS ?= 2
+override TILE_WORK := $(abspath $(TILE_WORK))
+override TOP_WORK := $(abspath $(TOP_WORK))
+override TILE_VIEWS := $(abspath $(TILE_VIEWS))
+override HANDOFF := $(abspath $(HANDOFF))
+
+.DEFAULT_GOAL := handoff
+.DELETE_ON_ERROR:
+.PHONY: handoff handoff-fault-lef
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+HANDOFF_LOGS := $(HANDOFF)/logs
+OPENROAD := taskset -c $(HANDOFF_CPUS) openroad -no_init -no_splash -exit -threads $(HANDOFF_THREADS)
+
+# A value of the flow's configuration, such as a corner's Liberty list, as ORFS sets it
+orfs_value = $(shell env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -s -C $(FLOW_HOME) DESIGN_CONFIG=$(1) \
+  WORK_HOME=$(HANDOFF)/orfs TILE_VIEWS=$(TILE_VIEWS) print-$(2) | sed -n 's/^$(2): //p')
+
+# Shows the end of a failed session's log
+show_log = { tail -n 5 $(1); echo "see $(1)"; exit 1; }
+
+# LEVELS
+# The flow's final results, which are only read
+FINAL_jmm_tile := $(TILE_WORK)/results/asap7/jmm_tile/base/6_final
+FINAL_jmm_top := $(TOP_WORK)/results/asap7/jmm_top/base/6_final
+CONFIG_jmm_tile := $(HANDOFF_ROOT)/flow/tile/config.mk
+CONFIG_jmm_top := $(HANDOFF_ROOT)/flow/top/config.mk
+
+# Signal layers, which the abstract blocks over the whole outline
+BLOCKED_jmm_tile := M1 M2 M3 M4 M5
+BLOCKED_jmm_top := M1 M2 M3 M4 M5 M6 M7
+
+# The tile's functional SDC sources its flow SDC, so that goes along
+SDC_jmm_tile := func shift flow
+SDC_jmm_top := func shift
+
+# CORNERS AND MODES
+# Parasitics at the corners of the sign-off configurations, Liberty at the slow and the fast one
+PARASITIC_CORNERS := SS TT FF
+LIBERTY_CORNERS := SS FF
+ORFS_CORNER_SS := SLOW
+ORFS_CORNER_FF := FAST
+TILE_VIEW_SS := $(TILE_VIEWS)/jmm_tile_slow.lib
+TILE_VIEW_FF := $(TILE_VIEWS)/jmm_tile_fast.lib
+
+# Each mode has its own arcs at both levels. At the top, test_mode moves the APB ports from pclk to clk. At the
+# tile, shift times scan_en, which the functional mode holds at 0.
+MODES := func shift
+
+# The tile's shift SDC holds scan_en at 1, and OpenSTA then takes every clock gate's clock arc as constant, which
+# stops the clock at the gates and leaves nearly every register untimed. The top times its shift mode with scan_en
+# free, so the tile's shift view is written with scan_en free as well, under the shift SDC's clock, loads and
+# budgets.
+RELEASE_jmm_tile_shift := scan_en
+
+# RULES
+define level_views
+$(HANDOFF)/$(1)/$(1).gds: $(FINAL_$(1)).gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(1).v: $(FINAL_$(1)).v
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(1).%.sdc: $(HANDOFF_ROOT)/constraints/$(1).%.sdc
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(1).%.spef: $(FINAL_$(1)).odb $(HANDOFF_ROOT)/flow/handoff_extract.tcl
+	@mkdir -p $$(@D) $(HANDOFF_LOGS)
+	@echo "Extracting $(1) at $$*"
+	@HANDOFF_ODB=$$< HANDOFF_CORNER=$$* HANDOFF_RULES=$(PLATFORM_DIR)/rcx_patterns.rules HANDOFF_SPEF=$$@ \
+	  $(OPENROAD) $(HANDOFF_ROOT)/flow/handoff_extract.tcl > $(HANDOFF_LOGS)/$(1).$$*.spef.log 2>&1 \
+	  || $$(call show_log,$(HANDOFF_LOGS)/$(1).$$*.spef.log)
+
+# The abstract is checked against the pin map before it takes its name
+$(HANDOFF)/$(1)/$(1).lef: $(FINAL_$(1)).odb $(HANDOFF_ROOT)/flow/handoff_lef.tcl $(HANDOFF_ROOT)/flow/handoff_check_lef.tcl
+	@mkdir -p $$(@D) $(HANDOFF_LOGS)
+	@echo "Writing the abstract of $(1)"
+	@HANDOFF_ODB=$$< HANDOFF_BLOCKED_LAYERS='$(BLOCKED_$(1))' HANDOFF_LEF=$$@.new \
+	  $(OPENROAD) $(HANDOFF_ROOT)/flow/handoff_lef.tcl > $(HANDOFF_LOGS)/$(1).lef.log 2>&1 \
+	  || $$(call show_log,$(HANDOFF_LOGS)/$(1).lef.log)
+	@HANDOFF_LEVEL=$(1) HANDOFF_LEF=$$@.new HANDOFF_BLOCKED_LAYERS='$(BLOCKED_$(1))' \
+	  HANDOFF_TECH_LEF=$$(call orfs_value,$(CONFIG_$(1)),TECH_LEF) \
+	  $(OPENROAD) $(HANDOFF_ROOT)/flow/handoff_check_lef.tcl > $(HANDOFF_LOGS)/$(1).lef_check.log 2>&1; \
+	  status=$$$$?; grep -h '^\(PINS\|CHECK\)' $(HANDOFF_LOGS)/$(1).lef_check.log; \
+	  [ $$$$status -eq 0 ] || $$(call show_log,$(HANDOFF_LOGS)/$(1).lef_check.log)
+	@mv $$@.new $$@
+endef
+
+# Each Liberty view comes from a session of its own, with one corner loaded
+define liberty_view
+$(HANDOFF)/$(1)/$(1).$(2).$(3).lib: $(FINAL_$(1)).odb $(HANDOFF)/$(1)/$(1).$(3).spef \
+    $(HANDOFF_ROOT)/constraints/$(1).$(2).sdc $(HANDOFF_ROOT)/flow/handoff_liberty.tcl $(if $(filter jmm_top,$(1)),$(TILE_VIEW_$(3)))
+	@mkdir -p $(HANDOFF_LOGS)
+	@echo "Writing the Liberty view of $(1) in mode $(2) at $(3)"
+	@cd $(HANDOFF_ROOT) && HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_ODB=$(FINAL_$(1)).odb \
+	  HANDOFF_SPEF=$(HANDOFF)/$(1)/$(1).$(3).spef HANDOFF_SDC=constraints/$(1).$(2).sdc \
+	  HANDOFF_LIBS='$$(call orfs_value,$(CONFIG_$(1)),$(ORFS_CORNER_$(3))_LIB_FILES)' \
+	  HANDOFF_RELEASE='$(RELEASE_$(1)_$(2))' HANDOFF_LIB=$$@ \
+	  $(OPENROAD) flow/handoff_liberty.tcl > $(HANDOFF_LOGS)/$(1).$(2).$(3).lib.log 2>&1 \
+	  || $$(call show_log,$(HANDOFF_LOGS)/$(1).$(2).$(3).lib.log)
+	@grep -h '^\(Case\|Registers\|worst\)' $(HANDOFF_LOGS)/$(1).$(2).$(3).lib.log | sed 's/^/$(1) $(2) $(3): /'
+endef
+
+$(foreach level,jmm_tile jmm_top,$(eval $(call level_views,$(level))))
+$(foreach level,jmm_tile jmm_top,$(foreach mode,$(MODES),$(foreach corner,$(LIBERTY_CORNERS),\
+  $(eval $(call liberty_view,$(level),$(mode),$(corner))))))
+
+level_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v $(foreach sdc,$(SDC_$(1)),.$(sdc).sdc) \
+  $(foreach corner,$(PARASITIC_CORNERS),.$(corner).spef) \
+  $(foreach mode,$(MODES),$(foreach corner,$(LIBERTY_CORNERS),.$(mode).$(corner).lib)))
+
+handoff: $(call level_files,jmm_tile) $(call level_files,jmm_top)
+
+# FAULT DEMONSTRATION
+# The top's abstract with one west pin moved to M4 and the M3 obstruction cut to a corner must fail its check
+handoff-fault-lef: $(HANDOFF)/jmm_top/jmm_top.lef
+	@mkdir -p $(HANDOFF_LOGS)/fault
+	sed -e '/^  PIN op_tdata\[0\]$$/,/^  END op_tdata\[0\]$$/ s/LAYER M6/LAYER M4/' \
+	  -e '/^  OBS/,/^  END$$/ {/LAYER M3 ;/{n;s/RECT .*/RECT  0 0 10 10 ;/}}' $< > $(HANDOFF_LOGS)/fault/jmm_top.lef
+	if HANDOFF_LEVEL=jmm_top HANDOFF_LEF=$(HANDOFF_LOGS)/fault/jmm_top.lef HANDOFF_BLOCKED_LAYERS='$(BLOCKED_jmm_top)' \
+	  HANDOFF_TECH_LEF=$(call orfs_value,$(CONFIG_jmm_top),TECH_LEF) \
+	  $(OPENROAD) $(HANDOFF_ROOT)/flow/handoff_check_lef.tcl > $(HANDOFF_LOGS)/fault/result.txt 2>&1; then \
+	  echo "handoff_check_lef passed a damaged abstract"; exit 1; fi
+	grep '^CHECK' $(HANDOFF_LOGS)/fault/result.txt
+	grep -q 'FAIL op_tdata\[0\] is on M4' $(HANDOFF_LOGS)/fault/result.txt
+	grep -q 'FAIL no obstruction on M3 covers' $(HANDOFF_LOGS)/fault/result.txt

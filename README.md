@@ -61,12 +61,21 @@ Verilog. `build/` holds every result and is not committed.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutants checks at both levels, the tile placed with `make tile-check` and `signoff run --early`, and the top placed against views of the placed tile with `make top-check-floorplan` and `signoff run --early` |
+| `make ci` | the test command, about 13 minutes on four cores: sign-off's lock, design, bench, coverage and mutants checks at both levels, and beside them the tile through global placement with `make tile-check` and `signoff run --early` on that database, then the top to its floorplan against views of the globally placed tile, with `make top-check-floorplan` and `signoff run --early` on the floorplan |
 | `make tile-views`, `make top-views` | each level to GDS and its views |
 | `make signoff` | both levels from the checkout to GDS, the sign-off command at each level, then the project's own checks |
-| `make views` | hand-off views of both levels in `build/handoff`: GDS, LEF, Liberty, netlist, SPEF, SDC |
+| `make views` | both levels to GDS, then their hand-off views in `build/handoff` (below) |
 | `make checks check-physical` | the project's own checks: scan shift, four-state reset, reduction latency, flat timing, SLVT share, clock skew, IR sum |
 | `make check-faults fault-physical` | each own check run on a damaged input, where it must fail |
+
+The hand-off views of each level go to `build/handoff/jmm_top` and `build/handoff/jmm_tile`: the GDS, the
+abstract LEF, the final netlist, SPEF at SS, TT and FF, the sign-off SDC of each mode, and Liberty for each
+mode at SS and FF. Each Liberty view is written in an OpenROAD session with its corner alone, and without a
+driving cell on the clock ports. The abstract blocks every signal layer over the whole outline and is checked
+against the pin map of the specification before it is kept (`make handoff-fault-lef` shows that check failing
+on a damaged abstract). `make views` first brings both levels up to date. `make handoff` writes the views from
+work areas that are already built and only reads them, for example
+`make handoff TILE_WORK=... TOP_WORK=... TILE_VIEWS=... HANDOFF=...`.
 
 Repository
 ----------
