@@ -88,7 +88,9 @@ export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 
 # CLOCK TREE AND REPAIR
+export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 15
+export TNS_END_PERCENT = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 # Gated branches and the tiles are balanced after the tree by tile_clock.tcl (-balance_levels is obsolete here)
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -obstruction_aware

@@ -29,6 +29,9 @@ if {[catch {
   # REPAIR
   global_route -start_incremental
   repair_timing_helper
+  for {set round 0} {$round < 3 && [sta::worst_slack -min] < $::env(HOLD_SLACK_MARGIN)} {incr round} {
+    repair_timing -hold -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  }
   detailed_placement
   global_route -end_incremental
   estimate_parasitics -global_routing

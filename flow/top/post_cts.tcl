@@ -71,6 +71,12 @@ report_tile_clock
 # The APB paths need 300 ps of it, the clock uncertainty of pclk.
 unset_dont_use [get_lib_cells */HB*]
 repair_timing_helper
+# Hold repair stops when a pass shows no gain in its buffer count, and that count restarts within a pass, so a
+# run could end with the APB bridge's scan inputs 150 ps short of their 300 ps or with them repaired, from the
+# same inputs (top runs 15 to 17). A fresh hold repair, three at most, takes up what is left.
+for {set round 0} {$round < 3 && [sta::worst_slack -min] < $::env(HOLD_SLACK_MARGIN)} {incr round} {
+  repair_timing -hold -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
