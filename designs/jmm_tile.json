@@ -25,6 +25,7 @@
       "rtl/jmm_clock_mux.sv",
       "rtl/jmm_sync.sv",
       "rtl/jmm_reset_sync.sv",
+      "rtl/jmm_lockup.sv",
       "rtl/jmm_sram_64x256.sv",
       "rtl/jmm_sram_256x128.sv",
       "rtl/jmm_regfile_32x46.sv",
@@ -62,7 +63,8 @@
       "+test=credits",
       "+test=apb",
       "+test=resets +seed=1",
-      "+test=resets +seed=2"
+      "+test=resets +seed=2",
+      "+test=crossings +seed=4"
     ]
   },
   "spec": "doc/specification.rst",

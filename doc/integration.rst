@@ -172,8 +172,8 @@ section Ordering rules:
 Scan
 ----
 
-The top has eight chains. Chain c runs from ``scan_in[c]`` through the top's own segment c and the four chains
-of tiles 2c and 2c+1 to ``scan_out[c]``, with lockup latches where it passes between clock trees. In scan test
+The top has eight chains. Chain c runs from ``scan_in[c]`` through the four chains of tiles 2c and 2c+1 and then
+the top's own segment c to ``scan_out[c]``, with lockup latches where it passes between clock trees. In scan test
 ``test_mode`` is held at 1, so the APB bridge runs on ``clk`` and both reset synchronizers follow their pins, and
 every chain shifts on ``clk``. ``scan_en`` at 1 selects shift. Shift and capture are timed at 100 MHz in the
 ``shift`` mode.

@@ -37,6 +37,11 @@ Changes after the freeze:
   and the normalize stage's bias bits; the operand banks' addresses became two named vectors. Reason: the
   sign-off RTL comparison of top run 15, where RTL registers without a partner in the netlist made 1,105
   registers differ. The function is unchanged; the bench and coverage results stand.
+- Scan lockup latches in the RTL (``jmm_lockup``): ``scan_in[c]`` reaches tile 2c, and tile 2c reaches tile
+  2c+1, through a latch that is transparent while ``clk`` is low, and the flow now stitches the top's flops at
+  the tail of each chain. Reason: the sign-off equivalence check of top run 17, where 16 tile ``scan_in[0]``
+  pins differed from the synthesized netlist and the RTL because the scan stitching put the top's segments
+  and lockup latches ahead of them. The functional mode is unchanged; the bench passes on the new RTL.
 
 Arithmetic
 ----------
@@ -410,6 +415,31 @@ Clocks
   synchronizers (``jmm_sync``). The request's address and data are held stable while the request is high, and
   cross without a synchronizer.
 
+Clock tree
+~~~~~~~~~~
+
+The top's tree is built by the flow in five steps. Figures are from top run 18 unless named.
+
+1. Clock gate copies. Synthesis gives one ICG to each enable, and a gate in the spine drove registers up to
+   150 um away, over the west tiles, where the tree has no room for buffers (258 ps of clock slew at TT in top
+   run 17). Before the tree, each gate's registers are cut into groups no wider or taller than 36 um, and every
+   group gets a copy of the gate at its centre on the same clock, enable and test enable (151 copies).
+2. Tree. The tree builder runs from the ``clk`` pin at the south centre, with the tiles and the gates as macro
+   sinks and the flip-flops as register sinks. The SRAM clock pins and the bridge mux's test clock input are
+   held off the tree.
+3. SRAM clocks. Each SRAM clock pin joins the nearest ungated leaf net, so that the balance that follows counts
+   its load.
+4. Balance on placement estimates. Delay buffers go on the highest nets whose sinks are all early, until every
+   leaf net, group of early registers and tile (its pin arrival plus its own insertion) is within 6 ps of the
+   latest leaf. A tile is therefore clocked early by its insertion. The bridge's test clock then joins the tree
+   at the core registers' mean arrival, and the constraints are read again, since port delays count from that
+   mean.
+5. Balance on global routes. The same balance runs again on the parasitics of the global routes, with each
+   round's buffers routed incrementally. The constraints are read again and timing repair follows.
+
+The targets at SS are 25 ps of skew among the top's registers, 40 ps across the levels, port registers within
+50 ps of the mean at every corner, and 60 ps of clock slew at TT.
+
 The timing corners are SS at 0.63 V and 100 C for setup and hold, and FF for hold. Setup uncertainty is 30 ps
 and hold uncertainty 10 ps on ``clk``, and 300 ps on ``pclk``. The modes are ``func`` and ``shift``, in which
 ``clk`` and ``pclk`` run at 100 MHz.
@@ -468,11 +498,41 @@ Scan flops replace the plain flops after floorplan, and the chains are stitched 
 placement. A tile has four chains (``scan_in[3:0]`` to ``scan_out[3:0]``), of about 570 flops each. In the RTL
 the tile's ``scan_out`` is tied low and the flow stitches it.
 
-The top has eight chains. Chain c runs from ``scan_in[c]`` through the top's own segment c, then through chains 0
-to 3 of tile 2c and chains 0 to 3 of tile 2c+1, to ``scan_out[c]``. The RTL of the top already wires tile
-``scan_out[k]`` to the next ``scan_in``, tile 2c ``scan_in[0]`` from ``scan_in[c]`` and tile 2c+1 ``scan_out[3]``
-to ``scan_out[c]``. A lockup latch is placed wherever a chain passes between clock trees (top to tile and tile to
-tile), because the two trees' skew is not balanced for shift.
+The top has eight chains. Chain c runs from ``scan_in[c]`` through chains 0 to 3 of tile 2c and chains 0 to 3 of
+tile 2c+1, then through the top's own segment c, to ``scan_out[c]``. A lockup latch sits wherever a chain passes
+between clock trees, because the trees' skew is not balanced for shift. The latch is transparent while ``clk`` is
+low, so it holds the launching register's bit for half a cycle after the rising edge.
+
+The RTL of the top wires every tile pin of the chains, and the flow leaves them alone:
+
+- ``scan_in[c]`` reaches tile 2c ``scan_in[0]`` through a lockup latch (``jmm_lockup``).
+- Tile ``scan_out[k]`` drives ``scan_in[k+1]`` of the same tile.
+- Tile 2c ``scan_out[3]`` reaches tile 2c+1 ``scan_in[0]`` through a second lockup latch.
+- Tile 2c+1 ``scan_out[3]`` drives ``scan_out[c]``, until the flow moves the port to the top's segment.
+
+After global placement the flow cuts the top's flops into eight segments, one beside each pair of tiles, and
+walks each segment from the flop next to tile 2c+1 ``scan_out[3]``. It adds a lockup latch between that pin and
+the segment, and ``scan_out[c]`` moves to the segment's last flop. The APB bridge's flops shift on a tree of their
+own and join the chain that passes closest to them, after the tiles and between two lockup latches, so that no
+chain enters a ``pclk`` register from a port. No chain ends on a synchronizer's first stage, because the first
+stages stay plain flops off the chains.
+
+The scan shift simulation of the top, globally placed with this RTL and stitching, traced these chains:
+
+=====  ======  ==========  =========  ============  ===========  ==============
+chain  tiles   tile flops  top flops  bridge flops  chain flops  lockup latches
+=====  ======  ==========  =========  ============  ===========  ==============
+0      0, 1    4,582       1,033      0             5,615        3
+1      2, 3    4,582       1,034      0             5,616        3
+2      4, 5    4,582       1,033      0             5,615        3
+3      6, 7    4,582       1,034      0             5,616        3
+4      8, 9    4,582       1,033      0             5,615        3
+5      10, 11  4,582       1,034      0             5,616        3
+6      12, 13  4,582       1,033      52            5,667        4
+7      14, 15  4,582       1,034      0             5,616        3
+=====  ======  ==========  =========  ============  ===========  ==============
+
+The 16 latches ahead of the tiles are in the RTL and the 9 after the tiles come from the flow, 25 in all.
 
 In ``test_mode`` the bridge runs on ``clk`` and both reset synchronizers follow their pins, and the whole design
 shifts and captures on one clock. The ``shift`` constraints set ``test_mode`` to 1 and leave ``scan_en`` free, so
@@ -530,3 +590,62 @@ bit for bit as in the section Arithmetic. The top testbench checks each result r
 ``FIGURE macs_per_cycle``, which is 256 times the number of result rows over the cycles from the first to the last
 result row of the sustained workload. The tile is tested in place by the same testbench. The runs that cover each
 finding of the design review are listed in the design review.
+
+Reset tests
+~~~~~~~~~~~
+
+The testbench applies each reset only at its minimum length, 50 ns for ``rst_n`` and 40 ns (four ``pclk``
+periods) for ``presetn``, and every run starts with both together from power-up. In every run it also checks that
+no port takes a transfer while the logic behind it is in reset. The three ``tready`` outputs and ``res_valid`` must
+be low from the second ``clk`` edge of a core reset to the third edge after ``rst_n`` rises, and ``apb_pready`` and
+``apb_pslverr`` must be low while ``presetn`` is low and at the two ``pclk`` edges after it rises.
+
+``test=crossings`` starts a reset once in every ``clk`` cycle of a register transfer, from its setup phase until
+the acknowledge's fall has crossed back to ``pclk``. That is 70 cycles at 1.0 GHz and 100 MHz, so each reset meets
+every stage of both synchronizers on the way up and on the way down. The transfer that a reset meets and the
+transfer after it read different registers, so a stale acknowledge would return the wrong value. In that run a
+core reset that came before the acknowledge reached the bridge's synchronizer (the first 20 steps) ended the
+transfer with ``apb_pslverr``, and a later one let it complete with its data.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 20 52
+
+   * - case
+     - runs
+     - checked
+   * - ``rst_n`` alone in mid-traffic
+     - ``test=resets``, ``test=crossings``
+     - Three resets at random points of random traffic with slots full and credits held, and 70 that meet a
+       register transfer, about half of them with a short segment in flight. The registers read clear
+       afterwards, and the traffic after the reset is checked row by row.
+   * - ``presetn`` alone in mid-traffic
+     - ``test=resets``, ``test=crossings``
+     - Traffic runs through every APB reset and each result row is checked. After 70 APB resets ``STATUS``
+       (with ``DESC_ERR`` set), ``ROW_COUNT``, ``SEG_COUNT``, ``CREDITS`` and ``SLOT_FULL_HI`` read as before.
+   * - stream beats in the first cycle after ``rst_n`` ends
+     - ``test=resets``, ``test=crossings``
+     - Rows, blocks and descriptors queued during the reset are valid in the first cycle after it, and their
+       results are checked. With credits returned from E3 and exactly 27 of them, the traffic after the reset
+       reaches 256 MACs per cycle, so no credit was lost.
+   * - APB transfer in the first cycle after ``rst_n`` ends
+     - ``test=resets``, ``test=crossings``
+     - It completes with ``apb_pslverr`` and zero data, or with the register's value. A transfer that starts
+       four ``pclk`` periods after the reset ends must complete without error.
+   * - APB transfer in the first cycle after ``presetn`` ends
+     - ``test=resets``, ``test=crossings``
+     - No error, the register's value and exactly four wait states.
+   * - both resets at their minimum lengths, alone and together, from a random state
+     - every run, ``test=resets``, ``test=crossings``
+     - Both together at power-up. Each alone and both together at a random point of each ``pclk`` cycle of a
+       transfer (``test=resets``) and in each ``clk`` cycle of one (``test=crossings``), with traffic in flight.
+   * - each cycle of a request and of an acknowledge crossing between ``clk`` and ``pclk``
+     - ``test=crossings``
+     - Core reset alone, APB reset alone and both together, each in each of the 70 ``clk`` cycles of a
+       transfer, 210 resets in all.
+
+The tile's own bench also checks that ``psum_data`` holds between rows and that a reset with zero operands clears
+it. The top reads ``psum_data`` only in a row's cycle 15, and every row's sum starts afresh at PE row 0, so neither
+property can be seen at the top's ports. A control mutant of the tile that only clocks the array more often, or
+leaves the weight buffers' clocks shut during a reset, therefore survives the top's bench. ``test=crossings`` runs
+zero rows ahead of some of its core resets, and its results do not change under such a mutant.

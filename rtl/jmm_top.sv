@@ -117,6 +117,7 @@ module jmm_top
   // SCAN
   logic [TILES-1:0][3:0]             tile_scan_in;
   logic [TILES-1:0][3:0]             tile_scan_out;
+  logic [TILES-1:0]                  tile_scan_lockup;
 
   // RESET SYNCHRONIZER AND APB CLOCK
   jmm_reset_sync u_core_reset_sync (
@@ -296,13 +297,24 @@ module jmm_top
   // TILES
   // Tile t = 4g + q works on K-slice q and column group g. Scan chain c
   // runs through the four chains of tile 2c and then those of tile 2c+1.
+  // A lockup latch sits ahead of each tile's first chain, because each tile
+  // has a clock tree of its own that is not balanced against the others for shift.
   for (genvar tile = 0; tile < TILES; tile++) begin : g_tile
     if (tile % 2 == 0) begin : g_chain_head
-      assign tile_scan_in[tile] = {tile_scan_out[tile][2:0], scan_in[tile / 2]};
+      jmm_lockup u_scan_lockup (
+        .clk(clk),
+        .d  (scan_in[tile / 2]),
+        .q  (tile_scan_lockup[tile])
+      );
     end else begin : g_chain_tail
-      assign tile_scan_in[tile] = {tile_scan_out[tile][2:0], tile_scan_out[tile - 1][3]};
+      jmm_lockup u_scan_lockup (
+        .clk(clk),
+        .d  (tile_scan_out[tile - 1][3]),
+        .q  (tile_scan_lockup[tile])
+      );
       assign scan_out[tile / 2] = tile_scan_out[tile][3];
     end
+    assign tile_scan_in[tile] = {tile_scan_out[tile][2:0], tile_scan_lockup[tile]};
 
     jmm_tile u_tile (
       .clk      (clk),

@@ -62,8 +62,8 @@ reason = "held from the acknowledge's rise until the request falls; the bridge t
 # STRUCTURE
 [[allow]]
 what = "latch"
-names = ["scan_lockup*"]
-reason = "lockup latches where a scan chain passes between the top's and a tile's clock trees, or between tiles (specification, section Scan)"
+names = ["g_tile*.u_scan_lockup*", "scan_lockup*"]
+reason = "lockup latches where a scan chain passes between clock trees, in the RTL ahead of each tile and from the flow after the last tile of a chain and after the APB bridge's flops (specification, section Scan)"
 
 [[allow]]
 what = "unread_input"
@@ -75,4 +75,4 @@ reason = "the only writable register bits are the STATUS W1C flags in bits 2:1 (
 hold = { scan_en = 0 }
 ports = ["scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after floorplan and stitched by location after global placement"
+reason = "scan flops are swapped in after floorplan and stitched by location after global placement, at the tail of each chain, so scan_out[c] moves from tile 2c+1 to the last flop of the top's segment c"

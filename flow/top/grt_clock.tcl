@@ -26,6 +26,13 @@ if {[catch {
   estimate_parasitics -global_routing
   report_tile_clock
 
+  # PORT BUDGETS
+  # The balance moves the mean arrival that the port delays count from (by 111 ps in top run 17), so the
+  # constraints are read again before repair
+  set ::clock_tree_built 1
+  read_sdc $::env(CONSTRAINTS_DIR)/jmm_top.flow.sdc
+  estimate_parasitics -global_routing
+
   # REPAIR
   global_route -start_incremental
   repair_timing_helper

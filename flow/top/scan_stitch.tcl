@@ -23,31 +23,22 @@ proc distance {a b} {
 
 # Lockup latch on a chain that crosses from one clock tree to another, clocked by the launching side.
 # DLLx1 is transparent while its clock is low, so it holds the launching register's old bit for half a
-# cycle after the rising edge, which covers any skew between the two trees.
-proc insert_lockup {name clock input_net load_iterm} {
+# cycle after the rising edge, which covers any skew between the two trees. It starts halfway between the
+# driver's pin and the next stage.
+proc insert_lockup {name clock input_net next_xy} {
   set block [ord::get_db_block]
   set latch [odb::dbInst_create $block $::lockup_master $name]
   [$latch findITerm CLK] connect $clock
   [$latch findITerm D] connect $input_net
-  $load_iterm disconnect
   set output_net [odb::dbNet_create $block "${name}_q"]
   [$latch findITerm Q] connect $output_net
-  $load_iterm connect $output_net
 
-  # A latch into a tile starts just outside the tile's pin, any other halfway between its pins
-  lassign [pin_xy $load_iterm] x y
-  set load [$load_iterm getInst]
-  if {[[$load getMaster] isBlock]} {
-    set box [$load getBBox]
-    set gap [$block getDbUnitsPerMicron]
-    set x [expr {$x - [$box xMin] < [$box xMax] - $x ? [$box xMin] - $gap - [[$latch getMaster] getWidth] : [$box xMax] + $gap}]
-  } else {
-    set driver [$input_net getFirstOutput]
-    if {$driver ne "NULL"} {
-      lassign [pin_xy $driver] driver_x driver_y
-      set x [expr {($x + $driver_x) / 2}]
-      set y [expr {($y + $driver_y) / 2}]
-    }
+  lassign $next_xy x y
+  set driver [$input_net getFirstOutput]
+  if {$driver ne "NULL"} {
+    lassign [pin_xy $driver] driver_x driver_y
+    set x [expr {($x + $driver_x) / 2}]
+    set y [expr {($y + $driver_y) / 2}]
   }
   $latch setLocation $x $y
   $latch setPlacementStatus PLACED
@@ -114,7 +105,8 @@ proc stitch {previous flops} {
 }
 
 # TILES
-# Top chain c runs through tiles 2c and 2c+1, whose own four chains the RTL already joins in order
+# The RTL runs top chain c from scan_in[c] through the four chains of tile 2c and then those of tile 2c+1, with a
+# lockup latch ahead of each tile, and on to scan_out[c]. The top's own flops join at the tail, after tile 2c+1.
 set tile_of {}
 foreach inst [insts_of jmm_tile] {
   regexp {(\d+)\D*$} [$inst getName] -> index
@@ -130,7 +122,8 @@ if {[dict size $tile_of] != 2 * $chain_count || [llength [get_ports scan_out*]] 
 # and each band into a west and an east half, so that segment c lies beside the tiles of chain c:
 # tiles 2c and 2c+1 sit in tile row c / 2, west of the spine for even c and east of it for odd c.
 # The APB bridge's flops run on pclk in functional mode and on clk through the bridge clock mux in test
-# mode, a tree of their own. They form one run at the head of the chain that passes closest to them.
+# mode, a tree of their own. They form one run ahead of the segment of the chain that passes closest to
+# them, so that no chain enters a pclk register from a port.
 set bridge_insts {}
 foreach register [all_registers -clock pclk -edge_triggered] {
   dict set bridge_insts [sta::sta_to_db_inst $register] 1
@@ -177,41 +170,48 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 
 # CHAINS
-# Each segment starts at the end far from its first tile, so that it ends next to that tile's scan input
+# Each walk starts next to tile 2c+1's last scan output, and scan_out[c] moves from that pin to the walk's last
+# flop. The tile pins keep their RTL connections.
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set first_tile [dict get $tile_of [expr {2 * $chain}]]
   set second_tile [dict get $tile_of [expr {2 * $chain + 1}]]
-  set tile_input [$first_tile findITerm "scan_in\[0\]"]
-  set tile_target [pin_xy $tile_input]
+  set tile_output [$second_tile findITerm "scan_out\[3\]"]
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set port_net [$tile_output getNet]
+  if {$port_net eq "NULL" || [$port getNet] ne $port_net || [llength [$port_net getITerms]] != 1} {
+    utl::error FLW 22 "tile [$second_tile getName] scan_out\[3\] does not reach scan_out\[$chain\] alone"
+  }
+  set tile_target [pin_xy $tile_output]
 
   set walk [walk_by_gate [lindex $segments $chain]]
-  if {[distance [inst_xy [lindex $walk 0]] $tile_target] < [distance [inst_xy [lindex $walk end]] $tile_target]} {
+  if {[distance [inst_xy [lindex $walk end]] $tile_target] < [distance [inst_xy [lindex $walk 0]] $tile_target]} {
     set walk [lreverse $walk]
   }
 
-  $tile_input disconnect
-  set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  $tile_output disconnect
+  $port disconnect
+  odb::dbNet_destroy $port_net
+  set previous [odb::dbNet_create $block "scan_chain${chain}_tile_out"]
+  $tile_output connect $previous
+
+  # Tile tree to the bridge's and the bridge's to the top's, or tile tree to the top's
   set lockups 0
   set bridge_count 0
   if {$chain == $bridge_chain && [llength $bridge_flops] > 0} {
     set bridge_walk [walk_by_gate $bridge_flops]
+    if {[distance [inst_xy [lindex $bridge_walk end]] $tile_target] < [distance [inst_xy [lindex $bridge_walk 0]] $tile_target]} {
+      set bridge_walk [lreverse $bridge_walk]
+    }
     set bridge_count [llength $bridge_walk]
+    set previous [insert_lockup "scan_lockup${chain}_tile_bridge" $clock_net $previous [inst_xy [lindex $bridge_walk 0]]]
     set previous [stitch $previous $bridge_walk]
     set bridge_clock [[[lindex $bridge_walk end] findITerm CLK] getNet]
-    set previous [insert_lockup "scan_lockup${chain}_bridge_top" $bridge_clock $previous [[lindex $walk 0] findITerm SI]]
+    set previous [insert_lockup "scan_lockup${chain}_bridge_top" $bridge_clock $previous [inst_xy [lindex $walk 0]]]
+    incr lockups 2
+  } else {
+    set previous [insert_lockup "scan_lockup${chain}_tile_top" $clock_net $previous [inst_xy [lindex $walk 0]]]
     incr lockups
   }
   set previous [stitch $previous $walk]
-
-  # Top tree to the first tile, and the first tile's tree to the second's
-  insert_lockup "scan_lockup${chain}_top_tile" $clock_net $previous $tile_input
-  set between [[$first_tile findITerm "scan_out\[3\]"] getNet]
-  insert_lockup "scan_lockup${chain}_tile_tile" $clock_net $between [$second_tile findITerm "scan_in\[0\]"]
-  incr lockups 2
-
-  set port [[[$second_tile findITerm "scan_out\[3\]"] getNet] getBTerms]
-  if {[llength $port] != 1 || [[lindex $port 0] getName] ne "scan_out\[$chain\]"} {
-    utl::error FLW 22 "tile [$second_tile getName] scan_out\[3\] does not reach scan_out\[$chain\]"
-  }
-  puts "Scan chain $chain: $bridge_count bridge flops, [llength $walk] top flops, [$first_tile getName], [$second_tile getName], $lockups lockup latches"
+  $port connect $previous
+  puts "Scan chain $chain: [[dict get $tile_of [expr {2 * $chain}]] getName], [$second_tile getName], $bridge_count bridge flops, [llength $walk] top flops, $lockups lockup latches after the tiles"
 }
