@@ -20,6 +20,13 @@ set_multicycle_path 9 -hold -rise_from [get_clocks clk] -to [get_pins {g_tile*/s
 set_multicycle_path 5 -setup -fall_from [get_clocks clk] -to [get_pins {g_tile*/scan_in[*]}]
 set_multicycle_path 4 -hold -fall_from [get_clocks clk] -to [get_pins {g_tile*/scan_in[*]}]
 
+# The scan inputs reach the tiles through the lockup latches ahead of them, and the tiles capture that data only
+# in test mode at the 10 ns shift period, which the scan shift simulation asserts at every tile's scan_in pins.
+# Setup gets ten cycles, so that the latch's opening edge at half a cycle does not keep hold repair from
+# buffering the port; hold stays at the launching edge.
+set_multicycle_path 10 -setup -from [get_ports {scan_in[*]}]
+set_multicycle_path 9 -hold -from [get_ports {scan_in[*]}]
+
 # The APB bridge runs on pclk only in functional mode, where scan_en is held low, and on clk in test mode. No path
 # from scan_en to a pclk register exists in either mode, so the flow leaves them out.
 set_false_path -from [get_ports scan_en] -to [get_clocks pclk]
