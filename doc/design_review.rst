@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed independently before design work. Each finding below was shown with a concrete failing
 case, and the plan was fixed before the RTL was written. DR12 to DR15 were found afterwards by
-reading the plan against itself, and were fixed the same way. Bench runs are named by their ``test=`` argument,
+reading the plan against itself, and were fixed the same way. DR16 to DR23 come from reading the first
+routed tops and their sign-off reports. Bench runs are named by their ``test=`` argument,
 the project's own checks by their ``make`` target, and the sign-off command's checks by name.
 
 .. list-table::
@@ -121,6 +122,62 @@ the project's own checks by their ``make`` target, and the sign-off command's ch
        as synchronous paths at 100 MHz.
      - signoff's slack check in mode ``shift``; ``make check-scan-tile`` and ``make check-scan-top``,
        shift through every chain with the bridge on ``clk``
+   * - DR16
+     - The top's clock was not built for where its registers are. A gate in the spine drove registers up to
+       150 um away over the west tiles, and the tree balanced to 33 ps on placement estimates spread 146 ps on
+       global routes (top run 17: port registers 92 ps from the mean, clock slew 258 ps at TT).
+     - high
+     - Each clock gate is copied beside its register groups (at most 36 um across). The global-route balance
+       lowers its target to the latest sink as routes change, and the constraints are read again after it.
+     - ``TILE CLOCK`` lines of each run's logs; signoff's clocks check; ``make check-skew``
+   * - DR17
+     - The scan flops keep an unconditional SI check, so sign-off's functional mode timed shift paths at 1 GHz
+       (-326.6 ps from ``scan_in[6]`` into the bridge, -120.4 ps into a tile, top run 17) that the flow
+       excepted.
+     - high
+     - False paths to the SI pins and the tiles' scan inputs in the functional mode only, and no chain enters
+       a ``pclk`` register from a port.
+     - ``make check-scan-paths`` (proof, seen to fail on four damaged inputs); signoff's slack check
+   * - DR18
+     - Stream ports: ``op_tvalid`` into the skid buffer's clock gate missed setup by 159.7 ps, because the
+       gate's clock arrives about 400 ps before its registers, and ``wt_tdata`` missed hold at FF by 43.9 ps
+       (top run 17).
+     - high
+     - Gate copies stand beside their registers, so a gate's clock arrives shortly before theirs.
+     - signoff's slack check, modes func and shift
+   * - DR19
+     - Static IR drop: the bump model left the die's corners 70 um from the nearest VSS bump (4.12% at
+       ``g_tile[0]``), and the register file's twelve-cut stacks broke M6.W.2.
+     - high
+     - The bump map is stated in the integration notes as a chip-wide array, counted wherever a pad overlaps
+       the outline. Eight M8 pairs a tile row and wider M8 and M9 straps, and stacks of eight cuts.
+     - signoff's ir and drc checks; ``make check-ir-total``
+   * - DR20
+     - The stitching put lockup latches ahead of the tiles, so the 16 tile ``scan_in[0]`` pins differed from
+       the RTL and the synthesized netlist.
+     - medium
+     - The latches are in the RTL (``jmm_lockup``) and the top's flops join each chain after its tiles.
+     - signoff's equiv and rtl checks; ``make check-scan-top``
+   * - DR21
+     - Hold repair after the tree stopped early in some runs (RSZ-0064), leaving the bridge's scan inputs
+       152 ps short, because its pass loop stops on a buffer counter that restarts within a pass.
+     - medium
+     - Up to three further hold-only repairs after the tree and at global route. The stage gives the same
+       database at 1, 2 and 5 threads.
+     - hold figures of each run's logs; signoff's slack check
+   * - DR22
+     - CI ran 20 to 40 minutes, beyond its 20-minute aim.
+     - low
+     - CI takes the tile through global placement and the top to its floorplan, with the function checks
+       beside the flow.
+     - the CI run time (runs/ci-time.rst)
+   * - DR23
+     - At a release only the top's testbench counts for mutants, and it catches 12 of the tile's 20 control
+       mutants against a bar of 14.
+     - medium
+     - None in the design. The eight survivors change the tile's partial sums only in cycles that carry no
+       row, or weights that are rewritten before any row reads them, which no top port shows.
+     - signoff's mutants check with the tile's own bench (16 of 20)
 
 Targets that no finding covers have their own checks as well: ``make tile-check`` also holds the tile's pins,
 supply pins, scan swap and chains, ``make top-check-floorplan`` the top's outline ratio, channels, pin sides and

@@ -130,3 +130,4 @@ top-image: $(TOP_RESULTS)/$(TOP_STAGE).odb
 
 top-clean:
 	$(TOP_ORFS) clean_all
+include $(TOP_DIR)/eco.mk

@@ -1,0 +1,456 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(TOP_FLOW)/floorplan_util.tcl
+source $::env(TOP_FLOW)/legalizer.tcl
+
+# DETAILED ROUTING
+# The router takes most of the memory, so it runs in a session of its own, without Liberty and parasitics, on the
+# database of the edits, which holds their incremental global routes
+if {[env_var_equals ECO_STEP route]} {
+  read_db $::env(RESULTS_DIR)/6_eco_grt.odb
+  # The router routes every net that has guides, wired or not, which is a whole new route of the top (70 minutes
+  # and 22 GB in top run 17). Nets that kept their wires lose their guides, so that it routes only the others.
+  set unwired 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    if {[$net getWire] eq "NULL"} {
+      incr unwired
+    } else {
+      $net clearGuides
+    }
+  }
+  puts "ECO nets without wires: $unwired"
+  set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1]
+  append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+  # The router can stop on a pin that it finds no access to (DRT-1231) on a net that was not touched. Those nets
+  # lose their wires too, get global routes, and the router runs again.
+  for {set attempt 0} {$attempt < 3} {incr attempt} {
+    if {![catch {detailed_route {*}$route_args} message]} {
+      break
+    }
+    puts "ECO detailed route stopped: $message"
+    set nets {}
+    global_route -start_incremental
+    foreach word [regexp -all -inline {[^\s,;:()]+} $message] {
+      set net [[ord::get_db_block] findNet $word]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        lappend nets $word
+      }
+    }
+    global_route -end_incremental
+    if {![llength $nets] || $attempt == 2} {
+      error "ECO detailed route failed: $message"
+    }
+    puts "ECO nets unwired after the stop: $nets"
+  }
+  if {![design_is_routed]} {
+    error "ECO left unrouted nets"
+  }
+
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  file copy -force [file rootname $::env(ECO_ODB)].sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+  exit
+}
+
+# LOAD
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_ODB)
+source $::env(LAYER_PARASITICS_FILE)
+
+# Sign-off's extraction of the routed database when it is given, else the flow's. ASAP7 has one set of extraction
+# rules, so the typical corner reads the slow corner's file of the flow.
+set spef_names {slow SS typical TT fast FF}
+foreach corner $::env(CORNERS) {
+  if {[env_var_exists_and_non_empty ECO_SPEF_DIR]} {
+    set spef $::env(ECO_SPEF_DIR)/[dict get $spef_names $corner].spef
+  } else {
+    set spef [file dirname $::env(ECO_ODB)]/6_final_[expr {$corner eq "fast" ? "fast" : "slow"}].spef
+  }
+  log_cmd read_spef -corner $corner $spef
+}
+
+set ::clock_tree_built 1
+read_sdc $::env(CONSTRAINTS_DIR)/jmm_top.flow.sdc
+set_propagated_clock [all_clocks]
+
+# CHECKS
+# The specification's limits: port registers within 50 ps of the mean register arrival at every corner, clock
+# slew 60 ps at TT on the tree, data slew 320 ps at SS. The clock fixes aim inside them.
+set ::port_skew_limit 50.0
+set ::port_early_limit 35.0
+set ::clock_slew_limit 60.0
+set ::clock_slew_target 50.0
+set ::slew_corner [expr {"typical" in $::env(CORNERS) ? "typical" : "slow"}]
+if {$::slew_corner eq "slow"} {
+  # Without the typical Liberty the slow corner stands in, with room for its slower edges
+  set ::clock_slew_limit 70.0
+  set ::clock_slew_target 60.0
+}
+
+# Ports whose paths the port budgets time, and the clock pins of the registers at their other end
+proc port_registers {} {
+  set inputs [get_ports {op_tvalid op_tdata[*] wt_tvalid wt_tdata[*] wt_tdest[*] desc_tvalid desc_tdata[*] res_credit}]
+  set outputs [get_ports {op_tready wt_tready desc_tready res_valid res_data[*] res_tag[*] res_eos res_last}]
+  set names {}
+  foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] [get_fanin -to $outputs -startpoints_only -flat]] {
+    set cells [get_cells -quiet -of_objects $pin]
+    if {[llength $cells]} {
+      dict set names [get_full_name $cells] 1
+    }
+  }
+  set found {}
+  foreach pin [sta::all_registers -clock_pins] {
+    if {[dict exists $names [get_full_name [$pin instance]]]} {
+      lappend found [get_full_name $pin]
+    }
+  }
+  return $found
+}
+
+# {mean {corner ps}} and {pins {pin {corner offset ps}}} for the port registers against the mean of all registers
+proc port_offsets {} {
+  lassign [::clock_arrival::measure clk] name pins means
+  set offsets {}
+  foreach pin $::port_register_pins {
+    set key [sta::find_pin $pin]
+    if {![dict exists $pins $key]} {
+      continue
+    }
+    dict set offsets $pin [dict map {corner time} [dict get $pins $key] {
+      expr {($time - [dict get $means $corner]) * 1e12}
+    }]
+  }
+  return [dict create mean [dict map {corner time} $means {expr {$time * 1e12}}] pins $offsets]
+}
+
+proc pin_slew {pin corner} {
+  set scenes [sta::find_scenes $corner]
+  set worst 0.0
+  foreach vertex [$pin vertices] {
+    foreach edge {rise fall} {
+      set worst [expr {max($worst, [$vertex slew_scenes_string $edge $scenes max 0 3])}]
+    }
+  }
+  return $worst
+}
+
+# Every pin of the clock network below the clk and pclk ports, down to the register and macro clock pins
+proc clock_network_pins {} {
+  set found {}
+  set nets {}
+  foreach port {clk pclk} {
+    lappend nets [[[ord::get_db_block] findBTerm $port] getNet]
+  }
+  set seen {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      lappend found $iterm
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [regexp {^(DFF|SDF|DLL|DHL|ASYNC)} [$master getName]]} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# {pin ps} of the clock network's pins over a slew at the slew corner
+proc clock_slews_over {limit} {
+  set over {}
+  foreach iterm [clock_network_pins] {
+    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set slew [pin_slew $pin $::slew_corner]
+    if {$slew > $limit} {
+      dict set over [get_full_name $pin] $slew
+    }
+  }
+  return $over
+}
+
+proc worst_slack {side corner} {
+  return [expr {[sta::worst_slack_scene [lindex [sta::find_scenes $corner] 0] $side] * 1e12}]
+}
+
+# One line a check: its figure and count at each corner
+proc report_port_skew {label} {
+  set offsets [port_offsets]
+  foreach corner $::env(CORNERS) {
+    set early 0.0
+    set late 0.0
+    set over 0
+    dict for {pin corners} [dict get $offsets pins] {
+      set offset [dict get $corners $corner]
+      set early [expr {min($early, $offset)}]
+      set late [expr {max($late, $offset)}]
+      if {abs($offset) > $::port_skew_limit} {
+        incr over
+      }
+    }
+    puts [format "ECO %s port skew %s: %+.1f to %+.1f ps, %d of %d port registers over %.0f ps" $label $corner $early \
+      $late $over [dict size [dict get $offsets pins]] $::port_skew_limit]
+  }
+}
+
+proc report_checks_summary {label} {
+  report_port_skew $label
+  set slews [clock_slews_over $::clock_slew_limit]
+  set worst [expr {[dict size $slews] ? [tcl::mathfunc::max {*}[dict values $slews]] : 0.0}]
+  puts [format "ECO %s clock slew %s: %.1f ps worst, %d pins over %.0f ps" $label $::slew_corner $worst [dict size $slews] \
+    $::clock_slew_limit]
+  puts [format "ECO %s data slew: %d pins over their limit at some corner" $label [sta::max_slew_violation_count]]
+  foreach corner $::env(CORNERS) {
+    puts [format "ECO %s slack %s: setup %.1f ps, hold %.1f ps" $label $corner [worst_slack max $corner] \
+      [worst_slack min $corner]]
+  }
+}
+
+set ::port_register_pins [port_registers]
+report_checks_summary before
+
+# EDIT SETUP
+# Every cell as it was, so that only new, resized and moved cells lose their wiring, and only new and resized cells
+# move in legalization
+remove_fillers
+set block [ord::get_db_block]
+set ::original {}
+foreach inst [$block getInsts] {
+  dict set ::original [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+# Nets that the edits change are estimated from placement, while the others keep their extracted parasitics
+est::set_parasitics_src placement
+# Slack as extracted, which the line above must leave alone
+report_worst_slack -max
+report_worst_slack -min
+global_route -start_incremental
+unset_dont_use [get_lib_cells */HB*]
+set ::eco_count 0
+
+proc eco_name {} {
+  return eco_buffer_[incr ::eco_count]
+}
+
+proc db_location {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  return [list $x $y]
+}
+
+# Cells as they were are locked, so that only new and resized cells move
+proc legalize {} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::original $name] && [lindex [dict get $::original $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+proc insert_at {cell loads x y} {
+  set name [eco_name]
+  insert_buffer -buffer_cell $cell -load_pins $loads -location [list [microns $x] [microns $y]] -buffer_name $name \
+    -net_name $name
+}
+
+# CLOCK SLEW
+# A clock net whose far loads see a slow edge first gets the largest driver of its kind. Where that is not enough,
+# a buffer midway between the driver and those loads takes them over. Rounds repeat until no pin is over the target.
+for {set round 0} {$round < 4} {incr round} {
+  set over [clock_slews_over $::clock_slew_target]
+  set by_net {}
+  dict for {name slew} $over {
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    dict lappend by_net [[$iterm getNet] getName] $name
+  }
+  set upsized 0
+  set inserted 0
+  dict for {net_name loads} $by_net {
+    set net [$block findNet $net_name]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set driver_inst [$driver getInst]
+    set master [[$driver_inst getMaster] getName]
+    puts [format "ECO clock slew net %s: %s drives %d slow loads" $net_name $master [llength $loads]]
+    if {[regexp {^(BUF|ICG)x[0-9a-z]+(_ASAP7_75t_[LRS]+)$} $master -> kind flavor]} {
+      set largest [expr {$kind eq "BUF" ? "BUFx24$flavor" : "ICGx5$flavor"}]
+      if {$master ne $largest} {
+        replace_cell [$driver_inst getName] $largest
+        incr upsized
+        continue
+      }
+    }
+    lassign [db_location $driver] driver_x driver_y
+    set x 0.0
+    set y 0.0
+    foreach load $loads {
+      lassign [db_location [sta::sta_to_db_pin [get_pins $load]]] load_x load_y
+      set x [expr {$x + $load_x / double([llength $loads])}]
+      set y [expr {$y + $load_y / double([llength $loads])}]
+    }
+    insert_at BUFx12f_ASAP7_75t_L [get_pins $loads] [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}]
+    incr inserted
+  }
+  puts "ECO clock slew round $round: [dict size $over] pins over $::clock_slew_target ps, $upsized drivers upsized,\
+    $inserted buffers"
+  if {!$upsized && !$inserted} {
+    break
+  }
+  legalize
+}
+
+report_port_skew "after clock slew"
+
+# PORT REGISTER CLOCKS
+# Early port registers get BUFx24 buffers ahead of them, one chain for each leaf net's group, at the group's centre.
+# A chain takes the group's latest register to about 10 ps before the mean at the slow corner, in steps of about
+# 18 ps, so that none of the group turns late.
+set ::delay_step 18.0
+for {set round 0} {$round < 3} {incr round} {
+  set offsets [dict get [port_offsets] pins]
+  set groups {}
+  dict for {pin corners} $offsets {
+    if {[dict get $corners slow] < -$::port_early_limit} {
+      set iterm [sta::sta_to_db_pin [get_pins $pin]]
+      dict lappend groups [[$iterm getNet] getName] $pin
+    }
+  }
+  set inserted 0
+  dict for {net_name pins} $groups {
+    set latest -inf
+    foreach pin [get_pins -of_objects [get_nets $net_name] -filter "direction == input"] {
+      set name [get_full_name $pin]
+      if {$name in $pins} {
+        set latest [expr {max($latest, [dict get $offsets $name slow])}]
+      }
+    }
+    set count [expr {min(3, max(1, int((-$latest - 10.0) / $::delay_step)))}]
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+      lassign [db_location [sta::sta_to_db_pin [get_pins $pin]]] pin_x pin_y
+      set x [expr {$x + $pin_x / double([llength $pins])}]
+      set y [expr {$y + $pin_y / double([llength $pins])}]
+    }
+    for {set step 0} {$step < $count} {incr step} {
+      insert_at BUFx24_ASAP7_75t_L [get_pins $pins] $x $y
+      incr inserted
+    }
+  }
+  puts "ECO port clocks round $round: [dict size $groups] early groups, $inserted delay buffers"
+  if {!$inserted} {
+    break
+  }
+  legalize
+}
+
+# Port registers still beyond the limit at some corner are listed: a late one can't be helped here
+dict for {pin corners} [dict get [port_offsets] pins] {
+  dict for {corner offset} $corners {
+    if {abs($offset) > $::port_skew_limit} {
+      puts [format "ECO port register %s at %s: %+.1f ps from the mean" $pin $corner $offset]
+    }
+  }
+}
+
+# BRIDGE SCAN INPUTS
+# In scan shift the APB bridge runs on clk behind the test clock mux, later than the mean arrival that its scan
+# input's delay counts from, while the flow's constraints time the bridge on pclk only. Its flops fed from a
+# scan_in port get two HB4xp67 (about 63 ps each at SS, 34 ps at FF), as the shift mode's hold needs 58 ps at SS and
+# 46 ps at FF (top run 17). The shift period leaves nanoseconds of setup on these paths.
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {![string match {scan_in\[*\]} [$bterm getName]]} {
+    continue
+  }
+  set loads {}
+  foreach iterm [[$bterm getNet] getITerms] {
+    lappend loads $iterm
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      set loads [concat $loads [[[$inst findITerm Y] getNet] getITerms]]
+    }
+  }
+  foreach iterm $loads {
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if {[string match u_apb_bridge.*/SI $name]} {
+      lassign [db_location $iterm] x y
+      for {set step 0} {$step < 2} {incr step} {
+        insert_at HB4xp67_ASAP7_75t_L [get_pins $name] $x $y
+      }
+      puts "ECO bridge scan input $name: two hold buffers"
+    }
+  }
+}
+
+# REPAIR
+# The port budgets count from the mean arrival, which the clock edits moved, so the constraints are read again
+read_sdc $::env(CONSTRAINTS_DIR)/jmm_top.flow.sdc
+set_propagated_clock [all_clocks]
+repair_design_helper
+# The incremental router holds no routes of nets that were routed before this session, and removing a buffer on
+# one stops it (GRT-0703), so setup repair keeps every buffer
+repair_timing -setup -setup_margin 0 -repair_tns $::env(TNS_END_PERCENT) -skip_buffer_removal -verbose
+# Hold repair's pass loop can stop early on its buffer counter, so a fresh one runs while slack is short
+for {set round 0} {$round < 3 && [sta::worst_slack -min] < $::env(HOLD_SLACK_MARGIN)} {incr round} {
+  repair_timing -hold -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+}
+
+legalize
+check_placement -verbose
+
+# GLOBAL ROUTING
+# Nets on new, resized or moved cells and nets whose pins changed lose their wires and are routed again
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $::original $name] && [dict get $::original $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set changed [$net getName] $net
+    }
+  }
+}
+dict for {name net} $changed {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "ECO nets rerouted: [dict size $changed]"
+global_route -end_incremental
+
+# RESULT
+# Figures on the extracted parasitics of the routed top, and placement estimates on the nets that the edits changed
+report_checks_summary after
+dict for {pin slew} [clock_slews_over $::clock_slew_limit] {
+  puts [format "ECO clock slew pin %s: %.1f ps" $pin $slew]
+}
+orfs_write_db $::env(RESULTS_DIR)/6_eco_grt.odb
