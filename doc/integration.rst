@@ -6,71 +6,281 @@ clock. It takes three AXI4-Streams from the abutting DMA on its west edge, sends
 row to the activation unit on its east edge, and has an APB3 slave, the clocks, the resets and the scan ports
 on its south edge. Sixteen ``jmm_tile`` macros and seven SRAMs are placed inside it.
 
-These notes give what the chip team needs to place and connect the macro. The behaviour at the ports is
-specified in the interface specification, and the arithmetic, the pipeline and the floorplan in the
-specification. Where a rule is given there, these notes only point to it.
-
-Views
------
-
-``make views`` builds the hand-off views from the final databases of both levels. Each Liberty view is written
-in a session that loads only its own corner, so the fast view keeps its own clock-to-output times.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 12 38 50
-
-   * - view
-     - files
-     - notes
-   * - GDS
-     - ``jmm_top.gds``, the tile's GDS
-     - The top's GDS holds the tile layout. The kit's SRAM macros have no layout, and their cells stay empty.
-   * - LEF
-     - ``jmm_top.lef``, ``jmm_tile.lef``
-     - abstracts, with every layer that the macro uses blocked
-   * - Liberty
-     - ``jmm_top_slow.lib``, ``jmm_top_fast.lib``
-     - SS (0.63 V, 100 C) and FF, from the ``func`` constraints
-   * - netlist
-     - ``jmm_top.v``, the tile's netlist
-     - final netlists, the top instantiating ``jmm_tile`` and the SRAM macros
-   * - SPEF
-     - ``jmm_top_slow.spef``, ``jmm_top_fast.spef``
-     - extracted from the final layout, one per corner
-   * - SDC
-     - ``jmm_top.func.sdc``, ``jmm_top.shift.sdc``
-     - one file per mode
-
-The SRAM timing models are typical only. The constraints give their cells twice the derate of the logic
-(10% against 5%), and every timing figure that passes through an SRAM is an estimate.
+The macro is not signed off. Its figures here come from top run 17, built with the tile of tile run 6, unless
+another run is named, and each table names its run so that a later run can replace it. The behaviour at the
+ports is given in the interface specification, and the design in the specification. These notes refer to
+them rather than repeat them.
 
 Outline and pins
 ----------------
 
-The outline is 384.568 x 268.840 um. Signals route inside on M1 to M7, and the supply mesh uses M8 and M9, so the
-chip routes nothing over the macro. All outputs are driven from flops.
+The outline is 384.568 x 268.840 um (103,387 um2). Signals route inside on M1 to M7 and the supply mesh uses M8
+and M9. The abstract obstructs M1 to M9 over the whole outline, so the chip routes nothing over the macro and
+reaches it only at the edge pins and the M9 supply straps.
 
-=====  ======  =====  ========================================================================================
-edge   layer   pins   ports
-=====  ======  =====  ========================================================================================
-west   M6      556    ``op_``, ``wt_`` and ``desc_`` streams, facing the DMA
-east   M6      274    result link: ``res_valid``, ``res_data``, ``res_tag``, ``res_eos``, ``res_last``,
-                      ``res_credit``
-south  M5, M7  103    ``clk`` within 4 um of the centre, ``rst_n``, ``pclk``, ``presetn``, ``apb_``, ``scan_en``,
-                      ``test_mode``, ``scan_in``, ``scan_out``
-=====  ======  =====  ========================================================================================
+.. list-table:: Signal pins in the abstract of top run 17
+   :header-rows: 1
+   :widths: 8 8 8 46 30
+
+   * - edge
+     - layer
+     - pins
+     - ports
+     - span (um from the south-west corner)
+   * - west
+     - M6
+     - 556
+     - ``op_``, ``wt_`` and ``desc_`` streams, facing the DMA
+     - y 90.9 to 191.6
+   * - east
+     - M6
+     - 274
+     - ``res_valid``, ``res_data``, ``res_tag``, ``res_eos``, ``res_last``, ``res_credit``
+     - y 55.4 to 206.4
+   * - south
+     - M5
+     - 75
+     - ``clk``, ``pclk``, ``scan_en``, ``test_mode``, ``scan_out``, four ``scan_in`` and 59 ``apb_`` pins
+     - x 0.8 to 315.4
+   * - south
+     - M7
+     - 28
+     - ``rst_n``, ``presetn``, four ``scan_in`` and 22 ``apb_`` pins
+     - x 167.7 to 213.3
+
+``clk`` is at x = 188.4 um, 3.9 um west of the centre, and ``pclk`` beside it at x = 187.5 um. The pin placer
+chooses between M5 and M7 on the south edge, so the layer of each south pin is taken from the LEF. The 30
+``apb_pwdata`` bits that no register reads (all but bits 2:1) sit at the south-west corner, from x = 0.8 to
+3.6 um.
+
+Clocks
+------
+
+- ``clk`` (1.0 GHz) enters on the south edge and the macro builds its own tree from there. The chip's tree
+  should deliver ``clk`` to the pin early by the macro's mean insertion delay (the rows with an ideal edge
+  below), so that the macro's registers see the chip's clock edge. The spread between the minimum and the
+  maximum is the macro's own skew.
+- ``pclk`` (100 MHz) clocks only the APB bridge and is asynchronous to ``clk``. The bridge and the register file
+  exchange a four-phase request and acknowledge through synchronizers, so the two clocks need no relation.
+- ``test_mode`` is static. At 0 the bridge runs on ``pclk``. At 1 a clock mux gives the bridge ``clk``, and
+  ``pclk`` reaches no register.
+
+We measured the arrival of the rising clock edge at every register clock pin of top run 17's routed database,
+in one OpenROAD session per corner. Each session loaded that corner's Liberty alone (the flow's platform cells,
+the tile's view and the SRAM models), the SPEF extracted for that corner by the sign-off run and the functional
+constraints. A pin's figure is the mean of its early and late arrival under the 5% derate. The ``clk`` figures
+count the top's 8,287 flip-flops and lockup latches and leave out the clock gates, the tiles and the SRAMs. The
+``pclk`` figures count the APB bridge's 56 registers.
+
+.. list-table:: Clock arrival at the register clock pins in ps, top run 17, functional mode
+   :header-rows: 1
+   :widths: 8 20 12 12 12 12 12 12
+
+   * - corner
+     - clock port driven by
+     - ``clk`` min
+     - ``clk`` mean
+     - ``clk`` max
+     - ``pclk`` min
+     - ``pclk`` mean
+     - ``pclk`` max
+   * - SS
+     - ideal edge
+     - 586.6
+     - 677.9
+     - 729.0
+     - 94.3
+     - 95.5
+     - 96.6
+   * - TT
+     - ideal edge
+     - 478.1
+     - 536.2
+     - 605.6
+     - 70.2
+     - 71.4
+     - 72.6
+   * - FF
+     - ideal edge
+     - 413.6
+     - 457.1
+     - 539.0
+     - 56.7
+     - 58.0
+     - 59.2
+   * - SS
+     - BUFx4
+     - 624.4
+     - 716.3
+     - 766.8
+     - 102.4
+     - 103.6
+     - 104.7
+   * - TT
+     - BUFx4
+     - 501.3
+     - 559.4
+     - 628.8
+     - 75.5
+     - 76.7
+     - 77.9
+   * - FF
+     - BUFx4
+     - 426.9
+     - 472.8
+     - 555.0
+     - 60.2
+     - 61.5
+     - 62.8
+
+The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C). The rows with an ideal edge give the
+insertion from the pin itself. The BUFx4 rows drive the clock ports with the buffer that the sign-off constraints
+put on every input, and their ``clk`` means are the ones that the port budgets count from. The sign-off report of
+top run 17 gives the same means within 0.2 ps, and the same ``clk`` means in the shift mode. The tiles' own
+registers sit 175.7 to 193.0 ps behind their ``clk`` pins at SS and 106.4 to 120.8 ps at FF (``make check-skew``,
+top run 17), which places them inside the ``clk`` range above. ``make check-skew`` counts the lockup latches at the
+falling edge that opens them, less half a period, so its range at SS ends at 818.4 ps rather than 766.8 ps.
+
+Port timing
+-----------
+
+A budget is the time spent outside the macro, each way. An input arrives at most the budget after the clock
+edge, and an output must be valid the budget before the next edge. Both are counted from the clock edge as it
+reaches the macro's register that is nearest the mean insertion of that clock at every corner, which the
+constraints look up on the layout (the BUFx4 rows above). The minimum delay is 0 on every port, so an input
+must not change before that edge, and an output does not change before it.
+
+.. list-table:: Budgets outside the macro, each way, in the functional mode
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - ports
+     - clock
+     - budget
+   * - ``op_``, ``wt_`` and ``desc_`` streams
+     - ``clk``
+     - 400 ps
+   * - result link, ``res_credit`` included
+     - ``clk``
+     - 500 ps
+   * - ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - ``clk``
+     - 500 ps
+   * - ``apb_`` ports
+     - ``pclk``
+     - 4.5 ns
+   * - ``presetn``
+     - ``pclk``
+     - 500 ps
+
+.. list-table:: Budgets outside the macro, each way, in the shift mode
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - ports
+     - clock
+     - budget
+   * - every port but the ``apb_`` ports, ``presetn`` included
+     - ``clk`` at 100 MHz
+     - 4.0 ns
+   * - ``apb_`` ports
+     - ``clk`` at 100 MHz
+     - 4.5 ns
+
+In the functional mode ``scan_en`` and ``test_mode`` are held at 0. The budgets assume a BUFx4_ASAP7_75t_L
+driving every input, and a load of 4 fF on each ``tready`` and 10 fF on every other output (10 fF on all outputs
+in the shift mode).
+
+Resets
+------
+
+``rst_n`` resets the whole core clock domain of the system, not the macro alone. The same reset must reach the
+abutting DMA that drives the three streams and the result receiver, because the streams carry no framing and a
+source or receiver that kept running would stay out of step after the reset (the interface specification,
+section Resets). ``presetn`` resets only the APB bridge, and the core and its traffic go on.
+
+Both resets are active low and may be asserted at any time. Both clocks must run while a reset is held, because
+every register except the synchronizers takes its reset at a clock edge. At power-up both are asserted together.
+
+.. list-table:: Minimum reset lengths
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - reset
+     - minimum low time
+     - set by
+   * - ``rst_n``
+     - 50 ns (five ``pclk`` periods)
+     - the APB bridge, which must see the core reset through its synchronizer and drop its request before the core
+       leaves reset
+   * - ``presetn``
+     - four ``pclk`` periods (40 ns)
+     - the register file's acknowledge, which must be seen low by the bridge before it leaves reset
+
+The specification derives both lengths in its section Resets. A shorter pulse is not supported.
+
+``rst_n`` must rise synchronously to ``clk`` within its 500 ps budget, so that the macro and the result receiver
+count the same edges. Counting the rising ``clk`` edges after ``rst_n`` rises as E1, E2, E3 and so on:
+
+.. list-table:: Release of ``rst_n``
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - edge
+     - macro
+     - result receiver
+   * - E1
+     - first stage of the reset synchronizer loads
+     - holds ``res_credit`` low
+   * - E2
+     - the core leaves reset
+     - holds ``res_credit`` low
+   * - E3
+     - the first edge at which ``res_credit`` is counted, with every ``tready`` output still low
+     - returns all its credits from this edge on
+   * - E4
+     - the earliest edge at which a stream beat transfers
+     -
+
+A credit sampled while ``rst_n`` is low, at E1 or at E2 may be lost. The number of credits that the receiver
+must hold is given in the interface specification, section Credits. An APB transfer that starts within about
+three ``pclk`` periods of the release may still end with ``apb_pslverr``, and the bridge leaves an APB reset at
+the second ``pclk`` edge after ``presetn`` rises (the interface specification, section Resets). In test mode both
+synchronizers pass their pins straight through, and the release takes no extra edge.
 
 Supply
 ------
 
 The macro's supply pins are the M9 straps of its M8 and M9 mesh, which reaches the tiles and the SRAMs through
-M5 straps (the specification, section Power). The static IR drop of 3% per rail is shared out: 2.5% for the
+M5 straps (the specification, section Power). The static IR drop of 3% per rail is shared out as 2.5% for the
 top's own grid and 0.5% inside each tile.
 
-The chip must place its bumps over the macro as below. The power grid and the IR figures assume this map, and
-the top's 2.5% does not hold with fewer bumps or a different offset. Coordinates are in the macro's own frame,
-with the origin at its south-west corner in R0.
+.. list-table:: Supply straps in the abstract of top run 17
+   :header-rows: 1
+   :widths: 10 10 12 12 22 34
+
+   * - net
+     - straps
+     - width
+     - pitch
+     - first strap from the west
+     - extent
+   * - VSS
+     - 49
+     - 1.6 um
+     - 8 um
+     - x = 3.252 um
+     - y 2.151 to 266.769 um
+   * - VDD
+     - 48
+     - 1.6 um
+     - 8 um
+     - x = 7.252 um
+     - y 2.151 to 266.769 um
+
+The chip must place its bumps over the macro as below. The power grid and the IR analysis of the flow assume this
+map, and the top's 2.5% does not hold with fewer bumps or a different offset. Coordinates are in the macro's own
+frame, with the origin at its south-west corner in R0.
 
 =====================  ==========================================================================
 item                   requirement
@@ -88,95 +298,160 @@ feed points are generated from the placed top by ``flow/top/bump_sources.tcl`` i
 The SRAMs are counted at 6 mW per 64 x 256, 4 mW per 256 x 128 and 1 mW for the 32 x 46, on top of the power that
 their models give at the workload.
 
-Clocks
-------
+Top run 17 was analysed before this map was fixed, with VSS bumps only at (50 + 50 i, 50 + 50 j) and three feed
+points on each strap under a pad (240 VDD and 210 VSS points). Its IR figures under Known limitations therefore
+count no VSS bumps on the west and south edges.
 
-- ``clk`` (1.0 GHz) enters on the south edge at the centre, and the macro builds its own tree from there up the
-  spine. The port budgets below are referred to ``clk`` as it arrives at the port registers, at the mean
-  arrival of the tree. The chip's tree should therefore deliver ``clk`` to the pin early by the macro's insertion
-  delay, as the top does for its tiles.
-- ``pclk`` (100 MHz) clocks only the APB bridge and is asynchronous to ``clk``. The bridge and the register file
-  exchange a four-phase request and acknowledge through synchronizers, so the two clocks need no relation.
-- A test clock mux selects the bridge clock. With ``test_mode`` at 0 the bridge runs on ``pclk``. With
-  ``test_mode`` at 1 it runs on ``clk``, and ``pclk`` reaches no register. ``test_mode`` is static and must be
-  held at 0 in functional operation. Each mode has its own SDC, which disables the unused input of the mux.
+We take the power from the sign-off run of top run 17 at TT on the sustained workload (``test=workload``, 256 MACs
+per cycle over 2,615.5 ns).
 
-Resets
-------
-
-``rst_n`` resets the whole core clock domain of the system, not the macro alone. The same reset must reach the
-abutting DMA that drives the three streams and the result receiver, because the streams carry no framing and a
-source or receiver that kept running would stay out of step after the reset (the interface specification,
-section Resets).
-
-- ``rst_n`` is asserted asynchronously and must be released synchronously to ``clk`` within its port budget, so
-  that the macro and the receiver count the same edges after the release.
-- The receiver returns its credits only from the first counted cycle after ``rst_n`` rises, the third rising
-  ``clk`` edge, and holds ``res_credit`` low before it (the interface specification, section Credits).
-- ``rst_n`` must stay low for at least 50 ns and ``presetn`` for at least four ``pclk`` periods. The derivation
-  is in the specification, section Resets.
-- ``presetn`` resets only the APB bridge. The core and its traffic are not affected.
-
-Port timing
------------
-
-The budgets are the delay outside the macro, each way, which the SDC sets as input and output delays.
-
-.. list-table::
+.. list-table:: Power on the sustained workload, top run 17 at TT
    :header-rows: 1
-   :widths: 60 20 20
+   :widths: 70 30
 
-   * - ports
-     - clock
-     - budget
-   * - ``op_``, ``wt_`` and ``desc_`` streams
-     - ``clk``
-     - 400 ps
-   * - result link, ``res_credit`` included
-     - ``clk``
-     - 500 ps
-   * - ``apb_`` ports
-     - ``pclk``
-     - 4.5 ns
-   * - ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
-     - ``clk``
-     - 500 ps
-   * - ``presetn``
-     - ``pclk``
-     - 500 ps
+   * - part
+     - power (mW)
+   * - top clock tree and clock gates
+     - 25.5
+   * - top registers
+     - 13.1
+   * - top logic
+     - 16.0
+   * - 16 tiles at 12.12 mW each, from the tile's own sign-off run (tile run 6)
+     - 194.0
+   * - seven SRAMs, 23.8 mW from their models plus the 29 mW above
+     - 52.8
+   * - total
+     - 301.4
 
-The budgets above are for the ``func`` mode. In the ``shift`` mode every port is timed against ``clk`` at
-100 MHz, with 4.5 ns outside the macro on the APB ports and 4 ns on the others. The constraints assume a BUFx4
-driving every input, a load of 4 fF on each ``tready`` and 10 fF on the other outputs.
-
-Result credits
---------------
-
-The link has no backpressure. Each issued row takes one credit, and the shortest loop from issue back to a row
-issued on the returned credit is 27 cycles. A receiver that registers ``res_valid`` and returns the credit from
-a flop must therefore hold at least 27 credits for one row per cycle, and at most 255. Each extra cycle that the
-receiver takes to return a credit adds one to the loop and to the credits needed. The cycle table is in the
-interface specification, section Credits.
-
-Weight blocks
--------------
-
-Software that prepares the weight stream must keep two rules, both given in the interface specification,
-section Ordering rules:
-
-- Slot parity. Consecutive new blocks go to slots of opposite parity. Two new blocks of the same parity in a row
-  cost 16 cycles per short segment in place of 8.
-- Order. Blocks are sent in the order in which descriptors first use them. A block for a full slot sent ahead of
-  the block of an earlier descriptor deadlocks the engine, with no error flag.
+That is about 430 mA at 0.70 V. The activity comes from a simulation without cell delays, so glitch power is left
+out. The SRAM models are typical only, so the SRAM share is an estimate.
 
 Scan
 ----
 
-The top has eight chains. Chain c runs from ``scan_in[c]`` through the four chains of tiles 2c and 2c+1 and then
-the top's own segment c to ``scan_out[c]``, with lockup latches where it passes between clock trees. In scan test
-``test_mode`` is held at 1, so the APB bridge runs on ``clk`` and both reset synchronizers follow their pins, and
-every chain shifts on ``clk``. ``scan_en`` at 1 selects shift. Shift and capture are timed at 100 MHz in the
-``shift`` mode.
+The top has eight chains, shifted on ``clk`` at up to 100 MHz. The ports are ``scan_en``, ``test_mode``,
+``scan_in[7:0]`` and ``scan_out[7:0]``, all on the south edge. Chain c runs from ``scan_in[c]`` through a
+lockup latch into the four chains of tile 2c, through a second latch into the four chains of tile 2c+1, and
+through a third latch into the top's own segment c, which ends at ``scan_out[c]``. Chain 6 also carries the APB
+bridge's 52 flops after its tiles, between two lockup latches. Each latch is transparent while ``clk`` is low and
+adds no shift cycle.
 
-Each chain holds the 4,582 flops of its two tiles and about an eighth of the top's own, about 5,600 flops in
-all, so a full load takes about 56 us at 100 MHz.
+The scan shift simulation of the top, globally placed with the current RTL and stitching, traced 44,976 flops and
+25 lockup latches. Chains 0 to 5 and 7 hold 5,615 or 5,616 flops and chain 6 holds 5,667, so a full load takes
+5,667 shift cycles, about 57 us at 100 MHz. The specification gives each chain in its section Scan.
+
+A scan test follows these steps:
+
+1. ``test_mode`` goes to 1 and stays there for the whole test. The APB bridge then runs on ``clk`` and both reset
+   synchronizers follow their pins.
+2. ``scan_en`` rises one ``clk`` cycle or more later, as in the scan shift simulation. ``scan_en`` and
+   ``scan_in`` change only while ``test_mode`` is 1, because they are timed only at the shift clock of 100 MHz.
+3. With ``scan_en`` at 1 the chains shift. The clock gates are open, since their test enable is ``scan_en``.
+4. ``scan_en`` falls for the capture edge. Shift and capture are both timed at 100 MHz in the shift mode.
+5. ``rst_n`` and ``presetn`` stay high, as in the scan shift simulation, unless a pattern tests them.
+
+The views of top run 17 were stitched before the latches ahead of the tiles moved into the RTL. In them chain c
+runs through the top's segment c first and then through tiles 2c and 2c+1, with 17 lockup latches in all, and
+chain 6 starts with the APB bridge's flops.
+
+Views
+-----
+
+``make views`` brings both levels up to date and writes the hand-off views into ``build/handoff``. ``make
+handoff`` writes them from work areas that are already built and only reads those. Each Liberty view is written
+in a session that loads only its own corner, so the fast view keeps its own clock-to-output times, and without a
+driving cell on ``clk`` and ``pclk``. The views of top run 17 and tile run 6 were written this way.
+
+.. list-table:: Views of ``jmm_top`` in ``build/handoff/jmm_top``
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - view
+     - files
+     - contents
+   * - GDS
+     - ``jmm_top.gds``
+     - The layout with the tile's layout merged in. The kit's SRAM macros have no layout, and their cells stay
+       empty.
+   * - LEF
+     - ``jmm_top.lef``
+     - The abstract, with the 933 signal pins, the supply straps and M1 to M9 obstructed over the outline. It is
+       checked against the pin map before it is kept.
+   * - netlist
+     - ``jmm_top.v``
+     - The final netlist, instantiating ``jmm_tile`` and the SRAM macros.
+   * - SPEF
+     - ``jmm_top.SS.spef``, ``jmm_top.TT.spef``, ``jmm_top.FF.spef``
+     - Extracted from the final layout. The kit's extraction rules hold one model, so all three carry the same
+       parasitics.
+   * - Liberty
+     - ``jmm_top.func.SS.lib``, ``jmm_top.func.FF.lib``, ``jmm_top.shift.SS.lib``, ``jmm_top.shift.FF.lib``
+     - One view for each mode at SS and FF, under the library names ``jmm_top_func_SS`` and so on.
+   * - SDC
+     - ``jmm_top.func.sdc``, ``jmm_top.shift.sdc``
+     - The sign-off constraints of each mode.
+
+``build/handoff/jmm_tile`` holds the same views of the tile under the name ``jmm_tile``, with
+``jmm_tile.flow.sdc`` beside them because the tile's functional SDC reads it. A flat analysis of the chip needs
+them, with the tile's SPEF read for each instance ``g_tile[*].u_tile``. Both levels' SDCs source the sign-off
+command's ``sdc.tcl``, which places the port delays at the mean clock arrival, so they are read where that
+command is installed.
+
+Known limitations
+-----------------
+
+The design is not signed off. Each of these misses stands in the project's pending list, and a later run is
+expected to replace its figure.
+
+.. list-table:: Misses of top run 17
+   :header-rows: 1
+   :widths: 26 54 20
+
+   * - item
+     - figure
+     - target
+   * - setup, functional mode at SS
+     - -326.6 ps on 76 endpoints, worst at ``scan_in[6]`` into the APB bridge under the 1 ns maximum delay
+       between ``clk`` and ``pclk``, then ``op_tvalid`` at -159.7 ps and a tile's lockup latch at -120.4 ps
+     - 0 ps
+   * - hold, functional mode at FF
+     - -43.9 ps on 80 endpoints, ``wt_tdata`` into the weight skid buffer
+     - 0 ps
+   * - hold, shift mode at SS
+     - -58.2 ps at ``scan_in[6]`` into the APB bridge
+     - 0 ps
+   * - port registers' clock at SS
+     - 77 of 1,391 port registers off the mean arrival, by up to 92.0 ps
+     - 50 ps
+   * - skew of the top's registers at SS
+     - 194.0 ps (``make check-skew``)
+     - 25 ps
+   * - clock slew at TT
+     - 258.2 ps at the ``u_weight_dist.g_tile[12]`` registers
+     - 60 ps
+   * - data slew
+     - 27 pins over the limit at SS, worst 428.2 ps, and 4 clock leaf inputs of the weight skid buffer at TT
+       and FF, worst 412.9 ps
+     - 320 ps
+   * - static IR drop of the top
+     - VDD 2.70% at the descriptor register file, VSS 4.12% at tile 0 in the die's corner
+     - 2.5%
+   * - static IR drop of top and tile together
+     - at most VDD 3.06% and VSS 4.48%, adding the tile's 0.36% (tile run 6)
+     - 3%
+   * - DRC
+     - 6 M6.W.2 markers in the register file's grid
+     - none
+   * - netlist against the RTL
+     - 16 tile ``scan_in[0]`` pins differ, from the chain order described under Scan
+     - none
+   * - flat timing across the levels (top run 15)
+     - setup -119.7 ps at SS from a lockup latch into a tile's first scan input, hold -5.1 ps at FF into the
+       reduction
+     - 0 ps
+
+The port registers' offset narrows the window of the ports concerned by the same amount, because their budgets
+count from the mean arrival. Timing through the SRAMs rests on typical-only models with a 10% derate, so those
+paths are estimates. Weight blocks sent out of the order in which descriptors first use them stop the engine
+with no error flag (the interface specification, section Ordering rules).
