@@ -19,10 +19,14 @@ set_disable_timing -from B1 -to Y [get_cells u_bridge_clock_mux.u_select]
 # The scan flops keep an unconditional check at SI beside their scan_en-conditioned ones, so case analysis leaves
 # the shift paths timed at 1 GHz. With scan_en low no flop takes SI, and a tile's scan inputs reach only its scan
 # flops' SI pins, so these paths carry no functional data (scripts/scan_paths.py proves both on the netlists). The
-# flow's SDC sets flow_times_scan and keeps them, for hold repair on the shift paths.
+# exceptions stay inside each clock, so that the crossings between clk and pclk keep their bounds below. The flow's
+# SDC sets flow_times_scan and keeps the paths, for hold repair on the shift paths.
 if {![info exists ::flow_times_scan]} {
-  set_false_path -to [get_pins */SI]
-  set_false_path -to [get_pins {g_tile*/scan_in[*]}]
+  foreach clock {clk pclk} {
+    set scan_inputs [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "lib_pin_name == SI"]
+    set_false_path -from [get_clocks $clock] -to $scan_inputs
+  }
+  set_false_path -from [get_clocks clk] -to [get_pins {g_tile*/scan_in[*]}]
 }
 
 # PORT GROUPS

@@ -88,7 +88,7 @@ proc bridge_test_clock {cell step} {
     }
     set name bridgedelay_[incr count]
     insert_buffer -buffer_cell $cell -load_pins [get_pins $mux/B1] \
-      -location [list [microns $mux_x] [microns $mux_y]] -buffer_name $name -net_name $name
+      -location [list [microns $mux_x] [microns $mux_y]] -buffer_name $name -net_name ${name}_net
   }
   puts [format "BRIDGE CLOCK: B1 to the bridge's registers %.1f ps; B1 on %s with %d delay buffers; bridge registers\
  at %.1f ps, other registers at %.1f ps (slow, test mode)" $latency [$best getName] $count $bridge_mean $core_mean]

@@ -274,7 +274,7 @@ proc legalize {} {
 proc insert_at {cell loads x y} {
   set name [eco_name]
   insert_buffer -buffer_cell $cell -load_pins $loads -location [list [microns $x] [microns $y]] -buffer_name $name \
-    -net_name $name
+    -net_name ${name}_net
 }
 
 # CLOCK SLEW

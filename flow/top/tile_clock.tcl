@@ -113,7 +113,9 @@ if {![info exists ::clock_delay_prefix]} {
   set ::clock_delay_prefix clkdelay
 }
 
-# Puts count buffers in series between a net's driver and the given loads, all of them by default. They stand at
+# Puts count buffers in series between a net's driver and the given loads, all of them by default. A net takes
+# its buffer's name with a suffix: insert_buffer numbers the nets it makes, and a net named like a cell broke the
+# final netlist and its parasitics (top run 18). They stand at
 # the driver, whose place is legal, and a group of registers split from their net gets its buffer at its centre.
 proc delay_loads {net count cell {loads {}}} {
   set all [get_pins -of_objects $net -filter "direction == input"]
@@ -135,7 +137,7 @@ proc delay_loads {net count cell {loads {}}} {
   for {set step 0} {$step < $count} {incr step} {
     set name ${::clock_delay_prefix}_[incr ::clock_delay_count]
     insert_buffer -buffer_cell $cell -load_pins $loads -location [list [microns $x] [microns $y]] \
-      -buffer_name $name -net_name $name
+      -buffer_name $name -net_name ${name}_net
     set net [get_nets -of_objects [lindex $loads 0]]
   }
   return $count
