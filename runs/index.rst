@@ -190,3 +190,30 @@ something follows the table.
      - 0 router; 6 deck (M6.W.2)
      - 7,506
      - ``top-17-rtl-margins-grt-balance.rst``
+   * - top 18
+     - sign-off
+     - -420.4
+     - see record
+     - -101.4 (shift SS)
+     - 0
+     - 0 router; 0 deck
+     - 7,572
+     - ``top-18-gate-copies-grid.rst``
+   * - top 19
+     - global routing, stopped (GRT-0116)
+     - n/a
+     - n/a
+     - -125.9 after the tree
+     - congestion after repair
+     - n/a
+     - n/a
+     - ``top-19-scan-rtl.rst``
+   * - top 18 ECO
+     - ECO stage on top run 18
+     - see record
+     - see record
+     - see record
+     - 0
+     - see record
+     - see record
+     - ``top-eco.rst``

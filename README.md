@@ -8,46 +8,46 @@ cycle) at 1.0 GHz. The block is hardened in ASAP7 in two levels: `jmm_tile`, an 
 systolic sub-array placed sixteen times, and `jmm_top`, which holds the tiles, seven SRAMs, the operand
 broadcast, the 8-cycle reduction to FP32, the scheduler and the APB register file.
 
-![jmm_top routed (top run 16): sixteen tiles in a 4 x 4 grid, the SRAM columns and the logic of the spine, signal and clock wires on M2 to M7](doc/jmm_top_routed.png)
+![jmm_top routed (top run 18): sixteen tiles in a 4 x 4 grid, the SRAM columns and the logic of the spine, signal and clock wires on M2 to M7](doc/jmm_top_routed.png)
 
-The design is **not signed off**. `jmm_tile` passes the whole sign-off run (`SIGNOFF PASS jmm_tile`, tile run
-5, repeated bit for bit from a clean checkout in tile run 6). `make signoff` ran from a clean checkout to its end
-(tile run 6, top run 15): both levels reach GDS with no router violation, both sign-off runs and the project's
-own checks ran, and `runs/signoff.csv` holds their figures. The top's scan shift, four-state reset, reduction
-latency and SLVT checks pass; flat timing, clock skew and the IR sum miss.
+The design is **not signed off**. `jmm_tile` passes the whole sign-off run (`SIGNOFF PASS jmm_tile`, tile runs 5
+and 6). `jmm_top` reaches GDS with no router violation and gives `SIGNOFF FAIL` (top run 18, the picture). Its
+IR drop (VDD 1.89%, VSS 1.97%; 2.33% with the tile, `make check-ir-total`), DRC, crossings, port-register clock
+skew, gate-level simulation, mutants and coverage pass. Open in top run 18:
 
-Top run 16 moved the power grid's M8 pairs onto the tile rows and joined the APB bridge's test clock after the
-tree: IR drop fell from 7.97% to 2.67% (VDD) and V6 spacing is clean, shift-mode hold from -542.6 ps to -84.0 ps.
-The top still misses setup (-196.9 ps at SS), hold (-12.1 ps at FF in the functional mode), clock skew at the
-port registers (115.8 ps against 50 ps) and clock slew, data slew, IR drop (VDD 2.67% at the register file, VSS
-4.10% at a corner tile, against 2.5%), DRC (six M6 width markers in the register file's grid) and the
-comparison of the 16 tile scan inputs that the scan stitching rewires. Each stands in `signoff/pending` with
-its figure and cause; `runs/top-16-grid-bridge.rst` and `runs/top-15-clean-signoff.rst` give the tool's
-lines. Top run 17, on the flow and RTL of this checkout, cut the slew misses from 366 pins to 27 and the port
-registers' distance from the mean to 92.0 ps, but its setup is -326.6 ps on the bridge's scan input under the
-1 ns clk-to-pclk max delay (`runs/top-17-rtl-margins-grt-balance.rst`); the picture shows top run 16. The root cause of most timing misses is the clock of the weight skid buffer's registers near the west
-ports: its gated trees run long nets over the west tiles, which arrive 100 to 150 ps after the mean once routed.
-The RTL is frozen; one change after the freeze, with its reason, is listed in the specification.
+- setup -420.4 ps on `scan_in[6]` into the APB bridge and hold -101.4 ps there in the shift mode, from the old scan
+  structure; the RTL lockup latches of this checkout remove the path, and the equiv and rtl checks pass with them
+  on the placed top, but no routed top has them yet (top run 19 stopped at global routing with congestion);
+- setup at the skid buffers' clock gates fed from `wt_tvalid` and `op_tvalid` (4 endpoints, 59 ps in all), hold
+  -18.5 ps at FF from `op_tdata`;
+- clock slew 112.1 ps at TT on 5 pins (limit 60) and data slew over 320 ps on 27 pins at SS;
+- equiv and rtl at the 16 tile `scan_in[0]` pins (old scan structure).
+
+Each stands in `signoff/pending` with its figure and cause, and `runs/` holds the records
+(`runs/top-18-gate-copies-grid.rst`, `runs/top-19-scan-rtl.rst`). The scripted ECO stage (`make top-eco`) fixes
+clock slew, early port registers, data slew and hold on a routed top; on top run 17 it ran to its global route
+(`runs/top-eco.rst`). The RTL is frozen; the changes after the freeze and their reasons are listed in the
+specification.
 
 Targets
 -------
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 1.0 GHz, 30 ps uncertainty, 5% OCV | tile +23.6 ps; top -196.9 ps, 173 endpoints (-235.1 ps in top runs 14 and 15); both routed and extracted | tile runs 5 and 6; top run 16 |
-| hold | at FF, 10 ps uncertainty | tile +6.4 ps; top -12.1 ps func FF, -84.0 ps in shift at SS into the APB bridge (-542.6 ps in top run 15) | tile runs 5 and 6; top run 16 |
+| core clock, setup at SS 0.63 V 100 C | 1.0 GHz, 30 ps uncertainty, 5% OCV | tile +23.6 ps; top -420.4 ps on the old scan structure's bridge input, 4 other endpoints 59 ps in all; routed and extracted | tile runs 5 and 6; top run 18 |
+| hold | at FF, 10 ps uncertainty | tile +6.4 ps; top -18.5 ps func FF, -101.4 ps in shift at SS into the APB bridge (old scan structure) | tile runs 5 and 6; top run 18 |
 | throughput | at least 250 MACs per cycle | 256.00 | bench `test=workload` |
 | reduction latency, psum register to result port | at most 8 cycles | 8 on every path | `make check-latency` |
 | SLVT share | at most 32% of cells | tile 0.41%, top 3.46%, whole 0.81% of 345,903 cells | `make check-vt`, top run 15 |
-| static IR drop per rail | 3% (top 2.5%, tile 0.5%) | tile 0.36%; top VDD 2.67% at the descriptor register file, VSS 4.10% at a corner tile (missed; 7.97% and 7.57% in top run 15) | tile run 5; top run 16 |
+| static IR drop per rail | 3% (top 2.5%, tile 0.5%) | tile 0.36%; top VDD 1.89%, VSS 1.97% with the bump map of the integration notes; sum 2.33% (`make check-ir-total`) | tile run 5; top run 18 |
 | tile starting utilization | 62% | 61.99% after the scan swap | `make tile-check` |
 | channels between tiles | at most 8 um | 7.992 um and 7.902 um | `make top-check-floorplan` |
 | outline | about 1.4:1, wide | 384.57 x 268.84 um, 1.430:1 | `make top-check-floorplan` |
-| clock skew at SS | 25 ps inside a level, 40 ps across | tile 16.8 ps; top 161.5 ps routed, across levels 161.5 ps (`make check-skew`, top run 15); port registers up to 115.8 ps from the mean (top run 16); 33.6 ps after the tree on placement estimates (missed) | tile run 5; top runs 15 and 16 |
-| scan | 4 chains per tile, 8 at the top | tile: 4 chains of 572 or 573 flops, shift passes; top: 8 chains through 44,920 flops and 17 lockup latches shift on the routed netlist | `make check-scan-tile`, `make check-scan-top`, top run 15 |
+| clock skew at SS | 25 ps inside a level, 40 ps across | tile 16.8 ps; top 36.9 ps on global routes after the balance (top run 18, missed), 194.0 ps routed in top run 17 (`make check-skew`, not rerun since); port registers within 50 ps of the mean at SS, TT and FF (sign-off, top run 18) | tile run 5; top runs 17 and 18 |
+| scan | 4 chains per tile, 8 at the top | tile: 4 chains of 572 or 573 flops, shift passes; top: 8 chains through 44,976 flops and 25 lockup latches (16 in the RTL) shift on the globally placed netlist of this checkout; 44,920 flops and 17 latches on the routed netlist of top run 15 | `make check-scan-tile`, `make check-scan-top` |
 | cells | about 337,000 | 345,903 routed (tiles 18,796 each) | `make check-vt`, top run 15 |
 | routing layers | tile M1-M5; top M1-M7, M8-M9 power | tile M2-M5; top M2-M7 signal, M8/M9 mesh | `make tile-check`, `make top-check-floorplan` |
-| power, sustained workload | not specified | 12.12 mW per tile; 295.5 mW the whole block, SRAMs at the power stated in the limits | tile run 5; top run 16 |
+| power, sustained workload | not specified | 12.12 mW per tile; 303.9 mW the whole block, SRAMs at the power stated in the limits | tile run 5; top run 18 |
 
 Runs are named as in `runs/index.rst`. Timing through the SRAMs rests on the kit's typical-only SRAM models,
 with a 10% derate, so those figures are estimates.
