@@ -4,7 +4,8 @@ Design review
 The plan was reviewed independently before design work. Each finding below was shown with a concrete failing
 case, and the plan was fixed before the RTL was written. DR12 to DR15 were found afterwards by
 reading the plan against itself, and were fixed the same way. DR16 to DR23 come from reading the first
-routed tops and their sign-off reports. Bench runs are named by their ``test=`` argument,
+routed tops and their sign-off reports, and DR24 to DR28 from reading the top's clock plan against the logs
+of top runs 17 and 18 while top run 18 ran. Bench runs are named by their ``test=`` argument,
 the project's own checks by their ``make`` target, and the sign-off command's checks by name.
 
 .. list-table::
@@ -178,6 +179,38 @@ the project's own checks by their ``make`` target, and the sign-off command's ch
      - None in the design. The eight survivors change the tile's partial sums only in cycles that carry no
        row, or weights that are rewritten before any row reads them, which no top port shows.
      - signoff's mutants check with the tile's own bench (16 of 20)
+   * - DR24
+     - The tree is balanced on placement estimates of M5 wire, while the router puts clock nets mostly on M2 and
+       M3; long main-tree nets came out up to 35 ps a stage slower, and the registers spread 150 to 220 ps on
+       global routes against 28 ps estimated (probes on top run 17's placement).
+     - high
+     - The balance runs again on the global routes and its target falls to the latest sink as routes change
+       (36.9 ps in top run 18). Clock nets on M5 to M7 were tried and spread 208.6 ps, so they route on all
+       layers. A designed trunk with repeaters in the channels is not built.
+     - ``TILE CLOCK`` lines of the global-route stage
+   * - DR25
+     - The balance uses the slow corner only, so wire matched with cells at SS can be off at FF.
+     - medium
+     - None in the flow. Port registers passed at SS, TT and FF in top run 18.
+     - signoff's clocks check, port skew at every corner
+   * - DR26
+     - Gate copies spread each skid buffer's enable, which comes from a port's ``tvalid``, over many copies in
+       the west half.
+     - high
+     - Open: the enables miss by 59 ps in all at 4 endpoints in top run 18. Delay above the gate instead of
+       below it, or a registered enable in the RTL, would answer it.
+     - signoff's slack check
+   * - DR27
+     - The clock slew limit of 60 ps at TT reaches neither the tree builder nor the balance.
+     - high
+     - The ECO stage splits or upsizes clock nets whose far loads are over 50 ps at TT.
+     - signoff's clocks check
+   * - DR28
+     - Port delays count from the mean clock arrival, which the global-route balance moves (111 ps in top run
+       17), while the constraints were read only after the tree.
+     - medium
+     - The constraints are read again after the global-route balance.
+     - signoff's slack check at the ports
 
 Targets that no finding covers have their own checks as well: ``make tile-check`` also holds the tile's pins,
 supply pins, scan swap and chains, ``make top-check-floorplan`` the top's outline ratio, channels, pin sides and
