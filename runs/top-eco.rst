@@ -127,3 +127,39 @@ Open problems
 - ``global_route -start_incremental`` on a database read from disk holds no routes for the nets routed before, so
   removing a buffer stopped it (GRT-0703). Setup repair runs with ``-skip_buffer_removal``.
 - ``make signoff`` does not run the stage yet. The sign-off configuration still reads the ``base`` variant.
+
+On top run 18
+-------------
+
+The stage ran again on top run 18 (nets renamed, sign-off's parasitics of top run 18), from HEAD's scripts in a
+work area of its own, with the edits on three threads and the router on eight, beside nothing larger than the
+sign-off run. The edits and their global route ran to the end:
+
+::
+
+   ECO before port skew slow: -19.2 to +19.0 ps, 0 of 1383 port registers over 50 ps
+   ECO before clock slew typical: 157.9 ps worst, 53 pins over 60 ps
+   ECO before data slew: 27 pins over their limit at some corner
+   ECO before slack slow: setup -35.4 ps, hold -21.8 ps
+   ECO after port skew slow: -23.5 to +22.2 ps, 0 of 1383 port registers over 50 ps
+   ECO after clock slew typical: 141.8 ps worst, 2 pins over 60 ps
+   ECO after data slew: 1 pins over their limit at some corner
+   ECO after slack fast: setup 0.0 ps, hold -1.1 ps
+   ECO nets rerouted: 1496
+
+The two clock pins left are the root buffer's input from the clock port (141.8 ps, set by the port's driving
+cell in the flow SDC) and one delay buffer (79.4 ps). Detailed routing then took 15 minutes to its first pass and
+32.5 GB at its peak, and its third optimization iteration left 29 violations (25 shorts, 3 end-of-line keep-outs
+and one end-of-line spacing, all on M2), which five more iterations did not change:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 34.
+   [INFO DRT-0199]   Number of violations = 29.
+   Viol/Layer          M2
+   EOL                  1
+   Short               25
+   eolKeepOut           3
+
+We stopped it there, since the remaining iterations would have ended after the session's time for a sign-off run.
+Unchecked: where the shorts sit and which edit placed the cells involved.
