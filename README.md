@@ -25,8 +25,8 @@ skew, gate-level simulation, mutants and coverage pass. Open in top run 18:
 
 Each stands in `signoff/pending` with its figure and cause, and `runs/` holds the records
 (`runs/top-18-gate-copies-grid.rst`, `runs/top-19-scan-rtl.rst`). The scripted ECO stage (`make top-eco`) fixes
-clock slew, early port registers, data slew and hold on a routed top; on top run 17 it ran to its global route
-(`runs/top-eco.rst`). The RTL is frozen; the changes after the freeze and their reasons are listed in the
+clock slew, early port registers, data slew and hold on a routed top; on top runs 17 and 18 its edits and global
+route ran, and its detailed routing did not finish clean (`runs/top-eco.rst`). The RTL is frozen; the changes after the freeze and their reasons are listed in the
 specification.
 
 Targets
