@@ -71,3 +71,9 @@ clock).
 
 Flow times: clock tree 7 min, global routing with the balance and repair 67 min, detailed routing 64 min at
 24.5 GB peak.
+
+The flow's final report gave a worst setup slack of -49.19 ps, against sign-off's -420.4 ps. Sign-off's worst path
+runs from ``scan_in[6]`` into the bridge's SI pin under the 1 ns clk-to-pclk bound, which the flow SDC leaves out
+(false path from ``scan_in`` to ``pclk``), so the two still disagree on this run's scan structure; the structure of
+c6d2897 has no such path. The flow also read its port delays against the mean arrival before the global-route
+balance, which raised the tree by 164 ps. The worst paths of both modes were not compared one by one.
