@@ -217,3 +217,12 @@ something follows the table.
      - see record
      - see record
      - ``top-eco.rst``
+   * - top 20
+     - clock tree; global routing in progress
+     - -12.7 after the tree
+     - n/a
+     - +5.8 after the tree
+     - n/a
+     - n/a
+     - n/a
+     - ``top-20-head.rst``
