@@ -42,6 +42,15 @@ Changes after the freeze:
   the tail of each chain. Reason: the sign-off equivalence check of top run 17, where 16 tile ``scan_in[0]``
   pins differed from the synthesized netlist and the RTL because the scan stitching put the top's segments
   and lockup latches ahead of them. The functional mode is unchanged; the bench passes on the new RTL.
+- Skid buffer clock-gate enables from registers alone: each entry's data register loads whenever the entry
+  could take a beat (``tready`` high and the main entry free or leaving, or the skid entry moving up), and the
+  valid flags alone say whether it holds one. ``s_tvalid`` no longer reaches a clock gate. Reason: the
+  sign-off setup report of top run 18, func SS, where ``wt_tvalid`` into ``u_wt_skid.u_main_gate`` missed by
+  -35.3 ps and four such endpoints by 59 ps in all (-159.7 ps in top run 17): the input's 0.4 ns budget counts
+  from the port registers' clock, and a clock gate's clock pin comes earlier than its registers by the gated
+  branch. The stream protocol and the cycle timing are unchanged; the data registers now also load while the
+  stream is idle and the entry empty, and hold an undefined value while their valid flag is low. The bench
+  passes on the new RTL.
 
 Arithmetic
 ----------

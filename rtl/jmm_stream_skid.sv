@@ -25,6 +25,8 @@ module jmm_stream_skid #(
   logic             skid_load;
   logic             main_valid_next;
   logic             skid_valid_next;
+  logic             main_open;
+  logic             skid_open;
   logic             main_clk;
   logic             skid_clk;
 
@@ -66,9 +68,14 @@ module jmm_stream_skid #(
   end
 
   // DATA REGISTERS, no reset
+  // An entry's register loads whenever the entry could take a beat; its valid flag says whether it holds one.
+  // The gate enables thus come from registers alone, not from s_tvalid at the port.
+  assign main_open = main_from_skid | (ready_q & (~main_valid_q | consume));
+  assign skid_open = ready_q & main_valid_q & ~consume;
+
   jmm_clock_gate u_main_gate (
     .clk         (clk),
-    .enable      (main_from_skid | main_load),
+    .enable      (main_open),
     .reset_active(1'b0),
     .scan_en     (scan_en),
     .gated_clk   (main_clk)
@@ -76,7 +83,7 @@ module jmm_stream_skid #(
 
   jmm_clock_gate u_skid_gate (
     .clk         (clk),
-    .enable      (skid_load),
+    .enable      (skid_open),
     .reset_active(1'b0),
     .scan_en     (scan_en),
     .gated_clk   (skid_clk)
