@@ -7,8 +7,9 @@ tile_views = "build/jmm_tile/views"
 
 [files]
 synth = "build/jmm_top/results/asap7/jmm_top/base/1_2_yosys.v"
-odb = "build/jmm_top/results/asap7/jmm_top/base/6_final.odb"
-gds = "build/jmm_top/results/asap7/jmm_top/base/6_final.gds"
+# The ECO stage's variant is the final layout
+odb = "build/jmm_top/results/asap7/jmm_top/eco/6_final.odb"
+gds = "build/jmm_top/results/asap7/jmm_top/eco/6_final.gds"
 
 [[mode]]
 name = "func"

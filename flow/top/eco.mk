@@ -1,11 +1,10 @@
 # ECO
 # The routed top is patched by eco.tcl into a flow variant of its own, which then gets ORFS's final report and GDS
-TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/jmm_top/eco
 TOP_ECO_ORFS = $(TOP_ORFS) FLOW_VARIANT=eco ECO_ODB=$(TOP_RESULTS)/6_final.odb
 # Sign-off's parasitics of the routed top, when a run has extracted them, else the flow's own
 TOP_ECO_SPEF ?=
-# Detailed routing of the whole top took 22 GB at six threads
-TOP_ECO_ROUTE_THREADS ?= 4
+# The router routes the whole top again, which took 22 GB at six threads
+TOP_ECO_ROUTE_THREADS ?= $(TOP_THREADS)
 
 # The clock slew limit stands at the typical corner, so the edits load the typical Liberty as well
 TOP_ECO_CORNERS = CORNERS='slow fast typical' \

@@ -7,44 +7,28 @@ source $::env(TOP_FLOW)/legalizer.tcl
 # database of the edits, which holds their incremental global routes
 if {[env_var_equals ECO_STEP route]} {
   read_db $::env(RESULTS_DIR)/6_eco_grt.odb
-  # The router routes every net that has guides, wired or not, which is a whole new route of the top (70 minutes
-  # and 22 GB in top run 17). Nets that kept their wires lose their guides, so that it routes only the others.
-  set unwired 0
+  # Every signal net loses its wires and is routed again from its guides. Top run 18's route kept the untouched
+  # nets' wires, fixed without guides, and held 25 M2 shorts through five iterations.
+  set rewired 0
   foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    if {[$net getWire] eq "NULL"} {
-      incr unwired
-    } else {
-      $net clearGuides
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rewired
     }
   }
-  puts "ECO nets without wires: $unwired"
+  puts "ECO nets whose wires were removed: $rewired"
+  # The flow's own router options
   set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1]
+  append_env_var route_args dbProcessNode -db_process_node 1
+  append_env_var route_args OR_SEED -or_seed 1
+  append_env_var route_args OR_K -or_k 1
+  append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+  append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
   append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-  # The router can stop on a pin that it finds no access to (DRT-1231) on a net that was not touched. Those nets
-  # lose their wires too, get global routes, and the router runs again.
-  for {set attempt 0} {$attempt < 3} {incr attempt} {
-    if {![catch {detailed_route {*}$route_args} message]} {
-      break
-    }
-    puts "ECO detailed route stopped: $message"
-    set nets {}
-    global_route -start_incremental
-    foreach word [regexp -all -inline {[^\s,;:()]+} $message] {
-      set net [[ord::get_db_block] findNet $word]
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        lappend nets $word
-      }
-    }
-    global_route -end_incremental
-    if {![llength $nets] || $attempt == 2} {
-      error "ECO detailed route failed: $message"
-    }
-    puts "ECO nets unwired after the stop: $nets"
-  }
+  detailed_route {*}$route_args
+  check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
   if {![design_is_routed]} {
     error "ECO left unrouted nets"
   }

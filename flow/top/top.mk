@@ -5,6 +5,8 @@ TOP_WORK ?= $(TOP_ROOT)/build/jmm_top
 TOP_CPUS ?= 9-14
 TOP_THREADS ?= 6
 TOP_RESULTS = $(TOP_WORK)/results/asap7/jmm_top/base
+# The ECO stage patches the routed top into a flow variant of its own, which is the final layout
+TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/jmm_top/eco
 TOP_REPORTS = $(TOP_WORK)/reports/asap7/jmm_top/base
 TOP_VIEWS = $(TOP_WORK)/views
 TOP_STAMPS = $(TOP_WORK)/stamps
@@ -85,14 +87,14 @@ $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/6_final.gds
 # VIEWS
 # Each Liberty view is written in a session with its corner alone, so the fast view keeps its own clock-to-output
 # times, and from constraints without a driver on clk, whose delay would otherwise go into every arc
-$(TOP_VIEWS)/jmm_top.lef: $(TOP_RESULTS)/6_final.gds $(TOP_STAMPS)/views.md5
+$(TOP_VIEWS)/jmm_top.lef: $(TOP_ECO_RESULTS)/6_final.gds $(TOP_STAMPS)/views.md5
 	for corner in slow fast; do \
-	  $(TOP_ORFS) VIEW_CORNER=$$corner VIEW_DIR=$(TOP_VIEWS) RUN_LOG_NAME_STEM=views_$$corner \
+	  $(TOP_ORFS) FLOW_VARIANT=eco VIEW_CORNER=$$corner VIEW_DIR=$(TOP_VIEWS) RUN_LOG_NAME_STEM=views_$$corner \
 	    run RUN_SCRIPT=$(TOP_DIR)/write_views.tcl || exit 1; \
 	done
-	cp $(TOP_RESULTS)/6_final.v $(TOP_VIEWS)/jmm_top.v
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_VIEWS)/jmm_top.gds
-	for corner in slow fast; do cp $(TOP_RESULTS)/6_final_$$corner.spef $(TOP_VIEWS)/jmm_top_$$corner.spef; done
+	cp $(TOP_ECO_RESULTS)/6_final.v $(TOP_VIEWS)/jmm_top.v
+	cp $(TOP_ECO_RESULTS)/6_final.gds $(TOP_VIEWS)/jmm_top.gds
+	for corner in slow fast; do cp $(TOP_ECO_RESULTS)/6_final_$$corner.spef $(TOP_VIEWS)/jmm_top_$$corner.spef; done
 	for mode in func shift; do cp $(TOP_ROOT)/constraints/jmm_top.$$mode.sdc $(TOP_VIEWS)/jmm_top.$$mode.sdc; done
 
 # TARGETS
