@@ -76,11 +76,11 @@ HANDOFF ?= $(CURDIR)/build/handoff
 HANDOFF_MAKE = $(MAKE) --no-print-directory -f flow/handoff.mk TILE_WORK=$(TILE_WORK) TOP_WORK=$(TOP_WORK) \
   TILE_VIEWS=$(TILE_VIEWS) HANDOFF=$(HANDOFF) HANDOFF_CPUS=$(TOP_CPUS)
 
-.PHONY: handoff handoff-fault-lef
+.PHONY: handoff handoff-fault-lef handoff-fault-sdc
 views: tile-views top-views
 	$(HANDOFF_MAKE)
 
-handoff handoff-fault-lef:
+handoff handoff-fault-lef handoff-fault-sdc:
 	$(HANDOFF_MAKE) $@
 
 include flow/checks.mk

@@ -389,14 +389,26 @@ driving cell on ``clk`` and ``pclk``. The views of top run 17 and tile run 6 wer
      - ``jmm_top.func.SS.lib``, ``jmm_top.func.FF.lib``, ``jmm_top.shift.SS.lib``, ``jmm_top.shift.FF.lib``
      - One view for each mode at SS and FF, under the library names ``jmm_top_func_SS`` and so on.
    * - SDC
-     - ``jmm_top.func.sdc``, ``jmm_top.shift.sdc``
-     - The sign-off constraints of each mode.
+     - ``jmm_top.func.SS.sdc``, ``jmm_top.func.FF.sdc``, ``jmm_top.shift.SS.sdc``, ``jmm_top.shift.FF.sdc``
+     - The sign-off constraints of each mode at SS and FF, with every port budget resolved against the final
+       layout.
 
-``build/handoff/jmm_tile`` holds the same views of the tile under the name ``jmm_tile``, with
-``jmm_tile.flow.sdc`` beside them because the tile's functional SDC reads it. A flat analysis of the chip needs
-them, with the tile's SPEF read for each instance ``g_tile[*].u_tile``. Both levels' SDCs source the sign-off
-command's ``sdc.tcl``, which places the port delays at the mean clock arrival, so they are read where that
-command is installed.
+``build/handoff/jmm_tile`` holds the same views of the tile under the name ``jmm_tile``. A flat analysis of the
+chip needs them, with the tile's SPEF read for each instance ``g_tile[*].u_tile``.
+
+The SDCs in the repository count each port budget from the mean clock arrival through a procedure of the sign-off
+command, which is not installed where the chip is assembled. Each SDC view is therefore written in an OpenROAD
+session that loads one corner's Liberty, the final database and that corner's SPEF, reads the mode's SDC as the
+sign-off run does, with the tree built and the clocks propagated, and writes the result with OpenSTA's
+``write_sdc``. Every input and output delay of the view then names the clock pin of the register nearest the mean
+arrival at that corner as its ``-reference_pin``. That register can differ between the corners, so each corner has
+its own view. The clock ports keep the driving cell of the sign-off SDC, unlike the Liberty views.
+
+A view is kept only if it sources no file, names no path under ``/opt``, creates ``clk`` (and ``pclk`` at the
+top) and gives every input and output delay a reference pin. The SDC views were last written from the routed
+database of top run 18 and the tile of tile run 6. Read back in a session without the sign-off command, each of
+the eight views gave the same worst and total slack, setup and hold, as its mode's SDC read with it (top run 18,
+functional mode at SS: -420.44 ps setup, -22.64 ps hold).
 
 Known limitations
 -----------------

@@ -13,7 +13,7 @@ override HANDOFF := $(abspath $(HANDOFF))
 
 .DEFAULT_GOAL := handoff
 .DELETE_ON_ERROR:
-.PHONY: handoff handoff-fault-lef
+.PHONY: handoff handoff-fault-lef handoff-fault-sdc
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 HANDOFF_LOGS := $(HANDOFF)/logs
@@ -37,9 +37,9 @@ CONFIG_jmm_top := $(HANDOFF_ROOT)/flow/top/config.mk
 BLOCKED_jmm_tile := M1 M2 M3 M4 M5
 BLOCKED_jmm_top := M1 M2 M3 M4 M5 M6 M7
 
-# The tile's functional SDC sources its flow SDC, so that goes along
-SDC_jmm_tile := func shift flow
-SDC_jmm_top := func shift
+# Clocks that every SDC view of a level must create
+SDC_CLOCKS_jmm_tile := clk
+SDC_CLOCKS_jmm_top := clk pclk
 
 # CORNERS AND MODES
 # Parasitics at the corners of the sign-off configurations, Liberty at the slow and the fast one
@@ -67,10 +67,6 @@ $(HANDOFF)/$(1)/$(1).gds: $(FINAL_$(1)).gds
 	cp $$< $$@
 
 $(HANDOFF)/$(1)/$(1).v: $(FINAL_$(1)).v
-	@mkdir -p $$(@D)
-	cp $$< $$@
-
-$(HANDOFF)/$(1)/$(1).%.sdc: $(HANDOFF_ROOT)/constraints/$(1).%.sdc
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
@@ -111,13 +107,33 @@ $(HANDOFF)/$(1)/$(1).$(2).$(3).lib: $(FINAL_$(1)).odb $(HANDOFF)/$(1)/$(1).$(3).
 	@grep -h '^\(Case\|Registers\|worst\)' $(HANDOFF_LOGS)/$(1).$(2).$(3).lib.log | sed 's/^/$(1) $(2) $(3): /'
 endef
 
+# Each SDC view is the mode's SDC read as sign-off reads it, in a session with one corner, and written back with
+# its port budgets resolved to a register of the final layout. It is checked before it takes its name.
+define sdc_view
+$(HANDOFF)/$(1)/$(1).$(2).$(3).sdc: $(FINAL_$(1)).odb $(HANDOFF)/$(1)/$(1).$(3).spef \
+    $(wildcard $(HANDOFF_ROOT)/constraints/$(1).*.sdc) $(HANDOFF_ROOT)/flow/handoff_sdc.tcl \
+    $(HANDOFF_ROOT)/flow/handoff_check_sdc.tcl $(if $(filter jmm_top,$(1)),$(TILE_VIEW_$(3)))
+	@mkdir -p $(HANDOFF_LOGS)
+	@echo "Writing the SDC view of $(1) in mode $(2) at $(3)"
+	@cd $(HANDOFF_ROOT) && HANDOFF_ODB=$(FINAL_$(1)).odb HANDOFF_SPEF=$(HANDOFF)/$(1)/$(1).$(3).spef \
+	  HANDOFF_SDC=constraints/$(1).$(2).sdc HANDOFF_LIBS='$$(call orfs_value,$(CONFIG_$(1)),$(ORFS_CORNER_$(3))_LIB_FILES)' \
+	  HANDOFF_SDC_VIEW=$$@.new $(OPENROAD) flow/handoff_sdc.tcl > $(HANDOFF_LOGS)/$(1).$(2).$(3).sdc.log 2>&1 \
+	  || $$(call show_log,$(HANDOFF_LOGS)/$(1).$(2).$(3).sdc.log)
+	@HANDOFF_SDC_VIEW=$$@.new HANDOFF_CLOCKS='$(SDC_CLOCKS_$(1))' \
+	  $(OPENROAD) $(HANDOFF_ROOT)/flow/handoff_check_sdc.tcl > $(HANDOFF_LOGS)/$(1).$(2).$(3).sdc_check.log 2>&1; \
+	  status=$$$$?; grep -h '^\(PORT\|CHECK\)' $(HANDOFF_LOGS)/$(1).$(2).$(3).sdc_check.log; \
+	  [ $$$$status -eq 0 ] || $$(call show_log,$(HANDOFF_LOGS)/$(1).$(2).$(3).sdc_check.log)
+	@mv $$@.new $$@
+endef
+
 $(foreach level,jmm_tile jmm_top,$(eval $(call level_views,$(level))))
 $(foreach level,jmm_tile jmm_top,$(foreach mode,$(MODES),$(foreach corner,$(LIBERTY_CORNERS),\
   $(eval $(call liberty_view,$(level),$(mode),$(corner))))))
+$(foreach level,jmm_tile jmm_top,$(foreach mode,$(MODES),$(foreach corner,$(LIBERTY_CORNERS),\
+  $(eval $(call sdc_view,$(level),$(mode),$(corner))))))
 
-level_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v $(foreach sdc,$(SDC_$(1)),.$(sdc).sdc) \
-  $(foreach corner,$(PARASITIC_CORNERS),.$(corner).spef) \
-  $(foreach mode,$(MODES),$(foreach corner,$(LIBERTY_CORNERS),.$(mode).$(corner).lib)))
+level_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v $(foreach corner,$(PARASITIC_CORNERS),.$(corner).spef) \
+  $(foreach mode,$(MODES),$(foreach corner,$(LIBERTY_CORNERS),.$(mode).$(corner).lib .$(mode).$(corner).sdc)))
 
 handoff: $(call level_files,jmm_tile) $(call level_files,jmm_top)
 
@@ -134,3 +150,19 @@ handoff-fault-lef: $(HANDOFF)/jmm_top/jmm_top.lef
 	grep '^CHECK' $(HANDOFF_LOGS)/fault/result.txt
 	grep -q 'FAIL op_tdata\[0\] is on M4' $(HANDOFF_LOGS)/fault/result.txt
 	grep -q 'FAIL no obstruction on M3 covers' $(HANDOFF_LOGS)/fault/result.txt
+
+# The top's functional SDC view with the budget helper sourced again, no pclk, no output budgets and one input
+# budget without its reference pin must fail its check
+handoff-fault-sdc: $(HANDOFF)/jmm_top/jmm_top.func.SS.sdc
+	@mkdir -p $(HANDOFF_LOGS)/fault
+	sed -e '1i source /opt/signoff/sdc.tcl' -e '/^create_clock -name pclk /d' -e '/^set_output_delay /d' \
+	  -e '0,/^set_input_delay / s/ -reference_pin \[get_pins {[^}]*}\]//' $< > $(HANDOFF_LOGS)/fault/jmm_top.func.SS.sdc
+	if HANDOFF_SDC_VIEW=$(HANDOFF_LOGS)/fault/jmm_top.func.SS.sdc HANDOFF_CLOCKS='$(SDC_CLOCKS_jmm_top)' \
+	  $(OPENROAD) $(HANDOFF_ROOT)/flow/handoff_check_sdc.tcl > $(HANDOFF_LOGS)/fault/sdc_result.txt 2>&1; then \
+	  echo "handoff_check_sdc passed a damaged SDC"; exit 1; fi
+	grep '^CHECK' $(HANDOFF_LOGS)/fault/sdc_result.txt
+	grep -q 'FAIL sources a file' $(HANDOFF_LOGS)/fault/sdc_result.txt
+	grep -q 'FAIL names /opt/' $(HANDOFF_LOGS)/fault/sdc_result.txt
+	grep -q 'FAIL no create_clock for pclk' $(HANDOFF_LOGS)/fault/sdc_result.txt
+	grep -q 'FAIL no set_output_delay' $(HANDOFF_LOGS)/fault/sdc_result.txt
+	grep -q 'FAIL set_input_delay without a reference pin' $(HANDOFF_LOGS)/fault/sdc_result.txt

@@ -218,7 +218,7 @@ something follows the table.
      - see record
      - ``top-eco.rst``
    * - top 20
-     - clock tree; global routing in progress
+     - global routing, stopped for top run 21
      - -12.7 after the tree
      - n/a
      - +5.8 after the tree

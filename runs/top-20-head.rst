@@ -1,5 +1,5 @@
-Top run 20: the RTL lockup latches with ten cycles of setup from scan_in (in progress)
-====================================================================================
+Top run 20: the RTL lockup latches with ten cycles of setup from scan_in (stopped at global routing)
+====================================================================================================
 
 Commit 04f4f74, from synthesis, in a fourth clone with the tile of tile run 6 adopted, on five threads (CPUs
 10-14). It differs from top run 19 by the flow SDC's ten cycles of setup from ``scan_in``, read from synthesis on,
@@ -18,4 +18,8 @@ lockup latches fed from ``scan_in`` had stayed at -125.9 ps through every round.
    worst slack max -12.72
    worst slack min 5.84
 
-The run was in its global-routing stage when this record was written; its routing and sign-off have not run.
+The session's end stopped the global-routing stage. It ran again from the tree's database on ten threads (CPUs
+5-14). Its global route had no overflow (M2 to M7 at 18 to 37% usage), and ``repair_design`` added 1,276 buffers
+for 915 slew misses in 700 s. Setup repair then began at -133.1 ps, at ``u_weight_stage.u_write_gate.u_icg_group1``'s
+enable, with 175 endpoints failing. We stopped the run there, 15 minutes in, in favour of top run 21, which has the
+same flow and the skid buffers' new clock-gate enables. Top run 20 has no routed database.

@@ -68,13 +68,17 @@ Verilog. `build/` holds every result and is not committed.
 | `make checks check-physical` | the project's own checks: scan shift, four-state reset, reduction latency, flat timing, SLVT share, clock skew, IR sum |
 | `make check-faults fault-physical` | each own check run on a damaged input, where it must fail |
 
-The hand-off views of each level go to `build/handoff/jmm_top` and `build/handoff/jmm_tile`: the GDS, the
-abstract LEF, the final netlist, SPEF at SS, TT and FF, the sign-off SDC of each mode, and Liberty for each
-mode at SS and FF. Each Liberty view is written in an OpenROAD session with its corner alone, and without a
-driving cell on the clock ports. The abstract blocks every signal layer over the whole outline and is checked
-against the pin map of the specification before it is kept (`make handoff-fault-lef` shows that check failing
-on a damaged abstract). `make views` first brings both levels up to date. `make handoff` writes the views from
-work areas that are already built and only reads them, for example
+The hand-off views of each level go to `build/handoff/jmm_top` and `build/handoff/jmm_tile`: the GDS, the abstract
+LEF, the final netlist, SPEF at SS, TT and FF, and an SDC and a Liberty view for each mode at SS and FF. Each
+Liberty view is written in an OpenROAD session with its corner alone, and without a driving cell on the clock ports.
+Each SDC view is the mode's sign-off SDC, read in such a session on the final layout and written back by OpenSTA, so
+its port budgets are resolved to the register nearest the mean clock arrival at that corner and the view reads
+without the sign-off command. The abstract blocks every signal layer over the whole outline and is checked against
+the pin map of the specification before it is kept (`make handoff-fault-lef` shows that check failing on a damaged
+abstract). An SDC view is kept only if it sources no file, creates its clocks and gives every port delay a reference
+pin (`make handoff-fault-sdc` shows that check failing). The SDC views were last written from top
+run 18 and tile run 6. `make views` first brings both levels up to date. `make handoff` writes the views from work
+areas that are already built and only reads them, for example
 `make handoff TILE_WORK=... TOP_WORK=... TILE_VIEWS=... HANDOFF=...`.
 
 Repository
