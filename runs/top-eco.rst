@@ -163,3 +163,61 @@ and one end-of-line spacing, all on M2), which five more iterations did not chan
 
 We stopped it there, since the remaining iterations would have ended after the session's time for a sign-off run.
 Unchecked: where the shorts sit and which edit placed the cells involved.
+
+Whole new route on top run 18
+-----------------------------
+
+The route step now removes every signal net's wires and routes them all again from their guides, with the flow's
+router options. On the edited database of top run 18 above, on eight threads (CPUs 5-12), 47,539 nets lost their
+wires, and the router went from 17,812 violations after its first pass to none after the seventh iteration, in
+43 minutes and 23.4 GB at its peak. ORFS's final report and GDS followed in the variant, so the stage now ends in
+``6_final`` files.
+
+::
+
+   ECO nets whose wires were removed: 47539
+   [INFO DRT-0199]   Number of violations = 17812.
+   [INFO DRT-0199]   Number of violations = 2525.
+   [INFO DRT-0199]   Number of violations = 0.
+
+Sign-off's timing checks on that layout (``signoff run --only parasitics,slack,clocks,electrical,antenna``, in the
+run's clone at c7ab1ae with the functional SDC of d72f9ad), against top run 18 without the ECO:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - top run 18
+     - top run 18 with the ECO
+   * - clocks
+     - clock slew 112.1 ps at TT on 5 pins
+     - pass: clock slew and port registers at every corner
+   * - slew, SS
+     - 27 pins over 320 ps, worst 572.5 ps
+     - 19 pins, worst 424.3 ps (``u_wt_skid.m_tdata[19]``'s D), 10 of them behind hold cells
+   * - setup, func SS
+     - -420.4 ps at ``scan_in[6]`` into the bridge (old scan structure)
+     - -588.6 ps there, 84 endpoints
+   * - hold, func FF
+     - -18.5 ps, 86 endpoints
+     - -2.7 ps, 1 endpoint
+   * - hold, shift
+     - -101.4 ps at SS at the bridge's scan input
+     - -41.7 ps at FF, ``u_regs.ack`` into the bridge's acknowledge synchronizer, 26 endpoints
+
+The clock fixes held through the new route. Three classes were left: slew on nets that the new route made longer
+than the session's estimates, the bridge's scan input of the old structure, and shift-mode hold into the bridge,
+which runs on ``clk`` behind the test clock mux in that mode while the functional constraints time its inputs as
+``pclk`` crossings without a hold check.
+
+Shift-mode hold and slew in the stage
+-------------------------------------
+
+The edits now start with an sta session of the shift mode on the routed netlist at SS and at FF. Endpoints under
+the hold margin that the functional constraints leave without a hold check, or with over 100 ps to spare, get
+HB4xp67 cells ahead of them where their functional setup has room. On top run 18 that found 29 such endpoints
+among 536 (the bridge's scan input, its acknowledge synchronizer and its read-data registers). After the hold
+repair, slew and capacitance are repaired once more at twice the flow's margin, with the nets from the input
+ports to their registers kept at the flow's margin. A first try that doubled the margin for every net buffered
+604 nets and left hold at -11.0 ps at FF on ``u_op_skid.skid_data_q[72]``, which hold repair could not mend
+against the port's setup at SS.

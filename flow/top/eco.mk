@@ -10,7 +10,7 @@ TOP_ECO_ROUTE_THREADS ?= $(TOP_THREADS)
 TOP_ECO_CORNERS = CORNERS='slow fast typical' \
   'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(TILE_VIEWS)/jmm_tile_typical.lib $$(SRAM_LIBS)'
 
-$(eval $(call top_stamp,eco,,$(TOP_DIR)/eco.tcl $(TOP_SDC)))
+$(eval $(call top_stamp,eco,,$(TOP_DIR)/eco.tcl $(TOP_DIR)/eco_shift_hold.tcl $(TOP_SDC)))
 
 $(TOP_ECO_RESULTS)/6_eco_grt.odb: $(TOP_RESULTS)/6_final.odb $(TOP_STAMPS)/eco.md5
 	$(TOP_ECO_ORFS) $(TOP_ECO_CORNERS) ECO_STEP=edit ECO_SPEF_DIR=$(TOP_ECO_SPEF) RUN_LOG_NAME_STEM=6_eco_edit \

@@ -48,14 +48,14 @@ source $::env(LAYER_PARASITICS_FILE)
 
 # Sign-off's extraction of the routed database when it is given, else the flow's. ASAP7 has one set of extraction
 # rules, so the typical corner reads the slow corner's file of the flow.
-set spef_names {slow SS typical TT fast FF}
-foreach corner $::env(CORNERS) {
+proc spef_file {corner} {
   if {[env_var_exists_and_non_empty ECO_SPEF_DIR]} {
-    set spef $::env(ECO_SPEF_DIR)/[dict get $spef_names $corner].spef
-  } else {
-    set spef [file dirname $::env(ECO_ODB)]/6_final_[expr {$corner eq "fast" ? "fast" : "slow"}].spef
+    return $::env(ECO_SPEF_DIR)/[dict get {slow SS typical TT fast FF} $corner].spef
   }
-  log_cmd read_spef -corner $corner $spef
+  return [file dirname $::env(ECO_ODB)]/6_final_[expr {$corner eq "fast" ? "fast" : "slow"}].spef
+}
+foreach corner $::env(CORNERS) {
+  log_cmd read_spef -corner $corner [spef_file $corner]
 }
 
 set ::clock_tree_built 1
@@ -211,6 +211,61 @@ proc report_checks_summary {label} {
 set ::port_register_pins [port_registers]
 report_checks_summary before
 
+# SHIFT MODE HOLD ENDPOINTS
+# In scan shift the APB bridge runs on clk behind the test clock mux, later than the core registers that feed it,
+# and the functional constraints time those paths as pclk crossings without a hold check. An sta session of the
+# shift mode on the routed netlist, one for each corner, lists the endpoints under the hold margin.
+set ::shift_short {}
+foreach corner {slow fast} {
+  set ::env(ECO_SHIFT_LIBS) $::env([string toupper $corner]_LIB_FILES)
+  set ::env(ECO_SHIFT_NETLIST) [file rootname $::env(ECO_ODB)].v
+  set ::env(ECO_SHIFT_SPEF) [spef_file $corner]
+  set ::env(ECO_SHIFT_SDC) $::env(CONSTRAINTS_DIR)/jmm_top.shift.sdc
+  set ::env(ECO_SHIFT_OUT) $::env(RESULTS_DIR)/6_eco_shift_hold_$corner.txt
+  set log $::env(LOG_DIR)/6_eco_shift_hold_$corner.log
+  exec sta -no_init -exit $::env(TOP_FLOW)/eco_shift_hold.tcl > $log 2>@1
+  set stream [open $log]
+  foreach line [split [read $stream] \n] {
+    if {[string match "ECO shift hold:*" $line]} {
+      puts "$line ($corner)"
+    }
+  }
+  close $stream
+  set stream [open $::env(ECO_SHIFT_OUT)]
+  foreach line [split [string trim [read $stream]] \n] {
+    lassign $line pin slack
+    if {$pin eq ""} {
+      continue
+    }
+    dict set ::shift_short $pin $corner $slack
+  }
+  close $stream
+}
+
+# Worst slack in ps of the paths into a pin under the flow's constraints, or inf where none is timed
+proc pin_slack {pin side} {
+  set paths [find_timing_paths -to [get_pins $pin] -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $paths]} {
+    return inf
+  }
+  return [sta::time_sta_ui [[lindex $paths 0] slack]]
+}
+
+# Endpoints that the functional repair leaves alone: no hold check there, or over 100 ps to spare
+set ::shift_only {}
+dict for {pin corners} $::shift_short {
+  # Output ports are left to the chip's budget
+  if {![llength [get_pins -quiet $pin]]} {
+    continue
+  }
+  set func_hold [pin_slack $pin min]
+  if {$func_hold eq "inf" || $func_hold > 100.0} {
+    dict set ::shift_only $pin [list $corners [pin_slack $pin max]]
+  }
+}
+puts "ECO shift hold: [dict size $::shift_short] endpoints short in shift, [dict size $::shift_only] of them not\
+  held in the functional mode"
+
 # EDIT SETUP
 # Every cell as it was, so that only new, resized and moved cells lose their wiring, and only new and resized cells
 # move in legalization
@@ -363,34 +418,30 @@ dict for {pin corners} [dict get [port_offsets] pins] {
   }
 }
 
-# BRIDGE SCAN INPUTS
-# In scan shift the APB bridge runs on clk behind the test clock mux, later than the mean arrival that its scan
-# input's delay counts from, while the flow's constraints time the bridge on pclk only. Its flops fed from a
-# scan_in port get two HB4xp67 (about 63 ps each at SS, 34 ps at FF), as the shift mode's hold needs 58 ps at SS and
-# 46 ps at FF (top run 17). The shift period leaves nanoseconds of setup on these paths.
-foreach bterm [[ord::get_db_block] getBTerms] {
-  if {![string match {scan_in\[*\]} [$bterm getName]]} {
+# SHIFT MODE HOLD
+# Each endpoint that only the shift mode holds gets HB4xp67 cells ahead of it, about 34 ps each at FF and 63 ps at
+# SS, enough for the hold margin at both corners, where its functional setup has room for them. The shift period
+# leaves nanoseconds of setup on these paths.
+set hold_cell_ps {slow 63.0 fast 34.0}
+dict for {pin entry} $::shift_only {
+  lassign $entry corners func_setup
+  set count 1
+  dict for {corner slack} $corners {
+    set need [expr {($::env(HOLD_SLACK_MARGIN) - $slack) / [dict get $hold_cell_ps $corner]}]
+    set count [expr {max($count, int(ceil($need)))}]
+  }
+  if {$count > 4 || ($func_setup ne "inf" && $func_setup < 70.0 * $count + 20.0)} {
+    puts [format "ECO shift hold %s: %d cells needed, functional setup %s ps, left to the repair" $pin $count \
+      $func_setup]
     continue
   }
-  set loads {}
-  foreach iterm [[$bterm getNet] getITerms] {
-    lappend loads $iterm
-    set inst [$iterm getInst]
-    if {[string match BUF* [[$inst getMaster] getName]]} {
-      set loads [concat $loads [[[$inst findITerm Y] getNet] getITerms]]
-    }
+  lassign [db_location [sta::sta_to_db_pin [get_pins $pin]]] x y
+  for {set step 0} {$step < $count} {incr step} {
+    insert_at HB4xp67_ASAP7_75t_L [get_pins $pin] $x $y
   }
-  foreach iterm $loads {
-    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    if {[string match u_apb_bridge.*/SI $name]} {
-      lassign [db_location $iterm] x y
-      for {set step 0} {$step < 2} {incr step} {
-        insert_at HB4xp67_ASAP7_75t_L [get_pins $name] $x $y
-      }
-      puts "ECO bridge scan input $name: two hold buffers"
-    }
-  }
+  puts "ECO shift hold $pin: $count hold cells ([join [dict values $corners] { }] ps in shift)"
 }
+legalize
 
 # REPAIR
 # The port budgets count from the mean arrival, which the clock edits moved, so the constraints are read again
@@ -402,6 +453,22 @@ repair_design_helper
 repair_timing -setup -setup_margin 0 -repair_tns $::env(TNS_END_PERCENT) -skip_buffer_removal -verbose
 # Hold repair's pass loop can stop early on its buffer counter, so a fresh one runs while slack is short
 for {set round 0} {$round < 3 && [sta::worst_slack -min] < $::env(HOLD_SLACK_MARGIN)} {incr round} {
+  repair_timing -hold -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+}
+
+# SLEW AFTER THE NEW ROUTE
+# The stage routes every net again, and after top run 18's ECO 19 pins were over 320 ps at SS against 1 in the
+# session, 10 of them behind hold cells. Slew and capacitance are repaired once more with twice the flow's margin.
+# The nets from the input ports to their registers keep the flow's margin: their paths lie between the budgets'
+# setup at SS and hold at FF, and buffering them for slew cost 10 ps of hold at FF that hold repair could not win
+# back.
+set port_nets [get_nets -quiet -of_objects [get_fanout -from [get_ports {op_* wt_* desc_* res_credit}] -flat]]
+set_dont_touch $port_nets
+set ::env(SLEW_MARGIN) [expr {2 * $::env(SLEW_MARGIN)}]
+set ::env(CAP_MARGIN) [expr {2 * $::env(CAP_MARGIN)}]
+repair_design_helper
+unset_dont_touch $port_nets
+if {[sta::worst_slack -min] < $::env(HOLD_SLACK_MARGIN)} {
   repair_timing -hold -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 }
 
