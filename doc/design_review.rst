@@ -197,9 +197,10 @@ the project's own checks by their ``make`` target, and the sign-off command's ch
      - Gate copies spread each skid buffer's enable, which comes from a port's ``tvalid``, over many copies in
        the west half.
      - high
-     - Open: the enables miss by 59 ps in all at 4 endpoints in top run 18. Delay above the gate instead of
-       below it, or a registered enable in the RTL, would answer it.
-     - signoff's slack check
+     - The skid buffers' gate enables come from their registers alone (2351f42, for the slack report of top
+       run 18, where they missed by 59 ps in all at 4 endpoints): an entry's register loads whenever the entry
+       could take a beat, and ``tvalid`` reaches only the valid flags.
+     - signoff's slack check (top run 21); the bench
    * - DR27
      - The clock slew limit of 60 ps at TT reaches neither the tree builder nor the balance.
      - high

@@ -318,8 +318,9 @@ proc insert_at {cell loads x y} {
 
 # CLOCK SLEW
 # A clock net whose far loads see a slow edge first gets the largest driver of its kind. Where that is not enough,
-# a buffer midway between the driver and those loads takes them over. Rounds repeat until no pin is over the target.
-for {set round 0} {$round < 4} {incr round} {
+# a buffer midway between the driver and those loads takes them over, so a net can take two rounds, and a new
+# buffer's net another two. Rounds repeat until no pin is over the target (top run 21 still had 32 after four).
+for {set round 0} {$round < 10} {incr round} {
   set over [clock_slews_over $::clock_slew_target]
   set by_net {}
   dict for {name slew} $over {
@@ -461,7 +462,8 @@ for {set round 0} {$round < 3 && [sta::worst_slack -min] < $::env(HOLD_SLACK_MAR
 # session, 10 of them behind hold cells. Slew and capacitance are repaired once more with twice the flow's margin.
 # The nets from the input ports to their registers keep the flow's margin: their paths lie between the budgets'
 # setup at SS and hold at FF, and buffering them for slew cost 10 ps of hold at FF that hold repair could not win
-# back.
+# back. Hold cells on those nets can break the limit itself, so a repair at the flow's margin comes first.
+repair_design_helper
 set port_nets [get_nets -quiet -of_objects [get_fanout -from [get_ports {op_* wt_* desc_* res_credit}] -flat]]
 set_dont_touch $port_nets
 set ::env(SLEW_MARGIN) [expr {2 * $::env(SLEW_MARGIN)}]
