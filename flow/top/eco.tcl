@@ -158,10 +158,14 @@ proc clock_network_pins {} {
   return $found
 }
 
-# {pin ps} of the clock network's pins over a slew at the slew corner
-proc clock_slews_over {limit} {
+# {pin ps} of the clock network's pins over a slew at the slew corner; with sinks_only, the register, gate and
+# macro clock pins alone, which the specification's limit covers
+proc clock_slews_over {limit {sinks_only 0}} {
   set over {}
   foreach iterm [clock_network_pins] {
+    if {$sinks_only && [regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
     set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
     set slew [pin_slew $pin $::slew_corner]
     if {$slew > $limit} {
@@ -318,10 +322,11 @@ proc insert_at {cell loads x y} {
 
 # CLOCK SLEW
 # A clock net whose far loads see a slow edge first gets the largest driver of its kind. Where that is not enough,
-# a buffer midway between the driver and those loads takes them over, so a net can take two rounds, and a new
-# buffer's net another two. Rounds repeat until no pin is over the target (top run 21 still had 32 after four).
-for {set round 0} {$round < 10} {incr round} {
-  set over [clock_slews_over $::clock_slew_target]
+# a buffer midway between the driver and those loads takes them over. Rounds repeat until no clock sink is over the
+# target. Slow edges at the tree's own buffer inputs are left alone: mending them in top run 21 chained buffers that
+# made port registers up to 99.8 ps late at SS.
+for {set round 0} {$round < 6} {incr round} {
+  set over [clock_slews_over $::clock_slew_target 1]
   set by_net {}
   dict for {name slew} $over {
     set iterm [sta::sta_to_db_pin [get_pins $name]]
@@ -506,4 +511,5 @@ report_checks_summary after
 dict for {pin slew} [clock_slews_over $::clock_slew_limit] {
   puts [format "ECO clock slew pin %s: %.1f ps" $pin $slew]
 }
+report_check_types -max_slew -max_capacitance -violators
 orfs_write_db $::env(RESULTS_DIR)/6_eco_grt.odb
