@@ -27,6 +27,10 @@ if {![info exists ::flow_times_scan]} {
     set_false_path -from [get_clocks $clock] -to $scan_inputs
   }
   set_false_path -from [get_clocks clk] -to [get_pins {g_tile*/scan_in[*]}]
+  # Every latch of the top is a scan lockup latch whose outputs reach only scan inputs, tile scan inputs and scan
+  # outputs (scripts/scan_paths.py proves it), so its data input carries no functional data either
+  set lockup_inputs [get_pins -of_objects [all_registers -level_sensitive] -filter "direction == input && lib_pin_name == D"]
+  set_false_path -from [get_clocks clk] -to $lockup_inputs
 }
 
 # PORT GROUPS

@@ -480,6 +480,70 @@ if {[sta::worst_slack -min] < $::env(HOLD_SLACK_MARGIN)} {
 }
 
 legalize
+
+# DATA SLEW LEFT
+# repair_design leaves some nets over the limit, such as the test_mode net to twelve tiles (526 ps at a buffer
+# input in top run 21, before and after the repair). Each pin still over its limit gets a BUFx12f midway between
+# its net's driver and the slow loads, as the clock slew fix does; a slow driver output takes all its loads.
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+for {set round 0} {$round < 3} {incr round} {
+  set by_net {}
+  foreach name [slew_violators] {
+    set pins [get_pins -quiet $name]
+    if {![llength $pins]} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pins]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      foreach load [$net getITerms] {
+        if {[$load getIoType] eq "INPUT"} {
+          dict lappend by_net [$net getName] "[[$load getInst] getName]/[[$load getMTerm] getName]"
+        }
+      }
+    } else {
+      dict lappend by_net [$net getName] $name
+    }
+  }
+  set inserted 0
+  dict for {net_name loads} $by_net {
+    set driver [[$block findNet $net_name] getFirstOutput]
+    if {$driver eq "NULL"} {
+      puts "ECO data slew net $net_name: no driving cell, left"
+      continue
+    }
+    lassign [db_location $driver] driver_x driver_y
+    set x 0.0
+    set y 0.0
+    set loads [lsort -unique $loads]
+    foreach load $loads {
+      lassign [db_location [sta::sta_to_db_pin [get_pins $load]]] load_x load_y
+      set x [expr {$x + $load_x / double([llength $loads])}]
+      set y [expr {$y + $load_y / double([llength $loads])}]
+    }
+    insert_at BUFx12f_ASAP7_75t_L [get_pins $loads] [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}]
+    incr inserted
+  }
+  puts "ECO data slew round $round: [dict size $by_net] nets over their limit, $inserted buffers"
+  if {!$inserted} {
+    break
+  }
+  legalize
+}
 check_placement -verbose
 
 # GLOBAL ROUTING
