@@ -136,9 +136,9 @@ the project's own checks by their ``make`` target, and the sign-off command's ch
        (-326.6 ps from ``scan_in[6]`` into the bridge, -120.4 ps into a tile, top run 17) that the flow
        excepted.
      - high
-     - False paths to the SI pins and the tiles' scan inputs in the functional mode only, and no chain enters
-       a ``pclk`` register from a port.
-     - ``make check-scan-paths`` (proof, seen to fail on four damaged inputs); signoff's slack check
+     - False paths to the SI pins, the tiles' scan inputs and the lockup latches' data pins in the functional
+       mode only, and no chain enters a ``pclk`` register from a port.
+     - ``make check-scan-paths`` (proof, seen to fail on five damaged inputs); signoff's slack check
    * - DR18
      - Stream ports: ``op_tvalid`` into the skid buffer's clock gate missed setup by 159.7 ps, because the
        gate's clock arrives about 400 ps before its registers, and ``wt_tdata`` missed hold at FF by 43.9 ps

@@ -112,8 +112,9 @@ scan_paths = cd $(CHECKS_ROOT) && $(CHECKS_PYTHON) scripts/scan_paths.py --liber
 check-scan-paths:
 	$(call scan_paths,$(SCAN_PATHS_LIBERTY),$(TILE_FINAL_NETLIST),$(TOP_FINAL_NETLIST))
 
-# Four damaged inputs, each run alone: a Liberty whose next state takes SI with SE low, a tile scan input that also
-# feeds a functional D pin, a scan flop whose SE is tied high, and a tile scan input driven by a logic gate
+# Five damaged inputs, each run alone: a Liberty whose next state takes SI with SE low, a tile scan input that also
+# feeds a functional D pin, a scan flop whose SE is tied high, a tile scan input driven by a logic gate, and a lockup
+# latch of the top whose output also feeds a logic gate
 fault-scan-paths:
 	rm -rf $(CHECKS_WORK)/fault_scan_paths
 	mkdir -p $(CHECKS_WORK)/fault_scan_paths/liberty
@@ -125,6 +126,8 @@ fault-scan-paths:
 		--target $(CHECKS_WORK)/fault_scan_paths/scan_enable_high.v
 	cd $(CHECKS_ROOT) && $(CHECKS_PYTHON) tests/faults/scan_path_damage.py tile-scan-in-from-logic $(TOP_FINAL_NETLIST) \
 		--target $(CHECKS_WORK)/fault_scan_paths/tile_scan_in_from_logic.v
+	cd $(CHECKS_ROOT) && $(CHECKS_PYTHON) tests/faults/scan_path_damage.py lockup-to-logic $(TOP_FINAL_NETLIST) \
+		--target $(CHECKS_WORK)/fault_scan_paths/lockup_to_logic.v
 	if $(call scan_paths,$$(cat $(CHECKS_WORK)/fault_scan_paths/liberty.txt),$(TILE_FINAL_NETLIST),$(TOP_FINAL_NETLIST)) \
 		> $(CHECKS_WORK)/fault_scan_paths/liberty.result; then echo "scan_paths passed a scan flop that takes SI with SE low"; exit 1; fi
 	grep '^CHECK scan_paths liberty FAIL .* reads SI with SE at 0' $(CHECKS_WORK)/fault_scan_paths/liberty.result
@@ -137,3 +140,7 @@ fault-scan-paths:
 	if $(call scan_paths,$(SCAN_PATHS_LIBERTY),$(TILE_FINAL_NETLIST),$(CHECKS_WORK)/fault_scan_paths/tile_scan_in_from_logic.v) \
 		> $(CHECKS_WORK)/fault_scan_paths/tile_scan_in_from_logic.result; then echo "scan_paths passed a tile scan input from logic"; exit 1; fi
 	grep '^CHECK scan_paths scan_sources FAIL .*/scan_in\[0\] driven by [A-Z]' $(CHECKS_WORK)/fault_scan_paths/tile_scan_in_from_logic.result
+	if $(call scan_paths,$(SCAN_PATHS_LIBERTY),$(TILE_FINAL_NETLIST),$(CHECKS_WORK)/fault_scan_paths/lockup_to_logic.v) \
+		> $(CHECKS_WORK)/fault_scan_paths/lockup_to_logic.result; then echo "scan_paths passed a lockup latch into logic"; exit 1; fi
+	grep '^CHECK scan_paths lockup_loads FAIL .* latch [^ ]*lockup[^ ]* reaches \(NAND\|NOR\|AND\|OR\|XOR\|XNOR\|AO\|OA\)\w* [^ ]*/\w* on net ' \
+		$(CHECKS_WORK)/fault_scan_paths/lockup_to_logic.result

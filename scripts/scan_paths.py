@@ -10,7 +10,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import netlist
 
 NAME = "scan_paths"
-PROPERTIES = ("liberty", "scan_enable", "tile_scan_in", "scan_sources")
+PROPERTIES = ("liberty", "scan_enable", "tile_scan_in", "scan_sources", "lockup_loads")
 SCAN_IN_PORT = "scan_in"
 SCAN_OUT_PORT = "scan_out"
 SCAN_ENABLE_PORT = "scan_en"
@@ -784,6 +784,67 @@ def check_scan_sources(design, kinds, label):
     return sum(sinks.values()), counts, problems
 
 
+# LOCKUP LATCH LOADS
+# Each latch output is followed through buffers, inverters and further latches, and every load must be a scan input,
+# a tile scan_in pin or a scan_out port
+def latch_instances(design, kinds):
+    return [(instance, kinds(cell)) for instance, (cell, _) in design.instances.items() if kinds(cell)["kind"] == "latch"]
+
+
+def check_lockup_loads(design, kinds, label):
+    problems = []
+    passed = {"buffer": set(), "inverter": set(), "latch": set()}
+    sinks = {"scan inputs": set(), "tile scan_in pins": set(), f"{SCAN_OUT_PORT} ports": set()}
+    latches = latch_instances(design, kinds)
+
+    # A cell with a latch that the classifier does not take as one would escape the trace
+    for instance, (cell, _) in design.instances.items():
+        if kinds(cell)["kind"] == "sequential" and \
+                any(group.kind in ("latch", "latch_bank") for group in design.cells[cell][0].sequential):
+            problems.append(f"{label} {cell} {instance} holds a latch that the check cannot follow")
+
+    for latch, kind in latches:
+        pending = [design.net(latch, output) for output in kind["outputs"]]
+        seen = set()
+        latch_reached = 0
+        while pending:
+            net = pending.pop()
+            if net is None or net in seen:
+                continue
+            seen.add(net)
+            for instance, pin in design.loads.get(net, []):
+                if instance == "port":
+                    if re.fullmatch(rf"{SCAN_OUT_PORT}(\[\d+\])?", pin):
+                        sinks[f"{SCAN_OUT_PORT} ports"].add(pin)
+                        latch_reached += 1
+                    else:
+                        problems.append(f"{label} latch {latch} reaches output port {pin}")
+                    continue
+                cell, connections = design.instances[instance]
+                load = kinds(cell)
+                if load["kind"] in ("buffer", "inverter") and pin == load["input"]:
+                    passed[load["kind"]].add(instance)
+                    pending.append(connections.get(load["output"]))
+                elif load["kind"] == "latch" and pin in load["data"]:
+                    passed["latch"].add(instance)
+                    pending.extend(connections.get(output) for output in load["outputs"])
+                elif load["kind"] == "scan" and pin in load["scan_inputs"]:
+                    sinks["scan inputs"].add((instance, pin))
+                    latch_reached += 1
+                elif load["kind"] == "block" and re.fullmatch(rf"{SCAN_IN_PORT}(\[\d+\])?", pin):
+                    sinks["tile scan_in pins"].add((instance, pin))
+                    latch_reached += 1
+                else:
+                    problems.append(f"{label} latch {latch} reaches {cell} {instance}/{pin} on net {net}")
+        if latch_reached == 0:
+            problems.append(f"{label} latch {latch} reaches no scan input")
+    if not latches:
+        return 0, f"{label} has no latch", problems
+    counts = (f"{label} {len(latches)} latches reach " + ", ".join(f"{len(reached)} {group}" for group, reached in sinks.items()) +
+              f" through {len(passed['buffer'])} buffers, {len(passed['inverter'])} inverters and {len(passed['latch'])} latches")
+    return len(latches), counts, problems
+
+
 # REPORT
 def report(name, problems, counts):
     if problems:
@@ -866,6 +927,15 @@ def main():
         if tile_sinks == 0 or top_sinks == 0:
             problems.append("a netlist has no scan input to trace")
         results.append(report("scan_sources", problems, f"{tile_counts}; {top_counts}"))
+
+        # LOCKUP LATCH LOADS
+        # The functional mode's false path to the D pins of the top's latches would match nothing without them
+        _, tile_counts, tile_problems = check_lockup_loads(tile, kinds, tile.module.name)
+        top_latches, top_counts, top_problems = check_lockup_loads(top, kinds, top.module.name)
+        problems = tile_problems + top_problems
+        if top_latches == 0:
+            problems.append(f"{top.module.name} has no latch")
+        results.append(report("lockup_loads", problems, f"{tile_counts}; {top_counts}, nothing else"))
     except (CheckError, netlist.NetlistError) as error:
         print(f"CHECK {NAME} FAIL cannot check: {error}")
         sys.exit(1)

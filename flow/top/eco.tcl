@@ -78,8 +78,9 @@ if {$::slew_corner eq "slow"} {
 
 # Ports whose paths the port budgets time, and the clock pins of the registers at their other end
 proc port_registers {} {
-  set inputs [get_ports {op_tvalid op_tdata[*] wt_tvalid wt_tdata[*] wt_tdest[*] desc_tvalid desc_tdata[*] res_credit}]
-  set outputs [get_ports {op_tready wt_tready desc_tready res_valid res_data[*] res_tag[*] res_eos res_last}]
+  set inputs [get_ports {op_tvalid op_tdata[*] wt_tvalid wt_tdata[*] wt_tdest[*] desc_tvalid desc_tdata[*] res_credit \
+    scan_in[*]}]
+  set outputs [get_ports {op_tready wt_tready desc_tready res_valid res_data[*] res_tag[*] res_eos res_last scan_out[*]}]
   set names {}
   foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] [get_fanin -to $outputs -startpoints_only -flat]] {
     set cells [get_cells -quiet -of_objects $pin]
@@ -415,7 +416,31 @@ for {set round 0} {$round < 3} {incr round} {
   legalize
 }
 
-# Port registers still beyond the limit at some corner are listed: a late one can't be helped here
+# A late port register, such as a chain-head lockup latch (71.5 ps late at SS in top run 21), moves up one level of
+# the tree: its clock pin joins the net ahead of its leaf buffer, which comes one buffer and its wire earlier
+set moved 0
+dict for {pin corners} [dict get [port_offsets] pins] {
+  if {[dict get $corners slow] <= $::port_skew_limit - 5.0} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin [get_pins $pin]]
+  set driver [[$iterm getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    puts "ECO port register $pin: late, and its clock net has no buffer ahead"
+    continue
+  }
+  set upper [[[$driver getInst] findITerm A] getNet]
+  $iterm disconnect
+  $iterm connect $upper
+  puts [format "ECO port register %s: %+.1f ps at SS, moved to the clock net %s" $pin [dict get $corners slow] \
+    [$upper getName]]
+  incr moved
+}
+if {$moved} {
+  legalize
+}
+
+# Port registers still beyond the limit at some corner are listed
 dict for {pin corners} [dict get [port_offsets] pins] {
   dict for {corner offset} $corners {
     if {abs($offset) > $::port_skew_limit} {

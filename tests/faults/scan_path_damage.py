@@ -3,8 +3,9 @@ import os
 import re
 import sys
 
-DAMAGES = ("scan-in-to-data", "scan-enable-high", "tile-scan-in-from-logic", "liberty-reads-scan-in")
+DAMAGES = ("scan-in-to-data", "scan-enable-high", "tile-scan-in-from-logic", "lockup-to-logic", "liberty-reads-scan-in")
 LOGIC_PREFIXES = ("NAND", "NOR", "AND", "OR", "XOR", "XNOR", "AO", "OA")
+LATCH_PREFIXES = ("DLL", "DHL")
 
 parser = argparse.ArgumentParser()
 parser.add_argument("damage", choices=DAMAGES)
@@ -31,11 +32,18 @@ def scan_flop(text):
     return flops[arguments.flop]
 
 
-def rewire(text, flop, pin, net):
-    body, count = re.subn(r"\." + pin + r"\([^()]*\)", f".{pin}({net})", flop.group(2))
+def rewire(text, instance, pin, net):
+    # The pin list is the match's last group. The replacement is a function, so an escaped name keeps its backslash
+    last = instance.lastindex
+    body, count = re.subn(r"\." + pin + r"\([^()]*\)", lambda _: f".{pin}({net})", instance.group(last))
     if count != 1:
-        sys.exit(f"{flop.group(1)} has no pin {pin}")
-    return text[:flop.start(2)] + body + text[flop.end(2):]
+        sys.exit(f"{instance.group(last - 1)} has no pin {pin}")
+    return text[:instance.start(last)] + body + text[instance.end(last):]
+
+
+def first_gate(text, prefixes, pin):
+    gates = re.finditer(r"^\s*(\w+)\s+(\S+)\s*\((.*?)\);", text, re.MULTILINE | re.DOTALL)
+    return next((gate for gate in gates if gate.group(1).startswith(prefixes) and re.search(r"\." + pin + r"\(", gate.group(3))), None)
 
 
 # LIBERTY
@@ -78,10 +86,22 @@ elif arguments.damage == "scan-enable-high":
     print(f"{flop.group(1)}: SE tied high")
 
 # TOP NETLIST
+# The first lockup latch's output also drives the first input of a logic gate
+elif arguments.damage == "lockup-to-logic":
+    latch = first_gate(text, LATCH_PREFIXES, "Q")
+    if latch is None:
+        sys.exit("netlist has no latch")
+    net = re.search(r"\.Q\(([^()]*)\)", latch.group(3)).group(1)
+    logic = first_gate(text, LOGIC_PREFIXES, "Y")
+    if logic is None:
+        sys.exit("netlist has no logic gate")
+    pin = re.search(r"\.(\w+)\(", logic.group(3)).group(1)
+    text = rewire(text, logic, pin, net)
+    print(f"{latch.group(2)}: Q also drives {logic.group(1)} {logic.group(2)}/{pin}")
+
 # The first tile's scan_in[0] taken from the output of a logic gate
 else:
-    gates = re.finditer(r"^\s*(\w+)\s+(\S+)\s*\((.*?)\);", text, re.MULTILINE | re.DOTALL)
-    logic = next((gate for gate in gates if gate.group(1).startswith(LOGIC_PREFIXES) and re.search(r"\.Y\(", gate.group(3))), None)
+    logic = first_gate(text, LOGIC_PREFIXES, "Y")
     if logic is None:
         sys.exit("netlist has no logic gate")
     net = re.search(r"\.Y\(([^()]*)\)", logic.group(3)).group(1).strip()
