@@ -416,31 +416,7 @@ for {set round 0} {$round < 3} {incr round} {
   legalize
 }
 
-# A late port register, such as a chain-head lockup latch (71.5 ps late at SS in top run 21), moves up one level of
-# the tree: its clock pin joins the net ahead of its leaf buffer, which comes one buffer and its wire earlier
-set moved 0
-dict for {pin corners} [dict get [port_offsets] pins] {
-  if {[dict get $corners slow] <= $::port_skew_limit - 5.0} {
-    continue
-  }
-  set iterm [sta::sta_to_db_pin [get_pins $pin]]
-  set driver [[$iterm getNet] getFirstOutput]
-  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    puts "ECO port register $pin: late, and its clock net has no buffer ahead"
-    continue
-  }
-  set upper [[[$driver getInst] findITerm A] getNet]
-  $iterm disconnect
-  $iterm connect $upper
-  puts [format "ECO port register %s: %+.1f ps at SS, moved to the clock net %s" $pin [dict get $corners slow] \
-    [$upper getName]]
-  incr moved
-}
-if {$moved} {
-  legalize
-}
-
-# Port registers still beyond the limit at some corner are listed
+# Port registers still beyond the limit at some corner are listed: a late one can't be helped here
 dict for {pin corners} [dict get [port_offsets] pins] {
   dict for {corner offset} $corners {
     if {abs($offset) > $::port_skew_limit} {
