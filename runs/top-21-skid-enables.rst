@@ -37,3 +37,53 @@ final hold repair (1,035 buffers): setup -28.2 ps, hold +7.7 ps. The stage took 
    TILE CLOCK slow: top registers 736.4 to 781.5 ps (45.1) mean 748.6, tile registers 737.2 to 761.1 ps (23.8)
    worst slack max -28.20
    worst slack min 7.67
+
+Detailed routing
+----------------
+
+The router went from 17,356 violations after its first pass to none, on seven threads. ORFS's final report on the
+routed top gave setup -31.6 ps at SS (``u_weight_stage.write_beat_q[2]``) and hold -16.9 ps at FF
+(``g_tile[15].u_tile/rst_n``).
+
+Sign-off before the ECO
+-----------------------
+
+``signoff run`` on the routed top before the ECO (a clone whose ``eco`` folder pointed at the ``base`` results,
+five threads; stopped in its drc check once the ECO's layout was there). Passed: lock, placement, size, structure,
+design, grid, lvs, equiv and rtl (their pending rows are no longer needed), crossings, power, coverage, routing, ir,
+bench, macros, parasitics, corners, gatesim, exceptions, constrained, sdc. Open or failed:
+
+- slack: setup -79.1 ps func SS from ``scan_in[6]`` into ``g_tile[12].g_chain_head.u_scan_lockup``'s D pin, a scan
+  path that the functional SDC did not yet except, then -31.6 ps at ``u_weight_stage.write_beat_q[2]`` and three
+  clock gate enables near -25 ps; hold -16.9 ps func FF (15 endpoints, the tiles' reset registers), -39.9 ps shift
+  FF from ``core_in_reset_q`` into the bridge's acknowledge synchronizer (31 endpoints).
+- clocks: four chain-head lockup latches, clocked from ``scan_in``'s port budget, up to 71.5 ps late at SS
+  (``g_tile[10]``); clock slew 105.2 ps at TT on 22 of 8,352 pins (``u_wt_skid.skid_data_q[146]``).
+- electrical: 27 pins over 320 ps at SS, worst 526.1 ps at ``load_slew11686/A`` on the ``test_mode`` net to twelve
+  tiles.
+
+The skid buffers' clock-gate enables from ``wt_tvalid`` and ``op_tvalid`` are gone from the report.
+
+ECO
+---
+
+The ECO stage of ab605fc (``make top-eco``, ten threads on CPUs 5-14) ran on the routed top with the flow's own
+parasitics. Its session figures, with placement estimates on the changed nets:
+
+::
+
+   ECO before clock slew typical: 247.3 ps worst, 78 pins over 60 ps
+   ECO before data slew: 27 pins over their limit at some corner
+   ECO before slack slow: setup -31.6 ps, hold 5.5 ps
+   ECO before slack fast: setup 66.6 ps, hold -16.9 ps
+   ECO shift hold: 475 endpoints short in shift, 28 of them not held in the functional mode
+   ECO clock slew round 0: 40 pins over 50.0 ps, 0 drivers upsized, 13 buffers
+   ECO nets rerouted: 2705
+   ECO after slack slow: setup 0.0 ps, hold 16.4 ps
+   ECO after slack fast: setup 66.6 ps, hold 15.0 ps
+   ECO after data slew: 10 pins over their limit at some corner
+
+The whole new route took 33 minutes and 24.3 GB and ended with no violation. Two earlier tries of the stage on
+this run were stopped after their edits: one mended the clock slew at the tree's buffer inputs in ten rounds and
+made six port registers up to 99.8 ps late, and one moved the late lockup latches' clock pins up a level, which
+overshot to 79 ps early at FF.
