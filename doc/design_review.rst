@@ -144,7 +144,10 @@ the project's own checks by their ``make`` target, and the sign-off command's ch
        gate's clock arrives about 400 ps before its registers, and ``wt_tdata`` missed hold at FF by 43.9 ps
        (top run 17).
      - high
-     - Gate copies stand beside their registers, so a gate's clock arrives shortly before theirs.
+     - Gate copies stand beside their registers, so a gate's clock arrives shortly before theirs, and the skid
+       buffers' gate enables come from registers (DR26). Open in top run 21: -43.5 ps at a skid gate enable
+       through ``wt_ready``, which ``wt_tdest`` selects from the slot flags, and about -30 ps on port inputs
+       into the skid registers.
      - signoff's slack check, modes func and shift
    * - DR19
      - Static IR drop: the bump model left the die's corners 70 um from the nearest VSS bump (4.12% at

@@ -8,26 +8,24 @@ cycle) at 1.0 GHz. The block is hardened in ASAP7 in two levels: `jmm_tile`, an 
 systolic sub-array placed sixteen times, and `jmm_top`, which holds the tiles, seven SRAMs, the operand
 broadcast, the 8-cycle reduction to FP32, the scheduler and the APB register file.
 
-![jmm_top routed (top run 18): sixteen tiles in a 4 x 4 grid, the SRAM columns and the logic of the spine, signal and clock wires on M2 to M7](doc/jmm_top_routed.png)
+![jmm_top routed (top run 21 after the ECO, drawn by flow/top/image.tcl): sixteen tiles in a 4 x 4 grid, the SRAM columns and the logic of the spine, signal and clock wires on M2 to M7](doc/jmm_top_routed.png)
 
 The design is **not signed off**. `jmm_tile` passes the whole sign-off run (`SIGNOFF PASS jmm_tile`, tile runs 5
-and 6). `jmm_top` reaches GDS with no router violation and gives `SIGNOFF FAIL` (top run 18, the picture). Its
-IR drop (VDD 1.89%, VSS 1.97%; 2.33% with the tile, `make check-ir-total`), DRC, crossings, port-register clock
-skew, gate-level simulation, mutants and coverage pass. Open in top run 18:
+and 6). `jmm_top` reaches GDS through the scripted ECO stage (`make top-eco`, a whole new route of the patched top)
+with no router violation (top run 21, the picture). Its sign-off run passes lock, placement, size, structure, design,
+grid, lvs, equiv, rtl, crossings, power, coverage, routing, ir, bench, macros, parasitics, corners, gatesim,
+exceptions, constrained, sdc and clocks (clock slew and port-register skew at every corner). The project's own
+checks pass on its final netlist: scan shift through 8 chains, four-state reset, reduction latency of 8 cycles,
+the scan-path proof behind the functional SDC's exceptions, and the SLVT share. Open in top run 21:
 
-- setup -420.4 ps on `scan_in[6]` into the APB bridge and hold -101.4 ps there in the shift mode, from the old scan
-  structure; the RTL lockup latches of this checkout remove the path, and the equiv and rtl checks pass with them
-  on the placed top, but no routed top has them yet (top run 19 stopped at global routing with congestion);
-- setup at the skid buffers' clock gates fed from `wt_tvalid` and `op_tvalid` (4 endpoints, 59 ps in all), hold
-  -18.5 ps at FF from `op_tdata`;
-- clock slew 112.1 ps at TT on 5 pins (limit 60) and data slew over 320 ps on 27 pins at SS;
-- equiv and rtl at the 16 tile `scan_in[0]` pins (old scan structure).
+- setup -43.5 ps at SS at a skid buffer clock gate whose enable waits for `wt_ready`, which `wt_tdest` selects
+  from the weight slot flags, and -34.0 and -31.6 ps from `wt_tdata` and `op_tdata` into the skid registers (37
+  endpoints, 391.6 ps in all); hold -1.7 ps at FF at an operand bank's write data (3 endpoints);
+- data slew over 320 ps on 16 pins at SS, worst 524.7 ps on the `test_mode` net to twelve tiles.
 
 Each stands in `signoff/pending` with its figure and cause, and `runs/` holds the records
-(`runs/top-18-gate-copies-grid.rst`, `runs/top-19-scan-rtl.rst`). The scripted ECO stage (`make top-eco`) fixes
-clock slew, early port registers, data slew and hold on a routed top; on top runs 17 and 18 its edits and global
-route ran, and its detailed routing did not finish clean (`runs/top-eco.rst`). The RTL is frozen; the changes after the freeze and their reasons are listed in the
-specification.
+(`runs/top-21-skid-enables.rst`, `runs/top-eco.rst`). The RTL is frozen; the changes after the freeze and their
+reasons are listed in the specification.
 
 Targets
 -------
