@@ -226,3 +226,21 @@ something follows the table.
      - n/a
      - n/a
      - ``top-20-head.rst``
+   * - top 21
+     - final, routed (no ECO)
+     - -79.1 (sign-off)
+     - n/a
+     - -16.9 (sign-off)
+     - 0
+     - 0 router
+     - n/a
+     - ``top-21-skid-enables.rst``
+   * - top 21 ECO
+     - ECO stage of ab605fc, whole new route
+     - -43.5 (sign-off)
+     - -391.6 (sign-off)
+     - -1.7 (sign-off)
+     - 0
+     - 0 router; 0 deck
+     - 7,717.6
+     - ``top-21-skid-enables.rst``

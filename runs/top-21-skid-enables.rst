@@ -87,3 +87,48 @@ The whole new route took 33 minutes and 24.3 GB and ended with no violation. Two
 this run were stopped after their edits: one mended the clock slew at the tree's buffer inputs in ten rounds and
 made six port registers up to 99.8 ps late, and one moved the late lockup latches' clock pins up a level, which
 overshot to 79 ps early at FF.
+
+Sign-off after the ECO
+----------------------
+
+``signoff run signoff/jmm_top.toml`` on the ECO's layout, in the run's clone at b23d5e7 (four threads), 79 minutes:
+SIGNOFF FAIL. 23 checks passed, among them clocks (clock slew at TT and port registers at SS, TT and FF), drc,
+lvs, equiv, rtl, crossings, ir (VDD 1.89%, VSS 1.97%), power (305.1 mW), gatesim, mutants and coverage; equiv,
+rtl and clocks failed only on their pending rows, which are now removed. Open:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - before the ECO
+     - after the ECO
+   * - setup, func SS
+     - -79.1 ps, 39 endpoints, 461.5 ps in all
+     - -43.5 ps at ``u_wt_skid.u_skid_gate.u_icg_group19``'s enable from ``u_wt_skid.m_tdata[256]``, 37 endpoints,
+       391.6 ps in all
+   * - hold, func FF
+     - -16.9 ps, 15 endpoints
+     - -1.7 ps at ``u_operand_buffer.u_opbank1``'s write data, 3 endpoints
+   * - hold, shift
+     - -39.9 ps at FF, 31 endpoints
+     - -1.7 ps at FF (the same 3 endpoints), none at SS and TT
+   * - clock slew, TT
+     - 105.2 ps on 22 pins
+     - pass
+   * - port registers
+     - 71.5 ps at SS, 4 lockup latches
+     - pass
+   * - data slew, SS
+     - 27 pins, worst 526.1 ps
+     - 16 pins, worst 524.7 ps (``load_slew11686/A`` on the ``test_mode`` net)
+
+The setup miss left is a path that the flow's timing placed at 0.0 ps in the ECO session: ``wt_tdest`` in the skid
+buffer's main register selects one of 64 slot flags in the weight stage, which gives ``wt_ready``, and the skid
+buffer's ``consume`` feeds both its gate enables, whose clock is early. ``wt_tdata`` and ``op_tdata`` into the
+skid registers miss by -34.0 and -31.6 ps against the same 0.4 ns budget that hold repair uses at FF. The check
+``levels`` failed because the tile's report was written before the RTL change, and ``record`` because
+``runs/signoff.csv`` holds top run 15's figures.
+
+The project's checks on the final netlist and layout: scan shift PASS (8 chains, 44,976 flops, 25 lockup latches),
+four-state reset PASS, reduction latency PASS (8 cycles), scan-path proof PASS (five properties), SLVT share PASS
+(0.85% of 348,524 cells).
