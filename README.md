@@ -32,20 +32,20 @@ Targets
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 1.0 GHz, 30 ps uncertainty, 5% OCV | tile +23.6 ps; top -420.4 ps on the old scan structure's bridge input, 4 other endpoints 59 ps in all; routed and extracted | tile runs 5 and 6; top run 18 |
-| hold | at FF, 10 ps uncertainty | tile +6.4 ps; top -18.5 ps func FF, -101.4 ps in shift at SS into the APB bridge (old scan structure) | tile runs 5 and 6; top run 18 |
+| core clock, setup at SS 0.63 V 100 C | 1.0 GHz, 30 ps uncertainty, 5% OCV | tile +23.6 ps; top -43.5 ps, 37 endpoints 391.6 ps in all; routed and extracted | tile runs 5 and 6; top run 21 with the ECO |
+| hold | at FF, 10 ps uncertainty | tile +6.4 ps; top -1.7 ps at FF in both modes (3 endpoints), met at SS and TT | tile runs 5 and 6; top run 21 with the ECO |
 | throughput | at least 250 MACs per cycle | 256.00 | bench `test=workload` |
 | reduction latency, psum register to result port | at most 8 cycles | 8 on every path | `make check-latency` |
-| SLVT share | at most 32% of cells | tile 0.41%, top 3.46%, whole 0.81% of 345,903 cells | `make check-vt`, top run 15 |
-| static IR drop per rail | 3% (top 2.5%, tile 0.5%) | tile 0.36%; top VDD 1.89%, VSS 1.97% with the bump map of the integration notes; sum 2.33% (`make check-ir-total`) | tile run 5; top run 18 |
+| SLVT share | at most 32% of cells | tile 0.41%, top 3.56%, whole 0.85% of 348,524 cells | `make check-vt`, top run 21 with the ECO |
+| static IR drop per rail | 3% (top 2.5%, tile 0.5%) | tile 0.36%; top VDD 1.89%, VSS 1.97% with the bump map of the integration notes | tile run 5; top run 21 with the ECO (`make check-ir-total` gave 2.33% on top run 18) |
 | tile starting utilization | 62% | 61.99% after the scan swap | `make tile-check` |
 | channels between tiles | at most 8 um | 7.992 um and 7.902 um | `make top-check-floorplan` |
 | outline | about 1.4:1, wide | 384.57 x 268.84 um, 1.430:1 | `make top-check-floorplan` |
-| clock skew at SS | 25 ps inside a level, 40 ps across | tile 16.8 ps; top 36.9 ps on global routes after the balance (top run 18, missed), 194.0 ps routed in top run 17 (`make check-skew`, not rerun since); port registers within 50 ps of the mean at SS, TT and FF (sign-off, top run 18) | tile run 5; top runs 17 and 18 |
-| scan | 4 chains per tile, 8 at the top | tile: 4 chains of 572 or 573 flops, shift passes; top: 8 chains through 44,976 flops and 25 lockup latches (16 in the RTL) shift on the globally placed netlist of this checkout; 44,920 flops and 17 latches on the routed netlist of top run 15 | `make check-scan-tile`, `make check-scan-top` |
-| cells | about 337,000 | 345,903 routed (tiles 18,796 each) | `make check-vt`, top run 15 |
+| clock skew at SS | 25 ps inside a level, 40 ps across | tile 16.8 ps; top 45.1 ps on global routes after the balance (top run 21, missed); port registers within 50 ps of the mean at SS, TT and FF and clock slew within 60 ps at TT (sign-off, top run 21 with the ECO) | tile run 5; top run 21 |
+| scan | 4 chains per tile, 8 at the top | tile: 4 chains of 572 or 573 flops; top: 8 chains through 44,976 flops and 25 lockup latches (16 in the RTL); shift passes on the final netlists | `make check-scan-tile`, `make check-scan-top`, top run 21 with the ECO |
+| cells | about 337,000 | 348,524 routed (tiles 18,796 each) | `make check-vt`, top run 21 with the ECO |
 | routing layers | tile M1-M5; top M1-M7, M8-M9 power | tile M2-M5; top M2-M7 signal, M8/M9 mesh | `make tile-check`, `make top-check-floorplan` |
-| power, sustained workload | not specified | 12.12 mW per tile; 303.9 mW the whole block, SRAMs at the power stated in the limits | tile run 5; top run 18 |
+| power, sustained workload | not specified | 12.12 mW per tile; 305.1 mW the whole block, SRAMs at the power stated in the limits | tile run 5; top run 21 with the ECO |
 
 Runs are named as in `runs/index.rst`. Timing through the SRAMs rests on the kit's typical-only SRAM models,
 with a 10% derate, so those figures are estimates.
