@@ -11,17 +11,20 @@ broadcast, the 8-cycle reduction to FP32, the scheduler and the APB register fil
 ![jmm_top routed (top run 21 after the ECO, drawn by flow/top/image.tcl): sixteen tiles in a 4 x 4 grid, the SRAM columns and the logic of the spine, signal and clock wires on M2 to M7](doc/jmm_top_routed.png)
 
 The design is **not signed off**. `jmm_tile` passes the whole sign-off run (`SIGNOFF PASS jmm_tile`, tile runs 5
-and 6). `jmm_top` reaches GDS through the scripted ECO stage (`make top-eco`, a whole new route of the patched top)
+and 6, and tile run 6's layout again on this RTL). `jmm_top` reaches GDS through the scripted ECO stage (`make top-eco`, a whole new route of the patched top)
 with no router violation (top run 21, the picture). Its sign-off run passes lock, placement, size, structure, design,
-grid, lvs, equiv, rtl, crossings, power, coverage, routing, ir, bench, macros, parasitics, corners, gatesim,
-exceptions, constrained, sdc and clocks (clock slew and port-register skew at every corner). The project's own
-checks pass on its final netlist: scan shift through 8 chains, four-state reset, reduction latency of 8 cycles,
-the scan-path proof behind the functional SDC's exceptions, and the SLVT share. Open in top run 21:
+grid, lvs, drc, equiv, rtl, crossings, power, coverage, mutants, routing, ir, bench, macros, parasitics, corners,
+gatesim, exceptions, constrained, sdc, clocks (clock slew and port-register skew at every corner) and, with the
+tile's run on this RTL (`SIGNOFF PASS jmm_tile`), levels. The project's own checks pass on its final netlist: scan
+shift through 8 chains, four-state reset, reduction latency of 8 cycles, the scan-path proof behind the functional
+SDC's exceptions, and the SLVT share. Open in top run 21:
 
-- setup -43.5 ps at SS at a skid buffer clock gate whose enable waits for `wt_ready`, which `wt_tdest` selects
-  from the weight slot flags, and -34.0 and -31.6 ps from `wt_tdata` and `op_tdata` into the skid registers (37
-  endpoints, 391.6 ps in all); hold -1.7 ps at FF at an operand bank's write data (3 endpoints);
-- data slew over 320 ps on 16 pins at SS, worst 524.7 ps on the `test_mode` net to twelve tiles.
+- setup at SS: -43.5 ps (37 endpoints, 391.6 ps in all) with the ECO stage of ab605fc, -81.9 ps (31 endpoints)
+  with this checkout's stage, at a skid buffer clock gate whose enable waits for `wt_ready`, which `wt_tdest`
+  selects from the weight slot flags, and from `wt_tdata` and `op_tdata` into the skid registers, whose 0.4 ns
+  budget hold repair also needs at FF; hold is met with this checkout's stage and -1.7 ps at FF with ab605fc's;
+- data slew over 320 ps on 12 pins at SS, worst 557.6 ps at port buffers placed away from their pins;
+- `runs/signoff.csv` is not recorded from a run of this flow, and `make check-flat-timing` timed out.
 
 Each stands in `signoff/pending` with its figure and cause, and `runs/` holds the records
 (`runs/top-21-skid-enables.rst`, `runs/top-eco.rst`). The RTL is frozen; the changes after the freeze and their
@@ -61,7 +64,7 @@ Verilog. `build/` holds every result and is not committed.
 |---|---|
 | `make ci` | the test command, about 13 minutes on four cores: sign-off's lock, design, bench, coverage and mutants checks at both levels, and beside them the tile through global placement with `make tile-check` and `signoff run --early` on that database, then the top to its floorplan against views of the globally placed tile, with `make top-check-floorplan` and `signoff run --early` on the floorplan |
 | `make tile-views`, `make top-views` | each level to GDS and its views |
-| `make signoff` | both levels from the checkout to GDS, the sign-off command at each level, then the project's own checks |
+| `make signoff` | both levels from the checkout to GDS, the top through its ECO stage, the sign-off command at each level, then the project's own checks |
 | `make views` | both levels to GDS, then their hand-off views in `build/handoff` (below) |
 | `make checks check-physical` | the project's own checks: scan shift, four-state reset, reduction latency, flat timing, SLVT share, clock skew, IR sum |
 | `make check-faults fault-physical` | each own check run on a damaged input, where it must fail |
