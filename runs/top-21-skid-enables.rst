@@ -132,3 +132,38 @@ skid registers miss by -34.0 and -31.6 ps against the same 0.4 ns budget that ho
 The project's checks on the final netlist and layout: scan shift PASS (8 chains, 44,976 flops, 25 lockup latches),
 four-state reset PASS, reduction latency PASS (8 cycles), scan-path proof PASS (five properties), SLVT share PASS
 (0.85% of 348,524 cells).
+
+Second ECO variant
+------------------
+
+The ECO stage of d88f203, which adds midway buffers for pins that repair_design leaves over their slew limit and
+counts the scan ports among the port registers, ran on the same routed top in a work area of its own (edits on one
+thread, router on ten, 34 minutes, 24.1 GB, no violation). Its sign-off run (a clone at ce3121a, eight threads, 47
+minutes) gave the same 23 passes, and ``levels`` passed once the tile's sign-off had run again on this RTL
+(``SIGNOFF PASS jmm_tile``, tile run 6's layout). Against the first variant:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - ECO of ab605fc
+     - ECO of d88f203
+   * - setup, func SS
+     - -43.5 ps, 37 endpoints, 391.6 ps in all
+     - -81.9 ps from ``wt_tdata[155]`` into ``u_wt_skid.m_tdata[155]``, 31 endpoints, 615.8 ps in all
+   * - hold, func and shift
+     - -1.7 ps at FF, 3 endpoints
+     - met (+1.0 ps)
+   * - data slew, SS
+     - 16 pins, worst 524.7 ps on the ``test_mode`` net
+     - 12 pins, worst 557.6 ps at ``input433/A``
+   * - clocks, drc, ir, power
+     - pass (305.1 mW)
+     - pass (305.1 mW)
+
+The midway buffers cleared the ``test_mode`` net. The slew misses left sit at the input port buffers' A pins, on
+the wire from the pin to a buffer that placement put near its loads, and the setup misses at the stream ports move
+with each new route by some tens of picoseconds. Both causes are in the placement of the port buffers and skid
+registers, not in the ECO: a port buffer fixed at its pin and the skid registers held at the west edge would
+answer them. A third try of the stage, which moved late lockup latches up the clock tree, was stopped after its
+edits (see above).
