@@ -40,7 +40,7 @@ Targets
 | throughput | at least 250 MACs per cycle | 256.00 | bench `test=workload` |
 | reduction latency, psum register to result port | at most 8 cycles | 8 on every path | `make check-latency` |
 | SLVT share | at most 32% of cells | tile 0.41%, top 3.56%, whole 0.85% of 348,524 cells | `make check-vt`, top run 21 with the ECO |
-| static IR drop per rail | 3% (top 2.5%, tile 0.5%) | tile 0.36%; top VDD 1.89%, VSS 1.97% with the bump map of the integration notes | tile run 5; top run 21 with the ECO (`make check-ir-total` gave 2.33% on top run 18) |
+| static IR drop per rail | 3% (top 2.5%, tile 0.5%) | tile 0.36%; top VDD 1.89%, VSS 1.97% with the bump map of the integration notes; sum 2.33% (`make check-ir-total`) | tile run 6's layout on this RTL; top run 21 with the ECO of this checkout |
 | tile starting utilization | 62% | 61.99% after the scan swap | `make tile-check` |
 | channels between tiles | at most 8 um | 7.992 um and 7.902 um | `make top-check-floorplan` |
 | outline | about 1.4:1, wide | 384.57 x 268.84 um, 1.430:1 | `make top-check-floorplan` |
