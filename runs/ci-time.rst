@@ -63,3 +63,7 @@ listed on ``west M4``, ``floorplan check: 1 failures``). The old CI was not time
 longer sees the top's placed cells in the hold strips or its placement timing, and the early run on the
 floorplan judges no scan chain (8,320 scan pins have no driver yet). ``make top-check-floorplan`` now reads
 only the floorplan, and the full flow's placed top is not checked by it.
+
+A clean clone of 501decc (the ECO stage as the final layout, the lockup latches' false path in the functional
+SDC) ran ``bash .ci/run`` with an empty HOME to the end without an error in 7 minutes 47 seconds on ten cores
+(THREADS=8). Its early run on the top's floorplan passed exceptions, constrained and sdc with the new exception.
