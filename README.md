@@ -24,7 +24,8 @@ SDC's exceptions, and the SLVT share. Open in top run 21:
   selects from the weight slot flags, and from `wt_tdata` and `op_tdata` into the skid registers, whose 0.4 ns
   budget hold repair also needs at FF; hold is met with this checkout's stage and -1.7 ps at FF with ab605fc's;
 - data slew over 320 ps on 12 pins at SS, worst 557.6 ps at port buffers placed away from their pins;
-- `runs/signoff.csv` is not recorded from a run of this flow, and `make check-flat-timing` timed out.
+- `runs/signoff.csv` is not recorded from a run of this flow, and `make check-flat-timing` and the top's sessions of
+  `make check-skew` timed out after an hour each.
 
 Each stands in `signoff/pending` with its figure and cause, and `runs/` holds the records
 (`runs/top-21-skid-enables.rst`, `runs/top-eco.rst`). The RTL is frozen; the changes after the freeze and their
