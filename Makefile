@@ -62,10 +62,12 @@ include flow/top/top.mk
 # SIGN-OFF
 # Both levels from the checkout to GDS, the sign-off command at each level, tile first, then the
 # project's own checks. Every step runs; the target fails if any of them failed.
+# SIGNOFF_ARGS='--release --record' makes it the release run
+SIGNOFF_ARGS ?=
 signoff: views
 	status=0; \
-	$(SIGNOFF) run signoff/jmm_tile.toml -j $(THREADS) || status=1; \
-	$(SIGNOFF) run signoff/jmm_top.toml -j $(THREADS) || status=1; \
+	$(SIGNOFF) run signoff/jmm_tile.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(SIGNOFF) run signoff/jmm_top.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k checks check-physical || status=1; \
 	exit $$status
 
