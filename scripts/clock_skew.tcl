@@ -29,6 +29,10 @@ set load_tile $::env(SKEW_TILE)
 source [file join [file dirname [info script]] flat_timing.load.tcl]
 
 set ::clock_tree_built 1
+# The top's functional scan exceptions are left out, as in the flow's read, since no data path is timed here and
+# clock arrivals do not depend on them. With them, the arrival procedure below reads every register's clock tag as
+# text listing all 45,000 SI pins of the flat design, about 0.1 s a tag, and the top's session timed out after an hour.
+set ::flow_times_scan 1
 if {[catch {read_sdc constraints/$level.func.sdc} message]} {
   fail "constraints/$level.func.sdc: $message"
 }
