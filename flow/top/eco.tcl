@@ -298,12 +298,13 @@ proc db_location {iterm} {
   return [list $x $y]
 }
 
-# Cells as they were are locked, so that only new and resized cells move
+# Cells as they were are locked, so that only new, resized and moved cells move
 proc legalize {} {
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
-    if {[dict exists $::original $name] && [lindex [dict get $::original $name] 0] eq [[$inst getMaster] getName]
+    if {[dict exists $::original $name]
+        && [dict get $::original $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]
         && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
@@ -320,6 +321,293 @@ proc insert_at {cell loads x y} {
   insert_buffer -buffer_cell $cell -load_pins $loads -location [list [microns $x] [microns $y]] -buffer_name $name \
     -net_name ${name}_net
 }
+
+# WIRE HELPERS
+proc net_extent {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [db_location $iterm] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [$box xCenter]
+    lappend ys [$box yCenter]
+  }
+  if {[llength $xs] < 2} {
+    return 0.0
+  }
+  return [expr {[microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]]
+    + [microns [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]}]
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+proc input_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc is_buffer {inst} {
+  return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+}
+
+proc worst_setup_from {pins} {
+  set paths [find_timing_paths -from $pins -path_delay max -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $paths]} {
+    return inf
+  }
+  return [sta::time_sta_ui [[lindex $paths 0] slack]]
+}
+
+# Centre of the channel beside the west tile column at a height, or the core's west edge between tile rows
+proc west_channel_x {y} {
+  set core [[ord::get_db_block] getCoreArea]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box xMin] == [$core xMin] && $y >= [$box yMin] && $y <= [$box yMax]} {
+      return [expr {[microns [$box xMax]] + 4.0}]
+    }
+  }
+  return [expr {[microns [$core xMin]] + 2.0}]
+}
+
+# STREAM PORT DRIVERS
+# The stream ports reach the first free rows in the channel beside the west tiles. Where no cell takes a port's
+# wire there and setup is short, a BUFx6f at the pin's height does, and a weak buffer on a port's path that drives a
+# long wire gets a BUFx6f beside it for that wire, which keeps the weak cell's delay for hold. In top run 21 (second
+# ECO variant) a BUFx2 that hold repair had put in the channel for wt_tdata[155] drove 76 um to the register at the
+# spine (45.6 fF, 557 ps of slew at the next input), and the path missed setup by 81.9 ps at SS while its hold had
+# 174.6 ps to spare at FF. The pass runs before the edits and again after hold repair.
+set ::long_wire 30.0
+set ::port_setup_margin 60.0
+set ::strong_buffers {BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+proc stream_port_drivers {label} {
+  set block [ord::get_db_block]
+  set channel_buffers 0
+  set wire_buffers 0
+  foreach port [get_ports {op_tvalid op_tdata[*] wt_tvalid wt_tdata[*] wt_tdest[*] desc_tvalid desc_tdata[*]}] {
+    set bterm [$block findBTerm [get_full_name $port]]
+    set net [$bterm getNet]
+    set pin_box [$bterm getBBox]
+    set channel_x [west_channel_x [$pin_box yCenter]]
+    set near 0
+    foreach load [input_loads $net] {
+      lassign [db_location $load] x y
+      if {[microns $x] < $channel_x + 10.0} {
+        set near 1
+      }
+    }
+    if {!$near && [worst_setup_from $port] < $::port_setup_margin} {
+      set loads {}
+      foreach load [input_loads $net] {
+        lappend loads [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+      }
+      insert_at BUFx6f_ASAP7_75t_L $loads [expr {round($channel_x * [$block getDbUnitsPerMicron])}] [$pin_box yCenter]
+      incr channel_buffers
+      set net [$bterm getNet]
+    }
+    for {set step 0} {$step < 8} {incr step} {
+      set loads [input_loads $net]
+      if {[llength $loads] != 1} {
+        break
+      }
+      set inst [[lindex $loads 0] getInst]
+      if {![is_buffer $inst]} {
+        break
+      }
+      set net [output_net $inst]
+      if {$net eq "NULL"} {
+        break
+      }
+      set master [[$inst getMaster] getName]
+      regexp {^([A-Za-z0-9]+)_} $master -> kind
+      set extent [net_extent $net]
+      if {$extent > $::long_wire && $kind ni $::strong_buffers} {
+        set wire_loads {}
+        foreach load [input_loads $net] {
+          lappend wire_loads [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+        }
+        lassign [$inst getLocation] x y
+        insert_at BUFx6f_ASAP7_75t_L $wire_loads $x $y
+        incr wire_buffers
+        puts [format "ECO stream port %s (%s): %s %s drives %.1f um, BUFx6f added" [get_full_name $port] $label \
+          [$inst getName] $master $extent]
+        set net [output_net $inst]
+      }
+    }
+  }
+  puts "ECO stream ports ($label): $channel_buffers channel buffers, $wire_buffers wire buffers"
+  legalize
+}
+stream_port_drivers "before the edits"
+
+# PORT REGISTERS AT THEIR LOADS
+# A port register whose own paths miss setup and whose loads lie far away moves to the centre of those loads, and
+# its clock pin joins the nearest leaf net of a copy of its clock gate there; the copies share clock, enable and
+# test enable. The port wire then takes the distance, inside its budget. In top run 21 (second ECO variant) the
+# weight stream's tdest register sat in the west channel, 75 um from the slot lookup, and the wire and its
+# buffers (265 ps from the clock) made the skid buffers' and weight stage's gate enables miss by up to 46.7 ps.
+set ::move_distance 40.0
+set ::move_margin 10.0
+
+proc load_centre {inst} {
+  set nets [list [output_net $inst]]
+  set xs {}
+  set ys {}
+  set seen {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach load [input_loads $net] {
+      set cell [$load getInst]
+      if {[is_buffer $cell]} {
+        lappend nets [output_net $cell]
+        continue
+      }
+      # The scan chain's next flop does not count
+      if {[$load getMTerm] ne "NULL" && [[$load getMTerm] getName] eq "SI"} {
+        continue
+      }
+      lassign [db_location $load] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {![llength $xs]} {
+    return {}
+  }
+  return [list [expr {[tcl::mathfunc::round [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]]}] \
+    [expr {[tcl::mathfunc::round [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]]}]]
+}
+
+# The clock gate above a register, through the tree's buffers
+proc clock_gate_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    set cell [$driver getInst]
+    if {[string match ICG* [[$cell getMaster] getName]]} {
+      return $cell
+    }
+    if {![is_buffer $cell] && ![string match INV* [[$cell getMaster] getName]]} {
+      return NULL
+    }
+    set net [[$cell findITerm A] getNet]
+  }
+  return NULL
+}
+
+# {net {x y}}: the nets below a gate's copies that reach register clock pins, with their registers' centre
+proc leaf_nets {gate} {
+  set family [regsub {_group[0-9]+$} [$gate getName] {}]
+  set found {}
+  foreach copy [[ord::get_db_block] getInsts] {
+    set name [$copy getName]
+    if {$name ne $family && ![string match "${family}_group*" $name]} {
+      continue
+    }
+    set nets [list [[$copy findITerm GCLK] getNet]]
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      if {$net eq "NULL"} {
+        continue
+      }
+      set xs {}
+      set ys {}
+      foreach load [input_loads $net] {
+        set cell [$load getInst]
+        if {[is_buffer $cell]} {
+          lappend nets [output_net $cell]
+        } elseif {[[$load getMTerm] getName] eq "CLK" && [regexp {^(DFF|SDF)} [[$cell getMaster] getName]]} {
+          lassign [db_location $load] x y
+          lappend xs $x
+          lappend ys $y
+        }
+      }
+      if {[llength $xs]} {
+        dict set found [$net getName] [list [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}] \
+          [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]]
+      }
+    }
+  }
+  return $found
+}
+
+set moved 0
+foreach pin $::port_register_pins {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin]]]
+  if {$inst eq "NULL" || ![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set slack [worst_setup_from [get_pins $pin]]
+  if {$slack eq "inf" || $slack >= $::move_margin} {
+    continue
+  }
+  set centre [load_centre $inst]
+  if {![llength $centre]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  lassign $centre centre_x centre_y
+  set distance [microns [expr {abs($centre_x - $x) + abs($centre_y - $y)}]]
+  if {$distance < $::move_distance} {
+    continue
+  }
+  set gate [clock_gate_of $inst]
+  if {$gate eq "NULL"} {
+    puts "ECO port register [$inst getName]: no clock gate above it, left"
+    continue
+  }
+  set best ""
+  set best_distance inf
+  dict for {net_name centre} [leaf_nets $gate] {
+    lassign $centre net_x net_y
+    set d [microns [expr {abs($net_x - $centre_x) + abs($net_y - $centre_y)}]]
+    if {$d < $best_distance} {
+      set best $net_name
+      set best_distance $d
+    }
+  }
+  set clock_pin [$inst findITerm CLK]
+  set old_net [[$clock_pin getNet] getName]
+  if {$best ne "" && $best ne $old_net} {
+    $clock_pin disconnect
+    $clock_pin connect [$block findNet $best]
+  }
+  $inst setLocation $centre_x $centre_y
+  $inst setPlacementStatus PLACED
+  incr moved
+  puts [format "ECO port register %s: setup %.1f ps, moved %.1f um to its loads, clock %s -> %s" [$inst getName] \
+    $slack $distance $old_net $best]
+}
+puts "ECO port registers moved: $moved"
+legalize
 
 # CLOCK SLEW
 # A clock net whose far loads see a slow edge first gets the largest driver of its kind. Where that is not enough,
@@ -481,6 +769,7 @@ if {[sta::worst_slack -min] < $::env(HOLD_SLACK_MARGIN)} {
 }
 
 legalize
+stream_port_drivers "after the repairs"
 
 # DATA SLEW LEFT
 # repair_design leaves some nets over the limit, such as the test_mode net to twelve tiles (526 ps at a buffer
