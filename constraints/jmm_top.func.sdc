@@ -16,22 +16,6 @@ set_case_analysis 0 [get_ports scan_en]
 # The AO22 of the bridge clock mux keeps an unconditional arc from its clk input, which case analysis leaves
 # enabled, so clk would also clock the bridge. Functional mode cuts that arc.
 set_disable_timing -from B1 -to Y [get_cells u_bridge_clock_mux.u_select]
-# The scan flops keep an unconditional check at SI beside their scan_en-conditioned ones, so case analysis leaves
-# the shift paths timed at 1 GHz. With scan_en low no flop takes SI, and a tile's scan inputs reach only its scan
-# flops' SI pins, so these paths carry no functional data (scripts/scan_paths.py proves both on the netlists). The
-# exceptions stay inside each clock, so that the crossings between clk and pclk keep their bounds below. The flow's
-# SDC sets flow_times_scan and keeps the paths, for hold repair on the shift paths.
-if {![info exists ::flow_times_scan]} {
-  foreach clock {clk pclk} {
-    set scan_inputs [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "lib_pin_name == SI"]
-    set_false_path -from [get_clocks $clock] -to $scan_inputs
-  }
-  set_false_path -from [get_clocks clk] -to [get_pins {g_tile*/scan_in[*]}]
-  # Every latch of the top is a scan lockup latch whose outputs reach only scan inputs, tile scan inputs and scan
-  # outputs (scripts/scan_paths.py proves it), so its data input carries no functional data either
-  set lockup_inputs [get_pins -of_objects [all_registers -level_sensitive] -filter "direction == input && lib_pin_name == D"]
-  set_false_path -from [get_clocks clk] -to $lockup_inputs
-}
 
 # PORT GROUPS
 set stream_inputs [get_ports {op_tvalid op_tdata[*] wt_tvalid wt_tdata[*] wt_tdest[*] desc_tvalid desc_tdata[*]}]
@@ -98,3 +82,22 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 # The acknowledge, read data and core reset state return to pclk the same way, held until req falls
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+
+# SCAN PATHS
+# The scan flops keep an unconditional check at SI beside their scan_en-conditioned ones, so case analysis leaves
+# the shift paths timed at 1 GHz. With scan_en low no flop takes SI, and a tile's scan inputs reach only its scan
+# flops' SI pins, so these paths carry no functional data (scripts/scan_paths.py proves both on the netlists). The
+# exceptions stay inside each clock, so that the crossings between clk and pclk keep their bounds above. The flow's
+# SDC sets flow_times_scan and keeps the paths, for hold repair on the shift paths. They follow the port budgets
+# because at_mean_arrival reads each register's clock tags, which then list every SI pin (hours on a flat read).
+if {![info exists ::flow_times_scan]} {
+  foreach clock {clk pclk} {
+    set scan_inputs [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "lib_pin_name == SI"]
+    set_false_path -from [get_clocks $clock] -to $scan_inputs
+  }
+  set_false_path -from [get_clocks clk] -to [get_pins {g_tile*/scan_in[*]}]
+  # Every latch of the top is a scan lockup latch whose outputs reach only scan inputs, tile scan inputs and scan
+  # outputs (scripts/scan_paths.py proves it), so its data input carries no functional data either
+  set lockup_inputs [get_pins -of_objects [all_registers -level_sensitive] -filter "direction == input && lib_pin_name == D"]
+  set_false_path -from [get_clocks clk] -to $lockup_inputs
+}

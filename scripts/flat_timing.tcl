@@ -30,25 +30,9 @@ source [file join [file dirname [info script]] flat_timing.load.tcl]
 # too, which the tile's own functional sign-off times at 1 GHz. The false path to the tiles' scan_in pins names
 # hierarchical pins, no endpoints in a flat read (warning 1551). A path entering a tile reaches its SI pins only
 # through scan_in, so across the tile boundary the excepted paths are those that sign-off excepts.
-# The SDC's scan exceptions are read after its port budgets, as the SDC's own block, unchanged. Read first, they make
-# the budget procedure at_mean_arrival read every register's clock tag as text listing all 45,000 SI pins of the
-# flat design (0.1 s a tag), and the session timed out after an hour on top run 21. The budgets depend only on clock
-# arrivals, which the exceptions leave alone.
 set ::clock_tree_built 1
-set stream [open $sdc_file]
-set sdc_text [read $stream]
-close $stream
-set scan_block ""
-if {$mode eq "func" && ![regexp {\nif \{!\[info exists ::flow_times_scan\]\} \{\n.*?\n\}\n} $sdc_text scan_block]} {
-  fail "$sdc_file: no block of scan exceptions under flow_times_scan"
-}
-set ::flow_times_scan 1
 if {[catch {read_sdc $sdc_file} message]} {
   fail "$sdc_file: $message"
-}
-unset ::flow_times_scan
-if {[catch {eval $scan_block} message]} {
-  fail "$sdc_file, scan exceptions: $message"
 }
 set_propagated_clock [all_clocks]
 
