@@ -126,6 +126,26 @@ $(HANDOFF)/$(1)/$(1).$(2).$(3).sdc: $(FINAL_$(1)).odb $(HANDOFF)/$(1)/$(1).$(3).
 	@mv $$@.new $$@
 endef
 
+# The top's clock insertion at clk and pclk at each parasitic corner, for the integration notes, from a session
+# with that corner alone
+CLOCK_LIBS_SS = $(call orfs_value,$(CONFIG_jmm_top),SLOW_LIB_FILES)
+CLOCK_LIBS_FF = $(call orfs_value,$(CONFIG_jmm_top),FAST_LIB_FILES)
+CLOCK_LIBS_TT = $(call orfs_value,$(CONFIG_jmm_top),TC_NLDM_LIB_FILES) $(TILE_VIEWS)/jmm_tile_typical.lib \
+  $(call orfs_value,$(CONFIG_jmm_top),SRAM_LIBS)
+
+$(HANDOFF)/jmm_top/jmm_top.clock.%.txt: $(FINAL_jmm_top).odb $(HANDOFF)/jmm_top/jmm_top.%.spef \
+    $(HANDOFF_ROOT)/constraints/jmm_top.func.sdc $(HANDOFF_ROOT)/flow/handoff_clock.tcl
+	@mkdir -p $(HANDOFF_LOGS)
+	@echo "Measuring the clock arrival of jmm_top at $*"
+	@cd $(HANDOFF_ROOT) && HANDOFF_CORNER=$* HANDOFF_ODB=$(FINAL_jmm_top).odb HANDOFF_SPEF=$(HANDOFF)/jmm_top/jmm_top.$*.spef \
+	  HANDOFF_SDC=constraints/jmm_top.func.sdc HANDOFF_LIBS='$(CLOCK_LIBS_$*)' HANDOFF_CLOCKS='$(SDC_CLOCKS_jmm_top)' \
+	  $(OPENROAD) flow/handoff_clock.tcl > $(HANDOFF_LOGS)/jmm_top.clock.$*.log 2>&1 \
+	  || $(call show_log,$(HANDOFF_LOGS)/jmm_top.clock.$*.log)
+	@grep -h '^ARRIVAL' $(HANDOFF_LOGS)/jmm_top.clock.$*.log > $@.new
+	@[ $$(wc -l < $@.new) -eq 4 ] || { rm $@.new; echo "$(HANDOFF_LOGS)/jmm_top.clock.$*.log: not four ARRIVAL lines"; exit 1; }
+	@cat $@.new
+	@mv $@.new $@
+
 $(foreach level,jmm_tile jmm_top,$(eval $(call level_views,$(level))))
 $(foreach level,jmm_tile jmm_top,$(foreach mode,$(MODES),$(foreach corner,$(LIBERTY_CORNERS),\
   $(eval $(call liberty_view,$(level),$(mode),$(corner))))))
@@ -135,7 +155,7 @@ $(foreach level,jmm_tile jmm_top,$(foreach mode,$(MODES),$(foreach corner,$(LIBE
 level_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v $(foreach corner,$(PARASITIC_CORNERS),.$(corner).spef) \
   $(foreach mode,$(MODES),$(foreach corner,$(LIBERTY_CORNERS),.$(mode).$(corner).lib .$(mode).$(corner).sdc)))
 
-handoff: $(call level_files,jmm_tile) $(call level_files,jmm_top)
+handoff: $(call level_files,jmm_tile) $(call level_files,jmm_top) $(foreach corner,$(PARASITIC_CORNERS),$(HANDOFF)/jmm_top/jmm_top.clock.$(corner).txt)
 
 # FAULT DEMONSTRATION
 # The top's abstract with one west pin moved to M4 and the M3 obstruction cut to a corner must fail its check
