@@ -104,7 +104,7 @@ $(HANDOFF)/$(1)/$(1).$(2).$(3).lib: $(FINAL_$(1)).odb $(HANDOFF)/$(1)/$(1).$(3).
 	  HANDOFF_RELEASE='$(RELEASE_$(1)_$(2))' HANDOFF_LIB=$$@ \
 	  $(OPENROAD) flow/handoff_liberty.tcl > $(HANDOFF_LOGS)/$(1).$(2).$(3).lib.log 2>&1 \
 	  || $$(call show_log,$(HANDOFF_LOGS)/$(1).$(2).$(3).lib.log)
-	@grep -h '^\(Case\|Registers\|worst\)' $(HANDOFF_LOGS)/$(1).$(2).$(3).lib.log | sed 's/^/$(1) $(2) $(3): /'
+	@grep -h '^\(Case\|Flip-flops\|worst\)' $(HANDOFF_LOGS)/$(1).$(2).$(3).lib.log | sed 's/^/$(1) $(2) $(3): /'
 endef
 
 # Each SDC view is the mode's SDC read as sign-off reads it, in a session with one corner, and written back with

@@ -44,17 +44,18 @@ set_propagated_clock [all_clocks]
 read_spef $::env(HANDOFF_SPEF)
 
 # REGISTERS TIMED
-# A register without a timed data pin means that the mode stops its clock, and its view would lack those arcs
+# A flip-flop without a timed data pin means that the mode stops its clock, and its view would lack those arcs.
+# The latches are the scan lockup latches, whose D pins the functional SDC excepts, so they are not counted.
 set timed {}
-foreach pin [all_registers -data_pins] {
+foreach pin [all_registers -edge_triggered -data_pins] {
   if {[get_property $pin slack_max] ne "INF"} {
     dict set timed [get_full_name [get_cells -of_objects $pin]] 1
   }
 }
-set registers [llength [all_registers -cells]]
-puts "Registers with a timed data pin: [dict size $timed] of $registers"
+set registers [llength [all_registers -edge_triggered -cells]]
+puts "Flip-flops with a timed data pin: [dict size $timed] of $registers"
 if {[dict size $timed] < $registers} {
-  puts "ERROR: [expr {$registers - [dict size $timed]}] registers of $level have no timed data pin in mode $mode"
+  puts "ERROR: [expr {$registers - [dict size $timed]}] flip-flops of $level have no timed data pin in mode $mode"
   exit 1
 }
 report_worst_slack -max
