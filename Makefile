@@ -5,12 +5,13 @@ THREADS ?= 6
 SIGNOFF ?= signoff
 OUT := build/signoff
 
-.PHONY: help lint ci ci-function ci-flow ci-tile ci-top signoff views
+.PHONY: help lint ci ci-function ci-flow ci-tile ci-top signoff release views
 
 help:
 	@echo "make lint          Verilator and Yosys lint of the RTL"
 	@echo "make ci            what CI runs: function checks, tile flow to global placement, early checks, floorplan checks"
 	@echo "make signoff       every level from a clean checkout to GDS, then the sign-off runs and the project's own checks"
+	@echo "make release       as make signoff, with the sign-off runs that record runs/signoff.csv and then judge the release"
 	@echo "make views         hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC"
 
 # RTL
@@ -62,12 +63,22 @@ include flow/top/top.mk
 # SIGN-OFF
 # Both levels from the checkout to GDS, the sign-off command at each level, tile first, then the
 # project's own checks. Every step runs; the target fails if any of them failed.
-# SIGNOFF_ARGS='--release --record' makes it the release run
-SIGNOFF_ARGS ?=
 signoff: views
 	status=0; \
-	$(SIGNOFF) run signoff/jmm_tile.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	$(SIGNOFF) run signoff/jmm_top.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(SIGNOFF) run signoff/jmm_tile.toml -j $(THREADS) || status=1; \
+	$(SIGNOFF) run signoff/jmm_top.toml -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory -k checks check-physical || status=1; \
+	exit $$status
+
+# RELEASE
+# The command records in a run of its own, and a release run compares its figures with that record, so each
+# level runs twice: with --record into runs/signoff.csv, then with --release beside it
+release: views
+	status=0; \
+	$(SIGNOFF) run signoff/jmm_tile.toml -j $(THREADS) --record || status=1; \
+	$(SIGNOFF) run signoff/jmm_top.toml -j $(THREADS) --record || status=1; \
+	$(SIGNOFF) run signoff/jmm_tile.toml -j $(THREADS) --release --out $(OUT)/release.jmm_tile || status=1; \
+	$(SIGNOFF) run signoff/jmm_top.toml -j $(THREADS) --release --out $(OUT)/release.jmm_top || status=1; \
 	$(MAKE) --no-print-directory -k checks check-physical || status=1; \
 	exit $$status
 
