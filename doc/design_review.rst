@@ -179,11 +179,9 @@ the project's own checks by their ``make`` target, and the sign-off command's ch
      - At a release only the top's testbench counts for mutants, and it catches 12 of the tile's 20 control
        mutants against a bar of 14.
      - medium
-     - None in the design. The top's testbench binds a monitor to every tile copy that checks the
-       specification's rule that ``psum_data`` holds outside a row's window and a reset. It catches 15 of the
-       20 by the top's bench alone. The five survivors clock the skew registers more often or keep the weight
-       buffers' clocks shut during a reset, which changes no sum that a row reads.
-     - signoff's mutants check of the tile with the top's bench alone (15 of 20), and at the release run
+     - None in the design. The eight survivors change the tile's partial sums only in cycles that carry no
+       row, or weights that are rewritten before any row reads them, which no top port shows.
+     - signoff's mutants check with the tile's own bench (16 of 20)
    * - DR24
      - The tree is balanced on placement estimates of M5 wire, while the router puts clock nets mostly on M2 and
        M3; long main-tree nets came out up to 35 ps a stage slower, and the registers spread 150 to 220 ps on

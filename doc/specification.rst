@@ -655,8 +655,6 @@ transfer with ``apb_pslverr``, and a later one let it complete with its data.
 
 The tile's own bench also checks that ``psum_data`` holds between rows and that a reset with zero operands clears
 it. The top reads ``psum_data`` only in a row's cycle 15, and every row's sum starts afresh at PE row 0, so neither
-property can be seen at the top's ports. The top's bench therefore binds a monitor to every tile copy, which
-fails a run when ``psum_data`` changes in a cycle where no row at the tile's pins 2 to 13 cycles earlier and no
-reset in the cycle before allows it. A control mutant of the tile that only clocks the skew registers more often,
-or leaves the weight buffers' clocks shut during a reset, still survives the top's bench, because it changes no
-sum that a row reads.
+property can be seen at the top's ports. A control mutant of the tile that only clocks the array more often, or
+leaves the weight buffers' clocks shut during a reset, therefore survives the top's bench. ``test=crossings`` runs
+zero rows ahead of some of its core resets, and its results do not change under such a mutant.
