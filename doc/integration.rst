@@ -18,7 +18,7 @@ The outline is 384.568 x 268.840 um (103,387 um2). Signals route inside on M1 to
 and M9. The abstract obstructs M1 to M9 over the whole outline, so the chip routes nothing over the macro and
 reaches it only at the edge pins and the M9 supply straps.
 
-.. list-table:: Signal pins in the abstract of top run 17
+.. list-table:: Signal pins in the abstract of top run 22 (release 1.0)
    :header-rows: 1
    :widths: 8 8 8 46 30
 
@@ -31,27 +31,26 @@ reaches it only at the edge pins and the M9 supply straps.
      - M6
      - 556
      - ``op_``, ``wt_`` and ``desc_`` streams, facing the DMA
-     - y 90.9 to 191.6
+     - y 90.6 to 192.7
    * - east
      - M6
      - 274
      - ``res_valid``, ``res_data``, ``res_tag``, ``res_eos``, ``res_last``, ``res_credit``
-     - y 55.4 to 206.4
+     - y 56.1 to 207.5
    * - south
      - M5
-     - 75
-     - ``clk``, ``pclk``, ``scan_en``, ``test_mode``, ``scan_out``, four ``scan_in`` and 59 ``apb_`` pins
-     - x 0.8 to 315.4
+     - 74
+     - ``clk``, ``pclk``, ``scan_en``, ``test_mode``, eight ``scan_in``, six ``scan_out`` and 56 ``apb_`` pins
+     - x 0.8 to 238.3
    * - south
      - M7
-     - 28
-     - ``rst_n``, ``presetn``, four ``scan_in`` and 22 ``apb_`` pins
-     - x 167.7 to 213.3
+     - 29
+     - ``rst_n``, ``presetn``, two ``scan_out`` and 25 ``apb_`` pins
+     - x 166.8 to 197.5
 
-``clk`` is at x = 188.4 um, 3.9 um west of the centre, and ``pclk`` beside it at x = 187.5 um. The pin placer
-chooses between M5 and M7 on the south edge, so the layer of each south pin is taken from the LEF. The 30
-``apb_pwdata`` bits that no register reads (all but bits 2:1) sit at the south-west corner, from x = 0.8 to
-3.6 um.
+``clk`` is at x = 188.4 um, 3.9 um west of the centre, and ``pclk`` at x = 165.4 um. The pin placer chooses
+between M5 and M7 on the south edge, so the layer of each south pin is taken from the LEF. The 30
+``apb_pwdata`` bits that no register reads (all but bits 2:1) sit at the south-west corner.
 
 Clocks
 ------
@@ -65,14 +64,15 @@ Clocks
 - ``test_mode`` is static. At 0 the bridge runs on ``pclk``. At 1 a clock mux gives the bridge ``clk``, and
   ``pclk`` reaches no register.
 
-We measured the arrival of the rising clock edge at every register clock pin of top run 17's routed database,
-in one OpenROAD session per corner. Each session loaded that corner's Liberty alone (the flow's platform cells,
-the tile's view and the SRAM models), the SPEF extracted for that corner by the sign-off run and the functional
-constraints. A pin's figure is the mean of its early and late arrival under the 5% derate. The ``clk`` figures
-count the top's 8,287 flip-flops and lockup latches and leave out the clock gates, the tiles and the SRAMs. The
-``pclk`` figures count the APB bridge's 56 registers.
+The hand-off measures the arrival of the active clock edge at every register clock pin of the final layout
+(``build/handoff/jmm_top/jmm_top.clock.*.txt``, written by ``flow/handoff_clock.tcl``), in one OpenROAD session
+per corner. Each session loads that corner's Liberty alone (the platform cells, the tile's view and the SRAM
+models), the SPEF extracted for that corner and the functional constraints. A pin's figure is the mean of its
+early and late arrival under the 5% derate. The ``clk`` figures count the top's 8,295 flip-flops and lockup
+latches and leave out the clock gates, the tiles and the SRAMs. A lockup latch counts at its falling edge less
+half a period. The ``pclk`` figures count the APB bridge's 57 registers.
 
-.. list-table:: Clock arrival at the register clock pins in ps, top run 17, functional mode
+.. list-table:: Clock arrival at the register clock pins in ps, top run 22 (release 1.0), functional mode
    :header-rows: 1
    :widths: 8 20 12 12 12 12 12 12
 
@@ -86,60 +86,58 @@ count the top's 8,287 flip-flops and lockup latches and leave out the clock gate
      - ``pclk`` max
    * - SS
      - ideal edge
-     - 586.6
-     - 677.9
-     - 729.0
-     - 94.3
-     - 95.5
-     - 96.6
+     - 672.7
+     - 723.4
+     - 842.2
+     - 107.3
+     - 112.9
+     - 118.9
    * - TT
      - ideal edge
-     - 478.1
-     - 536.2
-     - 605.6
-     - 70.2
-     - 71.4
-     - 72.6
+     - 523.0
+     - 566.8
+     - 620.1
+     - 81.0
+     - 86.3
+     - 90.1
    * - FF
      - ideal edge
-     - 413.6
-     - 457.1
-     - 539.0
-     - 56.7
-     - 58.0
-     - 59.2
+     - 435.8
+     - 476.9
+     - 512.8
+     - 66.1
+     - 71.3
+     - 74.9
    * - SS
      - BUFx4
-     - 624.4
-     - 716.3
-     - 766.8
-     - 102.4
-     - 103.6
-     - 104.7
+     - 717.1
+     - 763.3
+     - 881.5
+     - 127.1
+     - 132.6
+     - 137.6
    * - TT
      - BUFx4
-     - 501.3
-     - 559.4
-     - 628.8
-     - 75.5
-     - 76.7
-     - 77.9
+     - 547.0
+     - 590.4
+     - 643.0
+     - 92.8
+     - 98.1
+     - 102.0
    * - FF
      - BUFx4
-     - 426.9
-     - 472.8
-     - 555.0
-     - 60.2
-     - 61.5
-     - 62.8
+     - 449.6
+     - 492.8
+     - 528.9
+     - 73.5
+     - 78.8
+     - 82.4
 
 The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C). The rows with an ideal edge give the
 insertion from the pin itself. The BUFx4 rows drive the clock ports with the buffer that the sign-off constraints
-put on every input, and their ``clk`` means are the ones that the port budgets count from. The sign-off report of
-top run 17 gives the same means within 0.2 ps, and the same ``clk`` means in the shift mode. The tiles' own
-registers sit 175.7 to 193.0 ps behind their ``clk`` pins at SS and 106.4 to 120.8 ps at FF (``make check-skew``,
-top run 17), which places them inside the ``clk`` range above. ``make check-skew`` counts the lockup latches at the
-falling edge that opens them, less half a period, so its range at SS ends at 818.4 ps rather than 766.8 ps.
+put on every input, and their ``clk`` means are the ones that the port budgets count from. The ``clk`` maximum at
+SS belongs to the chain-head lockup latches ahead of the tiles, whose clock comes late from the scan ports'
+branch. The flip-flops alone spread 45.1 ps on the global routes at SS (the flow's log of top run 22).
 
 Port timing
 -----------
@@ -255,7 +253,7 @@ The macro's supply pins are the M9 straps of its M8 and M9 mesh, which reaches t
 M5 straps (the specification, section Power). The static IR drop of 3% per rail is shared out as 2.5% for the
 top's own grid and 0.5% inside each tile.
 
-.. list-table:: Supply straps in the abstract of top run 17
+.. list-table:: Supply straps in the abstract of top run 22 (release 1.0)
    :header-rows: 1
    :widths: 10 10 12 12 22 34
 
@@ -266,16 +264,16 @@ top's own grid and 0.5% inside each tile.
      - first strap from the west
      - extent
    * - VSS
-     - 49
-     - 1.6 um
-     - 8 um
-     - x = 3.252 um
+     - 64
+     - 1.8 um
+     - 6 um
+     - x = 4.052 um
      - y 2.151 to 266.769 um
    * - VDD
-     - 48
-     - 1.6 um
-     - 8 um
-     - x = 7.252 um
+     - 63
+     - 1.8 um
+     - 6 um
+     - x = 7.052 um
      - y 2.151 to 266.769 um
 
 The chip must place its bumps over the macro as below. The power grid and the IR analysis of the flow assume this
