@@ -6,8 +6,8 @@ clock. It takes three AXI4-Streams from the abutting DMA on its west edge, sends
 row to the activation unit on its east edge, and has an APB3 slave, the clocks, the resets and the scan ports
 on its south edge. Sixteen ``jmm_tile`` macros and seven SRAMs are placed inside it.
 
-The macro is not signed off. Its figures here come from top run 17, built with the tile of tile run 6, unless
-another run is named, and each table names its run so that a later run can replace it. The behaviour at the
+The macro is not signed off. Its figures here come from release 1.0, that is top run 22 built with the tile of
+tile run 7 from one checkout, unless another run is named, and each table names its run. The behaviour at the
 ports is given in the interface specification, and the design in the specification. These notes refer to
 them rather than repeat them.
 
@@ -296,10 +296,6 @@ feed points are generated from the placed top by ``flow/top/bump_sources.tcl`` i
 The SRAMs are counted at 6 mW per 64 x 256, 4 mW per 256 x 128 and 1 mW for the 32 x 46, on top of the power that
 their models give at the workload.
 
-Top run 17 was analysed before this map was fixed, with VSS bumps only at (50 + 50 i, 50 + 50 j) and three feed
-points on each strap under a pad (240 VDD and 210 VSS points). Its IR figures under Known limitations therefore
-count no VSS bumps on the west and south edges.
-
 We take the power from the sign-off run of top run 17 at TT on the sustained workload (``test=workload``, 256 MACs
 per cycle over 2,615.5 ns).
 
@@ -335,8 +331,8 @@ through a third latch into the top's own segment c, which ends at ``scan_out[c]`
 bridge's 52 flops after its tiles, between two lockup latches. Each latch is transparent while ``clk`` is low and
 adds no shift cycle.
 
-The scan shift simulation of the top, globally placed with the current RTL and stitching, traced 44,976 flops and
-25 lockup latches. Chains 0 to 5 and 7 hold 5,615 or 5,616 flops and chain 6 holds 5,667, so a full load takes
+The scan shift simulation of the top's final netlist in top run 22 (release 1.0), with the tiles' final netlists,
+traced 44,976 flops and 25 lockup latches. Chains 0 to 5 and 7 hold 5,615 or 5,616 flops and chain 6 holds 5,667, so a full load takes
 5,667 shift cycles, about 57 us at 100 MHz. The specification gives each chain in its section Scan.
 
 A scan test follows these steps:
@@ -349,17 +345,13 @@ A scan test follows these steps:
 4. ``scan_en`` falls for the capture edge. Shift and capture are both timed at 100 MHz in the shift mode.
 5. ``rst_n`` and ``presetn`` stay high, as in the scan shift simulation, unless a pattern tests them.
 
-The views of top run 17 were stitched before the latches ahead of the tiles moved into the RTL. In them chain c
-runs through the top's segment c first and then through tiles 2c and 2c+1, with 17 lockup latches in all, and
-chain 6 starts with the APB bridge's flops.
-
 Views
 -----
 
 ``make views`` brings both levels up to date and writes the hand-off views into ``build/handoff``. ``make
 handoff`` writes them from work areas that are already built and only reads those. Each Liberty view is written
 in a session that loads only its own corner, so the fast view keeps its own clock-to-output times, and without a
-driving cell on ``clk`` and ``pclk``. The views of top run 17 and tile run 6 were written this way.
+driving cell on ``clk`` and ``pclk``. Release 1.0's views come from top run 22 and tile run 7.
 
 .. list-table:: Views of ``jmm_top`` in ``build/handoff/jmm_top``
    :header-rows: 1
@@ -390,6 +382,9 @@ driving cell on ``clk`` and ``pclk``. The views of top run 17 and tile run 6 wer
      - ``jmm_top.func.SS.sdc``, ``jmm_top.func.FF.sdc``, ``jmm_top.shift.SS.sdc``, ``jmm_top.shift.FF.sdc``
      - The sign-off constraints of each mode at SS and FF, with every port budget resolved against the final
        layout.
+   * - clock arrival
+     - ``jmm_top.clock.SS.txt``, ``jmm_top.clock.TT.txt``, ``jmm_top.clock.FF.txt``
+     - The minimum, mean and maximum arrival at the registers for ``clk`` and ``pclk`` (the table under Clocks).
 
 ``build/handoff/jmm_tile`` holds the same views of the tile under the name ``jmm_tile``. A flat analysis of the
 chip needs them, with the tile's SPEF read for each instance ``g_tile[*].u_tile``.
@@ -403,8 +398,8 @@ arrival at that corner as its ``-reference_pin``. That register can differ betwe
 its own view. The clock ports keep the driving cell of the sign-off SDC, unlike the Liberty views.
 
 A view is kept only if it sources no file, names no path under ``/opt``, creates ``clk`` (and ``pclk`` at the
-top) and gives every input and output delay a reference pin. The SDC views were last written from the routed
-database of top run 18 and the tile of tile run 6. Read back in a session without the sign-off command, each of
+top) and gives every input and output delay a reference pin. On the routed database of top run 18 and the tile
+of tile run 6, read back in a session without the sign-off command, each of
 the eight views gave the same worst and total slack, setup and hold, as its mode's SDC read with it (top run 18,
 functional mode at SS: -420.44 ps setup, -22.64 ps hold).
 
