@@ -142,6 +142,11 @@ branch. The flip-flops alone spread 45.1 ps on the global routes at SS (the flow
 Port timing
 -----------
 
+A result row leaves ``res_data`` 8 cycles after the tiles' partial-sum registers took its sums. ``make
+check-latency`` counted 8 register stages on every path from the 1,536 tile ``psum_data`` pins to the 256
+``res_data`` bits of the final netlist of top run 22 (release 1.0).
+
+
 A budget is the time spent outside the macro, each way. An input arrives at most the budget after the clock
 edge, and an output must be valid the budget before the next edge. Both are counted from the clock edge as it
 reaches the macro's register that is nearest the mean insertion of that clock at every corner, which the
@@ -296,27 +301,28 @@ feed points are generated from the placed top by ``flow/top/bump_sources.tcl`` i
 The SRAMs are counted at 6 mW per 64 x 256, 4 mW per 256 x 128 and 1 mW for the 32 x 46, on top of the power that
 their models give at the workload.
 
-We take the power from the sign-off run of top run 17 at TT on the sustained workload (``test=workload``, 256 MACs
-per cycle over 2,615.5 ns).
+We take the power from the sign-off run of top run 22 (release 1.0) at TT on the sustained workload
+(``test=workload``, 256 MACs per cycle). The split of the top's own cells follows the sign-off's per-instance
+report, with clock buffers, delay buffers and clock gates counted as the clock tree.
 
-.. list-table:: Power on the sustained workload, top run 17 at TT
+.. list-table:: Power on the sustained workload, top run 22 at TT
    :header-rows: 1
    :widths: 70 30
 
    * - part
      - power (mW)
    * - top clock tree and clock gates
-     - 25.5
+     - 27.9
    * - top registers
-     - 13.1
+     - 13.3
    * - top logic
-     - 16.0
-   * - 16 tiles at 12.12 mW each, from the tile's own sign-off run (tile run 6)
+     - 18.0
+   * - 16 tiles at 12.12 mW each, from the tile's own sign-off run (tile run 7)
      - 194.0
    * - seven SRAMs, 23.8 mW from their models plus the 29 mW above
      - 52.8
    * - total
-     - 301.4
+     - 305.9
 
 That is about 430 mA at 0.70 V. The activity comes from a simulation without cell delays, so glitch power is left
 out. The SRAM models are typical only, so the SRAM share is an estimate.
@@ -409,52 +415,32 @@ Known limitations
 The design is not signed off. Each of these misses stands in the project's pending list, and a later run is
 expected to replace its figure.
 
-.. list-table:: Misses of top run 17
+.. list-table:: Misses of top run 22 (release 1.0)
    :header-rows: 1
    :widths: 26 54 20
 
    * - item
      - figure
      - target
-   * - setup, functional mode at SS
-     - -326.6 ps on 76 endpoints, worst at ``scan_in[6]`` into the APB bridge under the 1 ns maximum delay
-       between ``clk`` and ``pclk``, then ``op_tvalid`` at -159.7 ps and a tile's lockup latch at -120.4 ps
+   * - setup, functional mode
+     - -638.2 ps at SS on 186 endpoints (30.87 ns in all), -295.2 ps at TT, -108.2 ps at FF, at the weight skid
+       buffer's and the weight stage's clock-gate enables behind ``u_wt_skid.m_tdata[257]``, which the ECO stage
+       moved away from its input wire
      - 0 ps
-   * - hold, functional mode at FF
-     - -43.9 ps on 80 endpoints, ``wt_tdata`` into the weight skid buffer
-     - 0 ps
-   * - hold, shift mode at SS
-     - -58.2 ps at ``scan_in[6]`` into the APB bridge
-     - 0 ps
-   * - port registers' clock at SS
-     - 77 of 1,391 port registers off the mean arrival, by up to 92.0 ps
-     - 50 ps
-   * - skew of the top's registers at SS
-     - 194.0 ps (``make check-skew``)
-     - 25 ps
-   * - clock slew at TT
-     - 258.2 ps at the ``u_weight_dist.g_tile[12]`` registers
-     - 60 ps
-   * - data slew
-     - 27 pins over the limit at SS, worst 428.2 ps, and 4 clock leaf inputs of the weight skid buffer at TT
-       and FF, worst 412.9 ps
+   * - data slew and load
+     - 34 pins over 320 ps at SS, worst 711.0 ps, on the same paths; 2 hold buffers over 23.04 fF
      - 320 ps
-   * - static IR drop of the top
-     - VDD 2.70% at the descriptor register file, VSS 4.12% at tile 0 in the die's corner
-     - 2.5%
-   * - static IR drop of top and tile together
-     - at most VDD 3.06% and VSS 4.48%, adding the tile's 0.36% (tile run 6)
-     - 3%
-   * - DRC
-     - 6 M6.W.2 markers in the register file's grid
-     - none
-   * - netlist against the RTL
-     - 16 tile ``scan_in[0]`` pins differ, from the chain order described under Scan
-     - none
-   * - flat timing across the levels (top run 15)
-     - setup -119.7 ps at SS from a lockup latch into a tile's first scan input, hold -5.1 ps at FF into the
-       reduction
+   * - skew of the top's registers at SS
+     - 164.5 ps with the chain-head lockup latches (``make check-skew``), 45.1 ps among the flip-flops on the
+       global routes
+     - 25 ps
+   * - flat timing across the levels
+     - hold -7.8 ps at SS across the tile boundary (``make check-flat-timing``), beside the setup misses above
      - 0 ps
+
+Hold is met in both modes at every corner in the sign-off run (+2.9 ps). Port registers lie within 50 ps of the
+mean and clock slew within 60 ps at TT (sign-off's clocks check). The static IR drop of top and tile together is
+at most 2.33% (VSS, ``make check-ir-total``), within 3%.
 
 The port registers' offset narrows the window of the ports concerned by the same amount, because their budgets
 count from the mean arrival. Timing through the SRAMs rests on typical-only models with a 10% derate, so those
