@@ -215,6 +215,19 @@ the project's own checks by their ``make`` target, and the sign-off command's ch
      - medium
      - The constraints are read again after the global-route balance.
      - signoff's slack check at the ports
+   * - DR29
+     - The ECO stage moved a port register to its loads while its session kept the net's parasitics from the
+       old place, so it estimated -8.4 ps where sign-off found -638.2 ps (top run 22).
+     - high
+     - The move is withdrawn (dcbe7d9). Not yet run through route and sign-off.
+     - signoff's slack check on the next top run
+   * - DR30
+     - A bench that binds a monitor into ``jmm_tile`` to check that ``psum_data`` holds between rows would catch
+       15 of the tile's 20 control mutants, but sign-off's design check fails any bench that reaches inside the
+       design.
+     - low
+     - None. The monitor is withdrawn and DR23 stands.
+     - signoff's design check (bench/inside)
 
 Targets that no finding covers have their own checks as well: ``make tile-check`` also holds the tile's pins,
 supply pins, scan swap and chains, ``make top-check-floorplan`` the top's outline ratio, channels, pin sides and

@@ -244,3 +244,21 @@ something follows the table.
      - 0 router; 0 deck
      - 7,717.6
      - ``top-21-skid-enables.rst``
+   * - tile 7
+     - final, release 1.0
+     - +23.6 (sign-off)
+     - 0
+     - +6.4 (sign-off)
+     - 0
+     - 0 router
+     - 2,525.3
+     - ``top-22-release.rst``
+   * - top 22
+     - ECO stage of cd10b3a, whole new route, release 1.0
+     - -638.2 (sign-off)
+     - -30,870 (sign-off)
+     - +2.9 (sign-off)
+     - 0
+     - 0 router; 0 deck
+     - 7,792.2
+     - ``top-22-release.rst``
