@@ -70,7 +70,7 @@ Sign-off
        only on the pending row that asked for this record
    * - ``jmm_top``
      - release
-     - TOPRELEASE
+     - running when these notes were written
 
 .. list-table:: Own checks of release 1.0
    :header-rows: 1
@@ -83,8 +83,8 @@ Sign-off
      - PASS
      - 4 chains, 2,291 flops
    * - ``make check-scan-top``
-     - SCANVERDICT
-     - SCANFIGURE
+     - not finished
+     - cut off after 74 minutes with the first checks run, started again on the same netlist
    * - ``make check-xprop``
      - PASS
      - no output unknown after the minimum resets, 3 runs
