@@ -67,3 +67,7 @@ only the floorplan, and the full flow's placed top is not checked by it.
 A clean clone of 501decc (the ECO stage as the final layout, the lockup latches' false path in the functional
 SDC) ran ``bash .ci/run`` with an empty HOME to the end without an error in 7 minutes 47 seconds on ten cores
 (THREADS=8). Its early run on the top's floorplan passed exceptions, constrained and sdc with the new exception.
+
+A clean clone of 668e575 (the functional SDC's scan block after the port budgets, ``make release``) ran ``bash
+.ci/run`` with an empty HOME to exit 0 in 14 minutes 15 seconds on five cores (CPUs 8-11 and 13), beside the
+release's sign-off runs on the other cores.
