@@ -70,7 +70,9 @@ Sign-off
        only on the pending row that asked for this record
    * - ``jmm_top``
      - release
-     - running when these notes were written
+     - ``SIGNOFF FAIL jmm_top``: 26 checks passed; slack and electrical fail as open items do at a release,
+       levels fails on the tile's release verdict, and record on the pending row that 3195d86 still had for
+       the record (removed in dedff29); every recorded figure matched
 
 .. list-table:: Own checks of release 1.0
    :header-rows: 1
