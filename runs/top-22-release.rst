@@ -78,3 +78,10 @@ the move at all. The move is withdrawn. The stream port drivers did what they we
 
 Not checked: the route and sign-off of the stage without the move, whose edit step ended (``6_eco_grt.odb``) and
 was left for the next run.
+
+The stage without the move was routed afterwards in that work area (twelve threads, no router violation) and
+timed in a probe session at SS with the flow's own parasitics of that layout and the functional SDC, not by
+sign-off. It still misses: -316.1 ps at ``u_op_skid.m_tdata[81]``, -282.6 ps at
+``u_wt_skid.u_skid_gate.u_icg_group19/ENA``, 60 endpoints in the report's first 60 of the ``clk`` group. So the
+stage's optimism is not the move's alone: its estimate of -8.4 ps trusts the routed parasitics of nets that its
+buffers and resizing lengthened. The cause in the op stream's skid registers has not been read yet.
