@@ -21,8 +21,8 @@ first checks run and was started again. Open in top run 22:
 
 - setup at SS: -638.2 ps on 186 endpoints at the weight skid buffer's and weight stage's clock-gate enables. The
   ECO stage moved the tdest register `u_wt_skid.m_tdata[257]` 162.7 um towards its loads while its session kept
-  the net's old parasitics, so it estimated -8.4 ps. The move is withdrawn after the release and has not been
-  run yet. Hold is met (+2.9 ps). The best routed figure stays -43.5 ps (top run 21 with the stage of ab605fc);
+  the net's old parasitics, so it estimated -8.4 ps. The move is withdrawn after the release. Routed without it, the
+  stage still misses -316.1 ps in a probe with the flow's parasitics (not signed off). Hold is met (+2.9 ps). The best routed figure stays -43.5 ps (top run 21 with the stage of ab605fc);
 - data slew over 320 ps on 34 pins at SS, worst 711.0 ps, on the same paths, and 2 hold buffers over 23.04 fF;
 - clock skew of the top's registers 164.5 ps at SS with the chain-head lockup latches (45.1 ps among the
   flip-flops on global routes), and flat hold -7.8 ps at SS across the tile boundary.
