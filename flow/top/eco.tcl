@@ -280,12 +280,14 @@ set ::original {}
 foreach inst [$block getInsts] {
   dict set ::original [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
-# Nets that the edits change are estimated from placement, while the others keep their extracted parasitics
-est::set_parasitics_src placement
+# Nets that the edits change are estimated from their incremental global routes, while the others keep their
+# extracted parasitics. Placement estimates missed the detours over the tiles that new nets in the crowded channels
+# between the tile rows take: top run 22's stage estimated -8.4 ps at SS, and its routed layout missed -316.1 ps.
 # Slack as extracted, which the line above must leave alone
 report_worst_slack -max
 report_worst_slack -min
 global_route -start_incremental
+est::set_parasitics_src global_routing
 unset_dont_use [get_lib_cells */HB*]
 set ::eco_count 0
 
@@ -395,7 +397,10 @@ proc west_channel_x {y} {
 # long wire gets a BUFx6f beside it for that wire, which keeps the weak cell's delay for hold. In top run 21 (second
 # ECO variant) a BUFx2 that hold repair had put in the channel for wt_tdata[155] drove 76 um to the register at the
 # spine (45.6 fF, 557 ps of slew at the next input), and the path missed setup by 81.9 ps at SS while its hold had
-# 174.6 ps to spare at FF. The pass runs before the edits and again after hold repair.
+# 174.6 ps to spare at FF. The pass runs before the edits and again after hold repair, on ports whose setup is short
+# only: on top run 22 it buffered 448 wires of ports with over 100 ps to spare, hold repair then put HB4xp67 cells
+# ahead of them, and their new nets in the crowded channels between the tile rows were routed over the tiles (25 um
+# apart, 23.6 fF routed, 553 ps of slew at SS: op_tdata[81] -316.1 ps from +137.5 ps).
 set ::long_wire 30.0
 set ::port_setup_margin 60.0
 set ::strong_buffers {BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
@@ -415,7 +420,11 @@ proc stream_port_drivers {label} {
         set near 1
       }
     }
-    if {!$near && [worst_setup_from $port] < $::port_setup_margin} {
+    set port_setup [worst_setup_from $port]
+    if {$port_setup >= $::port_setup_margin} {
+      continue
+    }
+    if {!$near} {
       set loads {}
       foreach load [input_loads $net] {
         lappend loads [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
