@@ -85,8 +85,10 @@ Sign-off
      - PASS
      - 4 chains, 2,291 flops
    * - ``make check-scan-top``
-     - not finished
-     - cut off after 74 minutes with the first checks run, started again on the same netlist
+     - PASS
+     - 8 chains, 44,976 flops, 25 lockup latches, every bit shifted through unchanged; the assertions on
+       test mode (5,774 cycles) and on the shift window (5,794 cycles) held. The first run was cut off after
+       74 minutes with the first checks run; the second took about 80 minutes
    * - ``make check-xprop``
      - PASS
      - no output unknown after the minimum resets, 3 runs

@@ -16,8 +16,8 @@ recording run, and fails the release bars only at mutants: the top's testbench, 
 catches 12 of the tile's 20 control mutants against a bar of 14, since the survivors change the tile's partial
 sums only in cycles that no top port shows. `jmm_top` passes 27 checks in the recording run, `levels` among them,
 and stays open on slack and electrical. The project's own checks pass on the final netlists (tile scan shift,
-four-state reset, reduction latency, scan-path proof, SLVT share, IR sum) except clock skew and flat timing. The top's scan shift simulation of the release netlist was cut off with the
-first checks run and was started again. Open in top run 22:
+four-state reset, reduction latency, scan-path proof, SLVT share, IR sum, and the top's scan shift of 44,976
+flops in about 80 minutes) except clock skew and flat timing. Open in top run 22:
 
 - setup at SS: -638.2 ps on 186 endpoints at the weight skid buffer's and weight stage's clock-gate enables. The
   ECO stage moved the tdest register `u_wt_skid.m_tdata[257]` 162.7 um towards its loads while its session kept
