@@ -286,6 +286,9 @@ foreach inst [$block getInsts] {
 # Slack as extracted, which the line above must leave alone
 report_worst_slack -max
 report_worst_slack -min
+# With global-route estimates, each new buffer is legalized as it is inserted, which needs the legalizer's grid
+# (a floating point exception without it). On top run 22's base this legalization moved no cell.
+detailed_placement
 global_route -start_incremental
 est::set_parasitics_src global_routing
 unset_dont_use [get_lib_cells */HB*]
