@@ -280,17 +280,14 @@ set ::original {}
 foreach inst [$block getInsts] {
   dict set ::original [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
-# Nets that the edits change are estimated from their incremental global routes, while the others keep their
-# extracted parasitics. Placement estimates missed the detours over the tiles that new nets in the crowded channels
-# between the tile rows take: top run 22's stage estimated -8.4 ps at SS, and its routed layout missed -316.1 ps.
+# Nets that the edits change are estimated from placement, while the others keep their extracted parasitics.
+# Global-route estimates can't serve here: repair_design then builds every net's tree from the router, which holds
+# no routes of nets routed before this session (RSZ-0074 on top run 22's base).
+est::set_parasitics_src placement
 # Slack as extracted, which the line above must leave alone
 report_worst_slack -max
 report_worst_slack -min
-# With global-route estimates, each new buffer is legalized as it is inserted, which needs the legalizer's grid
-# (a floating point exception without it). On top run 22's base this legalization moved no cell.
-detailed_placement
 global_route -start_incremental
-est::set_parasitics_src global_routing
 unset_dont_use [get_lib_cells */HB*]
 set ::eco_count 0
 
@@ -720,6 +717,30 @@ dict for {name net} $changed {
 }
 puts "ECO nets rerouted: [dict size $changed]"
 global_route -end_incremental
+
+# DETOURS
+# The estimates follow placement, so a changed net whose global route runs far longer than its pins' extent is
+# listed: its routed delay will be worse than the figures below
+set detours {}
+dict for {name net} $changed {
+  set guide_length 0.0
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set guide_length [expr {$guide_length + [microns [expr {max([$box dx], [$box dy])}]]}]
+  }
+  set extent [net_extent $net]
+  if {$guide_length > 2.0 * $extent + 30.0} {
+    lappend detours [list $name $extent $guide_length]
+  }
+}
+set detours [lsort -real -decreasing -index 2 $detours]
+puts "ECO detoured nets: [llength $detours] of [dict size $changed]"
+foreach entry [lrange $detours 0 29] {
+  lassign $entry name extent guide_length
+  set driver [[$block findNet $name] getFirstOutput]
+  set master [expr {$driver eq "NULL" ? "port" : [[[$driver getInst] getMaster] getName]}]
+  puts [format "ECO detour %s (%s): pins %.1f um apart, global route %.1f um" $name $master $extent $guide_length]
+}
 
 # RESULT
 # Figures on the extracted parasitics of the routed top, and placement estimates on the nets that the edits changed
