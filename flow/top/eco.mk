@@ -1,9 +1,12 @@
 # ECO
-# The routed top is patched by eco.tcl into a flow variant of its own, which then gets ORFS's final report and GDS
-TOP_ECO_ORFS = $(TOP_ORFS) FLOW_VARIANT=eco ECO_ODB=$(TOP_RESULTS)/6_final.odb
+# The routed top is patched by eco.tcl in two rounds, each a flow variant of its own with ORFS's final report and
+# GDS. The first round reads the routed top, the second the first round's routed layout and its extraction, so its
+# edits start from routed parasitics of every net that the first round changed. The second round's variant, eco,
+# is the final layout.
+TOP_ECO1_RESULTS = $(TOP_WORK)/results/asap7/jmm_top/eco1
 # Sign-off's parasitics of the routed top, when a run has extracted them, else the flow's own
 TOP_ECO_SPEF ?=
-# The router routes the whole top again, which took 22 GB at six threads
+# The router routes the whole top again, which took 26.3 GB at twelve threads
 TOP_ECO_ROUTE_THREADS ?= $(TOP_THREADS)
 
 # The clock slew limit stands at the typical corner, so the edits load the typical Liberty as well
@@ -12,20 +15,29 @@ TOP_ECO_CORNERS = CORNERS='slow fast typical' \
 
 $(eval $(call top_stamp,eco,,$(TOP_DIR)/eco.tcl $(TOP_DIR)/eco_shift_hold.tcl $(TOP_SDC)))
 
-$(TOP_ECO_RESULTS)/6_eco_grt.odb: $(TOP_RESULTS)/6_final.odb $(TOP_STAMPS)/eco.md5
-	$(TOP_ECO_ORFS) $(TOP_ECO_CORNERS) ECO_STEP=edit ECO_SPEF_DIR=$(TOP_ECO_SPEF) RUN_LOG_NAME_STEM=6_eco_edit \
-	  run RUN_SCRIPT=$(TOP_DIR)/eco.tcl
-	test -e $@
+# One round: its variant, its results, the database it patches
+define top_eco_round
+$(2)/6_eco_grt.odb: $(3) $(TOP_STAMPS)/eco.md5
+	$(TOP_ORFS) FLOW_VARIANT=$(1) ECO_ODB=$(3) $(TOP_ECO_CORNERS) ECO_STEP=edit ECO_SPEF_DIR=$(4) \
+	  RUN_LOG_NAME_STEM=6_eco_edit run RUN_SCRIPT=$(TOP_DIR)/eco.tcl
+	test -e $$@
 
-$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_ECO_RESULTS)/6_eco_grt.odb
-	$(TOP_ECO_ORFS) NUM_CORES=$(TOP_ECO_ROUTE_THREADS) ECO_STEP=route RUN_LOG_NAME_STEM=6_eco_route \
-	  run RUN_SCRIPT=$(TOP_DIR)/eco.tcl
-	test -e $@
+$(2)/6_1_fill.odb: $(2)/6_eco_grt.odb
+	$(TOP_ORFS) FLOW_VARIANT=$(1) ECO_ODB=$(3) NUM_CORES=$(TOP_ECO_ROUTE_THREADS) ECO_STEP=route \
+	  RUN_LOG_NAME_STEM=6_eco_route run RUN_SCRIPT=$(TOP_DIR)/eco.tcl
+	test -e $$@
 
-$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_1_fill.odb
-	$(TOP_ECO_ORFS) do-6_report do-gds
+# The final report leaves no 6_final.sdc, which a following round reads
+$(2)/6_final.gds: $(2)/6_1_fill.odb
+	$(TOP_ORFS) FLOW_VARIANT=$(1) do-6_report do-gds
+	cp $(2)/6_1_fill.sdc $(2)/6_final.sdc
 
-$(TOP_ECO_RESULTS)/6_final.odb: $(TOP_ECO_RESULTS)/6_final.gds
+$(2)/6_final.odb: $(2)/6_final.gds
+endef
 
-.PHONY: top-eco
+$(eval $(call top_eco_round,eco1,$(TOP_ECO1_RESULTS),$(TOP_RESULTS)/6_final.odb,$(TOP_ECO_SPEF)))
+$(eval $(call top_eco_round,eco,$(TOP_ECO_RESULTS),$(TOP_ECO1_RESULTS)/6_final.odb,))
+
+.PHONY: top-eco top-eco1
+top-eco1: $(TOP_ECO1_RESULTS)/6_final.gds
 top-eco: $(TOP_ECO_RESULTS)/6_final.gds
