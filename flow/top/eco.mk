@@ -18,7 +18,7 @@ $(eval $(call top_stamp,eco,,$(TOP_DIR)/eco.tcl $(TOP_DIR)/eco_shift_hold.tcl $(
 # One round: its variant, its results, the database it patches
 define top_eco_round
 $(2)/6_eco_grt.odb: $(3) $(TOP_STAMPS)/eco.md5
-	$(TOP_ORFS) FLOW_VARIANT=$(1) ECO_ODB=$(3) $(TOP_ECO_CORNERS) ECO_STEP=edit ECO_SPEF_DIR=$(4) \
+	$(TOP_ORFS) FLOW_VARIANT=$(1) ECO_ODB=$(3) $$(TOP_ECO_CORNERS) ECO_STEP=edit ECO_SPEF_DIR=$(4) \
 	  RUN_LOG_NAME_STEM=6_eco_edit run RUN_SCRIPT=$(TOP_DIR)/eco.tcl
 	test -e $$@
 
