@@ -5,7 +5,8 @@ The plan was reviewed independently before design work. Each finding below was s
 case, and the plan was fixed before the RTL was written. DR12 to DR15 were found afterwards by
 reading the plan against itself, and were fixed the same way. DR16 to DR23 come from reading the first
 routed tops and their sign-off reports, and DR24 to DR28 from reading the top's clock plan against the logs
-of top runs 17 and 18 while top run 18 ran. Bench runs are named by their ``test=`` argument,
+of top runs 17 and 18 while top run 18 ran. DR29 to DR31 come from the release build's sign-off and from
+probes of its ECO stage's routed layouts. Bench runs are named by their ``test=`` argument,
 the project's own checks by their ``make`` target, and the sign-off command's checks by name.
 
 .. list-table::
@@ -180,8 +181,17 @@ the project's own checks by their ``make`` target, and the sign-off command's ch
        mutants against a bar of 14.
      - medium
      - None in the design. The eight survivors change the tile's partial sums only in cycles that carry no
-       row, or weights that are rewritten before any row reads them, which no top port shows.
-     - signoff's mutants check with the tile's own bench (16 of 20)
+       row, or weights that are rewritten before any row reads them, which no top port shows. Five only add
+       clock edges outside every row's window (the skew gate held open, the active counter kept from zero,
+       ``act_valid_q`` held high, row 5's gate held open); three leave a weight buffer unwritten during a reset,
+       and the specification's Resets table and weight reload rules say those weights are never read before
+       they are written again. Every top output of the twelve bench runs and of three scratch stress runs
+       (core resets in mid-traffic followed by zero rows, 1 to 30 credits with slow returns, gaps between rows,
+       bursts of 1 to 14 rows) was the same for each survivor as for the design, while mutant 91 changed all of
+       them. A k-induction proof on a pair of tiles outside the repository found ``psum_data`` equal in every
+       row's last cycle for all eight, and failed on two mutants that do change a sum.
+     - signoff's mutants check with the tile's own bench (16 of 20); by the top's bench alone 12 of 20
+       (``signoff run signoff/jmm_tile.toml --only mutants``, same draw as the release run)
    * - DR24
      - The tree is balanced on placement estimates of M5 wire, while the router puts clock nets mostly on M2 and
        M3; long main-tree nets came out up to 35 ps a stage slower, and the registers spread 150 to 220 ps on
@@ -219,8 +229,9 @@ the project's own checks by their ``make`` target, and the sign-off command's ch
      - The ECO stage moved a port register to its loads while its session kept the net's parasitics from the
        old place, so it estimated -8.4 ps where sign-off found -638.2 ps (top run 22).
      - high
-     - The move is withdrawn (dcbe7d9). Not yet run through route and sign-off.
-     - signoff's slack check on the next top run
+     - The move is withdrawn (dcbe7d9). Routed without it, the stage still missed -316.1 ps in a probe with the
+       flow's parasitics, for the cause in DR31.
+     - a probe of the routed stage at SS (``runs/top-22-eco-rounds.rst``)
    * - DR30
      - A bench that binds a monitor into ``jmm_tile`` to check that ``psum_data`` holds between rows would catch
        15 of the tile's 20 control mutants, but sign-off's design check fails any bench that reaches inside the
@@ -228,6 +239,17 @@ the project's own checks by their ``make`` target, and the sign-off command's ch
      - low
      - None. The monitor is withdrawn and DR23 stands.
      - signoff's design check (bench/inside)
+   * - DR31
+     - The ECO stage estimates the nets it changes from placement. New nets in the channels between the tile
+       rows, which the port wires fill, are globally routed over the tiles and back, so the routed delay is far
+       worse than the estimate: an HB4xp67 drove 23.6 fF to a cell 25 um away (553 ps slew), and
+       ``op_tdata[81]`` went from +137.5 ps to -316.1 ps at SS.
+     - high
+     - The stream port pass buffers only ports whose setup is short (it had buffered 448 port wires with over
+       100 ps to spare, which then drew hold cells), the stage lists the changed nets whose global route runs
+       over twice their pins' extent, and a second round patches the first round's routed layout from its own
+       extraction. Global-route estimates in the session were tried and stop repair_design (RSZ-0074).
+     - a probe of each round's routed layout at SS and FF, then signoff's slack check
 
 Targets that no finding covers have their own checks as well: ``make tile-check`` also holds the tile's pins,
 supply pins, scan swap and chains, ``make top-check-floorplan`` the top's outline ratio, channels, pin sides and
