@@ -262,3 +262,12 @@ something follows the table.
      - 0 router; 0 deck
      - 7,792.2
      - ``top-22-release.rst``
+   * - top 22 ECO rounds
+     - two ECO rounds of 3ebbfc0 on top run 22's routed base, whole new route each
+     - -42.3 (sign-off)
+     - -230 (sign-off)
+     - +1.5 (sign-off)
+     - 0
+     - 0 router; 0 deck
+     - 7,761.3
+     - ``top-22-eco-rounds.rst``
