@@ -17,18 +17,25 @@ catches 12 of the tile's 20 control mutants against a bar of 14, since the survi
 sums only in cycles that no top port shows. `jmm_top` passes 27 checks in the recording run, `levels` among them,
 and stays open on slack and electrical. The project's own checks pass on the final netlists (tile scan shift,
 four-state reset, reduction latency, scan-path proof, SLVT share, IR sum, and the top's scan shift of 44,976
-flops in about 80 minutes) except clock skew and flat timing. Open in top run 22:
+flops in about 80 minutes) except clock skew and flat timing.
 
-- setup at SS: -638.2 ps on 186 endpoints at the weight skid buffer's and weight stage's clock-gate enables. The
-  ECO stage moved the tdest register `u_wt_skid.m_tdata[257]` 162.7 um towards its loads while its session kept
-  the net's old parasitics, so it estimated -8.4 ps. The move is withdrawn after the release. Routed without it, the
-  stage still misses -316.1 ps in a probe with the flow's parasitics (not signed off). Hold is met (+2.9 ps). The best routed figure stays -43.5 ps (top run 21 with the stage of ab605fc);
-- data slew over 320 ps on 34 pins at SS, worst 711.0 ps, on the same paths, and 2 hold buffers over 23.04 fF;
-- clock skew of the top's registers 164.5 ps at SS with the chain-head lockup latches (45.1 ps among the
-  flip-flops on global routes), and flat hold -7.8 ps at SS across the tile boundary.
+Release 1.0's top misses setup by 638.2 ps at SS, since its ECO stage moved a port register and kept the net's old
+parasitics. After the release, the ECO stage was rebuilt (3ebbfc0) and run in two rounds on top run 22's routed
+base, the second round from the first one's extraction. That layout is the best the project has, and the sign-off
+command leaves it open on:
+
+- setup at SS: -42.3 ps on 16 endpoints (0.23 ns in all), worst from `wt_tdata[165]` into the weight skid
+  register, where a hold cell that the rounds added drives a long wire. TT and FF meet setup, and hold is met
+  (+1.5 ps). Top run 21's stage of ab605fc had reached -43.5 ps;
+- data slew over 320 ps on 4 pins at SS, worst 458.4 ps behind a port wire that the first round's route detoured;
+- its `levels` check failed only because its work area held no tile run when it started.
+
+The project's own checks on that layout fail at clock skew (158.8 ps at SS with the chain-head lockup latches,
+45.1 ps among the flip-flops on global routes) and at flat timing (setup -53.0 ps and hold -10.0 ps at SS across
+the tile boundary), and pass the others that were run. The release runs were not repeated on it.
 
 Each stands in `signoff/pending` with its figure and cause, and `runs/` holds the records
-(`runs/top-22-release.rst`). The RTL is frozen; the changes after the freeze and their reasons are listed in the
+(`runs/top-22-release.rst`, `runs/top-22-eco-rounds.rst`). The RTL is frozen; the changes after the freeze and their reasons are listed in the
 specification.
 
 Targets
@@ -36,8 +43,8 @@ Targets
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 1.0 GHz, 30 ps uncertainty, 5% OCV | tile +23.6 ps; top -638.2 ps, 186 endpoints 30.87 ns in all; routed and extracted | tile run 7; top run 22 |
-| hold | at FF, 10 ps uncertainty | tile +6.4 ps; top +2.9 ps in both modes at every corner | tile run 7; top run 22 |
+| core clock, setup at SS 0.63 V 100 C | 1.0 GHz, 30 ps uncertainty, 5% OCV | tile +23.6 ps; top -638.2 ps, 186 endpoints 30.87 ns in all (release 1.0); -42.3 ps, 16 endpoints 0.23 ns after the ECO rounds of 3ebbfc0 | tile run 7; top run 22 |
+| hold | at FF, 10 ps uncertainty | tile +6.4 ps; top +2.9 ps in both modes at every corner (release 1.0); +1.5 ps after the ECO rounds | tile run 7; top run 22 |
 | throughput | at least 250 MACs per cycle | 256.00 | bench `test=workload` |
 | reduction latency, psum register to result port | at most 8 cycles | 8 on every path | `make check-latency`, top run 22 |
 | SLVT share | at most 32% of cells | tile 0.41%, top 3.52%, whole 0.84% of 349,026 cells | `make check-vt`, top run 22 |
