@@ -143,8 +143,10 @@ Sign-off
 
 The work area held no sign-off run of the tile when the top's run started, so ``levels`` failed ("no run of its
 own has judged this GDS") and the recorded power (111.4 mW) leaves out the sixteen tiles. Its record is not kept in
-``runs/signoff.csv``, which stays the release's. The tile, unchanged since tile run 7, was signed off again in the
-same work area afterwards.
+``runs/signoff.csv``, which stays the release's. The tile, unchanged since tile run 7, was then signed off in the
+same work area (``SIGNOFF PASS jmm_tile``, 27 checks, its record compared), and a run of the top with ``--only
+levels,power`` in a folder of its own passed both: levels on that tile run, power 305.35 mW with each tile at the
+12.12 mW of its own run.
 
 .. list-table:: Sign-off of the top
    :header-rows: 1
@@ -172,7 +174,8 @@ Own checks on the same layout: ``make check-vt`` passes (0.85% of 348,876 cells)
 top (158.8 ps at SS with the chain-head lockup latches; tile 16.8 ps), ``make check-flat-timing`` fails at func SS
 (setup -53.0 ps, hold -10.0 ps across the tile boundary into ``u_reduce.g_column[4].u_column.capture_sum_q``) and at
 shift SS (hold -10.0 ps) and passes at FF in both modes, ``make check-xprop``, ``make check-latency`` (8 cycles) and
-``make check-scan-paths`` pass.
+``make check-scan-paths`` pass, ``make check-ir-total`` passes (1.675% on VDD, 0.359% tile and 1.316% top), and the
+top's scan shift simulation passes (8 chains, 44,976 flops, 25 lockup latches, in about 60 minutes).
 
 Not done: a third round, whose fix would move each hold cell that drives a long wire next to its load, so that the
 stronger cell ahead of it drives the wire; and the release runs on this layout.

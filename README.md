@@ -28,11 +28,13 @@ command leaves it open on:
   register, where a hold cell that the rounds added drives a long wire. TT and FF meet setup, and hold is met
   (+1.5 ps). Top run 21's stage of ab605fc had reached -43.5 ps;
 - data slew over 320 ps on 4 pins at SS, worst 458.4 ps behind a port wire that the first round's route detoured;
-- its `levels` check failed only because its work area held no tile run when it started.
+- its `levels` check failed only because its work area held no tile run when it started; with the tile's run
+  (`SIGNOFF PASS jmm_tile`) a run of levels and power alone passed both (305.35 mW).
 
 The project's own checks on that layout fail at clock skew (158.8 ps at SS with the chain-head lockup latches,
 45.1 ps among the flip-flops on global routes) and at flat timing (setup -53.0 ps and hold -10.0 ps at SS across
-the tile boundary), and pass the others that were run. The release runs were not repeated on it.
+the tile boundary), and pass scan shift, four-state reset, reduction latency, scan-path proof, SLVT share (0.85%)
+and IR sum (1.675%). The release runs were not repeated on it.
 
 Each stands in `signoff/pending` with its figure and cause, and `runs/` holds the records
 (`runs/top-22-release.rst`, `runs/top-22-eco-rounds.rst`). The RTL is frozen; the changes after the freeze and their reasons are listed in the
