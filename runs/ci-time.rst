@@ -71,3 +71,7 @@ SDC) ran ``bash .ci/run`` with an empty HOME to the end without an error in 7 mi
 A clean clone of 668e575 (the functional SDC's scan block after the port budgets, ``make release``) ran ``bash
 .ci/run`` with an empty HOME to exit 0 in 14 minutes 15 seconds on five cores (CPUs 8-11 and 13), beside the
 release's sign-off runs on the other cores.
+
+A clean clone of 17f08f9 (the ECO stage in two rounds) ran ``bash .ci/run`` with an empty HOME to exit 0 in
+14 minutes 23 seconds on four cores (THREADS=4, CPUs 0, 1, 13 and 14), beside the tile's sign-off run and the top's
+scan shift simulation on other cores.
