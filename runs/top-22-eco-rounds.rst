@@ -177,5 +177,11 @@ shift SS (hold -10.0 ps) and passes at FF in both modes, ``make check-xprop``, `
 ``make check-scan-paths`` pass, ``make check-ir-total`` passes (1.675% on VDD, 0.359% tile and 1.316% top), and the
 top's scan shift simulation passes (8 chains, 44,976 flops, 25 lockup latches, in about 60 minutes).
 
+.. figure:: ../doc/jmm_top_eco_rounds.png
+
+   The second round's routed layout (``make``'s image script on ``eco/6_final.odb``, 1,000 pixels wide). The
+   dense bundles that cross the western tiles and the spine between the channels of the tile rows are the port
+   wires and the nets that the rounds' global routes sent over the tiles.
+
 Not done: a third round, whose fix would move each hold cell that drives a long wire next to its load, so that the
 stronger cell ahead of it drives the wire; and the release runs on this layout.
