@@ -33,8 +33,8 @@ Fix
 
 - The stream port pass works only on ports whose setup is short (under 60 ps); on top run 22's base no port path
   is among the violators, so it adds almost nothing.
-- The edits' nets are estimated from their incremental global routes, so a detour counts in the session's
-  repairs and in its final estimate.
+- The stage lists each changed net whose global route runs over twice its pins' extent plus 30 um, so that a
+  detour the estimate misses is seen in the session's log.
 - The stage runs in two rounds. The first patches the routed top (variant ``eco1``), the second patches the
   first round's routed layout from that layout's own extraction (variant ``eco``, the final layout), so that
   only the second round's few new nets rest on estimates.
@@ -179,9 +179,8 @@ top's scan shift simulation passes (8 chains, 44,976 flops, 25 lockup latches, i
 
 .. figure:: ../doc/jmm_top_eco_rounds.png
 
-   The second round's routed layout (``make``'s image script on ``eco/6_final.odb``, 1,000 pixels wide). The
-   dense bundles that cross the western tiles and the spine between the channels of the tile rows are the port
-   wires and the nets that the rounds' global routes sent over the tiles.
+   The second round's routed layout (flow/top/image.tcl on ``eco/6_final.odb``, 1,000 pixels wide). The tiles
+   hold M1 to M5, so the dense bundles across the western tiles run on M6 and M7.
 
 Not done: a third round, whose fix would move each hold cell that drives a long wire next to its load, so that the
 stronger cell ahead of it drives the wire; and the release runs on this layout.
