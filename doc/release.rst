@@ -198,7 +198,8 @@ Open items
        parasitics, so it estimated -8.4 ps. The move is withdrawn after the release. Routed without it, the stage still misses -316.1 ps at
        ``u_op_skid.m_tdata[81]`` in a probe with the flow's parasitics, since its placement estimates miss the
        detours of new nets over the tiles (design review DR31). The ECO stage of 3ebbfc0, in two rounds on
-       this release's routed base, reaches -42.3 ps at SS in sign-off (``runs/top-22-eco-rounds.rst``).
+       this release's routed base, reaches -42.3 ps at SS in sign-off (``runs/top-22-eco-rounds.rst``), and
+       ``runs/signoff.csv`` now holds that run's figures for the top.
    * - top data slew and load
      - 34 pins over 320 ps at SS, worst 711.0 ps; 2 hold buffers over 23.04 fF
      - the same register's long wire and the skid gate enables behind it

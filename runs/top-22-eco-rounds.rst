@@ -132,21 +132,20 @@ with 307.2 ps of slew and 251.0 ps of delay, ``hold24938`` (round 1) 14.2 fF wit
 Sign-off
 --------
 
-``signoff run signoff/jmm_top.toml --record`` on the second round's layout (ten jobs, 40 minutes) passed 26 checks and left slack and electrical open, with setup missed only at SS:
+The first ``signoff run signoff/jmm_top.toml --record`` on the second round's layout (ten jobs, 40 minutes) ran
+before the work area held any sign-off run of the tile, so ``levels`` failed ("no run of its own has judged this
+GDS") and the recorded power (111.4 mW) left out the sixteen tiles. That record was discarded. The tile, unchanged
+since tile run 7, was then signed off in the same work area (``SIGNOFF PASS jmm_tile``, 27 checks, its recorded
+figures matched), and the top's recording run was repeated (twelve jobs, 45 minutes). It passes 27 checks, levels
+and power (305.35 mW) among them, and leaves slack and electrical open, with setup missed only at SS.
+``runs/signoff.csv`` now holds its figures for ``jmm_top`` and tile run 7's for ``jmm_tile``.
 
 ::
 
    fail setup/func/SS: -0.04231 ns (at least 0), wt_tdata[165] to u_wt_skid.skid_data_q[165]$_DFF_P_/D;
      16 of 11131 endpoints miss, by 0.23 ns in all
    fail slew/func/SS: 4 pins over; worst input167/A 0.4584 ns (at most 0.32), _42502_/B 0.425 ns (at most 0.32)
-   figures: ... setup_slack_ns=-0.04231 hold_slack_ns=0.001464 ...
-
-The work area held no sign-off run of the tile when the top's run started, so ``levels`` failed ("no run of its
-own has judged this GDS") and the recorded power (111.4 mW) leaves out the sixteen tiles. Its record is not kept in
-``runs/signoff.csv``, which stays the release's. The tile, unchanged since tile run 7, was then signed off in the
-same work area (``SIGNOFF PASS jmm_tile``, 27 checks, its record compared), and a run of the top with ``--only
-levels,power`` in a folder of its own passed both: levels on that tile run, power 305.35 mW with each tile at the
-12.12 mW of its own run.
+   SIGNOFF OPEN jmm_top (not signed off): 27 passed; open: slack, electrical
 
 .. list-table:: Sign-off of the top
    :header-rows: 1
@@ -183,4 +182,5 @@ top's scan shift simulation passes (8 chains, 44,976 flops, 25 lockup latches, i
    hold M1 to M5, so the dense bundles across the western tiles run on M6 and M7.
 
 Not done: a third round, whose fix would move each hold cell that drives a long wire next to its load, so that the
-stronger cell ahead of it drives the wire; and the release runs on this layout.
+stronger cell ahead of it drives the wire (moved cells need their nets' parasitics estimated again, DR29); and
+the release runs (``--release``) on this layout.

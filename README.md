@@ -21,15 +21,14 @@ flops in about 80 minutes) except clock skew and flat timing.
 
 Release 1.0's top misses setup by 638.2 ps at SS, since its ECO stage moved a port register and kept the net's old
 parasitics. After the release, the ECO stage was rebuilt (3ebbfc0) and run in two rounds on top run 22's routed
-base, the second round from the first one's extraction. That layout is the best the project has, and the sign-off
-command leaves it open on:
+base, the second round from the first one's extraction. That layout is the best the project has. Its recording
+run (`runs/signoff.csv`, beside the tile's `SIGNOFF PASS jmm_tile` in the same work area) passes 27 checks,
+`levels` and power (305.35 mW) among them, and leaves it open on:
 
 - setup at SS: -42.3 ps on 16 endpoints (0.23 ns in all), worst from `wt_tdata[165]` into the weight skid
   register, where a hold cell that the rounds added drives a long wire. TT and FF meet setup, and hold is met
   (+1.5 ps). Top run 21's stage of ab605fc had reached -43.5 ps;
 - data slew over 320 ps on 4 pins at SS, worst 458.4 ps behind a port wire that the first round's route detoured;
-- its `levels` check failed only because its work area held no tile run when it started; with the tile's run
-  (`SIGNOFF PASS jmm_tile`) a run of levels and power alone passed both (305.35 mW).
 
 The project's own checks on that layout fail at clock skew (158.8 ps at SS with the chain-head lockup latches,
 45.1 ps among the flip-flops on global routes) and at flat timing (setup -53.0 ps and hold -10.0 ps at SS across
