@@ -28,7 +28,7 @@ run (`runs/signoff.csv`, beside the tile's `SIGNOFF PASS jmm_tile` in the same w
 - setup at SS: -42.3 ps on 16 endpoints (0.23 ns in all), worst from `wt_tdata[165]` into the weight skid
   register, where a hold cell that the rounds added drives a long wire. TT and FF meet setup, and hold is met
   (+1.5 ps). Top run 21's stage of ab605fc had reached -43.5 ps;
-- data slew over 320 ps on 4 pins at SS, worst 458.4 ps behind a port wire that the first round's route detoured;
+- data slew over 320 ps on 4 pins at SS, worst 458.4 ps behind a port wire that the first round's route detoured.
 
 The project's own checks on that layout fail at clock skew (158.8 ps at SS with the chain-head lockup latches,
 45.1 ps among the flip-flops on global routes) and at flat timing (setup -53.0 ps and hold -10.0 ps at SS across
