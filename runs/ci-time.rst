@@ -75,3 +75,6 @@ release's sign-off runs on the other cores.
 A clean clone of 17f08f9 (the ECO stage in two rounds) ran ``bash .ci/run`` with an empty HOME to exit 0 in
 14 minutes 23 seconds on four cores (THREADS=4, CPUs 0, 1, 13 and 14), beside the tile's sign-off run and the top's
 scan shift simulation on other cores.
+
+A clean clone of 720aeb4 (the record of the ECO rounds' layout) ran ``bash .ci/run`` with an empty HOME to exit 0
+in 8 minutes 21 seconds on ten cores (THREADS=8, CPUs 2-11) with the machine otherwise idle.
