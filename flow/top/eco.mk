@@ -1,9 +1,11 @@
 # ECO
-# The routed top is patched by eco.tcl in two rounds, each a flow variant of its own with ORFS's final report and
-# GDS. The first round reads the routed top, the second the first round's routed layout and its extraction, so its
-# edits start from routed parasitics of every net that the first round changed. The second round's variant, eco,
-# is the final layout.
+# The routed top is patched in three rounds, each a flow variant of its own with ORFS's final report and GDS. The
+# first round, eco.tcl, reads the routed top; the second, eco.tcl again, the first round's routed layout and its
+# extraction, so its edits start from routed parasitics of every net that the first round changed. The last,
+# eco_final.tcl, repairs what the second round's routed layout still misses, with margins, and its variant, eco, is
+# the final layout. Each round's detailed routing is the route step of eco.tcl.
 TOP_ECO1_RESULTS = $(TOP_WORK)/results/asap7/jmm_top/eco1
+TOP_ECO2_RESULTS = $(TOP_WORK)/results/asap7/jmm_top/eco2
 # Sign-off's parasitics of the routed top, when a run has extracted them, else the flow's own
 TOP_ECO_SPEF ?=
 # The router routes the whole top again, which took 26.3 GB at twelve threads
@@ -13,13 +15,20 @@ TOP_ECO_ROUTE_THREADS ?= $(TOP_THREADS)
 TOP_ECO_CORNERS = CORNERS='slow fast typical' \
   'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(TILE_VIEWS)/jmm_tile_typical.lib $$(SRAM_LIBS)'
 
-$(eval $(call top_stamp,eco,,$(TOP_DIR)/eco.tcl $(TOP_DIR)/eco_shift_hold.tcl $(TOP_SDC)))
+# The final round's margins: setup on every path, and the stream inputs' setup on top of it, since sign-off's
+# port budgets count from a later mean arrival (eco_final.tcl says why)
+TOP_ECO_SETUP_MARGIN = 10
+TOP_ECO_PORT_MARGIN = 25
 
-# One round: its variant, its results, the database it patches
+$(eval $(call top_stamp,eco,,$(TOP_DIR)/eco.tcl $(TOP_DIR)/eco_shift_hold.tcl $(TOP_SDC)))
+$(eval $(call top_stamp,eco_final,,$(TOP_DIR)/eco_final.tcl $(TOP_DIR)/eco.tcl $(TOP_SDC)))
+
+# One round: its variant, its results, the database it patches, the extraction it reads, its edit script and stamp
 define top_eco_round
-$(2)/6_eco_grt.odb: $(3) $(TOP_STAMPS)/eco.md5
+$(2)/6_eco_grt.odb: $(3) $(TOP_STAMPS)/$(6).md5
 	$(TOP_ORFS) FLOW_VARIANT=$(1) ECO_ODB=$(3) $$(TOP_ECO_CORNERS) ECO_STEP=edit ECO_SPEF_DIR=$(4) \
-	  RUN_LOG_NAME_STEM=6_eco_edit run RUN_SCRIPT=$(TOP_DIR)/eco.tcl
+	  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_PORT_MARGIN=$(TOP_ECO_PORT_MARGIN) \
+	  RUN_LOG_NAME_STEM=6_eco_edit run RUN_SCRIPT=$(5)
 	test -e $$@
 
 $(2)/6_1_fill.odb: $(2)/6_eco_grt.odb
@@ -35,9 +44,11 @@ $(2)/6_final.gds: $(2)/6_1_fill.odb
 $(2)/6_final.odb: $(2)/6_final.gds
 endef
 
-$(eval $(call top_eco_round,eco1,$(TOP_ECO1_RESULTS),$(TOP_RESULTS)/6_final.odb,$(TOP_ECO_SPEF)))
-$(eval $(call top_eco_round,eco,$(TOP_ECO_RESULTS),$(TOP_ECO1_RESULTS)/6_final.odb,))
+$(eval $(call top_eco_round,eco1,$(TOP_ECO1_RESULTS),$(TOP_RESULTS)/6_final.odb,$(TOP_ECO_SPEF),$(TOP_DIR)/eco.tcl,eco))
+$(eval $(call top_eco_round,eco2,$(TOP_ECO2_RESULTS),$(TOP_ECO1_RESULTS)/6_final.odb,,$(TOP_DIR)/eco.tcl,eco))
+$(eval $(call top_eco_round,eco,$(TOP_ECO_RESULTS),$(TOP_ECO2_RESULTS)/6_final.odb,,$(TOP_DIR)/eco_final.tcl,eco_final))
 
-.PHONY: top-eco top-eco1
+.PHONY: top-eco top-eco1 top-eco2
 top-eco1: $(TOP_ECO1_RESULTS)/6_final.gds
+top-eco2: $(TOP_ECO2_RESULTS)/6_final.gds
 top-eco: $(TOP_ECO_RESULTS)/6_final.gds

@@ -1,0 +1,173 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(TOP_FLOW)/legalizer.tcl
+
+# FINAL ECO ROUND
+# The last round repairs setup, hold and slew on the second round's routed layout from its extraction, with no
+# clock, port or shift edits, so that few nets change. Its detailed routing is the route step of eco.tcl.
+
+# LOAD
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_ODB)
+source $::env(LAYER_PARASITICS_FILE)
+foreach corner $::env(CORNERS) {
+  log_cmd read_spef -corner $corner \
+    [file dirname $::env(ECO_ODB)]/6_final_[expr {$corner eq "fast" ? "fast" : "slow"}].spef
+}
+set ::clock_tree_built 1
+read_sdc $::env(CONSTRAINTS_DIR)/jmm_top.flow.sdc
+set_propagated_clock [all_clocks]
+
+# MARGINS
+# The port budgets count from the mean clock arrival of the registers. In this session the tiles are macros, so
+# the mean covers the top's registers alone; sign-off reads the layout flat, where the tiles' 36,656 registers,
+# later than the top's, move the mean later. On the second round's layout the stream inputs reached their
+# registers 17.3 ps later at SS in sign-off than here (wt_tdata[165]: -42.3 ps against -25.0 ps on the same
+# parasitics). The stream inputs' setup budget of the functional constraints, 400 ps, gets that offset and more.
+set port_margin $::env(ECO_PORT_MARGIN)
+set setup_margin $::env(ECO_SETUP_MARGIN)
+set stream_inputs [get_ports {op_tvalid op_tdata[*] wt_tvalid wt_tdata[*] wt_tdest[*] desc_tvalid desc_tdata[*]}]
+
+proc worst_setup_from {pins} {
+  set paths [find_timing_paths -from $pins -path_delay max -group_path_count 1 -endpoint_path_count 1]
+  return [sta::time_sta_ui [[lindex $paths 0] slack]]
+}
+
+set before [worst_setup_from $stream_inputs]
+set_input_delay {*}[at_mean_arrival clk] -max [expr {400.0 + $port_margin}] -add_delay $stream_inputs
+set after [worst_setup_from $stream_inputs]
+puts [format "ECO final stream input setup: %.1f ps, %.1f ps with the %.1f ps margin" $before $after $port_margin]
+if {abs($before - $after - $port_margin) > 0.5} {
+  error "the stream inputs' margin moved their setup by [expr {$before - $after}] ps, not $port_margin ps"
+}
+
+proc worst_slack {side corner} {
+  return [expr {[sta::worst_slack_scene [lindex [sta::find_scenes $corner] 0] $side] * 1e12}]
+}
+
+proc short_endpoints {margin} {
+  return [llength [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max $margin]]
+}
+
+proc report_summary {label margin} {
+  foreach corner $::env(CORNERS) {
+    puts [format "ECO final %s slack %s: setup %.1f ps, hold %.1f ps" $label $corner [worst_slack max $corner] \
+      [worst_slack min $corner]]
+  }
+  puts [format "ECO final %s: %d endpoints under %.1f ps of setup, %d pins over their slew limit" $label \
+    [short_endpoints $margin] $margin [sta::max_slew_violation_count]]
+}
+report_summary before $setup_margin
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end -slack_max $setup_margin
+
+# EDIT SETUP
+remove_fillers
+set block [ord::get_db_block]
+set ::original {}
+foreach inst [$block getInsts] {
+  dict set ::original [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+# Nets that the repairs change are estimated from placement; the others keep their extraction
+est::set_parasitics_src placement
+global_route -start_incremental
+unset_dont_use [get_lib_cells */HB*]
+
+# Cells as they were are locked, so that only new and resized cells move
+proc legalize {} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::original $name]
+        && [dict get $::original $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# REPAIR
+# Slew first, since a slow edge is what most of the second round's misses hold; then setup with the margin, which
+# the placement estimates of the changed nets need, and hold. The incremental router holds no routes of nets that
+# were routed before the session, and removing a buffer on one stops it (GRT-0703), so every buffer stays.
+repair_design_helper
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -verbose
+for {set round 0} {$round < 3 && [sta::worst_slack -min] < $::env(HOLD_SLACK_MARGIN)} {incr round} {
+  repair_timing -hold -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+}
+legalize
+check_placement -verbose
+
+# GLOBAL ROUTING
+# Nets on new, resized or moved cells lose their wires and are routed again
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $::original $name]
+      && [dict get $::original $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set changed [$net getName] $net
+    }
+  }
+}
+dict for {name net} $changed {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "ECO final nets rerouted: [dict size $changed]"
+global_route -end_incremental
+
+# DETOURS
+# A changed net whose global route runs over twice its pins' extent will time worse routed than estimated here
+proc net_extent {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [$box xCenter]
+    lappend ys [$box yCenter]
+  }
+  if {[llength $xs] < 2} {
+    return 0.0
+  }
+  return [expr {[microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]]
+    + [microns [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]}]
+}
+set detours {}
+dict for {name net} $changed {
+  set guide_length 0.0
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set guide_length [expr {$guide_length + [microns [expr {max([$box dx], [$box dy])}]]}]
+  }
+  set extent [net_extent $net]
+  if {$guide_length > 2.0 * $extent + 30.0} {
+    lappend detours [list $name $extent $guide_length]
+  }
+}
+puts "ECO final detoured nets: [llength $detours] of [dict size $changed]"
+foreach entry [lrange [lsort -real -decreasing -index 2 $detours] 0 29] {
+  lassign $entry name extent guide_length
+  puts [format "ECO final detour %s: pins %.1f um apart, global route %.1f um" $name $extent $guide_length]
+}
+
+# RESULT
+report_summary after $setup_margin
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end -slack_max $setup_margin
+report_check_types -max_slew -max_capacitance -violators
+orfs_write_db $::env(RESULTS_DIR)/6_eco_grt.odb
