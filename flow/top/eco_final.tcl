@@ -18,27 +18,46 @@ set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_DIR)/jmm_top.flow.sdc
 set_propagated_clock [all_clocks]
 
-# MARGINS
-# The port budgets count from the mean clock arrival of the registers. In this session the tiles are macros, so
-# the mean covers the top's registers alone; sign-off reads the layout flat, where the tiles' 36,656 registers,
-# later than the top's, move the mean later. On the second round's layout the stream inputs reached their
-# registers 17.3 ps later at SS in sign-off than here (wt_tdata[165]: -42.3 ps against -25.0 ps on the same
-# parasitics). The stream inputs' setup budget of the functional constraints, 400 ps, gets that offset and more.
-set port_margin $::env(ECO_PORT_MARGIN)
+# TILE OUTPUT HOLD
+# The top times the tiles by their Liberty views, whose clock-to-output arcs are earlier than the flat layout's
+# paths: check-flat-timing on the second round's layout found hold -10.0 ps at SS from g_tile[10]'s psum_data[23]
+# into u_reduce.g_column[4].u_column.capture_sum_q[107], where this session, on the same extraction, has
+# +15.9 ps, a gap of 25.9 ps. The registers that capture tile outputs get ECO_TILE_HOLD_MARGIN more hold
+# uncertainty, so that hold repair leaves them that margin and the flow's own above the gap.
 set setup_margin $::env(ECO_SETUP_MARGIN)
-set stream_inputs [get_ports {op_tvalid op_tdata[*] wt_tvalid wt_tdata[*] wt_tdest[*] desc_tvalid desc_tdata[*]}]
+set tile_hold_margin $::env(ECO_TILE_HOLD_MARGIN)
+set tile_outputs [get_pins -of_objects [get_cells g_tile*] -filter "direction == output"]
+set captures {}
+foreach pin [get_fanout -from $tile_outputs -endpoints_only -flat] {
+  set cells [get_cells -quiet -of_objects $pin]
+  if {[llength $cells]} {
+    dict set captures [get_full_name $cells] 1
+  }
+}
+set capture_clocks {}
+foreach pin [sta::all_registers -clock_pins] {
+  if {[dict exists $captures [get_full_name [$pin instance]]]} {
+    lappend capture_clocks $pin
+  }
+}
 
-proc worst_setup_from {pins} {
-  set paths [find_timing_paths -from $pins -path_delay max -group_path_count 1 -endpoint_path_count 1]
+proc worst_to {pins side} {
+  set paths [find_timing_paths -to $pins -path_delay $side -group_path_count 1 -endpoint_path_count 1]
   return [sta::time_sta_ui [[lindex $paths 0] slack]]
 }
 
-set before [worst_setup_from $stream_inputs]
-set_input_delay {*}[at_mean_arrival clk] -max [expr {400.0 + $port_margin}] -add_delay $stream_inputs
-set after [worst_setup_from $stream_inputs]
-puts [format "ECO final stream input setup: %.1f ps, %.1f ps with the %.1f ps margin" $before $after $port_margin]
-if {abs($before - $after - $port_margin) > 0.5} {
-  error "the stream inputs' margin moved their setup by [expr {$before - $after}] ps, not $port_margin ps"
+set capture_pins [get_fanout -from $tile_outputs -endpoints_only -flat]
+set hold_before [worst_to $capture_pins min]
+set setup_before [worst_to $capture_pins max]
+set_clock_uncertainty -hold [expr {10.0 + $tile_hold_margin}] $capture_clocks
+set hold_after [worst_to $capture_pins min]
+set setup_after [worst_to $capture_pins max]
+puts [format "ECO final tile output captures: %d registers, hold %.1f ps, %.1f ps with the %.1f ps margin; setup %.1f ps" \
+  [llength $capture_clocks] $hold_before $hold_after $tile_hold_margin $setup_after]
+# The clock's hold uncertainty is 10 ps; the margin must move hold alone, and by its own amount
+if {abs($hold_before - $hold_after - $tile_hold_margin) > 0.5 || abs($setup_before - $setup_after) > 0.5} {
+  error "the tile output margin moved hold by [expr {$hold_before - $hold_after}] ps and setup by\
+    [expr {$setup_before - $setup_after}] ps"
 }
 
 proc worst_slack {side corner} {
