@@ -15,10 +15,10 @@ TOP_ECO_ROUTE_THREADS ?= $(TOP_THREADS)
 TOP_ECO_CORNERS = CORNERS='slow fast typical' \
   'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(TILE_VIEWS)/jmm_tile_typical.lib $$(SRAM_LIBS)'
 
-# The final round's margins: setup on every path, and hold into the registers that capture tile outputs on top of
-# the flow's, since the tiles' views are earlier than their layout (eco_final.tcl says by how much)
+# The final round's margins: setup on every path, and a derate of the tiles' early delays, since their views are
+# earlier than their layout (eco_final.tcl says by how much); the constraints' early derate is 0.95
 TOP_ECO_SETUP_MARGIN = 10
-TOP_ECO_TILE_HOLD_MARGIN = 20
+TOP_ECO_TILE_EARLY_DERATE = 0.87
 
 $(eval $(call top_stamp,eco,,$(TOP_DIR)/eco.tcl $(TOP_DIR)/eco_shift_hold.tcl $(TOP_SDC)))
 $(eval $(call top_stamp,eco_final,,$(TOP_DIR)/eco_final.tcl $(TOP_DIR)/eco.tcl $(TOP_SDC)))
@@ -27,7 +27,7 @@ $(eval $(call top_stamp,eco_final,,$(TOP_DIR)/eco_final.tcl $(TOP_DIR)/eco.tcl $
 define top_eco_round
 $(2)/6_eco_grt.odb: $(3) $(TOP_STAMPS)/$(6).md5
 	$(TOP_ORFS) FLOW_VARIANT=$(1) ECO_ODB=$(3) $$(TOP_ECO_CORNERS) ECO_STEP=edit ECO_SPEF_DIR=$(4) \
-	  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_TILE_HOLD_MARGIN=$(TOP_ECO_TILE_HOLD_MARGIN) \
+	  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_TILE_EARLY_DERATE=$(TOP_ECO_TILE_EARLY_DERATE) \
 	  RUN_LOG_NAME_STEM=6_eco_edit run RUN_SCRIPT=$(5)
 	test -e $$@
 

@@ -1,4 +1,5 @@
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(TOP_FLOW)/floorplan_util.tcl
 source $::env(TOP_FLOW)/legalizer.tcl
 
 # FINAL ECO ROUND
@@ -22,42 +23,42 @@ set_propagated_clock [all_clocks]
 # The top times the tiles by their Liberty views, whose clock-to-output arcs are earlier than the flat layout's
 # paths: check-flat-timing on the second round's layout found hold -10.0 ps at SS from g_tile[10]'s psum_data[23]
 # into u_reduce.g_column[4].u_column.capture_sum_q[107], where this session, on the same extraction, has
-# +15.9 ps, a gap of 25.9 ps. The registers that capture tile outputs get ECO_TILE_HOLD_MARGIN more hold
-# uncertainty, so that hold repair leaves them that margin and the flow's own above the gap.
+# +15.9 ps, a gap of 25.9 ps. The tiles' early delays get a further derate, so that hold repair leaves the paths
+# that they launch the flow's margin above about 20 ps of that gap. Paths into the tiles and late delays keep
+# their constraints, which the checks below confirm.
 set setup_margin $::env(ECO_SETUP_MARGIN)
-set tile_hold_margin $::env(ECO_TILE_HOLD_MARGIN)
-set tile_outputs [get_pins -of_objects [get_cells g_tile*] -filter "direction == output"]
-set captures {}
-foreach pin [get_fanout -from $tile_outputs -endpoints_only -flat] {
-  set cells [get_cells -quiet -of_objects $pin]
-  if {[llength $cells]} {
-    dict set captures [get_full_name $cells] 1
-  }
-}
-set capture_clocks {}
-foreach pin [sta::all_registers -clock_pins] {
-  if {[dict exists $captures [get_full_name [$pin instance]]]} {
-    lappend capture_clocks $pin
-  }
-}
+set tiles [get_cells g_tile*]
+set tile_outputs [get_pins -of_objects $tiles -filter "direction == output"]
+set tile_inputs [get_pins -of_objects $tiles -filter "direction == input"]
+set capture_pins [get_fanout -from $tile_outputs -endpoints_only -flat]
 
 proc worst_to {pins side} {
   set paths [find_timing_paths -to $pins -path_delay $side -group_path_count 1 -endpoint_path_count 1]
   return [sta::time_sta_ui [[lindex $paths 0] slack]]
 }
+proc worst_from {pins side} {
+  set paths [find_timing_paths -through $pins -to $::capture_pins -path_delay $side -group_path_count 1 \
+    -endpoint_path_count 1]
+  return [sta::time_sta_ui [[lindex $paths 0] slack]]
+}
 
-set capture_pins [get_fanout -from $tile_outputs -endpoints_only -flat]
-set hold_before [worst_to $capture_pins min]
-set setup_before [worst_to $capture_pins max]
-set_clock_uncertainty -hold [expr {10.0 + $tile_hold_margin}] $capture_clocks
-set hold_after [worst_to $capture_pins min]
-set setup_after [worst_to $capture_pins max]
-puts [format "ECO final tile output captures: %d registers, hold %.1f ps, %.1f ps with the %.1f ps margin; setup %.1f ps" \
-  [llength $capture_clocks] $hold_before $hold_after $tile_hold_margin $setup_after]
-# The clock's hold uncertainty is 10 ps; the margin must move hold alone, and by its own amount
-if {abs($hold_before - $hold_after - $tile_hold_margin) > 0.5 || abs($setup_before - $setup_after) > 0.5} {
-  error "the tile output margin moved hold by [expr {$hold_before - $hold_after}] ps and setup by\
-    [expr {$setup_before - $setup_after}] ps"
+set figures_before [list [worst_from $tile_outputs min] [worst_to $capture_pins max] [worst_to $tile_inputs max] \
+  [worst_to $tile_inputs min]]
+set_timing_derate -early -cell_delay $::env(ECO_TILE_EARLY_DERATE) $tiles
+set figures_after [list [worst_from $tile_outputs min] [worst_to $capture_pins max] [worst_to $tile_inputs max] \
+  [worst_to $tile_inputs min]]
+lassign $figures_before hold_before
+lassign $figures_after hold_after
+puts [format "ECO final tile launched hold: %.1f ps, %.1f ps with the tiles' early derate %s" $hold_before \
+  $hold_after $::env(ECO_TILE_EARLY_DERATE)]
+if {$hold_before - $hold_after < 15.0} {
+  error "the tiles' early derate moved the hold of the paths that they launch by [expr {$hold_before - $hold_after}] ps"
+}
+foreach label {"setup into the captures" "setup into the tiles" "hold into the tiles"} \
+  before [lrange $figures_before 1 end] after [lrange $figures_after 1 end] {
+  if {abs($before - $after) > 0.5} {
+    error "the tiles' early derate moved $label from $before ps to $after ps"
+  }
 }
 
 proc worst_slack {side corner} {
