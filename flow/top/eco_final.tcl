@@ -121,6 +121,79 @@ for {set round 0} {$round < 3 && [sta::worst_slack -min] < $::env(HOLD_SLACK_MAR
   repair_timing -hold -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 }
 legalize
+
+# DATA SLEW LEFT
+# repair_design sizes a net by its own estimate, so a net whose extracted route detours keeps its slow edge: on the
+# second round's layout wire24333 (BUFx4) drove 49.3 fF over a detour to _42502_/B, 71 um away, with 425.0 ps of
+# slew at SS. Each pin still over its limit gets a BUFx12f midway between its net's driver and the slow loads.
+set ::eco_count 0
+proc db_location {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  return [list $x $y]
+}
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+for {set round 0} {$round < 3} {incr round} {
+  set by_net {}
+  foreach name [slew_violators] {
+    set pins [get_pins -quiet $name]
+    if {![llength $pins]} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pins]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      foreach load [$net getITerms] {
+        if {[$load getIoType] eq "INPUT"} {
+          dict lappend by_net [$net getName] "[[$load getInst] getName]/[[$load getMTerm] getName]"
+        }
+      }
+    } else {
+      dict lappend by_net [$net getName] $name
+    }
+  }
+  set inserted 0
+  dict for {net_name loads} $by_net {
+    set driver [[$block findNet $net_name] getFirstOutput]
+    if {$driver eq "NULL"} {
+      puts "ECO final data slew net $net_name: no driving cell, left"
+      continue
+    }
+    lassign [db_location $driver] driver_x driver_y
+    set x 0.0
+    set y 0.0
+    set loads [lsort -unique $loads]
+    foreach load $loads {
+      lassign [db_location [sta::sta_to_db_pin [get_pins $load]]] load_x load_y
+      set x [expr {$x + $load_x / double([llength $loads])}]
+      set y [expr {$y + $load_y / double([llength $loads])}]
+    }
+    set name eco_final_buffer_[incr ::eco_count]
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [get_pins $loads] \
+      -location [list [microns [expr {($x + $driver_x) / 2}]] [microns [expr {($y + $driver_y) / 2}]]] \
+      -buffer_name $name -net_name ${name}_net
+    puts "ECO final data slew net $net_name: $name for [llength $loads] loads"
+    incr inserted
+  }
+  puts "ECO final data slew round $round: [dict size $by_net] nets over their limit, $inserted buffers"
+  if {!$inserted} {
+    break
+  }
+  legalize
+}
 check_placement -verbose
 
 # GLOBAL ROUTING
