@@ -259,6 +259,86 @@ foreach entry [lrange [lsort -real -decreasing -index 2 $detours] 0 29] {
   puts [format "ECO final detour %s: pins %.1f um apart, global route %.1f um" $name $extent $guide_length]
 }
 
+# DETOUR REPEATERS
+# A changed net whose global route runs over 150 um around the tiles has a slow far end whatever drives it:
+# net23780, 70.1 um between wire23788 (BUFx6f) and input167, routed 484.5 um through the channel below the tile
+# row, since M6 and M7 over the western tiles are full; its load saw 458.4 ps at SS after the second round, and
+# this round routed it on the same guides again. A BUFx12f goes to the point of the route farthest from both
+# ends, near the middle of the detour, and takes the net's loads. Only the repeaters move in their legalization.
+set ::repeater_route 150.0
+global_route -start_incremental
+set repeaters {}
+foreach entry $detours {
+  lassign $entry name extent guide_length
+  set net [$block findNet $name]
+  set driver [$net getFirstOutput]
+  if {$guide_length < $::repeater_route || $driver eq "NULL"} {
+    continue
+  }
+  lassign [db_location $driver] driver_x driver_y
+  set loads {}
+  set load_x 0.0
+  set load_y 0.0
+  set inputs {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lappend inputs $iterm
+    }
+  }
+  foreach iterm $inputs {
+    lassign [db_location $iterm] x y
+    set load_x [expr {$load_x + $x / double([llength $inputs])}]
+    set load_y [expr {$load_y + $y / double([llength $inputs])}]
+    lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  }
+  set best -1.0
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set x [$box xCenter]
+    set y [$box yCenter]
+    set reach [expr {min(abs($x - $driver_x) + abs($y - $driver_y), abs($x - $load_x) + abs($y - $load_y))}]
+    if {$reach > $best} {
+      set best $reach
+      set at [list $x $y]
+    }
+  }
+  set repeater eco_final_repeater_[llength $repeaters]
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $loads \
+    -location [list [microns [lindex $at 0]] [microns [lindex $at 1]]] -buffer_name $repeater -net_name ${repeater}_net
+  lappend repeaters $repeater
+  puts [format "ECO final repeater %s on %s: global route %.1f um, at (%.1f, %.1f) um" $repeater $name $guide_length \
+    [microns [lindex $at 0]] [microns [lindex $at 1]]]
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getName] ni $repeaters && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+global_route -end_incremental
+foreach repeater $repeaters {
+  set inst [$block findInst $repeater]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set guide_length 0.0
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      set guide_length [expr {$guide_length + [microns [expr {max([$box dx], [$box dy])}]]}]
+    }
+    puts [format "ECO final repeater %s net %s: pins %.1f um apart, global route %.1f um" $repeater [$net getName] \
+      [net_extent $net] $guide_length]
+  }
+}
+check_placement -verbose
+
 # RESULT
 report_summary after $setup_margin
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end -slack_max $setup_margin
