@@ -305,6 +305,8 @@ foreach entry $detours {
   set repeater eco_final_repeater_[llength $repeaters]
   insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $loads \
     -location [list [microns [lindex $at 0]] [microns [lindex $at 1]]] -buffer_name $repeater -net_name ${repeater}_net
+  # insert_buffer makes the name unique, so the repeater is found as the loads' new driver
+  set repeater [[[[[lindex $inputs 0] getNet] getFirstOutput] getInst] getName]
   lappend repeaters $repeater
   puts [format "ECO final repeater %s on %s: global route %.1f um, at (%.1f, %.1f) um" $repeater $name $guide_length \
     [microns [lindex $at 0]] [microns [lindex $at 1]]]
