@@ -1,11 +1,12 @@
 # ECO
-# The routed top is patched in three rounds, each a flow variant of its own with ORFS's final report and GDS. The
+# The routed top is patched in four rounds, each a flow variant of its own with ORFS's final report and GDS. The
 # first round, eco.tcl, reads the routed top; the second, eco.tcl again, the first round's routed layout and its
-# extraction, so its edits start from routed parasitics of every net that the first round changed. The last,
-# eco_final.tcl, repairs what the second round's routed layout still misses, with margins, and its variant, eco, is
-# the final layout. Each round's detailed routing is the route step of eco.tcl.
+# extraction, so its edits start from routed parasitics of every net that the first round changed. The third and
+# fourth, eco_final.tcl, repair what the round before them still misses on its routed layout, with margins; the
+# fourth round's variant, eco, is the final layout. Each round's detailed routing is the route step of eco.tcl.
 TOP_ECO1_RESULTS = $(TOP_WORK)/results/asap7/jmm_top/eco1
 TOP_ECO2_RESULTS = $(TOP_WORK)/results/asap7/jmm_top/eco2
+TOP_ECO3_RESULTS = $(TOP_WORK)/results/asap7/jmm_top/eco3
 # Sign-off's parasitics of the routed top, when a run has extracted them, else the flow's own
 TOP_ECO_SPEF ?=
 # The router routes the whole top again, which took 26.3 GB at twelve threads
@@ -15,19 +16,23 @@ TOP_ECO_ROUTE_THREADS ?= $(TOP_THREADS)
 TOP_ECO_CORNERS = CORNERS='slow fast typical' \
   'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(TILE_VIEWS)/jmm_tile_typical.lib $$(SRAM_LIBS)'
 
-# The final round's margins: setup on every path, and a derate of the tiles' early delays, since their views are
-# earlier than their layout (eco_final.tcl says by how much); the constraints' early derate is 0.95
-TOP_ECO_SETUP_MARGIN = 10
+# The last rounds' margins: setup on every path, and a derate of the tiles' early delays, since their views are
+# earlier than their layout (eco_final.tcl says by how much); the constraints' early derate is 0.95. The third
+# round's changed nets routed up to 17.6 ps slower than it estimated (u_operand_bcast.g_tile[3].data_q[60]: +10 ps
+# in the session, -7.6 ps routed), so the fourth round keeps 20 ps.
+TOP_ECO3_SETUP_MARGIN = 10
+TOP_ECO4_SETUP_MARGIN = 20
 TOP_ECO_TILE_EARLY_DERATE = 0.87
 
 $(eval $(call top_stamp,eco,,$(TOP_DIR)/eco.tcl $(TOP_DIR)/eco_shift_hold.tcl $(TOP_SDC)))
 $(eval $(call top_stamp,eco_final,,$(TOP_DIR)/eco_final.tcl $(TOP_DIR)/eco.tcl $(TOP_SDC)))
 
-# One round: its variant, its results, the database it patches, the extraction it reads, its edit script and stamp
+# One round: its variant, its results, the database it patches, the extraction it reads, its edit script and stamp,
+# and its setup margin
 define top_eco_round
 $(2)/6_eco_grt.odb: $(3) $(TOP_STAMPS)/$(6).md5
 	$(TOP_ORFS) FLOW_VARIANT=$(1) ECO_ODB=$(3) $$(TOP_ECO_CORNERS) ECO_STEP=edit ECO_SPEF_DIR=$(4) \
-	  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_TILE_EARLY_DERATE=$(TOP_ECO_TILE_EARLY_DERATE) \
+	  ECO_SETUP_MARGIN=$(7) ECO_TILE_EARLY_DERATE=$(TOP_ECO_TILE_EARLY_DERATE) \
 	  RUN_LOG_NAME_STEM=6_eco_edit run RUN_SCRIPT=$(5)
 	test -e $$@
 
@@ -46,9 +51,11 @@ endef
 
 $(eval $(call top_eco_round,eco1,$(TOP_ECO1_RESULTS),$(TOP_RESULTS)/6_final.odb,$(TOP_ECO_SPEF),$(TOP_DIR)/eco.tcl,eco))
 $(eval $(call top_eco_round,eco2,$(TOP_ECO2_RESULTS),$(TOP_ECO1_RESULTS)/6_final.odb,,$(TOP_DIR)/eco.tcl,eco))
-$(eval $(call top_eco_round,eco,$(TOP_ECO_RESULTS),$(TOP_ECO2_RESULTS)/6_final.odb,,$(TOP_DIR)/eco_final.tcl,eco_final))
+$(eval $(call top_eco_round,eco3,$(TOP_ECO3_RESULTS),$(TOP_ECO2_RESULTS)/6_final.odb,,$(TOP_DIR)/eco_final.tcl,eco_final,$(TOP_ECO3_SETUP_MARGIN)))
+$(eval $(call top_eco_round,eco,$(TOP_ECO_RESULTS),$(TOP_ECO3_RESULTS)/6_final.odb,,$(TOP_DIR)/eco_final.tcl,eco_final,$(TOP_ECO4_SETUP_MARGIN)))
 
-.PHONY: top-eco top-eco1 top-eco2
+.PHONY: top-eco top-eco1 top-eco2 top-eco3
 top-eco1: $(TOP_ECO1_RESULTS)/6_final.gds
 top-eco2: $(TOP_ECO2_RESULTS)/6_final.gds
+top-eco3: $(TOP_ECO3_RESULTS)/6_final.gds
 top-eco: $(TOP_ECO_RESULTS)/6_final.gds
