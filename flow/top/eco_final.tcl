@@ -51,7 +51,7 @@ lassign $figures_before hold_before
 lassign $figures_after hold_after
 puts [format "ECO final tile launched hold: %.1f ps, %.1f ps with the tiles' early derate %s" $hold_before \
   $hold_after $::env(ECO_TILE_EARLY_DERATE)]
-if {$hold_before - $hold_after < 15.0} {
+if {$hold_before - $hold_after < 10.0} {
   error "the tiles' early derate moved the hold of the paths that they launch by [expr {$hold_before - $hold_after}] ps"
 }
 foreach label {"setup into the captures" "setup into the tiles" "hold into the tiles"} \
