@@ -6,7 +6,8 @@ case, and the plan was fixed before the RTL was written. DR12 to DR15 were found
 reading the plan against itself, and were fixed the same way. DR16 to DR23 come from reading the first
 routed tops and their sign-off reports, and DR24 to DR28 from reading the top's clock plan against the logs
 of top runs 17 and 18 while top run 18 ran. DR29 to DR31 come from the release build's sign-off and from
-probes of its ECO stage's routed layouts. Bench runs are named by their ``test=`` argument,
+probes of its ECO stage's routed layouts, DR32 and DR33 from the project's checks and the session logs of the ECO
+rounds after it. Bench runs are named by their ``test=`` argument,
 the project's own checks by their ``make`` target, and the sign-off command's checks by name.
 
 .. list-table::
@@ -250,6 +251,30 @@ the project's own checks by their ``make`` target, and the sign-off command's ch
        over twice their pins' extent, and a second round patches the first round's routed layout from its own
        extraction. Global-route estimates in the session were tried and stop repair_design (RSZ-0074).
      - a probe of each round's routed layout at SS and FF, then signoff's slack check
+   * - DR32
+     - The top times the tiles by their Liberty views, whose clock-to-output arcs are earlier than the flat
+       layout's paths. After the second ECO round, ``make check-flat-timing`` found hold -10.0 ps at SS from
+       ``g_tile[10]``'s ``psum_data[23]`` into ``u_reduce.g_column[4].u_column.capture_sum_q[107]``, where the
+       top's own session on the same extraction had +15.9 ps, a gap of 25.9 ps.
+     - medium
+     - The last ECO rounds derate the tiles' early delays by a further 0.87 against the constraints' 0.95, so
+       that hold repair leaves the paths that the tiles launch about 20 ps above the flow's margin. Each round
+       checks that the derate moves those paths' hold by at least 10 ps and leaves setup and the checks into
+       the tiles alone. The views themselves are unchanged. On the final layout (release 1.1) the flat hold at
+       SS is +14.5 ps.
+     - ``make check-flat-timing`` on the final layout
+   * - DR33
+     - ``repair_design`` sizes and buffers a net by its own estimate, so a net whose extracted route detours
+       keeps its slow edge, and the incremental global route sends a changed net back on the same detour:
+       ``net23780``, 70.1 um between its pins, came back on a 484.5 um route below the tile row, since M6 and M7
+       over the western tiles are full (458.4 ps at ``input167/A`` after the second round), and ``wire24333``
+       kept 425.0 ps at ``_42502_/B``.
+     - medium
+     - The last ECO rounds give each pin still over its slew limit a BUFx12f midway between its driver and its
+       slow loads, and each changed net whose global route runs over 150 um a BUFx12f at the route's point
+       farthest from both ends; the repeaters' nets are routed again (``net23780``'s two halves 76.9 um and
+       74.1 um). Release 1.1 has no pin over its slew limit.
+     - signoff's electrical check on the final layout
 
 Targets that no finding covers have their own checks as well: ``make tile-check`` also holds the tile's pins,
 supply pins, scan swap and chains, ``make top-check-floorplan`` the top's outline ratio, channels, pin sides and

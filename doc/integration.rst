@@ -6,8 +6,9 @@ clock. It takes three AXI4-Streams from the abutting DMA on its west edge, sends
 row to the activation unit on its east edge, and has an APB3 slave, the clocks, the resets and the scan ports
 on its south edge. Sixteen ``jmm_tile`` macros and seven SRAMs are placed inside it.
 
-The macro is not signed off. Its figures here come from release 1.0, that is top run 22 built with the tile of
-tile run 7 from one checkout, unless another run is named, and each table names its run. The behaviour at the
+The macro is not signed off at the release bars. Its figures here come from release 1.1, that is top run 22's
+routed base with the ECO stage's four rounds and the tile of tile run 7, unless another run is named, and each
+table names its run. The behaviour at the
 ports is given in the interface specification, and the design in the specification. These notes refer to
 them rather than repeat them.
 
@@ -18,7 +19,7 @@ The outline is 384.568 x 268.840 um (103,387 um2). Signals route inside on M1 to
 and M9. The abstract obstructs M1 to M9 over the whole outline, so the chip routes nothing over the macro and
 reaches it only at the edge pins and the M9 supply straps.
 
-.. list-table:: Signal pins in the abstract of top run 22 (release 1.0)
+.. list-table:: Signal pins in the abstract of top run 22 (releases 1.0 and 1.1)
    :header-rows: 1
    :widths: 8 8 8 46 30
 
@@ -72,7 +73,7 @@ early and late arrival under the 5% derate. The ``clk`` figures count the top's 
 latches and leave out the clock gates, the tiles and the SRAMs. A lockup latch counts at its falling edge less
 half a period. The ``pclk`` figures count the APB bridge's 57 registers.
 
-.. list-table:: Clock arrival at the register clock pins in ps, top run 22 (release 1.0), functional mode
+.. list-table:: Clock arrival at the register clock pins in ps, release 1.1 (top run 22 with four ECO rounds), functional mode
    :header-rows: 1
    :widths: 8 20 12 12 12 12 12 12
 
@@ -86,52 +87,52 @@ half a period. The ``pclk`` figures count the APB bridge's 57 registers.
      - ``pclk`` max
    * - SS
      - ideal edge
-     - 672.7
-     - 723.4
-     - 842.2
-     - 107.3
-     - 112.9
-     - 118.9
+     - 670.6
+     - 709.4
+     - 835.0
+     - 105.6
+     - 111.3
+     - 117.5
    * - TT
      - ideal edge
-     - 523.0
-     - 566.8
-     - 620.1
-     - 81.0
-     - 86.3
-     - 90.1
+     - 519.6
+     - 554.1
+     - 612.5
+     - 79.5
+     - 85.0
+     - 89.0
    * - FF
      - ideal edge
-     - 435.8
-     - 476.9
-     - 512.8
-     - 66.1
-     - 71.3
-     - 74.9
+     - 431.8
+     - 465.3
+     - 501.2
+     - 64.7
+     - 70.1
+     - 73.9
    * - SS
      - BUFx4
-     - 717.1
-     - 763.3
-     - 881.5
-     - 127.1
-     - 132.6
-     - 137.6
+     - 713.8
+     - 747.9
+     - 873.5
+     - 122.8
+     - 128.5
+     - 134.0
    * - TT
      - BUFx4
-     - 547.0
-     - 590.4
-     - 643.0
-     - 92.8
-     - 98.1
-     - 102.0
+     - 543.5
+     - 577.3
+     - 635.2
+     - 89.9
+     - 95.4
+     - 99.4
    * - FF
      - BUFx4
-     - 449.6
-     - 492.8
-     - 528.9
-     - 73.5
-     - 78.8
-     - 82.4
+     - 446.2
+     - 480.8
+     - 515.8
+     - 71.3
+     - 76.8
+     - 80.5
 
 The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C). The rows with an ideal edge give the
 insertion from the pin itself. The BUFx4 rows drive the clock ports with the buffer that the sign-off constraints
@@ -144,7 +145,7 @@ Port timing
 
 A result row leaves ``res_data`` 8 cycles after the tiles' partial-sum registers took its sums. ``make
 check-latency`` counted 8 register stages on every path from the 1,536 tile ``psum_data`` pins to the 256
-``res_data`` bits of the final netlist of top run 22 (release 1.0).
+``res_data`` bits of release 1.1's final netlist.
 
 
 A budget is the time spent outside the macro, each way. An input arrives at most the budget after the clock
@@ -258,7 +259,7 @@ The macro's supply pins are the M9 straps of its M8 and M9 mesh, which reaches t
 M5 straps (the specification, section Power). The static IR drop of 3% per rail is shared out as 2.5% for the
 top's own grid and 0.5% inside each tile.
 
-.. list-table:: Supply straps in the abstract of top run 22 (release 1.0)
+.. list-table:: Supply straps in the abstract of top run 22 (releases 1.0 and 1.1)
    :header-rows: 1
    :widths: 10 10 12 12 22 34
 
@@ -301,28 +302,27 @@ feed points are generated from the placed top by ``flow/top/bump_sources.tcl`` i
 The SRAMs are counted at 6 mW per 64 x 256, 4 mW per 256 x 128 and 1 mW for the 32 x 46, on top of the power that
 their models give at the workload.
 
-We take the power from the sign-off run of top run 22 (release 1.0) at TT on the sustained workload
-(``test=workload``, 256 MACs per cycle). The split of the top's own cells follows the sign-off's per-instance
-report, with clock buffers, delay buffers and clock gates counted as the clock tree.
+We take the power from the recording sign-off run of release 1.1 at TT on the sustained workload
+(``test=workload``, 256 MACs per cycle), in the sign-off command's groups of the top's own cells.
 
-.. list-table:: Power on the sustained workload, top run 22 at TT
+.. list-table:: Power on the sustained workload, release 1.1 at TT
    :header-rows: 1
    :widths: 70 30
 
    * - part
      - power (mW)
    * - top clock tree and clock gates
-     - 27.9
+     - 28.2
    * - top registers
-     - 13.3
+     - 13.2
    * - top logic
-     - 18.0
+     - 17.3
    * - 16 tiles at 12.12 mW each, from the tile's own sign-off run (tile run 7)
      - 194.0
    * - seven SRAMs, 23.8 mW from their models plus the 29 mW above
      - 52.8
    * - total
-     - 305.9
+     - 305.5
 
 That is about 430 mA at 0.70 V. The activity comes from a simulation without cell delays, so glitch power is left
 out. The SRAM models are typical only, so the SRAM share is an estimate.
@@ -337,7 +337,7 @@ through a third latch into the top's own segment c, which ends at ``scan_out[c]`
 bridge's 52 flops after its tiles, between two lockup latches. Each latch is transparent while ``clk`` is low and
 adds no shift cycle.
 
-The scan shift simulation of the top's final netlist in top run 22 (release 1.0), with the tiles' final netlists,
+The scan shift simulation of release 1.1's final netlist of the top, with the tiles' final netlists,
 traced 44,976 flops and 25 lockup latches. Chains 0 to 5 and 7 hold 5,615 or 5,616 flops and chain 6 holds 5,667, so a full load takes
 5,667 shift cycles, about 57 us at 100 MHz. The specification gives each chain in its section Scan.
 
@@ -357,7 +357,7 @@ Views
 ``make views`` brings both levels up to date and writes the hand-off views into ``build/handoff``. ``make
 handoff`` writes them from work areas that are already built and only reads those. Each Liberty view is written
 in a session that loads only its own corner, so the fast view keeps its own clock-to-output times, and without a
-driving cell on ``clk`` and ``pclk``. Release 1.0's views come from top run 22 and tile run 7.
+driving cell on ``clk`` and ``pclk``. Release 1.1's views come from the fourth ECO round's layout of top run 22 and from tile run 7.
 
 .. list-table:: Views of ``jmm_top`` in ``build/handoff/jmm_top``
    :header-rows: 1
@@ -412,35 +412,27 @@ functional mode at SS: -420.44 ps setup, -22.64 ps hold).
 Known limitations
 -----------------
 
-The design is not signed off. Each of these misses stands in the project's pending list, and a later run is
-expected to replace its figure.
+Both levels pass sign-off. The miss below stands in the project's pending list, and the tile's control mutants
+miss the release bar (the tile's partial sums change only in cycles that the top never reads, so the top's
+testbench cannot see them).
 
-.. list-table:: Misses of top run 22 (release 1.0)
+.. list-table:: Misses of release 1.1
    :header-rows: 1
    :widths: 26 54 20
 
    * - item
      - figure
      - target
-   * - setup, functional mode
-     - -638.2 ps at SS on 186 endpoints (30.87 ns in all), -295.2 ps at TT, -108.2 ps at FF, at the weight skid
-       buffer's and the weight stage's clock-gate enables behind ``u_wt_skid.m_tdata[257]``, which the ECO stage
-       moved away from its input wire
-     - 0 ps
-   * - data slew and load
-     - 34 pins over 320 ps at SS, worst 711.0 ps, on the same paths; 2 hold buffers over 23.04 fF
-     - 320 ps
    * - skew of the top's registers at SS
-     - 164.5 ps with the chain-head lockup latches (``make check-skew``), 45.1 ps among the flip-flops on the
-       global routes
+     - 159.7 ps with the chain-head lockup latches (``make check-skew``), 45.1 ps among the flip-flops on the
+       global routes (top run 22)
      - 25 ps
-   * - flat timing across the levels
-     - hold -7.8 ps at SS across the tile boundary (``make check-flat-timing``), beside the setup misses above
-     - 0 ps
 
-Hold is met in both modes at every corner in the sign-off run (+2.9 ps). Port registers lie within 50 ps of the
-mean and clock slew within 60 ps at TT (sign-off's clocks check). The static IR drop of top and tile together is
-at most 2.33% (VSS, ``make check-ir-total``), within 3%.
+Setup is met at every corner (+5.9 ps at SS, +127.6 ps at TT, +198.7 ps at FF) and hold in both modes at every
+corner (+9.8 ps), with no pin over its slew or load limit, in the sign-off run; timed flat across the tile
+boundary, hold is +14.5 ps at SS and +7.0 ps at FF (``make check-flat-timing``). Port registers lie within 50 ps
+of the mean and clock slew within 60 ps at TT (sign-off's clocks check). The static IR drop of top and tile
+together is at most 2.33% (VSS, ``make check-ir-total``), within 3%.
 
 The port registers' offset narrows the window of the ports concerned by the same amount, because their budgets
 count from the mean arrival. Timing through the SRAMs rests on typical-only models with a 10% derate, so those

@@ -1,18 +1,22 @@
-Willamette-JMM release 1.0
+Willamette-JMM release 1.1
 ==========================
 
-Release 1.0 of Willamette-JMM is commit 3195d86. The design is not signed off: ``jmm_tile`` passes the sign-off
-run and misses one release bar, and ``jmm_top`` is open on setup and slew. Both levels were built from a clean
-checkout into one empty build folder (tile run 7, top run 22), the top through its ECO stage, and each level was
-then judged by the sign-off command twice, once recording ``runs/signoff.csv`` and once at the release bars. The
-hand-off views and the project's own checks come from the same databases.
+Release 1.1 of Willamette-JMM is commit 7aedb69. It replaces release 1.0 (3195d86), whose top missed setup
+by 638.2 ps. Both levels come from the same databases as release 1.0's build, tile run 7 and top run 22's routed
+base, and the top then through the ECO stage's four rounds. Each level was judged by the sign-off command twice,
+once recording ``runs/signoff.csv`` and once at the release bars. The hand-off views and the project's own checks
+come from the same databases.
+
+``jmm_top`` gives ``SIGNOFF PASS jmm_top`` in its recording run: setup, hold and slew are met at every corner. At the release
+bars both levels fail, the tile at its control mutants and the top at ``levels``, which reads the tile's release
+verdict. The design is not signed off at the release bars.
 
 Build
 -----
 
-The build started at 908ad57 and was restarted three times in the same folder as the checkout moved on. The flow
-stamps its stages by the content of their inputs, so each restart kept what an earlier one had built from equal
-inputs.
+The release was built in one work area, whose build folder already held tile run 7 and top run 22 with release
+1.0's first two ECO rounds (3ebbfc0). The flow stamps its stages by the content of their inputs, so the later
+commits rebuilt only the rounds whose script changed.
 
 .. list-table:: Steps of the release build
    :header-rows: 1
@@ -20,37 +24,45 @@ inputs.
 
    * - commit
      - what ran
-     - why it stopped
-   * - 908ad57
-     - the tile from synthesis to its views, 35 minutes
-     - stopped at the top's placement for 800d039, whose SDC order changes the top's inputs
-   * - cd10b3a
-     - the top from synthesis through the ECO stage to GDS, 3 hours 45 minutes at twelve threads
-     - the hand-off's Liberty check stopped at the 24 lockup latches that the functional SDC excepts
-   * - 1771b64, 63c4232
-     - the hand-off views, four at a time
-     - the sign-off command refuses ``--release`` with ``--record``
-   * - 3195d86
-     - the sign-off runs of ``make release`` and the own checks; the changes since 1771b64 touch only the
-       Makefile and the top's bench
-     - finished
+     - note
+   * - 3ebbfc0
+     - ECO rounds 1 and 2 on top run 22's routed base (variants ``eco1``, ``eco2``), 55 minutes each
+     - built after release 1.0; the second round's variant was renamed from ``eco`` to ``eco2`` when later
+       rounds were added
+   * - 14fc87a
+     - ECO round 3 (``eco3``), edit 13 minutes, route 33 minutes, report 6 minutes at twelve threads
+     - five earlier starts of the round were stopped, two by errors and three by hand, as
+       ``runs/top-22-eco-rounds.rst`` says
+   * - 6fd4f51
+     - ECO round 4 (``eco``, the final layout), route 34 minutes; the hand-off views
+     - the third round's targets were marked current with ``make -t top-eco3``, since 6fd4f51 changed only a
+       bar of the script's own check, which the third round had passed
+   * - 37a0b9c
+     - the tile's recording and release runs
+     - the tile's inputs are the same at every commit of this table
+   * - 7aedb69
+     - the top's recording run, then its release run, and the project's own checks
+     -
 
-The command lines were these, with ``TOP_THREADS=12 TOP_CPUS=2-13`` for the top's flow::
+The command lines were these::
 
+   make top-eco TOP_THREADS=12 TOP_CPUS=2-13
    make -j 4 views THREADS=12 TOP_THREADS=12 TOP_CPUS=2-13
-   signoff run signoff/jmm_tile.toml -j 8 --record
-   signoff run signoff/jmm_top.toml -j 8 --record
+   signoff run signoff/jmm_tile.toml -j 3 --record
    signoff run signoff/jmm_tile.toml -j 3 --release --out build/signoff/release.jmm_tile
-   signoff run signoff/jmm_top.toml -j 8 --release --out build/signoff/release.jmm_top
-   make -k -j 3 check-xprop check-latency check-scan-paths check-physical
-   make check-scan-tile check-scan-top
+   signoff run signoff/jmm_top.toml -j 10 --record
+   signoff run signoff/jmm_top.toml -j 10 --release --out build/signoff/release.jmm_top
+   make -k check-xprop check-latency check-scan-paths check-scan-tile check-scan-top
+   make -k check-vt check-skew check-flat-timing check-ir-total PHYS_THREADS=2
 
-``make release`` runs the same steps in one call.
+``make release`` runs the same steps in one call, in the order tile record, top record, tile release, top
+release. Here the tile's release ran first; its report was moved aside while the top's recording run read the
+tile's verdict, and put back before the top's release run.
 
 Sign-off
 --------
 
-.. list-table:: Verdicts of release 1.0
+.. list-table:: Verdicts of release 1.1
    :header-rows: 1
    :widths: 14 18 68
 
@@ -63,18 +75,16 @@ Sign-off
    * - ``jmm_tile``
      - release
      - ``SIGNOFF FAIL jmm_tile``: mutants, 12 of the 20 control mutants caught by the top's testbench (at
-       least 14); the other 26 checks pass
+       least 14), none of the others proved equivalent by the command; the other 26 checks pass
    * - ``jmm_top``
      - recording
-     - ``SIGNOFF FAIL jmm_top``: 27 checks passed, levels among them; open on slack and electrical; record failed
-       only on the pending row that asked for this record
+     - ``SIGNOFF PASS jmm_top``: 29 checks passed, ``levels`` among them (on the tile's recording run),
+       setup +5.9 ps at SS, hold +9.8 ps, no pin over its slew or load limit, power 305.49 mW
    * - ``jmm_top``
      - release
-     - ``SIGNOFF FAIL jmm_top``: 26 checks passed; slack and electrical fail as open items do at a release,
-       levels fails on the tile's release verdict, and record on the pending row that 3195d86 still had for
-       the record (removed in dedff29); every recorded figure matched
+     - run at 7aedb69; its verdict is recorded in ``runs/top-22-eco-rounds.rst`` once the run ends
 
-.. list-table:: Own checks of release 1.0
+.. list-table:: Own checks of release 1.1
    :header-rows: 1
    :widths: 30 14 56
 
@@ -87,8 +97,7 @@ Sign-off
    * - ``make check-scan-top``
      - PASS
      - 8 chains, 44,976 flops, 25 lockup latches, every bit shifted through unchanged; the assertions on
-       test mode (5,774 cycles) and on the shift window (5,794 cycles) held. The first run was cut off after
-       74 minutes with the first checks run; the second took about 80 minutes
+       test mode (5,774 cycles) and on the shift window (5,794 cycles) held; about 104 minutes on one core
    * - ``make check-xprop``
      - PASS
      - no output unknown after the minimum resets, 3 runs
@@ -100,21 +109,22 @@ Sign-off
      - five properties on both netlists
    * - ``make check-vt``
      - PASS
-     - 0.84% SLVT of 349,026 cells
+     - 0.86% SLVT of 349,190 cells
    * - ``make check-ir-total``
      - PASS
      - 2.33% (VSS, 0.37% tile and 1.97% top)
    * - ``make check-skew``
      - FAIL
-     - tile 16.8 ps; top 164.5 ps at SS with the chain-head lockup latches
+     - tile 16.8 ps; top 159.7 ps at SS with the chain-head lockup latches
    * - ``make check-flat-timing``
-     - FAIL
-     - func SS setup -638.2 ps, hold -7.8 ps; func FF setup -108.2 ps; shift SS hold -7.8 ps; shift FF passes
+     - PASS
+     - func SS setup +5.9 ps, hold +14.5 ps; func FF setup +198.7 ps, hold +7.0 ps; shift SS hold +14.5 ps;
+       shift FF hold +7.0 ps
 
 Figures
 -------
 
-.. list-table:: Figures of release 1.0
+.. list-table:: Figures of release 1.1
    :header-rows: 1
    :widths: 40 30 30
 
@@ -123,22 +133,25 @@ Figures
      - ``jmm_top``
    * - setup at SS, functional mode
      - +23.6 ps
-     - -638.2 ps, 186 endpoints, 30.87 ns in all
+     - +5.9 ps; +127.6 ps at TT, +198.7 ps at FF
    * - hold, worst of modes and corners
      - +6.4 ps
-     - +2.9 ps
+     - +9.8 ps
+   * - slew and load over their limits
+     - none
+     - none
    * - power at the workload, TT
      - 12.12 mW
-     - 305.9 mW with the tiles and SRAMs
+     - 305.5 mW with the tiles and SRAMs
    * - die area
      - 4,057.7 um2
      - 103,387 um2 (384.568 x 268.840 um)
    * - cell area
      - 2,525.3 um2
-     - 7,792.2 um2 (the sign-off figure cell_area_um2)
+     - 7,793.8 um2 (the sign-off figure cell_area_um2)
    * - routed wire
      - 63,716 um
-     - 910,910 um
+     - 870,505 um
    * - static IR drop, worst rail
      - 0.37%
      - 1.97%; 2.33% with the tile
@@ -153,7 +166,7 @@ Hand-off
 from work areas that are already built. No view is committed. The integration notes describe each view and what
 the chip must provide (bump map, clock insertion, budgets, resets, scan).
 
-.. list-table:: Hand-off of release 1.0
+.. list-table:: Hand-off of release 1.1
    :header-rows: 1
    :widths: 18 46 36
 
@@ -185,33 +198,31 @@ the chip must provide (bump map, clock insertion, budgets, resets, scan).
 Open items
 ----------
 
-.. list-table:: Open items of release 1.0
+.. list-table:: Open items of release 1.1
    :header-rows: 1
    :widths: 22 38 40
 
    * - item
      - figure
      - cause
-   * - top setup
-     - -638.2 ps at SS, 186 endpoints; -108.2 ps at FF
-     - The ECO stage moved ``u_wt_skid.m_tdata[257]`` 162.7 um to its loads' centre and kept the net's old
-       parasitics, so it estimated -8.4 ps. The move is withdrawn after the release. Routed without it, the stage still misses -316.1 ps at
-       ``u_op_skid.m_tdata[81]`` in a probe with the flow's parasitics, since its placement estimates miss the
-       detours of new nets over the tiles (design review DR31). The ECO stage of 3ebbfc0, in two rounds on
-       this release's routed base, reaches -42.3 ps at SS in sign-off (``runs/top-22-eco-rounds.rst``), and
-       ``runs/signoff.csv`` now holds that run's figures for the top.
-   * - top data slew and load
-     - 34 pins over 320 ps at SS, worst 711.0 ps; 2 hold buffers over 23.04 fF
-     - the same register's long wire and the skid gate enables behind it
    * - top clock skew
-     - 164.5 ps at SS with the lockup latches, 45.1 ps among the flip-flops on global routes
+     - 159.7 ps at SS with the lockup latches (713.8 to 873.5 ps), 45.1 ps among the flip-flops on global
+       routes (top run 22); target 25 ps inside a level, 40 ps across
      - The chain-head lockup latches take their clock from the scan ports' branch, and the balance on global
-       routes does not bring its latest sinks back. No designed trunk is built (design review DR24).
-   * - flat hold
-     - -7.8 ps at SS across the tile boundary
-     - not analysed in this release
+       routes does not bring its latest sinks back. No designed trunk is built (design review DR24). Sign-off's
+       port-register skew and clock slew pass.
    * - tile mutants at the release
      - 12 of 20 control mutants by the top's testbench, at least 14
      - The survivors clock the tile's array or skew registers more often, or keep a weight buffer's clock shut
        in reset, which changes ``psum_data`` only in cycles that the top never reads. A bench may not reach
-       inside the design, so the top's testbench cannot see them (design review DR23).
+       inside the design, so the top's testbench cannot see them (design review DR23). The top's release run
+       fails ``levels`` on this verdict.
+
+Release 1.0
+-----------
+
+Release 1.0 (3195d86) was built from a clean checkout by the steps of ``make release`` (tile run 7, top run 22).
+Its top missed setup at SS by 638.2 ps on 186 endpoints and had 34 pins over the slew limit, since its ECO stage
+moved ``u_wt_skid.m_tdata[257]`` to its loads and kept the net's old parasitics (design review DR29), and
+``make check-flat-timing`` found hold -7.8 ps at SS across the tile boundary. Its tile verdicts were those of
+release 1.1. ``runs/top-22-release.rst`` holds its record.

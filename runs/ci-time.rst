@@ -78,3 +78,7 @@ scan shift simulation on other cores.
 
 A clean clone of 720aeb4 (the record of the ECO rounds' layout) ran ``bash .ci/run`` with an empty HOME to exit 0
 in 8 minutes 21 seconds on ten cores (THREADS=8, CPUs 2-11) with the machine otherwise idle.
+
+A clean clone of 7aedb69 (release 1.1, the ECO stage in four rounds) ran ``bash .ci/run`` with an empty HOME to
+exit 0 in 22 minutes 23 seconds on three cores (THREADS=3, CPUs 0, 1 and 14), beside the top's release sign-off
+run on the other cores.

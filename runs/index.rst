@@ -245,7 +245,7 @@ something follows the table.
      - 7,717.6
      - ``top-21-skid-enables.rst``
    * - tile 7
-     - final, release 1.0
+     - final, releases 1.0 and 1.1
      - +23.6 (sign-off)
      - 0
      - +6.4 (sign-off)
@@ -270,4 +270,13 @@ something follows the table.
      - 0
      - 0 router; 0 deck
      - 7,761.3
+     - ``top-22-eco-rounds.rst``
+   * - top 22 ECO rounds 1 to 4
+     - four ECO rounds (3ebbfc0, 6fd4f51) on top run 22's routed base, whole new route each, release 1.1
+     - +5.9 (sign-off)
+     - 0 (sign-off)
+     - +9.8 (sign-off)
+     - 0
+     - 0 router; 0 deck
+     - 7,793.8
      - ``top-22-eco-rounds.rst``

@@ -8,58 +8,52 @@ cycle) at 1.0 GHz. The block is hardened in ASAP7 in two levels: `jmm_tile`, an 
 systolic sub-array placed sixteen times, and `jmm_top`, which holds the tiles, seven SRAMs, the operand
 broadcast, the 8-cycle reduction to FP32, the scheduler and the APB register file.
 
-![jmm_top of release 1.0 (top run 22), routed after the ECO stage and drawn by flow/top/image.tcl: sixteen tiles in a 4 x 4 grid, the SRAM columns and the logic of the spine, signal and clock wires on M2 to M7](doc/jmm_top_routed.png)
+![jmm_top of release 1.1, routed after the four ECO rounds and drawn by flow/top/image.tcl: sixteen tiles in a 4 x 4 grid, the SRAM columns and the logic of the spine, signal and clock wires on M2 to M7](doc/jmm_top_routed.png)
 
-The design is **not signed off**. Release 1.0 is commit 3195d86, built from a clean checkout by the steps of
-`make release` (tile run 7 and top run 22, `doc/release.rst`). `jmm_tile` gives `SIGNOFF PASS jmm_tile` in the
-recording run, and fails the release bars only at mutants: the top's testbench, which alone counts at a release,
-catches 12 of the tile's 20 control mutants against a bar of 14, since the survivors change the tile's partial
-sums only in cycles that no top port shows. `jmm_top` passes 27 checks in the recording run, `levels` among them,
-and stays open on slack and electrical. The project's own checks pass on the final netlists (tile scan shift,
-four-state reset, reduction latency, scan-path proof, SLVT share, IR sum, and the top's scan shift of 44,976
-flops in about 80 minutes) except clock skew and flat timing.
+Release 1.1 is commit 7aedb69, built on top run 22's routed base with the ECO stage's four rounds (tile run 7,
+`doc/release.rst`, `runs/top-22-eco-rounds.rst`). Each level was judged by the sign-off command twice, recording
+`runs/signoff.csv` and then at the release bars.
 
-Release 1.0's top misses setup by 638.2 ps at SS, since its ECO stage moved a port register and kept the net's old
-parasitics. After the release, the ECO stage was rebuilt (3ebbfc0) and run in two rounds on top run 22's routed
-base, the second round from the first one's extraction. That layout is the best the project has. Its recording
-run (`runs/signoff.csv`, beside the tile's `SIGNOFF PASS jmm_tile` in the same work area) passes 27 checks,
-`levels` and power (305.35 mW) among them, and leaves it open on:
+- `jmm_top` gives **`SIGNOFF PASS jmm_top`** (29 checks) in its recording run: setup is met at every corner
+  (+5.9 ps at SS), hold in both modes (+9.8 ps), and no pin is over its slew or load limit. At the release bars
+  it fails `levels` alone, which reads the tile's release verdict.
+- `jmm_tile` gives `SIGNOFF PASS jmm_tile` (26 checks) in its recording run. At the release bars it fails at
+  mutants: the top's testbench, which alone counts at a release, catches 12 of the tile's 20 control mutants
+  against a bar of 14, since the survivors change the tile's partial sums only in cycles that no top port shows
+  (design review DR23).
 
-- setup at SS: -42.3 ps on 16 endpoints (0.23 ns in all), worst from `wt_tdata[165]` into the weight skid
-  register, where a hold cell that the rounds added drives a long wire. TT and FF meet setup, and hold is met
-  (+1.5 ps). Top run 21's stage of ab605fc had reached -43.5 ps;
-- data slew over 320 ps on 4 pins at SS, worst 458.4 ps behind a port wire that the first round's route detoured.
-
-The project's own checks on that layout fail at clock skew (158.8 ps at SS with the chain-head lockup latches,
-45.1 ps among the flip-flops on global routes) and at flat timing (setup -53.0 ps and hold -10.0 ps at SS across
-the tile boundary), and pass scan shift, four-state reset, reduction latency, scan-path proof, SLVT share (0.85%)
-and IR sum (1.675%). The release runs were not repeated on it.
-
-Each stands in `signoff/pending` with its figure and cause, and `runs/` holds the records
-(`runs/top-22-release.rst`, `runs/top-22-eco-rounds.rst`). The RTL is frozen; the changes after the freeze and their reasons are listed in the
+Both levels are signed off; the release bars are missed at the tile's control mutants, and the
+specification's clock skew target is missed, as below. The project's own checks pass on the final netlists (tile and top scan shift, four-state reset,
+reduction latency, scan-path proof, flat timing across the tile boundary, SLVT share, IR sum) except clock skew:
+the top's registers and lockup latches spread 159.7 ps at SS, with the chain-head lockup latches latest (45.1 ps
+among the flip-flops on global routes), against 25 ps. It stands in `signoff/pending` with its cause, and `runs/`
+holds the records. The RTL is frozen; the changes after the freeze and their reasons are listed in the
 specification.
+
+Release 1.0 (commit 3195d86) missed setup at SS by 638.2 ps and had 34 slew pins over the limit, since its ECO
+stage moved a port register and kept the net's old parasitics; release 1.1 replaces it.
 
 Targets
 -------
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 1.0 GHz, 30 ps uncertainty, 5% OCV | tile +23.6 ps; top -638.2 ps, 186 endpoints 30.87 ns in all (release 1.0); -42.3 ps, 16 endpoints 0.23 ns after the ECO rounds of 3ebbfc0 | tile run 7; top run 22 |
-| hold | at FF, 10 ps uncertainty | tile +6.4 ps; top +2.9 ps in both modes at every corner (release 1.0); +1.5 ps after the ECO rounds | tile run 7; top run 22 |
+| core clock, setup at SS 0.63 V 100 C | 1.0 GHz, 30 ps uncertainty, 5% OCV | tile +23.6 ps; top +5.9 ps (+127.6 ps at TT, +198.7 ps at FF) | tile run 7; release 1.1 |
+| hold | at FF, 10 ps uncertainty | tile +6.4 ps; top +9.8 ps, the worst of both modes at every corner; +14.5 ps at SS and +7.0 ps at FF timed flat across the tile boundary (`make check-flat-timing`) | tile run 7; release 1.1 |
 | throughput | at least 250 MACs per cycle | 256.00 | bench `test=workload` |
-| reduction latency, psum register to result port | at most 8 cycles | 8 on every path | `make check-latency`, top run 22 |
-| SLVT share | at most 32% of cells | tile 0.41%, top 3.52%, whole 0.84% of 349,026 cells | `make check-vt`, top run 22 |
-| static IR drop per rail | 3% (top 2.5%, tile 0.5%) | tile 0.37%; top VDD 1.89%, VSS 1.97% with the bump map of the integration notes; sum 2.33% (`make check-ir-total`) | tile run 7; top run 22 |
+| reduction latency, psum register to result port | at most 8 cycles | 8 on every path | `make check-latency`, release 1.1 |
+| SLVT share | at most 32% of cells | tile 0.41%, top 3.65%, whole 0.86% of 349,190 cells | `make check-vt`, release 1.1 |
+| static IR drop per rail | 3% (top 2.5%, tile 0.5%) | tile 0.37%; top VDD 1.89%, VSS 1.97% with the bump map of the integration notes; sum 2.33% on VSS (`make check-ir-total`) | tile run 7; release 1.1 |
 | tile starting utilization | 62% | 61.99% after the scan swap | `make tile-check` |
 | channels between tiles | at most 8 um | 7.992 um and 7.902 um | `make top-check-floorplan` |
 | outline | about 1.4:1, wide, at most 103,400 um2 | 384.57 x 268.84 um, 1.430:1, 103,387 um2 | `make top-check-floorplan` |
-| clock skew at SS | 25 ps inside a level, 40 ps across | tile 16.8 ps; top 164.5 ps with the lockup latches, 45.1 ps among the flip-flops on global routes (missed); port registers within 50 ps of the mean at SS, TT and FF and clock slew within 60 ps at TT (sign-off) | `make check-skew`, tile run 7, top run 22 |
-| scan | 4 chains per tile, 8 at the top | tile: 4 chains of 572 or 573 flops; top: 8 chains through 44,976 flops and 25 lockup latches | `make check-scan-tile`, `make check-scan-top`, top run 22 |
-| cells | about 337,000 | 349,026 routed (tiles 18,796 each) | `make check-vt`, top run 22 |
+| clock skew at SS | 25 ps inside a level, 40 ps across | tile 16.8 ps; top 159.7 ps with the lockup latches (missed), 45.1 ps among the flip-flops on global routes (top run 22); port registers within 50 ps of the mean at SS, TT and FF and clock slew within 60 ps at TT (sign-off) | `make check-skew`, tile run 7, release 1.1 |
+| scan | 4 chains per tile, 8 at the top | tile: 4 chains of 572 or 573 flops; top: 8 chains through 44,976 flops and 25 lockup latches | `make check-scan-tile`, `make check-scan-top`, release 1.1 |
+| cells | about 337,000 | 349,190 routed (tiles 18,796 each) | `make check-vt`, release 1.1 |
 | routing layers | tile M1-M5; top M1-M7, M8-M9 power | tile M2-M5; top M2-M7 signal, M8/M9 mesh | `make tile-check`, `make top-check-floorplan` |
-| power, sustained workload | not specified | 12.12 mW per tile; 305.9 mW the whole block, SRAMs at the power stated in the limits | tile run 7; top run 22 |
+| power, sustained workload | not specified | 12.12 mW per tile; 305.5 mW the whole block, SRAMs at the power stated in the limits | tile run 7; release 1.1 |
 
-Runs are named as in `runs/index.rst`. Timing through the SRAMs rests on the kit's typical-only SRAM models,
+Runs are named as in `runs/index.rst`; release 1.1 is top run 22 with the ECO stage's four rounds. Timing through the SRAMs rests on the kit's typical-only SRAM models,
 with a 10% derate, so those figures are estimates.
 
 Building and testing
@@ -87,7 +81,7 @@ its port budgets are resolved to the register nearest the mean clock arrival at 
 without the sign-off command. The abstract blocks every signal layer over the whole outline and is checked against
 the pin map of the specification before it is kept (`make handoff-fault-lef` shows that check failing on a damaged
 abstract). An SDC view is kept only if it sources no file, creates its clocks and gives every port delay a reference
-pin (`make handoff-fault-sdc` shows that check failing). Release 1.0's views come from top run 22 and tile run 7. `make views` first brings both levels up to date. `make handoff` writes the views from work
+pin (`make handoff-fault-sdc` shows that check failing). Release 1.1's views come from the fourth ECO round's layout of top run 22 and from tile run 7. `make views` first brings both levels up to date. `make handoff` writes the views from work
 areas that are already built and only reads them, for example
 `make handoff TILE_WORK=... TOP_WORK=... TILE_VIEWS=... HANDOFF=...`.
 
