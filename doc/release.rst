@@ -82,7 +82,9 @@ Sign-off
        setup +5.9 ps at SS, hold +9.8 ps, no pin over its slew or load limit, power 305.49 mW
    * - ``jmm_top``
      - release
-     - run at 7aedb69; its verdict is recorded in ``runs/top-22-eco-rounds.rst`` once the run ends
+     - ``SIGNOFF FAIL jmm_top``: ``levels`` alone, which reads the tile's release verdict; the other 29
+       checks pass, mutants at the release bars among them, and every recorded figure matched (record, 17 of
+       17)
 
 .. list-table:: Own checks of release 1.1
    :header-rows: 1

@@ -319,6 +319,15 @@ chain-head lockup latches; tile 16.8 ps), and the top's scan shift (44,976 flops
 minutes), ``make check-xprop``, ``make check-latency`` (8 cycles), ``make check-scan-paths``, ``make check-vt``
 (0.86% of 349,190 cells) and ``make check-ir-total`` (2.33% on VSS, 0.37% tile and 1.97% top) pass.
 
+The release run (``signoff run signoff/jmm_top.toml -j 10 --release --out build/signoff/release.jmm_top`` at
+7aedb69, 65 minutes) fails ``levels`` alone, on the tile's release verdict, and matches every recorded figure:
+
+::
+
+   fail jmm_tile: build/signoff/release.jmm_tile/report.json says FAIL
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF FAIL jmm_top (not signed off): 29 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults
+
 .. figure:: ../doc/jmm_top_routed.png
 
    The fourth round's routed layout, release 1.1 (flow/top/image.tcl on ``eco/6_final.odb``, 1,000 pixels wide).

@@ -16,7 +16,8 @@ Release 1.1 is commit 7aedb69, built on top run 22's routed base with the ECO st
 
 - `jmm_top` gives **`SIGNOFF PASS jmm_top`** (29 checks) in its recording run: setup is met at every corner
   (+5.9 ps at SS), hold in both modes (+9.8 ps), and no pin is over its slew or load limit. At the release bars
-  it fails `levels` alone, which reads the tile's release verdict.
+  it fails `levels` alone, which reads the tile's release verdict (`SIGNOFF FAIL jmm_top`, 29 passed, every
+  recorded figure matched).
 - `jmm_tile` gives `SIGNOFF PASS jmm_tile` (26 checks) in its recording run. At the release bars it fails at
   mutants: the top's testbench, which alone counts at a release, catches 12 of the tile's 20 control mutants
   against a bar of 14, since the survivors change the tile's partial sums only in cycles that no top port shows
