@@ -62,24 +62,46 @@ include flow/tile/tile.mk
 include flow/top/top.mk
 # SIGN-OFF
 # Both levels from the checkout to GDS, the sign-off command at each level, tile first, then the
-# project's own checks. Every step runs; the target fails if any of them failed.
+# project's own checks. Every step runs; the target fails if any of them failed. The command's runs and the own
+# checks read only the final results, so they go side by side (two jobs) once the views are written; the total
+# supply drop reads both levels' sign-off reports, so it comes last. SIGNOFF_JOBS is the job count that release
+# 1.1's top-level runs were given.
+SIGNOFF_JOBS ?= 10
+OWN_CHECKS := checks check-vt check-skew check-flat-timing
+
+.PHONY: signoff-runs release-runs own-checks
 signoff: views
 	status=0; \
-	$(SIGNOFF) run signoff/jmm_tile.toml -j $(THREADS) || status=1; \
-	$(SIGNOFF) run signoff/jmm_top.toml -j $(THREADS) || status=1; \
-	$(MAKE) --no-print-directory -k checks check-physical || status=1; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-runs own-checks || status=1; \
+	$(MAKE) --no-print-directory check-ir-total || status=1; \
 	exit $$status
+
+signoff-runs:
+	status=0; \
+	$(SIGNOFF) run signoff/jmm_tile.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(SIGNOFF) run signoff/jmm_top.toml -j $(SIGNOFF_JOBS) || status=1; \
+	exit $$status
+
+# One at a time: the top's scan shift simulation takes one core for nearly two hours
+own-checks:
+	$(MAKE) --no-print-directory -k -j 1 $(OWN_CHECKS)
 
 # RELEASE
 # The command records in a run of its own, and a release run compares its figures with that record, so each
-# level runs twice: with --record into runs/signoff.csv, then with --release beside it
+# level runs twice: with --record into runs/signoff.csv, then with --release beside it. The top's levels check
+# reads the tile's latest verdict, so the tile's release run comes before the top's runs.
 release: views
 	status=0; \
-	$(SIGNOFF) run signoff/jmm_tile.toml -j $(THREADS) --record || status=1; \
-	$(SIGNOFF) run signoff/jmm_top.toml -j $(THREADS) --record || status=1; \
-	$(SIGNOFF) run signoff/jmm_tile.toml -j $(THREADS) --release --out $(OUT)/release.jmm_tile || status=1; \
-	$(SIGNOFF) run signoff/jmm_top.toml -j $(THREADS) --release --out $(OUT)/release.jmm_top || status=1; \
-	$(MAKE) --no-print-directory -k checks check-physical || status=1; \
+	$(MAKE) --no-print-directory -k -j 2 release-runs own-checks || status=1; \
+	$(MAKE) --no-print-directory check-ir-total || status=1; \
+	exit $$status
+
+release-runs:
+	status=0; \
+	$(SIGNOFF) run signoff/jmm_tile.toml -j $(SIGNOFF_JOBS) --record || status=1; \
+	$(SIGNOFF) run signoff/jmm_tile.toml -j $(SIGNOFF_JOBS) --release --out $(OUT)/release.jmm_tile || status=1; \
+	$(SIGNOFF) run signoff/jmm_top.toml -j $(SIGNOFF_JOBS) --record || status=1; \
+	$(SIGNOFF) run signoff/jmm_top.toml -j $(SIGNOFF_JOBS) --release --out $(OUT)/release.jmm_top || status=1; \
 	exit $$status
 
 # HAND-OFF VIEWS

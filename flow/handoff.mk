@@ -4,7 +4,9 @@ TILE_WORK ?= $(HANDOFF_ROOT)/build/jmm_tile
 TOP_WORK ?= $(HANDOFF_ROOT)/build/jmm_top
 TILE_VIEWS ?= $(TILE_WORK)/views
 HANDOFF ?= $(HANDOFF_ROOT)/build/handoff
-HANDOFF_CPUS ?= 9-14
+ifndef HANDOFF_CPUS
+HANDOFF_CPUS := $(shell python3 -c 'import os; print(",".join(str(cpu) for cpu in sorted(os.sched_getaffinity(0))))')
+endif
 HANDOFF_THREADS ?= 2
 override TILE_WORK := $(abspath $(TILE_WORK))
 override TOP_WORK := $(abspath $(TOP_WORK))

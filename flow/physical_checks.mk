@@ -1,7 +1,8 @@
 PHYS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 FLOW_HOME ?= /opt/orfs/flow
 PHYS_WORK := $(PHYS_ROOT)/build/physical_checks
-PHYS_THREADS ?= 4
+# Two sessions at a time, as in release 1.1, where they ran beside the top's sign-off
+PHYS_THREADS ?= 2
 PHYS_TIMEOUT ?= 3600
 
 # INPUTS

@@ -25,7 +25,11 @@ TOP_ECO4_SETUP_MARGIN = 20
 TOP_ECO_TILE_EARLY_DERATE = 0.87
 
 $(eval $(call top_stamp,eco,,$(TOP_DIR)/eco.tcl $(TOP_DIR)/eco_shift_hold.tcl $(TOP_SDC)))
-$(eval $(call top_stamp,eco_final,,$(TOP_DIR)/eco_final.tcl $(TOP_DIR)/eco.tcl $(TOP_SDC)))
+# The last two rounds' stamps also hash their margin and the derate, so that a change to either reruns the round
+$(eval $(call top_stamp,eco_final3,,$(TOP_DIR)/eco_final.tcl $(TOP_DIR)/eco.tcl $(TOP_SDC),\
+  setup_margin=$(TOP_ECO3_SETUP_MARGIN) tile_early_derate=$(TOP_ECO_TILE_EARLY_DERATE)))
+$(eval $(call top_stamp,eco_final4,,$(TOP_DIR)/eco_final.tcl $(TOP_DIR)/eco.tcl $(TOP_SDC),\
+  setup_margin=$(TOP_ECO4_SETUP_MARGIN) tile_early_derate=$(TOP_ECO_TILE_EARLY_DERATE)))
 
 # One round: its variant, its results, the database it patches, the extraction it reads, its edit script and stamp,
 # and its setup margin
@@ -51,8 +55,8 @@ endef
 
 $(eval $(call top_eco_round,eco1,$(TOP_ECO1_RESULTS),$(TOP_RESULTS)/6_final.odb,$(TOP_ECO_SPEF),$(TOP_DIR)/eco.tcl,eco))
 $(eval $(call top_eco_round,eco2,$(TOP_ECO2_RESULTS),$(TOP_ECO1_RESULTS)/6_final.odb,,$(TOP_DIR)/eco.tcl,eco))
-$(eval $(call top_eco_round,eco3,$(TOP_ECO3_RESULTS),$(TOP_ECO2_RESULTS)/6_final.odb,,$(TOP_DIR)/eco_final.tcl,eco_final,$(TOP_ECO3_SETUP_MARGIN)))
-$(eval $(call top_eco_round,eco,$(TOP_ECO_RESULTS),$(TOP_ECO3_RESULTS)/6_final.odb,,$(TOP_DIR)/eco_final.tcl,eco_final,$(TOP_ECO4_SETUP_MARGIN)))
+$(eval $(call top_eco_round,eco3,$(TOP_ECO3_RESULTS),$(TOP_ECO2_RESULTS)/6_final.odb,,$(TOP_DIR)/eco_final.tcl,eco_final3,$(TOP_ECO3_SETUP_MARGIN)))
+$(eval $(call top_eco_round,eco,$(TOP_ECO_RESULTS),$(TOP_ECO3_RESULTS)/6_final.odb,,$(TOP_DIR)/eco_final.tcl,eco_final4,$(TOP_ECO4_SETUP_MARGIN)))
 
 .PHONY: top-eco top-eco1 top-eco2 top-eco3
 top-eco1: $(TOP_ECO1_RESULTS)/6_final.gds

@@ -2,8 +2,12 @@ TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
 TOP_DIR := $(TOP_ROOT)/flow/top
 FLOW_HOME ?= /opt/orfs/flow
 TOP_WORK ?= $(TOP_ROOT)/build/jmm_top
-TOP_CPUS ?= 9-14
-TOP_THREADS ?= 6
+# Twelve threads gave release 1.1; the count is pinned, since a run repeats exactly only at the same count. The
+# cores default to those that make itself was given (taskset -c LIST make ...), so the default serves any machine.
+TOP_THREADS ?= 12
+ifndef TOP_CPUS
+TOP_CPUS := $(shell python3 -c 'import os; print(",".join(str(cpu) for cpu in sorted(os.sched_getaffinity(0))))')
+endif
 TOP_RESULTS = $(TOP_WORK)/results/asap7/jmm_top/base
 # The ECO stage patches the routed top into a flow variant of its own, which is the final layout
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/jmm_top/eco
@@ -33,13 +37,14 @@ TOP_SDC = $(sort $(wildcard $(TOP_ROOT)/constraints/jmm_top.*.sdc))
 # config.mk that affect it, the cells kept from use and its scripts. The lines above the first section go into
 # every stamp. A stamp whose hash is unchanged keeps its old time, so make leaves the stage alone. Paths stay out
 # of the hash, so a checkout elsewhere keeps its stamps.
+# A fourth argument, such as settings given as make variables, goes into the hash too.
 # Stamps are computed on every call, under make -n too (the + prefix), so that make -n lists only the stages that
 # would rerun.
 define top_stamp
 $(TOP_STAMPS)/$(1).md5: top-force
 	+@mkdir -p $(TOP_STAMPS)
 	+@md5sum $(3) < /dev/null > $$@.files || { rm $$@.files; exit 1; }
-	+@{ echo '$(TOP_DONT_USE)'; awk -v keep=' $(2) ' '/^# [A-Z ]+$$$$/ {section = substr($$$$0, 3); gsub(/ /, "_", section); next} section == "" || index(keep, " " section " ")' $(TOP_DIR)/config.mk; cut -d ' ' -f 1 $$@.files; } | md5sum > $$@.new
+	+@{ echo '$(TOP_DONT_USE)'; $(if $(strip $(4)),echo '$(strip $(4))';) awk -v keep=' $(2) ' '/^# [A-Z ]+$$$$/ {section = substr($$$$0, 3); gsub(/ /, "_", section); next} section == "" || index(keep, " " section " ")' $(TOP_DIR)/config.mk; cut -d ' ' -f 1 $$@.files; } | md5sum > $$@.new
 	+@rm $$@.files; if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
