@@ -410,8 +410,9 @@ Clocks
 - ``clk`` (1.0 GHz) enters at the centre of the south edge and its tree runs up the spine, with branches at each
   tile row.
 - Each tile builds its own tree. The top delivers ``clk`` to each tile pin earlier by that tile's insertion delay,
-  so that top and tile registers see one arrival. The skew targets at SS are 25 ps inside a level and 40 ps across
-  levels.
+  so that top and tile registers see one arrival. The skew targets at SS are 25 ps among the flip-flops of one level
+  and 40 ps among the flip-flops of both levels. The scan lockup latches are outside them, as the clock tree notes
+  below explain.
 - ``pclk`` (100 MHz, asynchronous to ``clk``) clocks only the APB bridge. It enters on the south edge next to the
   APB pins.
 - The bridge clock comes from the clock mux wrapper ``jmm_clock_mux``. In ``test_mode`` it selects ``clk``, and
@@ -446,8 +447,20 @@ The top's tree is built by the flow in five steps. Figures are from top run 18 u
 5. Balance on global routes. The same balance runs again on the parasitics of the global routes, with each
    round's buffers routed incrementally. The constraints are read again and timing repair follows.
 
-The targets at SS are 25 ps of skew among the top's registers, 40 ps across the levels, port registers within
-50 ps of the mean at every corner, and 60 ps of clock slew at TT.
+The targets at SS are 25 ps of skew inside a level and 40 ps across the levels, port registers within 50 ps of
+the mean at every corner, and 60 ps of clock slew at TT. The skew targets cover flip-flops alone:
+
+- Inside a level, 25 ps holds among the top's flip-flops on ``clk``, and among the flip-flops of each tile copy.
+- Across the levels, 40 ps holds among all flip-flops of the top and of the sixteen tiles together, with each
+  tile clocked early by its insertion delay.
+- The scan lockup latches are in neither. A latch sits where a chain passes between trees whose skew is not
+  balanced for shift. It passes the launching register's bit on only while ``clk`` is low, half a cycle after
+  the rising edge, so it tolerates skew against the flip-flops on either side. The tree balance leaves the
+  latches out, and their timing is judged by sign-off's timing of the ``shift`` mode.
+
+``make check-skew`` tells flip-flops from latches by their Liberty cells and fails on a clock sink of any other
+kind. It reports each latch's arrival against the flip-flops on either side of it, and leaves the SRAM clock pins
+out.
 
 The timing corners are SS at 0.63 V and 100 C for setup and hold, and FF for hold. Setup uncertainty is 30 ps
 and hold uncertainty 10 ps on ``clk``, and 300 ps on ``pclk``. The modes are ``func`` and ``shift``, in which

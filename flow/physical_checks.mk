@@ -75,8 +75,8 @@ check-vt:
 		openroad -no_init -exit -threads 1 scripts/vt_share.tcl,$(PHYS_WORK)/vt_share.log)
 
 # CLOCK SKEW
-# The tile alone, then the top with its tile copies, at the slow and the fast corner
-skew_sessions := jmm_tile.slow jmm_tile.fast jmm_top.slow jmm_top.fast
+# The tile alone, then the top with its tile copies, at each corner
+skew_sessions := jmm_tile.slow jmm_tile.typical jmm_tile.fast jmm_top.slow jmm_top.typical jmm_top.fast
 skew_dir := $(PHYS_WORK)/clock_skew
 
 check-skew: $(tile_views)/views.done $(if $(filter jmm_top.%,$(skew_sessions)),$(top_views)/views.done)
@@ -87,7 +87,7 @@ check-skew: $(tile_views)/views.done $(if $(filter jmm_top.%,$(skew_sessions)),$
 		SKEW_LEVEL=$${session%.*} SKEW_CORNER=$${session#*.} SKEW_TOP=$(top_views) SKEW_TILE=$(tile_views) \
 			FLOW_HOME=$(FLOW_HOME) timeout $(PHYS_TIMEOUT) sta -no_init -exit scripts/clock_skew.tcl > $$log 2>&1; \
 		status=$$?; \
-		grep -h '^\(CHECK\|TILE\|EARLIEST\)' $$log || echo "CHECK clock_skew $$session FAIL: no result line, see $$log"; \
+		grep -h '^\(CHECK\|SINKS\|TOP\|TILE\|CROSS\|LATCH\|TARGET\|SESSION\)' $$log || echo "CHECK clock_skew $$session FAIL: no result line, see $$log"; \
 		[ $$status -ne 124 ] || echo "CHECK clock_skew $$session FAIL: timed out after $(PHYS_TIMEOUT) s"; \
 		[ $$status -eq 0 ] || failed=1; \
 	done; exit $$failed

@@ -20,8 +20,9 @@ if {![string match extracted* [dict get $views jmm_tile]]} {
 # LIBERTY
 switch $load_corner {
   slow { set kit_corner SS }
+  typical { set kit_corner TT }
   fast { set kit_corner FF }
-  default { fail "corner $load_corner is neither slow nor fast" }
+  default { fail "corner $load_corner is not slow, typical or fast" }
 }
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 foreach vt {LVT RVT SLVT} {
