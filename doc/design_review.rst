@@ -191,8 +191,18 @@ the project's own checks by their ``make`` target, and the sign-off command's ch
        bursts of 1 to 14 rows) was the same for each survivor as for the design, while mutant 91 changed all of
        them. A k-induction proof on a pair of tiles outside the repository found ``psum_data`` equal in every
        row's last cycle for all eight, and failed on two mutants that do change a sum.
-     - signoff's mutants check with the tile's own bench (16 of 20); by the top's bench alone 12 of 20
-       (``signoff run signoff/jmm_tile.toml --only mutants``, same draw as the release run)
+
+       The tile's own testbench is now the bench of the tile level (``designs/jmm_tile.json``), with a
+       sustained workload that gives the tile's power. It checks ``psum_data`` in every cycle against a model
+       of the array's registers, and a reset with zero pins after NaN weights in both buffers must give zero
+       sums. It alone catches 30 of 30 mutants over all modules and 20 of 20 in control logic on the release
+       run's draw (12 of 20 before). The top's bench is no longer an extra bench of the tile, because a
+       release counts only the design's bench, so an extra one gave CI figures that the release could not
+       reach, and the top's own sign-off runs it on all sixteen tiles where they stand.
+     - the tile's sign-off with its bench alone, on release 1.1's netlists and layout: ``signoff run
+       signoff/jmm_tile.toml --record -j 2 --out build/signoff/tb.record``, then ``--release -j 2 --out
+       build/signoff/tb.release2``, SIGNOFF PASS jmm_tile (27 checks; mutants 30 of 30 and 20 of 20, lines
+       and branches 100%, gatesim on the synthesized and final netlists, 12.55 mW)
    * - DR24
      - The tree is balanced on placement estimates of M5 wire, while the router puts clock nets mostly on M2 and
        M3; long main-tree nets came out up to 35 ps a stage slower, and the registers spread 150 to 220 ps on
@@ -238,8 +248,10 @@ the project's own checks by their ``make`` target, and the sign-off command's ch
        15 of the tile's 20 control mutants, but sign-off's design check fails any bench that reaches inside the
        design.
      - low
-     - None. The monitor is withdrawn and DR23 stands.
-     - signoff's design check (bench/inside)
+     - The monitor is withdrawn. The tile's own testbench, which only drives and reads the tile's pins, is
+       the bench of the tile level and checks ``psum_data`` in every cycle from a model of the array's
+       registers, so it needs no reach inside the design (DR23).
+     - signoff's design check (bench/inside, 0 places) and mutants check in the run of DR23
    * - DR31
      - The ECO stage estimates the nets it changes from placement. New nets in the channels between the tile
        rows, which the port wires fill, are globally routed over the tiles and back, so the routed delay is far

@@ -168,7 +168,9 @@ covered by the two transport stages (16 and 22), not by extra stages.
 
 The tile clocks its PE array and partial-sum register only at the edges that move a row, from the edge that
 ends the row's cycle 3 to the edge that starts its cycle 15, and while ``rst_n`` is low. In every other cycle
-``psum_data`` holds its value, and inside such a window it carries a row's sum only in that row's cycle 15.
+``psum_data`` holds its value, and inside such a window it carries a row's sum only in that row's cycle 15. In
+the window's other cycles it carries the sums of whatever operands the skew and PE registers then hold, because
+the skew, PE, deskew and partial-sum registers all move at exactly those edges.
 
 Weight reload
 ~~~~~~~~~~~~~
@@ -610,7 +612,8 @@ Verification
 The reference model is a SystemVerilog package that computes result rows from descriptors, weight blocks and rows,
 bit for bit as in the section Arithmetic. The top testbench checks each result row against it and prints
 ``FIGURE macs_per_cycle``, which is 256 times the number of result rows over the cycles from the first to the last
-result row of the sustained workload. The tile is tested in place by the same testbench. The runs that cover each
+result row of the sustained workload. This testbench tests all sixteen tiles where they stand in the top, and the
+tile level has a testbench of its own, described below. The runs that cover each
 finding of the design review are listed in the design review.
 
 Reset tests
@@ -666,8 +669,42 @@ transfer with ``apb_pslverr``, and a later one let it complete with its data.
      - Core reset alone, APB reset alone and both together, each in each of the 70 ``clk`` cycles of a
        transfer, 210 resets in all.
 
-The tile's own bench also checks that ``psum_data`` holds between rows and that a reset with zero operands clears
-it. The top reads ``psum_data`` only in a row's cycle 15, and every row's sum starts afresh at PE row 0, so neither
-property can be seen at the top's ports. A control mutant of the tile that only clocks the array more often, or
-leaves the weight buffers' clocks shut during a reset, therefore survives the top's bench. ``test=crossings`` runs
-zero rows ahead of some of its core resets, and its results do not change under such a mutant.
+Tile testbench
+~~~~~~~~~~~~~~
+
+The tile's testbench (``tests/jmm_tile_tb.sv``) is the bench of the tile level, so it alone counts for the tile's
+mutants at a release. It plans the pins of every cycle first, with segments, reloads and rows placed by the
+weight reload rules in the tile's pin cycles, then runs the reference model's arithmetic over the plan, and then
+drives the tile. Each row's sum is checked in the row's cycle 15. Every other cycle is checked against a model of
+the array's registers: ``psum_data`` holds between windows, and inside a window it carries the sums of the stale
+operands that those registers hold. The datapath registers have no reset, but each is clocked during a reset and
+loads from the pins, so a cycle is checked once the pins of a reset have reached every register behind it.
+
+The top reads ``psum_data`` only in a row's cycle 15, and every row's sum starts afresh at PE row 0. A tile fault
+that only clocks the array more often, or keeps a weight buffer's clock shut during a reset, therefore shows at
+no port of the top, and only the tile's testbench catches it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - run
+     - content
+   * - ``test=workload``
+     - 2,448 rows, one in every cycle, in segments of 8 to 40 rows cut from batches as in the top's workload.
+       Every segment brings a new block into the other buffer, and operands are mostly of exponent 4 to 10,
+       with one row or block in ten drawn from every code but NaN. It prints ``FIGURE cycles`` and
+       ``FIGURE macs_per_cycle`` (a tile does 16 MACs per row), and its activity gives the tile's power.
+   * - ``test=directed``
+     - The first beat in the first cycle after a reset, back-to-back segments of 1 to 8 rows, idle gaps of 1
+       to 30 cycles, a reload while the array idles, resets with rows in flight and in a reload, a reset of
+       the specified length, and two resets with zero operands, the second after NaN weights in both buffers.
+   * - ``test=random`` (seeds 1 and 2)
+     - Random segments of 1 to 24 rows, gaps, reload delays and values, with two resets.
+   * - ``test=resets`` (seed 3)
+     - As ``test=random``, with up to 24 resets of 1 to 12 or 50 to 60 cycles.
+
+Every clock gate is open during a reset, so each weight register loads the weight pins in every cycle of a tile
+reset. After NaN weights in both buffers, a reset with zero operands and zero weight pins must give zero sums for
+every row that meets the zero weights, which are in use two cycles after the reset starts. A weight gate that
+stays shut in reset keeps its NaN and fails this check.

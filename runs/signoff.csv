@@ -1,6 +1,6 @@
 name,figure,value
 jmm_tile,bench_cycles,2448
-jmm_tile,bench_macs_per_cycle,256
+jmm_tile,bench_macs_per_cycle,16
 jmm_tile,cell_area_um2,2525.34
 jmm_tile,core_area_um2,3921.03
 jmm_tile,die_area_um2,4057.67
@@ -8,7 +8,7 @@ jmm_tile,excepted_endpoints,0
 jmm_tile,exceptions,4
 jmm_tile,hold_slack_ns,0.006421
 jmm_tile,period_ns,1
-jmm_tile,power_mw,12.1222
+jmm_tile,power_mw,12.5493
 jmm_tile,setup_slack_ns,0.023568
 jmm_tile,synth_cells,17162
 jmm_tile,timed_endpoints,9420

@@ -14,19 +14,6 @@ sdc = ["constraints/jmm_tile.func.sdc"]
 name = "shift"
 sdc = ["constraints/jmm_tile.shift.sdc"]
 
-# MEMORIES OF THE TOP, FOR THE BENCH
-[[macro]]
-name = "fakeram7_64x256"
-model = ["tb/models/fakeram7_64x256.sv"]
-
-[[macro]]
-name = "fakeram_256x128"
-model = ["tb/models/fakeram_256x128.sv"]
-
-[[macro]]
-name = "fakeregfile_32x46"
-model = ["tb/models/fakeregfile_32x46.sv"]
-
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
@@ -58,10 +45,3 @@ load_ff = 4.0
 what = "unread_input"
 names = ["test_mode"]
 reason = "the tile takes its reset from a register of the top, fed by the top synchronizer that follows the pin in test mode, and its clock gates open on scan_en, so nothing in the tile depends on test mode; the pin stays in the fixed tile interface"
-
-# TILE BENCH
-# Drives the tile's own pins, so it sees psum_data in the cycles that the top's bench cannot
-[[extra_bench]]
-top = "jmm_tile_tb"
-files = ["tb/jmm_model_pkg.sv", "tests/jmm_tile_tb.sv"]
-plusargs = ["+test=directed", "+test=random +seed=1", "+test=random +seed=2", "+test=resets +seed=3"]
