@@ -11,25 +11,35 @@ broadcast, the 8-cycle reduction to FP32, the scheduler and the APB register fil
 ![jmm_top of release 1.1, routed after the four ECO rounds and drawn by flow/top/image.tcl: sixteen tiles in a 4 x 4 grid, the SRAM columns and the logic of the spine, signal and clock wires on M2 to M7](doc/jmm_top_routed.png)
 
 Release 1.1 is commit 7aedb69, built on top run 22's routed base with the ECO stage's four rounds (tile run 7,
-`doc/release.rst`, `runs/top-22-eco-rounds.rst`). Each level was judged by the sign-off command twice, recording
-`runs/signoff.csv` and then at the release bars.
+`doc/release.rst`, `runs/top-22-eco-rounds.rst`). **The design is not signed off.** Release 1.1 was built in one
+work area on release 1.0's databases, with `make -t` between two ECO rounds and the thread counts given on the
+command line, not by one `make release` from a clean checkout, and at its release bars the tile failed mutants
+and the top failed levels on that verdict. Its sign-off runs gave these verdicts:
 
-- `jmm_top` gives **`SIGNOFF PASS jmm_top`** (29 checks) in its recording run: setup is met at every corner
-  (+5.9 ps at SS), hold in both modes (+9.8 ps), and no pin is over its slew or load limit. At the release bars
-  it fails `levels` alone, which reads the tile's release verdict (`SIGNOFF FAIL jmm_top`, 29 passed, every
+- `jmm_top` gave `SIGNOFF PASS jmm_top` (29 checks) in its recording run. Setup is met at every corner (+5.9 ps
+  at SS), hold in both modes (+9.8 ps), and no pin is over its slew or load limit. At the release bars it gave
+  `SIGNOFF FAIL jmm_top`, failing `levels` alone, which reads the tile's release verdict (29 passed, every
   recorded figure matched).
-- `jmm_tile` gives `SIGNOFF PASS jmm_tile` (26 checks) in its recording run. At the release bars it fails at
-  mutants: the top's testbench, which alone counts at a release, catches 12 of the tile's 20 control mutants
-  against a bar of 14, since the survivors change the tile's partial sums only in cycles that no top port shows
-  (design review DR23).
+- `jmm_tile` gave `SIGNOFF PASS jmm_tile` (26 checks) in its recording run. At the release bars it failed at
+  mutants, since the top's testbench, then the bench of the tile level, caught 12 of the tile's 20 control
+  mutants against a bar of 14 (design review DR23).
 
-Both levels are signed off; the release bars are missed at the tile's control mutants, and the
-specification's clock skew target is missed, as below. The project's own checks pass on the final netlists (tile and top scan shift, four-state reset,
-reduction latency, scan-path proof, flat timing across the tile boundary, SLVT share, IR sum) except clock skew:
-the top's registers and lockup latches spread 159.7 ps at SS, with the chain-head lockup latches latest (45.1 ps
-among the flip-flops on global routes), against 25 ps. It stands in `signoff/pending` with its cause, and `runs/`
-holds the records. The RTL is frozen; the changes after the freeze and their reasons are listed in the
-specification.
+The tile level now has a testbench of its own, which checks `psum_data` in every cycle and runs a sustained
+workload for the tile's power, while the top's testbench still tests every tile where it stands. On release
+1.1's tile it catches 30 of 30 mutants and 20 of 20 in control logic on the release draw, and the tile's release
+run gives `SIGNOFF PASS jmm_tile` (27 checks, 12.55 mW from the tile's workload, the run named in DR23).
+
+Release 1.2 is built by one `make release` from a clean checkout, which takes about 12 hours (`doc/release.rst`,
+`runs/release-1.2.rst`). The build had not ended when this README was written, and the design is called signed
+off only once that run gives `SIGNOFF PASS` at both levels, in the recording runs and at the release bars.
+
+The project's own checks pass on release 1.1's netlists (tile and top scan shift, four-state reset, reduction
+latency, scan-path proof, flat timing across the tile boundary, SLVT share, IR sum) except clock skew. `make
+check-skew` tells flip-flops from lockup latches by their cells, and on release 1.1's routed layout at SS the
+top's flip-flops spread 75.1 ps (target 25 ps) and the flip-flops of both levels 75.1 ps (target 40 ps), while
+each tile copy spreads 16.8 ps. The lockup latches are outside both targets, since they sit where the trees are
+not balanced for shift. The miss stands in `signoff/pending` with its cause, and `runs/` holds the records. The
+RTL is frozen; the changes after the freeze and their reasons are listed in the specification.
 
 Release 1.0 (commit 3195d86) missed setup at SS by 638.2 ps and had 34 slew pins over the limit, since its ECO
 stage moved a port register and kept the net's old parasitics; release 1.1 replaces it.
@@ -48,11 +58,11 @@ Targets
 | tile starting utilization | 62% | 61.99% after the scan swap | `make tile-check` |
 | channels between tiles | at most 8 um | 7.992 um and 7.902 um | `make top-check-floorplan` |
 | outline | about 1.4:1, wide, at most 103,400 um2 | 384.57 x 268.84 um, 1.430:1, 103,387 um2 | `make top-check-floorplan` |
-| clock skew at SS | 25 ps inside a level, 40 ps across | tile 16.8 ps; top 159.7 ps with the lockup latches (missed), 45.1 ps among the flip-flops on global routes (top run 22); port registers within 50 ps of the mean at SS, TT and FF and clock slew within 60 ps at TT (sign-off) | `make check-skew`, tile run 7, release 1.1 |
+| clock skew at SS | 25 ps inside a level, 40 ps across, over flip-flops | tile 16.8 ps alone and in each copy; top's flip-flops 75.1 ps and both levels' 75.1 ps on the routed layout (missed), lockup latches reported apart; port registers within 50 ps of the mean at SS, TT and FF and clock slew within 60 ps at TT (sign-off) | `make check-skew`, tile run 7, release 1.1 |
 | scan | 4 chains per tile, 8 at the top | tile: 4 chains of 572 or 573 flops; top: 8 chains through 44,976 flops and 25 lockup latches | `make check-scan-tile`, `make check-scan-top`, release 1.1 |
 | cells | about 337,000 | 349,190 routed (tiles 18,796 each) | `make check-vt`, release 1.1 |
 | routing layers | tile M1-M5; top M1-M7, M8-M9 power | tile M2-M5; top M2-M7 signal, M8/M9 mesh | `make tile-check`, `make top-check-floorplan` |
-| power, sustained workload | not specified | 12.12 mW per tile; 305.5 mW the whole block, SRAMs at the power stated in the limits | tile run 7; release 1.1 |
+| power, sustained workload | not specified | 12.12 mW per tile from the top's workload, 12.55 mW from the tile's own; 305.5 mW the whole block, SRAMs at the power stated in the limits | tile run 7; release 1.1; the tile's run in DR23 |
 
 Runs are named as in `runs/index.rst`; release 1.1 is top run 22 with the ECO stage's four rounds. Timing through the SRAMs rests on the kit's typical-only SRAM models,
 with a 10% derate, so those figures are estimates.
@@ -68,8 +78,8 @@ Verilog. `build/` holds every result and is not committed.
 |---|---|
 | `make ci` | the test command, about 13 minutes on four cores: sign-off's lock, design, bench, coverage and mutants checks at both levels, and beside them the tile through global placement with `make tile-check` and `signoff run --early` on that database, then the top to its floorplan against views of the globally placed tile, with `make top-check-floorplan` and `signoff run --early` on the floorplan |
 | `make tile-views`, `make top-views` | each level to GDS and its views |
-| `make signoff` | both levels from the checkout to GDS, the top through its ECO stage, the sign-off command at each level, then the project's own checks |
-| `make release` | as `make signoff`, with each level's sign-off run twice: with `--record` into `runs/signoff.csv`, then with `--release` into `build/signoff/release.NAME` |
+| `make signoff` | both levels from the checkout to GDS, the top through its ECO stage, then the sign-off command at each level beside the project's own checks, on the thread counts of release 1.1 (tile 6, top 12, 10 jobs a sign-off run) and the cores that make was given |
+| `make release` | as `make signoff`, with each level's sign-off run twice, tile first: with `--record` into `runs/signoff.csv`, then with `--release` into `build/signoff/release.NAME` |
 | `make views` | both levels to GDS, then their hand-off views in `build/handoff` (below) |
 | `make checks check-physical` | the project's own checks: scan shift, four-state reset, reduction latency, flat timing, SLVT share, clock skew, IR sum |
 | `make check-faults fault-physical` | each own check run on a damaged input, where it must fail |
