@@ -137,8 +137,9 @@ half a period. The ``pclk`` figures count the APB bridge's 57 registers.
 The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C). The rows with an ideal edge give the
 insertion from the pin itself. The BUFx4 rows drive the clock ports with the buffer that the sign-off constraints
 put on every input, and their ``clk`` means are the ones that the port budgets count from. The ``clk`` maximum at
-SS belongs to the chain-head lockup latches ahead of the tiles, whose clock comes late from the scan ports'
-branch. The flip-flops alone spread 45.1 ps on the global routes at SS (the flow's log of top run 22).
+SS belongs to a lockup latch (``scan_lockup3_tile_top``, between tile 7's last chain and the top's segment 3).
+The flip-flops alone spread 75.1 ps at SS on the routed layout, the top's and both levels' alike (``make
+check-skew`` on release 1.1's layout), against 45.1 ps on top run 22's global routes.
 
 Port timing
 -----------
@@ -423,10 +424,10 @@ testbench cannot see them).
    * - item
      - figure
      - target
-   * - skew of the top's registers at SS
-     - 159.7 ps with the chain-head lockup latches (``make check-skew``), 45.1 ps among the flip-flops on the
-       global routes (top run 22)
-     - 25 ps
+   * - clock skew of the flip-flops at SS
+     - 75.1 ps among the top's flip-flops and 75.1 ps among the flip-flops of both levels, on the routed
+       layout (``make check-skew``); the lockup latches open from 749.8 to 873.5 ps and are outside the targets
+     - 25 ps inside a level, 40 ps across
 
 Setup is met at every corner (+5.9 ps at SS, +127.6 ps at TT, +198.7 ps at FF) and hold in both modes at every
 corner (+9.8 ps), with no pin over its slew or load limit, in the sign-off run; timed flat across the tile
