@@ -82,3 +82,8 @@ in 8 minutes 21 seconds on ten cores (THREADS=8, CPUs 2-11) with the machine oth
 A clean clone of 7aedb69 (release 1.1, the ECO stage in four rounds) ran ``bash .ci/run`` with an empty HOME to
 exit 0 in 22 minutes 23 seconds on three cores (THREADS=3, CPUs 0, 1 and 14), beside the top's release sign-off
 run on the other cores.
+
+A clean clone of 70d70ac (the tile level's own testbench, the skew check by sink class) ran ``bash .ci/run``
+with an empty HOME to exit 0 in 16 minutes 7 seconds on three cores (THREADS=3, CPUs 0-2), beside the release
+build's top flow on the other twelve. The tile's function checks took 86 s with its own testbench, against 12
+minutes or so when the top's testbench was the tile's bench.
