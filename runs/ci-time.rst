@@ -85,5 +85,5 @@ run on the other cores.
 
 A clean clone of 70d70ac (the tile level's own testbench, the skew check by sink class) ran ``bash .ci/run``
 with an empty HOME to exit 0 in 16 minutes 7 seconds on three cores (THREADS=3, CPUs 0-2), beside the release
-build's top flow on the other twelve. The tile's function checks took 86 s with its own testbench, against 12
-minutes or so when the top's testbench was the tile's bench.
+build's top flow on the other twelve. The tile's function checks took 86 s with its own testbench, against 455 s in the CI
+run of 7aedb69, where the top's testbench was the tile's bench.
