@@ -11,6 +11,10 @@ come from the same databases.
 bars both levels fail, the tile at its control mutants and the top at ``levels``, which reads the tile's release
 verdict. The design is not signed off at the release bars.
 
+Release 1.1 is not signed off as the requirements define it. It was not built by one ``make release`` from a
+clean checkout, and its tile failed mutants at the release bars. Release 1.2 is being built that way, with the
+tile level's own testbench; ``runs/release-1.2.rst`` records the build and compares each stage with release 1.1.
+
 Build
 -----
 

@@ -280,3 +280,12 @@ something follows the table.
      - 0 router; 0 deck
      - 7,793.8
      - ``top-22-eco-rounds.rst``
+   * - release 1.2 build
+     - one ``make release`` from a clean checkout of 197ae00, through ECO round 1 so far
+     - -41.2 (flow report, round 1)
+     - n/a
+     - -10.2 (flow report, round 1)
+     - 0
+     - 0 router
+     - n/a
+     - ``release-1.2.rst``
