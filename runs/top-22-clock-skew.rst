@@ -50,7 +50,15 @@ commit 374ab07, one core, sign-off's extraction at each corner.
 The miss is in the flip-flops themselves, not only in the latches. The middle 98% of the top's flip-flops
 still spans 49.6 ps, and the tiles' pins arrive over 42.2 ps (554.0 ps at tile 1 to 596.2 ps at tile 13), so
 the tile copies' flip-flops span 729.8 to 788.8 ps. On the global routes the balance had brought the flip-flops
-to 45.1 ps; detailed routing and the ECO rounds' clock edits widened that to 75.1 ps. The latest ``clk`` sink is
+to 45.1 ps. Detailed routing widened that, not the ECO rounds: the same check on top run 22's routed base,
+before any ECO round, gives 74.3 ps among the top's flip-flops and 79.3 ps over both levels at SS, with the
+tiles' pins over 46.2 ps (560.6 to 606.8 ps). The balance works on the global routes' parasitics, and the
+routed clock nets come out different enough to undo it (design review DR24).
+
+::
+
+   CHECK clock_skew jmm_top slow FAIL top_skew_ps 74.3 tile_skew_ps 16.8 cross_skew_ps 79.3
+       latch_arrival_ps 747.7..846.0 top_arrival_ps 720.0..794.3 tile_pin_ps 560.6..606.8 The latest ``clk`` sink is
 ``scan_lockup3_tile_top`` at 873.5 ps, the latch between tile 7's last chain and the top's segment 3, not a
 chain-head latch as the earlier record said. The 25th latch, after tile 13, captures into the bridge, which is
 on ``pclk`` in the functional mode, and is classified but not measured.
