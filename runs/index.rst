@@ -281,10 +281,10 @@ something follows the table.
      - 7,793.8
      - ``top-22-eco-rounds.rst``
    * - release 1.2 build
-     - one ``make release`` from a clean checkout of 197ae00, through ECO round 1 so far
-     - -41.2 (flow report, round 1)
-     - n/a
-     - -10.2 (flow report, round 1)
+     - one ``make release`` from a clean checkout of 197ae00, through ECO round 3 so far
+     - -7.6 (flow report, round 3)
+     - -12.2 (flow report, round 3)
+     - +2.0 (flow report, round 3)
      - 0
      - 0 router
      - n/a

@@ -8,7 +8,8 @@ affinity that make was given. The command was::
 
    taskset -c 3-14 make release
 
-The later commits change the tile level's testbench, the clock skew check and documents, none of which is an
+The build ran until the end of the session that started it, through the third ECO round. The later commits
+change the tile level's testbench, the clock skew check and documents, none of which is an
 input of a flow stage, so the stages built at 197ae00 stand for them. The stamps hash the content of each
 stage's inputs, and the build resumes from them at the last commit.
 
@@ -40,9 +41,17 @@ Stages
      - 58 min
      - every ``ECO`` line of the edit step and the route log are the same; final report setup -41.2 ps,
        hold -10.2 ps, as in release 1.1's first round
-   * - ECO rounds 2 to 4, views, sign-off and own checks
+   * - ECO round 2
+     - 49 min
+     - every ``ECO`` line of the edit step is the same, and every figure of the final report (setup -44.0 ps,
+       hold -14.1 ps)
+   * - ECO round 3
+     - 46 min
+     - every ``ECO`` line of the edit step is the same, and every figure of the final report (setup -7.6 ps on
+       TNS -12.2 ps, hold +2.0 ps)
+   * - ECO round 4, views, sign-off and own checks
      - not yet run
-     -
+     - the round's edit step was running when the session ended, and the build resumes from it
 
 Expected changes
 ----------------
