@@ -8,7 +8,7 @@ affinity that make was given. The command was::
 
    taskset -c 3-14 make release
 
-The build ran until the end of the session that started it, through the third ECO round. The later commits
+The build was stopped in the fourth ECO round's edit step, after the third round had ended. The later commits
 change the tile level's testbench, the clock skew check and documents, none of which is an
 input of a flow stage, so the stages built at 197ae00 stand for them. The stamps hash the content of each
 stage's inputs, and the build resumes from them at the last commit.
@@ -51,7 +51,7 @@ Stages
        TNS -12.2 ps, hold +2.0 ps)
    * - ECO round 4, views, sign-off and own checks
      - not yet run
-     - the round's edit step was running when the session ended, and the build resumes from it
+     - the build was stopped in the round's edit step and resumes there
 
 Expected changes
 ----------------
