@@ -29,9 +29,11 @@ workload for the tile's power, while the top's testbench still tests every tile 
 1.1's tile it catches 30 of 30 mutants and 20 of 20 in control logic on the release draw, and the tile's release
 run gives `SIGNOFF PASS jmm_tile` (27 checks, 12.55 mW from the tile's workload, the run named in DR23).
 
-Release 1.2 is built by one `make release` from a clean checkout, which takes about 12 hours (`doc/release.rst`,
-`runs/release-1.2.rst`). The build had not ended when this README was written, and the design is called signed
-off only once that run gives `SIGNOFF PASS` at both levels, in the recording runs and at the release bars.
+Release 1.2 is built by one `make release` from a clean checkout, which takes about 12 hours
+(`runs/release-1.2.rst`). From a clean checkout of 197ae00 it has repeated release 1.1 through the third ECO
+round: the tile byte for byte, and the top's stages figure for figure. The fourth round, the views, the sign-off
+runs and the own checks have not run, and the design is called signed off only once that build gives `SIGNOFF
+PASS` at both levels, in the recording runs and at the release bars.
 
 The project's own checks pass on release 1.1's netlists (tile and top scan shift, four-state reset, reduction
 latency, scan-path proof, flat timing across the tile boundary, SLVT share, IR sum) except clock skew. `make
