@@ -6,9 +6,9 @@ clock. It takes three AXI4-Streams from the abutting DMA on its west edge, sends
 row to the activation unit on its east edge, and has an APB3 slave, the clocks, the resets and the scan ports
 on its south edge. Sixteen ``jmm_tile`` macros and seven SRAMs are placed inside it.
 
-The macro is not signed off at the release bars. Its figures here come from release 1.1, that is top run 22's
-routed base with the ECO stage's four rounds and the tile of tile run 7, unless another run is named, and each
-table names its run. The behaviour at the
+The macro is signed off at the release bars (release 1.2). Its figures here come from release 1.2, that is top
+run 22's routed base with the ECO stage's four rounds and the tile of tile run 7, built from a clean checkout,
+unless another run is named, and each table names its run. Release 1.2's layout and views are release 1.1's. The behaviour at the
 ports is given in the interface specification, and the design in the specification. These notes refer to
 them rather than repeat them.
 
@@ -73,7 +73,7 @@ early and late arrival under the 5% derate. The ``clk`` figures count the top's 
 latches and leave out the clock gates, the tiles and the SRAMs. A lockup latch counts at its falling edge less
 half a period. The ``pclk`` figures count the APB bridge's 57 registers.
 
-.. list-table:: Clock arrival at the register clock pins in ps, release 1.1 (top run 22 with four ECO rounds), functional mode
+.. list-table:: Clock arrival at the register clock pins in ps, release 1.1 (top run 22 with four ECO rounds; release 1.2 has the same layout), functional mode
    :header-rows: 1
    :widths: 8 20 12 12 12 12 12 12
 
@@ -139,14 +139,14 @@ insertion from the pin itself. The BUFx4 rows drive the clock ports with the buf
 put on every input, and their ``clk`` means are the ones that the port budgets count from. The ``clk`` maximum at
 SS belongs to a lockup latch (``scan_lockup3_tile_top``, between tile 7's last chain and the top's segment 3).
 The flip-flops alone spread 75.1 ps at SS on the routed layout, the top's and both levels' alike (``make
-check-skew`` on release 1.1's layout), against 45.1 ps on top run 22's global routes.
+check-skew`` on release 1.2's layout, as on release 1.1's), against 45.1 ps on top run 22's global routes.
 
 Port timing
 -----------
 
 A result row leaves ``res_data`` 8 cycles after the tiles' partial-sum registers took its sums. ``make
 check-latency`` counted 8 register stages on every path from the 1,536 tile ``psum_data`` pins to the 256
-``res_data`` bits of release 1.1's final netlist.
+``res_data`` bits of release 1.2's final netlist.
 
 
 A budget is the time spent outside the macro, each way. An input arrives at most the budget after the clock
@@ -303,29 +303,30 @@ feed points are generated from the placed top by ``flow/top/bump_sources.tcl`` i
 The SRAMs are counted at 6 mW per 64 x 256, 4 mW per 256 x 128 and 1 mW for the 32 x 46, on top of the power that
 their models give at the workload.
 
-We take the power from the recording sign-off run of release 1.1 at TT on the sustained workload
+We take the power from the recording sign-off run of release 1.2 at TT on the sustained workload
 (``test=workload``, 256 MACs per cycle), in the sign-off command's groups of the top's own cells.
 
-.. list-table:: Power on the sustained workload, release 1.1 at TT
+.. list-table:: Power on the sustained workload, release 1.2 at TT
    :header-rows: 1
    :widths: 70 30
 
    * - part
      - power (mW)
    * - top clock tree and clock gates
-     - 28.2
+     - 28.17
    * - top registers
-     - 13.2
+     - 13.24
    * - top logic
-     - 17.3
-   * - 16 tiles at 12.12 mW each, from the tile's own sign-off run (tile run 7)
-     - 194.0
-   * - seven SRAMs, 23.8 mW from their models plus the 29 mW above
-     - 52.8
+     - 17.25
+   * - 16 tiles at 12.55 mW each, from the tile's own sign-off run on its own workload
+     - 200.79
+   * - seven SRAMs, 23.9 mW from their models plus the 29 mW above
+     - 52.87
    * - total
-     - 305.5
+     - 312.32
 
-That is about 430 mA at 0.70 V. The activity comes from a simulation without cell delays, so glitch power is left
+That is about 446 mA at 0.70 V. Release 1.1 counted each tile at 12.12 mW, from the tile's activity in the top's
+workload, and gave 305.5 mW. The activity comes from a simulation without cell delays, so glitch power is left
 out. The SRAM models are typical only, so the SRAM share is an estimate.
 
 Scan
@@ -338,7 +339,7 @@ through a third latch into the top's own segment c, which ends at ``scan_out[c]`
 bridge's 52 flops after its tiles, between two lockup latches. Each latch is transparent while ``clk`` is low and
 adds no shift cycle.
 
-The scan shift simulation of release 1.1's final netlist of the top, with the tiles' final netlists,
+The scan shift simulation of release 1.2's final netlist of the top, with the tiles' final netlists,
 traced 44,976 flops and 25 lockup latches. Chains 0 to 5 and 7 hold 5,615 or 5,616 flops and chain 6 holds 5,667, so a full load takes
 5,667 shift cycles, about 57 us at 100 MHz. The specification gives each chain in its section Scan.
 
@@ -413,11 +414,10 @@ functional mode at SS: -420.44 ps setup, -22.64 ps hold).
 Known limitations
 -----------------
 
-Both levels pass sign-off. The miss below stands in the project's pending list, and the tile's control mutants
-miss the release bar (the tile's partial sums change only in cycles that the top never reads, so the top's
-testbench cannot see them).
+Both levels pass sign-off, in the recording runs and at the release bars. The miss below stands in the
+project's pending list.
 
-.. list-table:: Misses of release 1.1
+.. list-table:: Misses of release 1.2
    :header-rows: 1
    :widths: 26 54 20
 
@@ -433,7 +433,7 @@ Setup is met at every corner (+5.9 ps at SS, +127.6 ps at TT, +198.7 ps at FF) a
 corner (+9.8 ps), with no pin over its slew or load limit, in the sign-off run; timed flat across the tile
 boundary, hold is +14.5 ps at SS and +7.0 ps at FF (``make check-flat-timing``). Port registers lie within 50 ps
 of the mean and clock slew within 60 ps at TT (sign-off's clocks check). The static IR drop of top and tile
-together is at most 2.33% (VSS, ``make check-ir-total``), within 3%.
+together is at most 2.41% (VSS, ``make check-ir-total``), within 3%.
 
 The port registers' offset narrows the window of the ports concerned by the same amount, because their budgets
 count from the mean arrival. Timing through the SRAMs rests on typical-only models with a 10% derate, so those

@@ -1,72 +1,77 @@
-Willamette-JMM release 1.1
+Willamette-JMM release 1.2
 ==========================
 
-Release 1.1 of Willamette-JMM is commit 7aedb69. It replaces release 1.0 (3195d86), whose top missed setup
-by 638.2 ps. Both levels come from the same databases as release 1.0's build, tile run 7 and top run 22's routed
-base, and the top then through the ECO stage's four rounds. Each level was judged by the sign-off command twice,
-once recording ``runs/signoff.csv`` and once at the release bars. The hand-off views and the project's own checks
-come from the same databases.
+Release 1.2 is the build of commit f006905 by one ``make release``, with no argument, from a clean checkout into
+an empty build folder. Both levels are signed off: ``SIGNOFF PASS jmm_tile`` and ``SIGNOFF PASS jmm_top`` in the
+recording runs and at the release bars. The project's own checks pass except clock skew, which misses its targets
+and stands in ``signoff/pending``.
 
-``jmm_top`` gives ``SIGNOFF PASS jmm_top`` in its recording run: setup, hold and slew are met at every corner. At the release
-bars both levels fail, the tile at its control mutants and the top at ``levels``, which reads the tile's release
-verdict. The design is not signed off at the release bars.
-
-Release 1.1 is not signed off as the requirements define it. It was not built by one ``make release`` from a
-clean checkout, and its tile failed mutants at the release bars. Release 1.2 is being built that way, with the
-tile level's own testbench; ``runs/release-1.2.rst`` records the build and compares each stage with release 1.1.
+Release 1.2 has release 1.1's layout. It differs in the tile level's testbench, which is now the tile's own
+(``tests/jmm_tile_tb.sv``), in the build defaults that let one command repeat the build, and in the clock skew
+check, which now reports flip-flops and lockup latches apart. ``runs/release-1.2.rst`` is the build's record.
 
 Build
 -----
 
-The release was built in one work area, whose build folder already held tile run 7 and top run 22 with release
-1.0's first two ECO rounds (3ebbfc0). The flow stamps its stages by the content of their inputs, so the later
-commits rebuilt only the rounds whose script changed.
+The build began at 197ae00 with ``taskset -c 3-14 make release`` and ran the tile and the top's stages through
+the third ECO round and the fourth round's edit step. It was stopped in the fourth round's detailed route, when
+the session that ran it ended, and resumed with the same command at f006905. The commits in between change the
+tile level's testbench and its sign-off configuration, the clock skew check, the flat timing check's loader,
+``signoff/pending`` and documents, none of which is an input of a flow stage. The stamps hash the content of
+each stage's inputs, so the resumed build began again at the fourth round's route. The views, the four sign-off
+runs and the own checks ran at f006905.
 
-.. list-table:: Steps of the release build
+.. list-table:: Stages of the release 1.2 build
    :header-rows: 1
-   :widths: 14 46 40
+   :widths: 40 20 40
 
-   * - commit
-     - what ran
-     - note
-   * - 3ebbfc0
-     - ECO rounds 1 and 2 on top run 22's routed base (variants ``eco1``, ``eco2``), 55 minutes each
-     - built after release 1.0; the second round's variant was renamed from ``eco`` to ``eco2`` when later
-       rounds were added
-   * - 14fc87a
-     - ECO round 3 (``eco3``), edit 13 minutes, route 33 minutes, report 6 minutes at twelve threads
-     - five earlier starts of the round were stopped, two by errors and three by hand, as
-       ``runs/top-22-eco-rounds.rst`` says
-   * - 6fd4f51
-     - ECO round 4 (``eco``, the final layout), route 34 minutes; the hand-off views
-     - the third round's targets were marked current with ``make -t top-eco3``, since 6fd4f51 changed only a
-       bar of the script's own check, which the third round had passed
-   * - 37a0b9c
-     - the tile's recording and release runs
-     - the tile's inputs are the same at every commit of this table
-   * - 7aedb69
-     - the top's recording run, then its release run, and the project's own checks
-     -
+   * - stage
+     - wall time
+     - commit
+   * - tile, synthesis to views (six threads)
+     - 28 min
+     - 197ae00
+   * - top, synthesis to the tree (twelve threads)
+     - 16 min
+     - 197ae00
+   * - top, global routing with the balance
+     - 76 min
+     - 197ae00
+   * - top, detailed routing and the final report
+     - 41 min
+     - 197ae00
+   * - ECO rounds 1, 2 and 3
+     - 58, 49 and 46 min
+     - 197ae00
+   * - ECO round 4: edit; route and report
+     - 9 min; 40 min
+     - 197ae00; f006905
+   * - views and hand-off
+     - 15 min
+     - f006905
+   * - sign-off runs (tile record and release, top record and release, ten jobs each)
+     - 5, 5, 47 and 51 min, one after another, 108 min
+     - f006905
+   * - own checks, beside the sign-off runs, then the IR sum
+     - 116 min
+     - f006905
 
-The command lines were these::
+The build ran for 8 hours 9 minutes of wall time (09:36:50 to 14:53:49 and 15:36:50 to 18:29:09), not counting
+the stopped route. ``make release`` ended with status 2, since ``make check-skew`` fails; every other step
+passed.
 
-   make top-eco TOP_THREADS=12 TOP_CPUS=2-13
-   make -j 4 views THREADS=12 TOP_THREADS=12 TOP_CPUS=2-13
-   signoff run signoff/jmm_tile.toml -j 3 --record
-   signoff run signoff/jmm_tile.toml -j 3 --release --out build/signoff/release.jmm_tile
-   signoff run signoff/jmm_top.toml -j 10 --record
-   signoff run signoff/jmm_top.toml -j 10 --release --out build/signoff/release.jmm_top
-   make -k check-xprop check-latency check-scan-paths check-scan-tile check-scan-top
-   make -k check-vt check-skew check-flat-timing check-ir-total PHYS_THREADS=2
+Every stage of the top gave release 1.1's figures: the same metrics at each stage, the same ``ECO`` lines in each
+round's edit step, and the same 77 figures in the fourth round's final report. The tile's databases and every
+Liberty, SDC and LEF view and netlist of both levels are the same bytes as release 1.1's; the GDS and SPEF files
+differ only in their dates.
 
-``make release`` runs the same steps in one call, in the order tile record, top record, tile release, top
-release. Here the tile's release ran first; its report was moved aside while the top's recording run read the
-tile's verdict, and put back before the top's release run.
+The clone has no copy of the specification's locked limits beside it, so ``lock`` does not apply in its
+sign-off runs. ``signoff lock`` in the project's checkout at f006905 gives ``LOCK PASS``.
 
 Sign-off
 --------
 
-.. list-table:: Verdicts of release 1.1
+.. list-table:: Verdicts of release 1.2
    :header-rows: 1
    :widths: 14 18 68
 
@@ -75,22 +80,21 @@ Sign-off
      - verdict
    * - ``jmm_tile``
      - recording
-     - ``SIGNOFF PASS jmm_tile``: 26 checks passed
+     - ``SIGNOFF PASS jmm_tile``: 25 checks passed; 14 figures written to ``runs/signoff.csv``
    * - ``jmm_tile``
      - release
-     - ``SIGNOFF FAIL jmm_tile``: mutants, 12 of the 20 control mutants caught by the top's testbench (at
-       least 14), none of the others proved equivalent by the command; the other 26 checks pass
+     - ``SIGNOFF PASS jmm_tile``: 26 checks passed. Mutants 30 of 30 and 20 of 20 in control logic, one set
+       aside by the command's rule; coverage 100%; record 16 of 16
    * - ``jmm_top``
      - recording
-     - ``SIGNOFF PASS jmm_top``: 29 checks passed, ``levels`` among them (on the tile's recording run),
-       setup +5.9 ps at SS, hold +9.8 ps, no pin over its slew or load limit, power 305.49 mW
+     - ``SIGNOFF PASS jmm_top``: 28 checks passed, ``levels`` on the tile's release run; setup +5.9 ps at SS,
+       hold +9.8 ps, no pin over its slew or load limit, power 312.32 mW
    * - ``jmm_top``
      - release
-     - ``SIGNOFF FAIL jmm_top``: ``levels`` alone, which reads the tile's release verdict; the other 29
-       checks pass, mutants at the release bars among them, and every recorded figure matched (record, 17 of
-       17)
+     - ``SIGNOFF PASS jmm_top``: 29 checks passed. Mutants 27 of 30 and 18 of 20 in control logic; coverage
+       100%; ``levels`` on the tile's release run; record 17 of 17
 
-.. list-table:: Own checks of release 1.1
+.. list-table:: Own checks of release 1.2
    :header-rows: 1
    :widths: 30 14 56
 
@@ -103,7 +107,7 @@ Sign-off
    * - ``make check-scan-top``
      - PASS
      - 8 chains, 44,976 flops, 25 lockup latches, every bit shifted through unchanged; the assertions on
-       test mode (5,774 cycles) and on the shift window (5,794 cycles) held; about 104 minutes on one core
+       test mode (5,774 cycles) and on the shift window (5,794 cycles) held; 84 minutes on one core
    * - ``make check-xprop``
      - PASS
      - no output unknown after the minimum resets, 3 runs
@@ -116,23 +120,25 @@ Sign-off
    * - ``make check-vt``
      - PASS
      - 0.86% SLVT of 349,190 cells
-   * - ``make check-ir-total``
-     - PASS
-     - 2.33% (VSS, 0.37% tile and 1.97% top)
    * - ``make check-skew``
-     - FAIL
-     - tile 16.8 ps; top 159.7 ps at SS with the chain-head lockup latches
+     - FAIL (listed)
+     - at SS the top's 8,271 flip-flops spread 75.1 ps (target 25 ps) and the 44,927 flip-flops of both
+       levels 75.1 ps (target 40 ps); each tile copy 16.8 ps; the 24 lockup latches on ``clk`` open at 749.8
+       to 873.5 ps, reported apart
    * - ``make check-flat-timing``
      - PASS
      - func SS setup +5.9 ps, hold +14.5 ps; func FF setup +198.7 ps, hold +7.0 ps; shift SS hold +14.5 ps;
        shift FF hold +7.0 ps
+   * - ``make check-ir-total``
+     - PASS
+     - 2.41% (VSS, 0.37% tile and 2.04% top)
 
 Figures
 -------
 
-.. list-table:: Figures of release 1.1
+.. list-table:: Figures of release 1.2, and release 1.1's where they differ
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 33 33
 
    * - figure
      - ``jmm_tile``
@@ -147,8 +153,11 @@ Figures
      - none
      - none
    * - power at the workload, TT
-     - 12.12 mW
-     - 305.5 mW with the tiles and SRAMs
+     - 12.55 mW from the tile's own workload (release 1.1: 12.12 mW from the top's)
+     - 312.3 mW with the tiles and SRAMs (release 1.1: 305.5 mW)
+   * - bench figure ``bench_macs_per_cycle``
+     - 16, one tile's share (release 1.1: 256, the top's bench)
+     - 256
    * - die area
      - 4,057.7 um2
      - 103,387 um2 (384.568 x 268.840 um)
@@ -159,11 +168,13 @@ Figures
      - 63,716 um
      - 870,505 um
    * - static IR drop, worst rail
-     - 0.37%
-     - 1.97%; 2.33% with the tile
-   * - throughput
-     - 256 MACs per cycle
-     - 256 MACs per cycle
+     - 0.37% (release 1.1: 0.36%)
+     - 2.04% (release 1.1: 1.97%); 2.41% with the tile (release 1.1: 2.33%)
+
+Every figure that moved follows from the tile's own testbench. Its workload drives a row every cycle with a
+weight reload each segment of 8 to 40 rows, and gives the tile 12.55 mW; the top counts each of its sixteen tile
+copies at that figure, 6.83 mW more in all, and the drop at both levels follows the higher currents. The tile's
+bench counts one tile's 16 multiply-accumulates a cycle. Nothing in the layout moved.
 
 Hand-off
 --------
@@ -172,7 +183,7 @@ Hand-off
 from work areas that are already built. No view is committed. The integration notes describe each view and what
 the chip must provide (bump map, clock insertion, budgets, resets, scan).
 
-.. list-table:: Hand-off of release 1.1
+.. list-table:: Hand-off of release 1.2
    :header-rows: 1
    :widths: 18 46 36
 
@@ -204,7 +215,7 @@ the chip must provide (bump map, clock insertion, budgets, resets, scan).
 Open items
 ----------
 
-.. list-table:: Open items of release 1.1
+.. list-table:: Open items of release 1.2
    :header-rows: 1
    :widths: 22 38 40
 
@@ -212,17 +223,23 @@ Open items
      - figure
      - cause
    * - top clock skew
-     - 159.7 ps at SS with the lockup latches (713.8 to 873.5 ps), 45.1 ps among the flip-flops on global
-       routes (top run 22); target 25 ps inside a level, 40 ps across
-     - The chain-head lockup latches take their clock from the scan ports' branch, and the balance on global
-       routes does not bring its latest sinks back. No designed trunk is built (design review DR24). Sign-off's
-       port-register skew and clock slew pass.
-   * - tile mutants at the release
-     - 12 of 20 control mutants by the top's testbench, at least 14
-     - The survivors clock the tile's array or skew registers more often, or keep a weight buffer's clock shut
-       in reset, which changes ``psum_data`` only in cycles that the top never reads. A bench may not reach
-       inside the design, so the top's testbench cannot see them (design review DR23). The top's release run
-       fails ``levels`` on this verdict.
+     - at SS the top's flip-flops spread 75.1 ps and both levels' 75.1 ps on the routed layout (70.8 and
+       70.8 ps at TT, 69.6 and 71.7 ps at FF); each tile copy 16.8 ps; target 25 ps inside a level, 40 ps
+       across
+     - The flip-flops spread 45.1 ps on top run 22's global routes and 74.3 ps on its routed base before the
+       ECO rounds, so detailed routing undoes the balance made on the global routes; no designed trunk is built
+       (design review DR24). Sign-off's port-register skew and clock slew pass. The top's clock structure is
+       the next piece of work.
+
+Release 1.1
+-----------
+
+Release 1.1 (7aedb69) had release 1.2's layout, built in one work area on release 1.0's databases, with
+``make -t`` between two ECO rounds and the thread counts given on the command line. The top gave ``SIGNOFF PASS
+jmm_top`` in its recording run (29 checks, with ``lock``) and failed ``levels`` alone at the release bars, on the
+tile's release verdict. The tile passed its recording run and failed mutants at the release bars, since the
+top's testbench, then the tile level's bench, caught 12 of the tile's 20 control mutants against a bar of 14
+(design review DR23). ``runs/top-22-eco-rounds.rst`` holds its record.
 
 Release 1.0
 -----------

@@ -281,11 +281,12 @@ something follows the table.
      - 7,793.8
      - ``top-22-eco-rounds.rst``
    * - release 1.2 build
-     - one ``make release`` from a clean checkout of 197ae00, through ECO round 3 so far
-     - -7.6 (flow report, round 3)
-     - -12.2 (flow report, round 3)
-     - +2.0 (flow report, round 3)
+     - one ``make release`` from a clean checkout (197ae00, resumed at f006905): tile run 7 and top run 22
+       with the four ECO rounds, the views, both levels' recording and release runs and the own checks
+     - +5.9 (sign-off)
+     - 0 (sign-off)
+     - +9.8 (sign-off)
      - 0
-     - 0 router
-     - n/a
+     - 0 router; 0 deck
+     - 7,793.8
      - ``release-1.2.rst``

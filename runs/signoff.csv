@@ -23,7 +23,7 @@ jmm_top,exceptions,12
 jmm_top,hold_slack_ns,0.009842
 jmm_top,max_delays_ns,1
 jmm_top,period_ns,1
-jmm_top,power_mw,305.491
+jmm_top,power_mw,312.324
 jmm_top,setup_slack_ns,0.005878
 jmm_top,synth_cells,28507
 jmm_top,timed_endpoints,39905

@@ -8,65 +8,65 @@ cycle) at 1.0 GHz. The block is hardened in ASAP7 in two levels: `jmm_tile`, an 
 systolic sub-array placed sixteen times, and `jmm_top`, which holds the tiles, seven SRAMs, the operand
 broadcast, the 8-cycle reduction to FP32, the scheduler and the APB register file.
 
-![jmm_top of release 1.1, routed after the four ECO rounds and drawn by flow/top/image.tcl: sixteen tiles in a 4 x 4 grid, the SRAM columns and the logic of the spine, signal and clock wires on M2 to M7](doc/jmm_top_routed.png)
+![jmm_top of release 1.2, routed after the four ECO rounds and drawn by flow/top/image.tcl: sixteen tiles in a 4 x 4 grid, the SRAM columns and the logic of the spine, signal and clock wires on M2 to M7](doc/jmm_top_routed.png)
 
-Release 1.1 is commit 7aedb69, built on top run 22's routed base with the ECO stage's four rounds (tile run 7,
-`doc/release.rst`, `runs/top-22-eco-rounds.rst`). **The design is not signed off.** Release 1.1 was built in one
-work area on release 1.0's databases, with `make -t` between two ECO rounds and the thread counts given on the
-command line, not by one `make release` from a clean checkout, and at its release bars the tile failed mutants
-and the top failed levels on that verdict. Its sign-off runs gave these verdicts:
+Release 1.2 is signed off. One `make release`, with no argument, from a clean checkout into an empty build
+folder gave these verdicts (`runs/release-1.2.rst`, `doc/release.rst`):
 
-- `jmm_top` gave `SIGNOFF PASS jmm_top` (29 checks) in its recording run. Setup is met at every corner (+5.9 ps
-  at SS), hold in both modes (+9.8 ps), and no pin is over its slew or load limit. At the release bars it gave
-  `SIGNOFF FAIL jmm_top`, failing `levels` alone, which reads the tile's release verdict (29 passed, every
-  recorded figure matched).
-- `jmm_tile` gave `SIGNOFF PASS jmm_tile` (26 checks) in its recording run. At the release bars it failed at
-  mutants, since the top's testbench, then the bench of the tile level, caught 12 of the tile's 20 control
-  mutants against a bar of 14 (design review DR23).
+| level | recording run | release run |
+|---|---|---|
+| `jmm_tile` | `SIGNOFF PASS jmm_tile`, 25 checks | `SIGNOFF PASS jmm_tile`, 26 checks, record 16 of 16 |
+| `jmm_top` | `SIGNOFF PASS jmm_top`, 28 checks | `SIGNOFF PASS jmm_top`, 29 checks, record 17 of 17 |
 
-The tile level now has a testbench of its own, which checks `psum_data` in every cycle and runs a sustained
-workload for the tile's power, while the top's testbench still tests every tile where it stands. On release
-1.1's tile it catches 30 of 30 mutants and 20 of 20 in control logic on the release draw, and the tile's release
-run gives `SIGNOFF PASS jmm_tile` (27 checks, 12.55 mW from the tile's workload, the run named in DR23).
+The build began at commit 197ae00 and, stopped once in the fourth ECO round's route, was resumed by the same
+command at f006905; the commits between them change no input of a flow stage, and the views, the sign-off runs
+and the own checks ran at f006905. It ran for 8 hours 9 minutes of wall time, not counting the stopped route. Setup is met at every corner (+5.9 ps at
+SS on the top, +23.6 ps on the tile), hold in both modes (+9.8 ps and +6.4 ps), and no pin is over its slew or
+load limit. The `lock` check does not apply in a clone without the locked limits beside it; `signoff lock` in the
+project's checkout at f006905 gives `LOCK PASS`.
 
-Release 1.2 is built by one `make release` from a clean checkout, which takes about 12 hours
-(`runs/release-1.2.rst`). From a clean checkout of 197ae00 it has repeated release 1.1 through the third ECO
-round: the tile byte for byte, and the top's stages figure for figure. The fourth round, the views, the sign-off
-runs and the own checks have not run, and the design is called signed off only once that build gives `SIGNOFF
-PASS` at both levels, in the recording runs and at the release bars.
+The tile level is tested by a testbench of its own (`tests/jmm_tile_tb.sv`), which checks `psum_data` in every
+cycle and runs a sustained workload for the tile's power, while the top's testbench still tests every tile where
+it stands. At the release bars it catches 30 of 30 mutants and 20 of 20 in control logic. Release 1.2's layout
+and views are release 1.1's, byte for byte but for dates; the tile's power (12.55 mW from its own workload, was
+12.12 mW from the top's) and with it the top's (312.3 mW, was 305.5 mW) moved, and the tile's bench figure is a
+tile's 16 MACs a cycle.
 
-The project's own checks pass on release 1.1's netlists (tile and top scan shift, four-state reset, reduction
-latency, scan-path proof, flat timing across the tile boundary, SLVT share, IR sum) except clock skew. `make
-check-skew` tells flip-flops from lockup latches by their cells, and on release 1.1's routed layout at SS the
-top's flip-flops spread 75.1 ps (target 25 ps) and the flip-flops of both levels 75.1 ps (target 40 ps), while
-each tile copy spreads 16.8 ps. The lockup latches are outside both targets, since they sit where the trees are
-not balanced for shift. The miss stands in `signoff/pending` with its cause, and `runs/` holds the records. The
-RTL is frozen; the changes after the freeze and their reasons are listed in the specification.
+The project's own checks pass on release 1.2's netlists and layout (tile and top scan shift, four-state reset,
+reduction latency, scan-path proof, flat timing across the tile boundary, SLVT share, IR sum) except clock skew.
+`make check-skew` tells flip-flops from lockup latches by their cells, and on the routed layout at SS the top's
+flip-flops spread 75.1 ps (target 25 ps) and the flip-flops of both levels 75.1 ps (target 40 ps), while each
+tile copy spreads 16.8 ps. The lockup latches are outside both targets, since they sit where the trees are not
+balanced for shift. The miss stands in `signoff/pending` with its cause: detailed routing undoes the balance made
+on the global routes (45.1 ps there). The RTL is frozen; the changes after the freeze and their reasons are
+listed in the specification.
 
-Release 1.0 (commit 3195d86) missed setup at SS by 638.2 ps and had 34 slew pins over the limit, since its ECO
-stage moved a port register and kept the net's old parasitics; release 1.1 replaces it.
+Release 1.1 (7aedb69) had the same layout, built in one work area on release 1.0's databases, and failed the
+tile's mutants at the release bars when the top's bench was the tile's. Release 1.0 (3195d86) missed setup at SS
+by 638.2 ps and had 34 slew pins over the limit, since its ECO stage moved a port register and kept the net's old
+parasitics.
 
 Targets
 -------
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 1.0 GHz, 30 ps uncertainty, 5% OCV | tile +23.6 ps; top +5.9 ps (+127.6 ps at TT, +198.7 ps at FF) | tile run 7; release 1.1 |
-| hold | at FF, 10 ps uncertainty | tile +6.4 ps; top +9.8 ps, the worst of both modes at every corner; +14.5 ps at SS and +7.0 ps at FF timed flat across the tile boundary (`make check-flat-timing`) | tile run 7; release 1.1 |
+| core clock, setup at SS 0.63 V 100 C | 1.0 GHz, 30 ps uncertainty, 5% OCV | tile +23.6 ps; top +5.9 ps (+127.6 ps at TT, +198.7 ps at FF) | release 1.2 sign-off runs |
+| hold | at FF, 10 ps uncertainty | tile +6.4 ps; top +9.8 ps, the worst of both modes at every corner; +14.5 ps at SS and +7.0 ps at FF timed flat across the tile boundary (`make check-flat-timing`) | release 1.2 sign-off runs and own checks |
 | throughput | at least 250 MACs per cycle | 256.00 | bench `test=workload` |
-| reduction latency, psum register to result port | at most 8 cycles | 8 on every path | `make check-latency`, release 1.1 |
-| SLVT share | at most 32% of cells | tile 0.41%, top 3.65%, whole 0.86% of 349,190 cells | `make check-vt`, release 1.1 |
-| static IR drop per rail | 3% (top 2.5%, tile 0.5%) | tile 0.37%; top VDD 1.89%, VSS 1.97% with the bump map of the integration notes; sum 2.33% on VSS (`make check-ir-total`) | tile run 7; release 1.1 |
+| reduction latency, psum register to result port | at most 8 cycles | 8 on every path | `make check-latency`, release 1.2 |
+| SLVT share | at most 32% of cells | tile 0.41%, top 3.65%, whole 0.86% of 349,190 cells | `make check-vt`, release 1.2 |
+| static IR drop per rail | 3% (top 2.5%, tile 0.5%) | tile VDD 0.37%, VSS 0.37%; top VDD 1.95%, VSS 2.04% with the bump map of the integration notes; sum 2.41% on VSS (`make check-ir-total`) | release 1.2 |
 | tile starting utilization | 62% | 61.99% after the scan swap | `make tile-check` |
 | channels between tiles | at most 8 um | 7.992 um and 7.902 um | `make top-check-floorplan` |
 | outline | about 1.4:1, wide, at most 103,400 um2 | 384.57 x 268.84 um, 1.430:1, 103,387 um2 | `make top-check-floorplan` |
-| clock skew at SS | 25 ps inside a level, 40 ps across, over flip-flops | tile 16.8 ps alone and in each copy; top's flip-flops 75.1 ps and both levels' 75.1 ps on the routed layout (missed), lockup latches reported apart; port registers within 50 ps of the mean at SS, TT and FF and clock slew within 60 ps at TT (sign-off) | `make check-skew`, tile run 7, release 1.1 |
-| scan | 4 chains per tile, 8 at the top | tile: 4 chains of 572 or 573 flops; top: 8 chains through 44,976 flops and 25 lockup latches | `make check-scan-tile`, `make check-scan-top`, release 1.1 |
-| cells | about 337,000 | 349,190 routed (tiles 18,796 each) | `make check-vt`, release 1.1 |
+| clock skew at SS | 25 ps inside a level, 40 ps across, over flip-flops | tile 16.8 ps alone and in each copy; top's flip-flops 75.1 ps and both levels' 75.1 ps on the routed layout (missed), lockup latches reported apart; port registers within 50 ps of the mean at SS, TT and FF and clock slew within 60 ps at TT (sign-off) | `make check-skew`, release 1.2 |
+| scan | 4 chains per tile, 8 at the top | tile: 4 chains of 572 or 573 flops; top: 8 chains through 44,976 flops and 25 lockup latches | `make check-scan-tile`, `make check-scan-top`, release 1.2 |
+| cells | about 337,000 | 349,190 routed (tiles 18,796 each) | `make check-vt`, release 1.2 |
 | routing layers | tile M1-M5; top M1-M7, M8-M9 power | tile M2-M5; top M2-M7 signal, M8/M9 mesh | `make tile-check`, `make top-check-floorplan` |
-| power, sustained workload | not specified | 12.12 mW per tile from the top's workload, 12.55 mW from the tile's own; 305.5 mW the whole block, SRAMs at the power stated in the limits | tile run 7; release 1.1; the tile's run in DR23 |
+| power, sustained workload | not specified | 12.55 mW per tile from the tile's own workload; 312.3 mW the whole block, each tile copy at the tile's figure and the SRAMs at the power stated in the limits | release 1.2 |
 
-Runs are named as in `runs/index.rst`; release 1.1 is top run 22 with the ECO stage's four rounds. Timing through the SRAMs rests on the kit's typical-only SRAM models,
+Runs are named as in `runs/index.rst`; release 1.2 is tile run 7 and top run 22 with the ECO stage's four rounds, rebuilt from a clean checkout. Timing through the SRAMs rests on the kit's typical-only SRAM models,
 with a 10% derate, so those figures are estimates.
 
 Building and testing
@@ -81,7 +81,7 @@ Verilog. `build/` holds every result and is not committed.
 | `make ci` | the test command, about 13 minutes on four cores: sign-off's lock, design, bench, coverage and mutants checks at both levels, and beside them the tile through global placement with `make tile-check` and `signoff run --early` on that database, then the top to its floorplan against views of the globally placed tile, with `make top-check-floorplan` and `signoff run --early` on the floorplan |
 | `make tile-views`, `make top-views` | each level to GDS and its views |
 | `make signoff` | both levels from the checkout to GDS, the top through its ECO stage, then the sign-off command at each level beside the project's own checks, on the thread counts of release 1.1 (tile 6, top 12, 10 jobs a sign-off run) and the cores that make was given |
-| `make release` | as `make signoff`, with each level's sign-off run twice, tile first: with `--record` into `runs/signoff.csv`, then with `--release` into `build/signoff/release.NAME` |
+| `make release` | as `make signoff`, with each level's sign-off run twice, tile first: with `--record` into `runs/signoff.csv`, then with `--release` into `build/signoff/release.NAME`; with `-k` inside, it runs every step and exits with status 2 while `make check-skew` fails (the miss in `signoff/pending`), as release 1.2's build did |
 | `make views` | both levels to GDS, then their hand-off views in `build/handoff` (below) |
 | `make checks check-physical` | the project's own checks: scan shift, four-state reset, reduction latency, flat timing, SLVT share, clock skew, IR sum |
 | `make check-faults fault-physical` | each own check run on a damaged input, where it must fail |
@@ -94,7 +94,7 @@ its port budgets are resolved to the register nearest the mean clock arrival at 
 without the sign-off command. The abstract blocks every signal layer over the whole outline and is checked against
 the pin map of the specification before it is kept (`make handoff-fault-lef` shows that check failing on a damaged
 abstract). An SDC view is kept only if it sources no file, creates its clocks and gives every port delay a reference
-pin (`make handoff-fault-sdc` shows that check failing). Release 1.1's views come from the fourth ECO round's layout of top run 22 and from tile run 7. `make views` first brings both levels up to date. `make handoff` writes the views from work
+pin (`make handoff-fault-sdc` shows that check failing). Release 1.2's views come from the fourth ECO round's layout of top run 22 and from tile run 7, and are release 1.1's but for the dates in the GDS and SPEF files. `make views` first brings both levels up to date. `make handoff` writes the views from work
 areas that are already built and only reads them, for example
 `make handoff TILE_WORK=... TOP_WORK=... TILE_VIEWS=... HANDOFF=...`.
 
