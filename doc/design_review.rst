@@ -202,7 +202,9 @@ the project's own checks by their ``make`` target, and the sign-off command's ch
      - the tile's sign-off with its bench alone, on release 1.1's netlists and layout: ``signoff run
        signoff/jmm_tile.toml --record -j 2 --out build/signoff/tb.record``, then ``--release -j 2 --out
        build/signoff/tb.release2``, SIGNOFF PASS jmm_tile (27 checks; mutants 30 of 30 and 20 of 20, lines
-       and branches 100%, gatesim on the synthesized and final netlists, 12.55 mW)
+       and branches 100%, gatesim on the synthesized and final netlists, 12.55 mW); the release 1.2 build
+       from a clean checkout gave the same at the release bars (``SIGNOFF PASS jmm_tile``, 26 checks without
+       ``lock``, ``runs/release-1.2.rst``)
    * - DR24
      - The tree is balanced on placement estimates of M5 wire, while the router puts clock nets mostly on M2 and
        M3; long main-tree nets came out up to 35 ps a stage slower, and the registers spread 150 to 220 ps on
