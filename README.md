@@ -10,8 +10,10 @@ broadcast, the 8-cycle reduction to FP32, the scheduler and the APB register fil
 
 ![jmm_top of release 1.2, routed after the four ECO rounds and drawn by flow/top/image.tcl: sixteen tiles in a 4 x 4 grid, the SRAM columns and the logic of the spine, signal and clock wires on M2 to M7](doc/jmm_top_routed.png)
 
-Release 1.2 is signed off. One `make release`, with no argument, from a clean checkout into an empty build
-folder gave these verdicts (`runs/release-1.2.rst`, `doc/release.rst`):
+Release 1.2 is signed off: one `make release`, with no argument, from a clean checkout into an empty build
+folder gave `SIGNOFF PASS` at both levels, in the recording runs and at the release bars. One target of the
+specification is still missed, the top's clock skew, which the project's own check measures and
+`signoff/pending` lists (below). The verdicts (`runs/release-1.2.rst`, `doc/release.rst`):
 
 | level | recording run | release run |
 |---|---|---|
@@ -20,8 +22,8 @@ folder gave these verdicts (`runs/release-1.2.rst`, `doc/release.rst`):
 
 The build began at commit 197ae00 and, stopped once in the fourth ECO round's route, was resumed by the same
 command at f006905; the commits between them change no input of a flow stage, and the views, the sign-off runs
-and the own checks ran at f006905. It ran for 8 hours 9 minutes of wall time, not counting the stopped route. Setup is met at every corner (+5.9 ps at
-SS on the top, +23.6 ps on the tile), hold in both modes (+9.8 ps and +6.4 ps), and no pin is over its slew or
+and the own checks ran at f006905. It ran for 8 hours 9 minutes of wall time, not counting the stopped route.
+Setup is met at every corner (+5.9 ps at SS on the top, +23.6 ps on the tile), hold in both modes (+9.8 ps and +6.4 ps), and no pin is over its slew or
 load limit. The `lock` check does not apply in a clone without the locked limits beside it; `signoff lock` in the
 project's checkout at f006905 gives `LOCK PASS`.
 
