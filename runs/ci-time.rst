@@ -87,3 +87,6 @@ A clean clone of 70d70ac (the tile level's own testbench, the skew check by sink
 with an empty HOME to exit 0 in 16 minutes 7 seconds on three cores (THREADS=3, CPUs 0-2), beside the release
 build's top flow on the other twelve. The tile's function checks took 86 s with its own testbench, against 455 s in the CI
 run of 7aedb69, where the top's testbench was the tile's bench.
+
+A clean clone of e395113 (release 1.2's documents) ran ``bash .ci/run`` with an empty HOME to exit 0 in 13 minutes
+49 seconds on four cores (THREADS=4, CPUs 0-3), with the machine otherwise idle.
