@@ -26,7 +26,7 @@ run_check = cd $(PHYS_ROOT) && timeout $(PHYS_TIMEOUT) $(2) > $(3) 2>&1; status=
 	exit $$status
 
 .PHONY: check-physical check-flat-timing check-vt check-skew check-ir-total
-.PHONY: fault-physical fault-flat-timing fault-vt fault-skew fault-ir-total
+.PHONY: fault-physical fault-flat-timing fault-vt fault-skew fault-skew-sink fault-ir-total
 
 check-physical: check-vt check-skew check-flat-timing check-ir-total
 
@@ -103,7 +103,7 @@ fault_dir := $(PHYS_WORK)/faults
 expect_failure = if $(MAKE) --no-print-directory -f $(PHYS_ROOT)/flow/physical_checks.mk $(1); then \
 	echo "FAULT $(2) NOT CAUGHT"; exit 1; else echo "FAULT $(2) caught"; fi
 
-fault-physical: fault-vt fault-skew fault-flat-timing fault-ir-total
+fault-physical: fault-vt fault-skew fault-skew-sink fault-flat-timing fault-ir-total
 
 # Every standard cell of the tile swapped to SLVT
 fault-vt: $(wildcard $(tile_odb))
@@ -126,6 +126,25 @@ fault-flat-timing: $(tile_views)/views.done
 fault-skew:
 	@$(call expect_failure,check-skew skew_sessions=jmm_top.slow skew_dir=$(fault_dir)/clock_skew \
 		PHYS_TOP_ODB=$(PHYS_ROOT)/build/jmm_top/results/asap7/jmm_top/base/3_place.odb,no_clock_tree)
+
+# A scan flip-flop whose Liberty cell also has a latch output, so that its clock pins are of neither kind. Every
+# clocked cell of the kit is a flip-flop, a latch or a clock gate, which is no sink, so no database can show this and
+# the damage goes into a copy of the Liberty folder that the check reads through FLOW_HOME. Only that failure counts.
+kit_liberty := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+seq_liberty := asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+fault_flow := $(fault_dir)/flop_with_latch
+fault_liberty := $(fault_flow)/platforms/asap7/lib/NLDM
+fault-skew-sink: $(tile_views)/views.done
+	rm -rf $(fault_flow)
+	mkdir -p $(fault_liberty)
+	ln -s $(kit_liberty)/* $(fault_liberty)/
+	rm $(fault_liberty)/$(seq_liberty)
+	cd $(PHYS_ROOT) && FAULT_IN_LIB=$(kit_liberty)/$(seq_liberty) FAULT_OUT_LIB=$(fault_liberty)/$(seq_liberty) \
+		sta -no_init -exit tests/faults/flop_with_latch.tcl > $(fault_dir)/flop_with_latch.log 2>&1
+	@$(call expect_failure,check-skew skew_sessions=jmm_tile.slow skew_dir=$(fault_dir)/clock_skew \
+		FLOW_HOME=$(fault_flow),flop_with_latch)
+	@grep '^CHECK clock_skew jmm_tile slow FAIL: .* neither flip-flops nor latches' \
+		$(fault_dir)/clock_skew/jmm_tile.slow.log || { echo "FAULT flop_with_latch failed for another reason"; exit 1; }
 
 # A top drop of 2.7% on VDD beside the tile's 0.45%
 fault-ir-total:

@@ -62,6 +62,8 @@ if {$wired > 0} {
   set_layer_rc -layer M8 -resistance 8.4e-3
   set_layer_rc -layer M9 -resistance 8.9e-3
   source $platform/setRC.tcl
+  # Clock wires as the flow estimates them, on M5 rather than at the platform's 51 ohm/um
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement -spef_file $out/$design.spef
   set source estimated
 }

@@ -41,18 +41,15 @@ proc bridge_test_clock {cell step} {
   set block [ord::get_db_block]
   set_case_analysis 1 [get_ports test_mode]
   unset_disable_timing -from B1 -to Y [get_cells $mux]
-  # The latency from B1 to the bridge's registers, with B1 on the register tree's root
-  set root [$block findNet clk_regs]
-  if {$root eq "NULL"} {
-    utl::error FLW 45 "no register tree root net clk_regs"
-  }
+  # The latency from B1 to the bridge's registers, with B1 on the clk port's net
+  set root [[$block findBTerm clk] getNet]
   $::bridge_test_pin connect $root
   lassign [bridge_means] bridge_mean core_mean count
   set latency [expr {$bridge_mean - [pin_ps $mux/B1 clk slow]}]
   set target [expr {$core_mean - $latency}]
   $::bridge_test_pin disconnect
-  # Candidates: ungated clock nets driven by a buffer, arriving before the target; a delay buffer costs one step,
-  # and every 10 um between the net's driver and the mux about as much
+  # Candidates: ungated clock nets below the trunk and row branches, driven by a buffer, arriving before the
+  # target; a delay buffer costs one step, and every 10 um between the net's driver and the mux about as much
   lassign [$::bridge_test_pin getAvgXY] found mux_x mux_y
   set best ""
   set best_score inf
@@ -61,7 +58,8 @@ proc bridge_test_clock {cell step} {
       continue
     }
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] || ![ungated $net]} {
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] || ![ungated $net]
+        || [upper_net [get_nets [$net getName]]]} {
       continue
     }
     set arrival [pin_ps "[[$driver getInst] getName]/Y" clk slow]

@@ -24,11 +24,11 @@ TOP_ECO3_SETUP_MARGIN = 10
 TOP_ECO4_SETUP_MARGIN = 20
 TOP_ECO_TILE_EARLY_DERATE = 0.87
 
-$(eval $(call top_stamp,eco,,$(TOP_DIR)/eco.tcl $(TOP_DIR)/eco_shift_hold.tcl $(TOP_SDC)))
+$(eval $(call top_stamp,eco,,$(addprefix $(TOP_DIR)/,eco.tcl eco_common.tcl eco_shift_hold.tcl) $(TOP_SDC)))
 # The last two rounds' stamps also hash their margin and the derate, so that a change to either reruns the round
-$(eval $(call top_stamp,eco_final3,,$(TOP_DIR)/eco_final.tcl $(TOP_DIR)/eco.tcl $(TOP_SDC),\
+$(eval $(call top_stamp,eco_final3,,$(addprefix $(TOP_DIR)/,eco_final.tcl eco.tcl eco_common.tcl) $(TOP_SDC),\
   setup_margin=$(TOP_ECO3_SETUP_MARGIN) tile_early_derate=$(TOP_ECO_TILE_EARLY_DERATE)))
-$(eval $(call top_stamp,eco_final4,,$(TOP_DIR)/eco_final.tcl $(TOP_DIR)/eco.tcl $(TOP_SDC),\
+$(eval $(call top_stamp,eco_final4,,$(addprefix $(TOP_DIR)/,eco_final.tcl eco.tcl eco_common.tcl) $(TOP_SDC),\
   setup_margin=$(TOP_ECO4_SETUP_MARGIN) tile_early_derate=$(TOP_ECO_TILE_EARLY_DERATE)))
 
 # One round: its variant, its results, the database it patches, the extraction it reads, its edit script and stamp,

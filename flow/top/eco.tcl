@@ -1,6 +1,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(TOP_FLOW)/floorplan_util.tcl
 source $::env(TOP_FLOW)/legalizer.tcl
+source $::env(TOP_FLOW)/eco_common.tcl
 
 # DETAILED ROUTING
 # The router takes most of the memory, so it runs in a session of its own, without Liberty and parasitics, on the
@@ -41,26 +42,7 @@ if {[env_var_equals ECO_STEP route]} {
 }
 
 # LOAD
-source_env_var_if_exists PLATFORM_TCL
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(ECO_ODB)
-source $::env(LAYER_PARASITICS_FILE)
-
-# Sign-off's extraction of the routed database when it is given, else the flow's. ASAP7 has one set of extraction
-# rules, so the typical corner reads the slow corner's file of the flow.
-proc spef_file {corner} {
-  if {[env_var_exists_and_non_empty ECO_SPEF_DIR]} {
-    return $::env(ECO_SPEF_DIR)/[dict get {slow SS typical TT fast FF} $corner].spef
-  }
-  return [file dirname $::env(ECO_ODB)]/6_final_[expr {$corner eq "fast" ? "fast" : "slow"}].spef
-}
-foreach corner $::env(CORNERS) {
-  log_cmd read_spef -corner $corner [spef_file $corner]
-}
-
-set ::clock_tree_built 1
-read_sdc $::env(CONSTRAINTS_DIR)/jmm_top.flow.sdc
-set_propagated_clock [all_clocks]
+load_routed_top
 
 # CHECKS
 # The specification's limits: port registers within 50 ps of the mean register arrival at every corner, clock
@@ -176,10 +158,6 @@ proc clock_slews_over {limit {sinks_only 0}} {
   return $over
 }
 
-proc worst_slack {side corner} {
-  return [expr {[sta::worst_slack_scene [lindex [sta::find_scenes $corner] 0] $side] * 1e12}]
-}
-
 # One line a check: its figure and count at each corner
 proc report_port_skew {label} {
   set offsets [port_offsets]
@@ -272,14 +250,9 @@ puts "ECO shift hold: [dict size $::shift_short] endpoints short in shift, [dict
   held in the functional mode"
 
 # EDIT SETUP
-# Every cell as it was, so that only new, resized and moved cells lose their wiring, and only new and resized cells
-# move in legalization
 remove_fillers
 set block [ord::get_db_block]
-set ::original {}
-foreach inst [$block getInsts] {
-  dict set ::original [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
+record_cells
 # Nets that the edits change are estimated from placement, while the others keep their extracted parasitics.
 # Global-route estimates can't serve here: repair_design then builds every net's tree from the router, which holds
 # no routes of nets routed before this session (RSZ-0074 on top run 22's base).
@@ -289,62 +262,10 @@ report_worst_slack -max
 report_worst_slack -min
 global_route -start_incremental
 unset_dont_use [get_lib_cells */HB*]
+set ::buffer_prefix eco_buffer_
 set ::eco_count 0
 
-proc eco_name {} {
-  return eco_buffer_[incr ::eco_count]
-}
-
-proc db_location {iterm} {
-  lassign [$iterm getAvgXY] found x y
-  return [list $x $y]
-}
-
-# Cells as they were are locked, so that only new, resized and moved cells move
-proc legalize {} {
-  set locked {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {[dict exists $::original $name]
-        && [dict get $::original $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-}
-
-proc insert_at {cell loads x y} {
-  set name [eco_name]
-  insert_buffer -buffer_cell $cell -load_pins $loads -location [list [microns $x] [microns $y]] -buffer_name $name \
-    -net_name ${name}_net
-}
-
 # WIRE HELPERS
-proc net_extent {net} {
-  set xs {}
-  set ys {}
-  foreach iterm [$net getITerms] {
-    lassign [db_location $iterm] x y
-    lappend xs $x
-    lappend ys $y
-  }
-  foreach bterm [$net getBTerms] {
-    set box [$bterm getBBox]
-    lappend xs [$box xCenter]
-    lappend ys [$box yCenter]
-  }
-  if {[llength $xs] < 2} {
-    return 0.0
-  }
-  return [expr {[microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]]
-    + [microns [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]}]
-}
-
 proc output_net {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
@@ -500,13 +421,7 @@ for {set round 0} {$round < 6} {incr round} {
       }
     }
     lassign [db_location $driver] driver_x driver_y
-    set x 0.0
-    set y 0.0
-    foreach load $loads {
-      lassign [db_location [sta::sta_to_db_pin [get_pins $load]]] load_x load_y
-      set x [expr {$x + $load_x / double([llength $loads])}]
-      set y [expr {$y + $load_y / double([llength $loads])}]
-    }
+    lassign [mean_location $loads] x y
     insert_at BUFx12f_ASAP7_75t_L [get_pins $loads] [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}]
     incr inserted
   }
@@ -544,13 +459,7 @@ for {set round 0} {$round < 3} {incr round} {
       }
     }
     set count [expr {min(3, max(1, int((-$latest - 10.0) / $::delay_step)))}]
-    set x 0.0
-    set y 0.0
-    foreach pin $pins {
-      lassign [db_location [sta::sta_to_db_pin [get_pins $pin]]] pin_x pin_y
-      set x [expr {$x + $pin_x / double([llength $pins])}]
-      set y [expr {$y + $pin_y / double([llength $pins])}]
-    }
+    lassign [mean_location $pins] x y
     for {set step 0} {$step < $count} {incr step} {
       insert_at BUFx24_ASAP7_75t_L [get_pins $pins] $x $y
       incr inserted
@@ -634,106 +543,18 @@ stream_port_drivers "after the repairs"
 # repair_design leaves some nets over the limit, such as the test_mode net to twelve tiles (526 ps at a buffer
 # input in top run 21, before and after the repair). Each pin still over its limit gets a BUFx12f midway between
 # its net's driver and the slow loads, as the clock slew fix does; a slow driver output takes all its loads.
-proc slew_violators {} {
-  sta::redirect_string_begin
-  report_check_types -max_slew -violators
-  set text [sta::redirect_string_end]
-  set pins {}
-  foreach line [split $text \n] {
-    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
-      lappend pins $pin
-    }
-  }
-  return [lsort -unique $pins]
-}
-for {set round 0} {$round < 3} {incr round} {
-  set by_net {}
-  foreach name [slew_violators] {
-    set pins [get_pins -quiet $name]
-    if {![llength $pins]} {
-      continue
-    }
-    set iterm [sta::sta_to_db_pin $pins]
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-      continue
-    }
-    if {[$iterm getIoType] eq "OUTPUT"} {
-      foreach load [$net getITerms] {
-        if {[$load getIoType] eq "INPUT"} {
-          dict lappend by_net [$net getName] "[[$load getInst] getName]/[[$load getMTerm] getName]"
-        }
-      }
-    } else {
-      dict lappend by_net [$net getName] $name
-    }
-  }
-  set inserted 0
-  dict for {net_name loads} $by_net {
-    set driver [[$block findNet $net_name] getFirstOutput]
-    if {$driver eq "NULL"} {
-      puts "ECO data slew net $net_name: no driving cell, left"
-      continue
-    }
-    lassign [db_location $driver] driver_x driver_y
-    set x 0.0
-    set y 0.0
-    set loads [lsort -unique $loads]
-    foreach load $loads {
-      lassign [db_location [sta::sta_to_db_pin [get_pins $load]]] load_x load_y
-      set x [expr {$x + $load_x / double([llength $loads])}]
-      set y [expr {$y + $load_y / double([llength $loads])}]
-    }
-    insert_at BUFx12f_ASAP7_75t_L [get_pins $loads] [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}]
-    incr inserted
-  }
-  puts "ECO data slew round $round: [dict size $by_net] nets over their limit, $inserted buffers"
-  if {!$inserted} {
-    break
-  }
-  legalize
-}
+repair_slew_left ECO
 check_placement -verbose
 
 # GLOBAL ROUTING
-# Nets on new, resized or moved cells and nets whose pins changed lose their wires and are routed again
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $::original $name] && [dict get $::original $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set changed [$net getName] $net
-    }
-  }
-}
-dict for {name net} $changed {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
+set changed [unroute_changed_nets]
 puts "ECO nets rerouted: [dict size $changed]"
 global_route -end_incremental
 
 # DETOURS
 # The estimates follow placement, so a changed net whose global route runs far longer than its pins' extent is
 # listed: its routed delay will be worse than the figures below
-set detours {}
-dict for {name net} $changed {
-  set guide_length 0.0
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    set guide_length [expr {$guide_length + [microns [expr {max([$box dx], [$box dy])}]]}]
-  }
-  set extent [net_extent $net]
-  if {$guide_length > 2.0 * $extent + 30.0} {
-    lappend detours [list $name $extent $guide_length]
-  }
-}
-set detours [lsort -real -decreasing -index 2 $detours]
+set detours [lsort -real -decreasing -index 2 [detoured_nets $changed]]
 puts "ECO detoured nets: [llength $detours] of [dict size $changed]"
 foreach entry [lrange $detours 0 29] {
   lassign $entry name extent guide_length

@@ -1,23 +1,15 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(TOP_FLOW)/floorplan_util.tcl
 source $::env(TOP_FLOW)/legalizer.tcl
+source $::env(TOP_FLOW)/eco_common.tcl
 
 # FINAL ECO ROUND
 # The last round repairs setup, hold and slew on the second round's routed layout from its extraction, with no
 # clock, port or shift edits, so that few nets change. Its detailed routing is the route step of eco.tcl.
 
 # LOAD
-source_env_var_if_exists PLATFORM_TCL
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(ECO_ODB)
-source $::env(LAYER_PARASITICS_FILE)
-foreach corner $::env(CORNERS) {
-  log_cmd read_spef -corner $corner \
-    [file dirname $::env(ECO_ODB)]/6_final_[expr {$corner eq "fast" ? "fast" : "slow"}].spef
-}
-set ::clock_tree_built 1
-read_sdc $::env(CONSTRAINTS_DIR)/jmm_top.flow.sdc
-set_propagated_clock [all_clocks]
+# These rounds are given no sign-off extraction, so they read the flow's own extraction of the round before
+load_routed_top
 
 # TILE OUTPUT HOLD
 # The top times the tiles by their Liberty views, whose clock-to-output arcs are earlier than the flat layout's
@@ -61,10 +53,6 @@ foreach label {"setup into the captures" "setup into the tiles" "hold into the t
   }
 }
 
-proc worst_slack {side corner} {
-  return [expr {[sta::worst_slack_scene [lindex [sta::find_scenes $corner] 0] $side] * 1e12}]
-}
-
 proc short_endpoints {margin} {
   return [llength [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
     -slack_max $margin]]
@@ -84,32 +72,11 @@ report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -forma
 # EDIT SETUP
 remove_fillers
 set block [ord::get_db_block]
-set ::original {}
-foreach inst [$block getInsts] {
-  dict set ::original [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
+record_cells
 # Nets that the repairs change are estimated from placement; the others keep their extraction
 est::set_parasitics_src placement
 global_route -start_incremental
 unset_dont_use [get_lib_cells */HB*]
-
-# Cells as they were are locked, so that only new and resized cells move
-proc legalize {} {
-  set locked {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {[dict exists $::original $name]
-        && [dict get $::original $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-}
 
 # REPAIR
 # Slew first, since a slow edge is what most of the second round's misses hold; then setup with the margin, which
@@ -126,133 +93,19 @@ legalize
 # repair_design sizes a net by its own estimate, so a net whose extracted route detours keeps its slow edge: on the
 # second round's layout wire24333 (BUFx4) drove 49.3 fF over a detour to _42502_/B, 71 um away, with 425.0 ps of
 # slew at SS. Each pin still over its limit gets a BUFx12f midway between its net's driver and the slow loads.
+set ::buffer_prefix eco_final_buffer_
 set ::eco_count 0
-proc db_location {iterm} {
-  lassign [$iterm getAvgXY] found x y
-  return [list $x $y]
-}
-proc slew_violators {} {
-  sta::redirect_string_begin
-  report_check_types -max_slew -violators
-  set text [sta::redirect_string_end]
-  set pins {}
-  foreach line [split $text \n] {
-    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
-      lappend pins $pin
-    }
-  }
-  return [lsort -unique $pins]
-}
-for {set round 0} {$round < 3} {incr round} {
-  set by_net {}
-  foreach name [slew_violators] {
-    set pins [get_pins -quiet $name]
-    if {![llength $pins]} {
-      continue
-    }
-    set iterm [sta::sta_to_db_pin $pins]
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-      continue
-    }
-    if {[$iterm getIoType] eq "OUTPUT"} {
-      foreach load [$net getITerms] {
-        if {[$load getIoType] eq "INPUT"} {
-          dict lappend by_net [$net getName] "[[$load getInst] getName]/[[$load getMTerm] getName]"
-        }
-      }
-    } else {
-      dict lappend by_net [$net getName] $name
-    }
-  }
-  set inserted 0
-  dict for {net_name loads} $by_net {
-    set driver [[$block findNet $net_name] getFirstOutput]
-    if {$driver eq "NULL"} {
-      puts "ECO final data slew net $net_name: no driving cell, left"
-      continue
-    }
-    lassign [db_location $driver] driver_x driver_y
-    set x 0.0
-    set y 0.0
-    set loads [lsort -unique $loads]
-    foreach load $loads {
-      lassign [db_location [sta::sta_to_db_pin [get_pins $load]]] load_x load_y
-      set x [expr {$x + $load_x / double([llength $loads])}]
-      set y [expr {$y + $load_y / double([llength $loads])}]
-    }
-    set name eco_final_buffer_[incr ::eco_count]
-    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [get_pins $loads] \
-      -location [list [microns [expr {($x + $driver_x) / 2}]] [microns [expr {($y + $driver_y) / 2}]]] \
-      -buffer_name $name -net_name ${name}_net
-    puts "ECO final data slew net $net_name: $name for [llength $loads] loads"
-    incr inserted
-  }
-  puts "ECO final data slew round $round: [dict size $by_net] nets over their limit, $inserted buffers"
-  if {!$inserted} {
-    break
-  }
-  legalize
-}
+repair_slew_left "ECO final" 1
 check_placement -verbose
 
 # GLOBAL ROUTING
-# Nets on new, resized or moved cells lose their wires and are routed again
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $::original $name]
-      && [dict get $::original $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set changed [$net getName] $net
-    }
-  }
-}
-dict for {name net} $changed {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
+set changed [unroute_changed_nets]
 puts "ECO final nets rerouted: [dict size $changed]"
 global_route -end_incremental
 
 # DETOURS
 # A changed net whose global route runs over twice its pins' extent will time worse routed than estimated here
-proc net_extent {net} {
-  set xs {}
-  set ys {}
-  foreach iterm [$net getITerms] {
-    lassign [$iterm getAvgXY] found x y
-    lappend xs $x
-    lappend ys $y
-  }
-  foreach bterm [$net getBTerms] {
-    set box [$bterm getBBox]
-    lappend xs [$box xCenter]
-    lappend ys [$box yCenter]
-  }
-  if {[llength $xs] < 2} {
-    return 0.0
-  }
-  return [expr {[microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]]
-    + [microns [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]}]
-}
-set detours {}
-dict for {name net} $changed {
-  set guide_length 0.0
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    set guide_length [expr {$guide_length + [microns [expr {max([$box dx], [$box dy])}]]}]
-  }
-  set extent [net_extent $net]
-  if {$guide_length > 2.0 * $extent + 30.0} {
-    lappend detours [list $name $extent $guide_length]
-  }
-}
+set detours [detoured_nets $changed]
 puts "ECO final detoured nets: [llength $detours] of [dict size $changed]"
 foreach entry [lrange [lsort -real -decreasing -index 2 $detours] 0 29] {
   lassign $entry name extent guide_length
@@ -330,13 +183,8 @@ foreach repeater $repeaters {
     if {$net eq "NULL" || [$net isSpecial]} {
       continue
     }
-    set guide_length 0.0
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      set guide_length [expr {$guide_length + [microns [expr {max([$box dx], [$box dy])}]]}]
-    }
     puts [format "ECO final repeater %s net %s: pins %.1f um apart, global route %.1f um" $repeater [$net getName] \
-      [net_extent $net] $guide_length]
+      [net_extent $net] [global_route_length $net]]
   }
 }
 check_placement -verbose

@@ -7,23 +7,32 @@
 if {[catch {
   source $::env(TOP_FLOW)/floorplan_util.tcl
   source $::env(TOP_FLOW)/legalizer.tcl
-  # The maze router stops on a new net beside the tree's non-default rules (GRT-0183), so the tree's nets route
-  # with the default rule from here on
+  # The tree builder's own rules come off the leaf trees, whose nets are short; the trunk and the row branches keep
+  # theirs to the final layout
   set rules 0
+  set kept 0
   foreach net [[ord::get_db_block] getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL"} {
+      continue
+    }
+    if {[$rule getName] eq "clock_upper"} {
+      incr kept
+    } else {
       $net setNonDefaultRule NULL
       incr rules
     }
   }
-  puts "Clock nets without their non-default rule: $rules"
+  puts "Clock nets without their non-default rule: $rules, with the structure's rule: $kept"
   set ::clock_parasitics global_routing
   set ::clock_delay_prefix grtdelay
-  source $::env(TOP_FLOW)/tile_clock.tcl
+  source $::env(TOP_FLOW)/clock_trim.tcl
   estimate_parasitics -global_routing
   report_tile_clock
   balance_clock 6 18 BUFx24_ASAP7_75t_L 12
   estimate_parasitics -global_routing
+  report_tile_clock
+  trim_clock 2 10
   report_tile_clock
 
   # PORT BUDGETS

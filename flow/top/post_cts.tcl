@@ -45,13 +45,15 @@ foreach iterm $::sram_clock_pins {
 }
 
 # CLOCK BALANCE
-# BUFx24 delay buffers, about 18 ps each at the slow corner, on the highest early nets until every branch, group
-# of early registers and tile is within 6 ps of the latest leaf
+# BUFx24 delay buffers on the highest early nets until every branch, group of early registers and tile is within
+# 6 ps of the latest leaf; resizing the leaf drivers then trims the overshoot of each buffer
 set_propagated_clock [all_clocks]
-source $::env(TOP_FLOW)/tile_clock.tcl
+source $::env(TOP_FLOW)/clock_trim.tcl
 report_tile_clock
 balance_clock 6 18 BUFx24_ASAP7_75t_L 20
 estimate_parasitics -placement
+report_tile_clock
+trim_clock 2 10
 report_tile_clock
 
 # BRIDGE TEST CLOCK

@@ -28,10 +28,6 @@ foreach master_name {fakeram7_64x256 fakeram_256x128 fakeregfile_32x46} {
 }
 puts "Clock pins of SRAMs held off the tree: [llength $::sram_clock_pins]"
 
-source $::env(TOP_FLOW)/legalizer.tcl
-source $::env(TOP_FLOW)/clock_gates.tcl
-detailed_placement
-
 # BRIDGE TEST CLOCK
 # In test mode the APB bridge's registers take clk through input B1 of the clock mux. The tree builder takes that
 # pin for a macro and delays it to the tiles' insertion: the bridge was clocked 480 ps after the core registers in
@@ -47,3 +43,9 @@ if {[$::bridge_test_pin getNet] ne $clock_net} {
 }
 $::bridge_test_pin disconnect
 puts "Bridge test clock pin held off the tree: [$mux getName]/B1"
+
+source $::env(TOP_FLOW)/legalizer.tcl
+source $::env(TOP_FLOW)/clock_gates.tcl
+detailed_placement
+source $::env(TOP_FLOW)/clock_structure.tcl
+

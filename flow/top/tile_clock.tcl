@@ -143,8 +143,19 @@ proc delay_loads {net count cell {loads {}}} {
   return $count
 }
 
+# A lockup latch is told by its Liberty arcs, an enable-to-output arc and no clock-to-output arc
+set ::latch_cells {}
 proc lockup_latch {pin} {
-  return [string match DLL* [get_property [get_cells -of_objects [get_pins $pin]] ref_name]]
+  set cell [[get_cells -of_objects [get_pins $pin]] liberty_cell]
+  set name [get_name $cell]
+  if {![dict exists $::latch_cells $name]} {
+    set roles {}
+    foreach arcs [$cell timing_arc_sets] {
+      lappend roles [$arcs role]
+    }
+    dict set ::latch_cells $name [expr {"Latch En to Q" in $roles && "Reg Clk to Q" ni $roles}]
+  }
+  return [dict get $::latch_cells $name]
 }
 
 # Arrival of each clock sink at the slow corner, by pin name: top registers and tiles (with their insertion)
@@ -207,6 +218,11 @@ proc latest_below {net arrivals} {
   return $latest
 }
 
+# Nets of the clock structure's trunk and row branches, as clock_structure.tcl names them
+proc upper_net {net} {
+  return [regexp {^clk_(root|centre|split[0-9]|row[0-9])_net$} [get_full_name $net]]
+}
+
 # Buffers for a need in ps: one per step, at most three in a round, so that the tree is timed again before more
 proc delay_count {need step} {
   return [expr {min(3, max(1, int($need / $step)))}]
@@ -219,6 +235,16 @@ proc balance_net {net arrivals target threshold step cell} {
     return 0
   }
   set loads [get_pins -of_objects $net -filter "direction == input"]
+  # The trunk and the row branches take no delay, so that every tap stays alike; it goes below them
+  if {[upper_net $net]} {
+    set inserted 0
+    foreach pin $loads {
+      if {[clock_cell $pin]} {
+        incr inserted [balance_net [output_net $pin] $arrivals $target $threshold $step $cell]
+      }
+    }
+    return $inserted
+  }
   set latest [latest_below $net $arrivals]
   if {$latest eq ""} {
     return 0
