@@ -290,6 +290,58 @@ the project's own checks by their ``make`` target, and the sign-off command's ch
        74.1 um). Release 1.1 has no pin over its slew limit.
      - signoff's electrical check on the final layout
 
+Release 1.3 clock structure
+---------------------------
+
+The plan's section on the top's clock structure was reviewed on its own before the scripts were written, against
+the requirements and release 1.2's logs, and gave four findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - Each row's leaf tree takes about 2,070 flip-flops and 38 gate copies in 95 x 68 um. The tree builder alone
+       spread a tile's 2,291 flip-flops over 30.6 ps, and delay at a leaf root moves its whole row together, so
+       the spread inside a row stays over 25 ps.
+     - high
+     - Inside each leaf tree, delay buffers below the row taps bring every leaf net and tile within 6 ps of the
+       latest leaf, and the trim then resizes every buffer that drives only sinks, along a ladder of measured
+       steps, until its group is within 2 ps of the median group. Neither touches the trunk or the row branches.
+     - ``make check-skew`` on top run 23's tree (27.2 ps at SS on placement estimates), global routes and final
+       layout, in the run record
+   * - C2
+     - Release 1.2 strips the tree's rules before global route because the incremental router stopped on a new
+       net beside a ruled net (GRT-0183), while hold repair, every ECO round and the trim route incrementally,
+       with SRAM hold strips 2.2 um from the trunk.
+     - high
+     - An incremental global route with the rule kept was tried first on release 1.2's routed base, with new
+       nets beside the ruled ones. The router did not stop in three trials, and the detailed route kept the
+       rule, but a 0.064 um wire breaks the kit's width rules on M6 and M7 (M6.W.3, M7.W.3). The rule keeps
+       the minimum width and doubles the spacing only, and stays on the upper nets to the final layout.
+     - top run 22's rule trial, and the rule on the upper nets of top run 23's routed layout
+   * - C3
+     - The weight skid registers sit in the channel about 119 um west of the spine's centre line, and the latest
+       flip-flop of release 1.2 is one of them. A row-tap leaf net would cross an inner tile, which has no buffer
+       sites.
+     - high
+     - Every sink outside the spine joins a channel leaf root at the nearest tile driver, on the branch that
+       already runs there under the rule; there are 13 such roots in top run 23.
+     - ``make check-skew``'s earliest and latest flip-flops and the port registers' arrival at SS, TT and FF on the
+       final layout
+   * - C4
+     - ECO rounds 1 and 2 upsize clock drivers and add midway buffers for slew, which moved 394 port registers by
+       over 50 ps in top run 17, and each round routes again.
+     - medium
+     - The trim runs again as the last clock edit, in the fourth ECO round on its extraction and ahead of that
+       round's full route. Rounds 3 and 4 make no other clock edit.
+     - ``make check-skew`` on the final layout, with the figure after the trim beside it
+
 Targets that no finding covers have their own checks as well: ``make tile-check`` also holds the tile's pins,
 supply pins, scan swap and chains, ``make top-check-floorplan`` the top's outline ratio, channels, pin sides and
 layers, ``make check-vt`` the SLVT share and ``make check-skew`` the clock skew inside and across the levels.

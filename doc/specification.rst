@@ -430,24 +430,91 @@ Clocks
 Clock tree
 ~~~~~~~~~~
 
-The top's tree is built by the flow in five steps. Figures are from top run 18 unless named.
+The top's tree has an upper part that the flow places by script (``flow/top/clock_structure.tcl``), and leaf
+trees that the tree builder makes under it. Every position comes from the floorplan database. The spine's centre
+line lies midway between the inner tiles' pin edges (x = 192.29 um), and the tile rows are told apart by the
+heights of their ``clk`` pins.
 
-1. Clock gate copies. Synthesis gives one ICG to each enable, and a gate in the spine drove registers up to
-   150 um away, over the west tiles, where the tree has no room for buffers (258 ps of clock slew at TT in top
-   run 17). Before the tree, each gate's registers are cut into groups no wider or taller than 36 um, and every
-   group gets a copy of the gate at its centre on the same clock, enable and test enable (151 copies).
-2. Tree. The tree builder runs from the ``clk`` pin at the south centre, with the tiles and the gates as macro
-   sinks and the flip-flops as register sinks. The SRAM clock pins and the bridge mux's test clock input are
-   held off the tree.
-3. SRAM clocks. Each SRAM clock pin joins the nearest ungated leaf net, so that the balance that follows counts
-   its load.
-4. Balance on placement estimates. Delay buffers go on the highest nets whose sinks are all early, until every
-   leaf net, group of early registers and tile (its pin arrival plus its own insertion) is within 6 ps of the
-   latest leaf. A tile is therefore clocked early by its insertion. The bridge's test clock then joins the tree
-   at the core registers' mean arrival, and the constraints are read again, since port delays count from that
-   mean.
-5. Balance on global routes. The same balance runs again on the parasitics of the global routes, with each
-   round's buffers routed incrementally. The constraints are read again and timing repair follows.
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 52 20
+
+   * - level
+     - cell
+     - place
+     - drives
+   * - root
+     - BUFx24
+     - on the centre line at the core's south edge (y = 2.2 um), 4 um from the ``clk`` pin
+     - the trunk
+   * - centre
+     - BUFx24
+     - on the centre line at the taps' mid height (y = 139.8 um)
+     - both splits
+   * - split, 2
+     - BUFx24
+     - between tile rows 0 and 1 (71.7 um) and between rows 2 and 3 (207.9 um)
+     - two row taps each
+   * - row tap, 4
+     - BUFx24
+     - at each tile row's ``clk`` pin height (37.6, 105.7, 173.8 and 241.9 um)
+     - the row branch
+   * - tile driver, 16
+     - BUFx12f
+     - 2 um from each tile's ``clk`` pin, in the pin strip for an inner tile and in the channel for an outer one
+     - the tile's pin
+   * - spine leaf root, 4
+     - BUFx24
+     - beside its row tap
+     - the row's spine leaf tree
+   * - channel leaf root, up to 16
+     - BUFx24
+     - beside a tile driver, 5 um from the pin
+     - the channel leaf tree
+
+Every row tap is 239.8 um of trunk wire and four BUFx24 from the root, so the four taps arrive together at every
+corner. The trunk runs north on the centre line to the centre, back south and north to the splits, and on to the
+taps, so that up to three trunk nets share the centre line's M7 tracks between the splits. Each row branch runs
+from its tap along the pin height: 47.5 um to an inner tile's pin, and 122.9 um to an outer tile's over the inner
+tile on M6. The trunk, split and row nets carry the rule ``clock_upper`` from the tree to the final layout: twice
+the minimum spacing on M6 and M7 (0.064 um) at the minimum width. The kit allows no wire of twice the minimum
+width there, since its deck forbids an even multiple of 0.032 um (M6.W.3, M7.W.3). One cell serves each level of the upper part, so
+that the levels track each other across corners.
+
+Each sink of ``clk`` joins a leaf root by its position: the clock gates and their copies, the registers without a
+gate and the lockup latches. A sink in the spine joins its row's spine leaf, with the rows split midway between the
+tap heights. A sink in a channel joins a channel leaf at the nearest tile driver, so that no leaf net crosses a
+tile, which has no buffer sites. The tree builder then builds trees only on the leaf roots' nets, on every clock
+gate's output and on the bridge clock mux's output. The upper part is left as placed.
+
+The tile's own insertion at SS is 180.4 ps, midway between the earliest and the latest register of its Liberty
+view, so each tile's pin must arrive that much before the top's registers. On placement estimates at SS (top run
+23) the root's output arrives at 37 ps, the centre's at 114 ps, the splits' at 162 ps and the row taps' at 200 ps.
+The spine leaf roots follow at 237 ps and the tile drivers at 248 ps (inner) and 263 ps (outer). Below a leaf root
+a top register sits two to four levels of leaf tree deep, most of them behind a clock gate, at about 400 ps. The
+balance then delays the early leaves and the tile pins to the latest leaf, so that the top's registers arrive at
+a mean of 491 ps and the tile pins at 310 to 315 ps, which puts the tiles' registers at 491 ps too.
+
+The tree is balanced in three passes:
+
+1. Clock gate copies. Before the tree, each gate's registers are cut into groups no wider or taller than 36 um,
+   and every group gets a copy of the gate at its centre, on the same clock, enable and test enable. A gate in
+   the spine had driven registers up to 150 um away over the west tiles (258 ps of clock slew at TT in top run 17).
+2. Delay buffers. BUFx24 delay buffers go on the highest early nets below the row taps, until every leaf net,
+   group of early registers and tile (its pin arrival plus its own insertion) is within 6 ps of the latest leaf.
+   The trunk and the row branches take none, so that every tap stays alike.
+3. Trim. Each buffer that drives only sinks is resized along a ladder from the fastest leaf driver to the slowest,
+   one size a round, until its group is within 2 ps of the median group. On leaf nets of 5 to 40 registers a
+   BUFx12f arrives 8.9 ps before a BUFx24, whose large input loads its parent net, and a BUFx4 11.4 ps after it.
+   A group later than the median by more than half a delay step first loses the last delay buffer that feeds it
+   alone.
+
+The SRAM clock pins join the nearest ungated leaf net after the tree. The bridge's test clock joins an ungated
+leaf net below the row taps, through delay buffers that put the bridge's registers at the core registers' mean
+arrival. The constraints are then read again, since port delays count from that mean. On global routes the
+delay buffers and the trim run again on the routes' parasitics, each round's changes routed incrementally, and
+timing repair follows. The trim runs a last time in the fourth ECO round, on that round's extraction and ahead of
+its full route, after every other clock edit.
 
 The targets at SS are 25 ps of skew inside a level and 40 ps across the levels, port registers within 50 ps of
 the mean at every corner, and 60 ps of clock slew at TT. The skew targets cover flip-flops alone:

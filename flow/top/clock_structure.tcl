@@ -179,8 +179,10 @@ foreach inst $::clock_upper_insts {
 }
 
 # RULE
-# The trunk and the branches carry twice the width and twice the spacing on M6 and M7
-create_ndr -name clock_upper -width {M6 0.064 M7 0.064} -spacing {M6 0.064 M7 0.064}
+# The trunk and the branches carry twice the spacing on M6 and M7. Their width stays at the minimum: the kit allows
+# only the widths of its width table on M6 and M7 (0.032, 0.16, 0.288 um and up) and its deck forbids an even
+# multiple of 0.032 um (M6.W.3, M7.W.3), which every 0.064 um wire broke in a trial on top run 22's routed base.
+create_ndr -name clock_upper -spacing {M6 0.064 M7 0.064}
 foreach net $::clock_upper_nets {
   assign_ndr -ndr clock_upper -net [$net getName]
 }

@@ -102,6 +102,8 @@ proc trim_clock {tolerance rounds} {
     if {$::clock_parasitics ne "spef"} {
       estimate_parasitics -$::clock_parasitics
     }
+    # Read parasitics stay as they are, so the resized cells are timed again here
+    sta::find_timing_cmd 0
     set arrivals [sink_arrivals]
     set groups [trim_groups $arrivals]
     trim_report "round $round" $arrivals $groups
@@ -140,7 +142,10 @@ proc trim_clock {tolerance rounds} {
       dict set resized $inst [lindex $::trim_ladder $next]
       incr count
     }
-    detailed_placement
+    # A routed layout is legalized by its caller, which moves only the changed cells
+    if {$::clock_parasitics ne "spef"} {
+      detailed_placement
+    }
     if {$::clock_parasitics eq "global_routing"} {
       global_route -end_incremental
     }
@@ -152,6 +157,7 @@ proc trim_clock {tolerance rounds} {
   if {$::clock_parasitics ne "spef"} {
     estimate_parasitics -$::clock_parasitics
   }
+  sta::find_timing_cmd 0
   set arrivals [sink_arrivals]
   trim_report final $arrivals [trim_groups $arrivals]
   puts "CLOCK TRIM: [dict size $resized] drivers resized"

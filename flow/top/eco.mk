@@ -28,15 +28,15 @@ $(eval $(call top_stamp,eco,,$(addprefix $(TOP_DIR)/,eco.tcl eco_common.tcl eco_
 # The last two rounds' stamps also hash their margin and the derate, so that a change to either reruns the round
 $(eval $(call top_stamp,eco_final3,,$(addprefix $(TOP_DIR)/,eco_final.tcl eco.tcl eco_common.tcl) $(TOP_SDC),\
   setup_margin=$(TOP_ECO3_SETUP_MARGIN) tile_early_derate=$(TOP_ECO_TILE_EARLY_DERATE)))
-$(eval $(call top_stamp,eco_final4,,$(addprefix $(TOP_DIR)/,eco_final.tcl eco.tcl eco_common.tcl) $(TOP_SDC),\
-  setup_margin=$(TOP_ECO4_SETUP_MARGIN) tile_early_derate=$(TOP_ECO_TILE_EARLY_DERATE)))
+$(eval $(call top_stamp,eco_final4,,$(addprefix $(TOP_DIR)/,eco_final.tcl eco.tcl eco_common.tcl clock_trim.tcl \
+  tile_clock.tcl) $(TOP_SDC),setup_margin=$(TOP_ECO4_SETUP_MARGIN) tile_early_derate=$(TOP_ECO_TILE_EARLY_DERATE)))
 
 # One round: its variant, its results, the database it patches, the extraction it reads, its edit script and stamp,
-# and its setup margin
+# its setup margin, and whether it trims the clock (the last round alone, after every other clock edit)
 define top_eco_round
 $(2)/6_eco_grt.odb: $(3) $(TOP_STAMPS)/$(6).md5
 	$(TOP_ORFS) FLOW_VARIANT=$(1) ECO_ODB=$(3) $$(TOP_ECO_CORNERS) ECO_STEP=edit ECO_SPEF_DIR=$(4) \
-	  ECO_SETUP_MARGIN=$(7) ECO_TILE_EARLY_DERATE=$(TOP_ECO_TILE_EARLY_DERATE) \
+	  ECO_SETUP_MARGIN=$(7) ECO_TILE_EARLY_DERATE=$(TOP_ECO_TILE_EARLY_DERATE) ECO_CLOCK_TRIM=$(8) \
 	  RUN_LOG_NAME_STEM=6_eco_edit run RUN_SCRIPT=$(5)
 	test -e $$@
 
@@ -56,7 +56,7 @@ endef
 $(eval $(call top_eco_round,eco1,$(TOP_ECO1_RESULTS),$(TOP_RESULTS)/6_final.odb,$(TOP_ECO_SPEF),$(TOP_DIR)/eco.tcl,eco))
 $(eval $(call top_eco_round,eco2,$(TOP_ECO2_RESULTS),$(TOP_ECO1_RESULTS)/6_final.odb,,$(TOP_DIR)/eco.tcl,eco))
 $(eval $(call top_eco_round,eco3,$(TOP_ECO3_RESULTS),$(TOP_ECO2_RESULTS)/6_final.odb,,$(TOP_DIR)/eco_final.tcl,eco_final3,$(TOP_ECO3_SETUP_MARGIN)))
-$(eval $(call top_eco_round,eco,$(TOP_ECO_RESULTS),$(TOP_ECO3_RESULTS)/6_final.odb,,$(TOP_DIR)/eco_final.tcl,eco_final4,$(TOP_ECO4_SETUP_MARGIN)))
+$(eval $(call top_eco_round,eco,$(TOP_ECO_RESULTS),$(TOP_ECO3_RESULTS)/6_final.odb,,$(TOP_DIR)/eco_final.tcl,eco_final4,$(TOP_ECO4_SETUP_MARGIN),1))
 
 .PHONY: top-eco top-eco1 top-eco2 top-eco3
 top-eco1: $(TOP_ECO1_RESULTS)/6_final.gds

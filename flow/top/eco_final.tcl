@@ -4,8 +4,9 @@ source $::env(TOP_FLOW)/legalizer.tcl
 source $::env(TOP_FLOW)/eco_common.tcl
 
 # FINAL ECO ROUND
-# The last round repairs setup, hold and slew on the second round's routed layout from its extraction, with no
-# clock, port or shift edits, so that few nets change. Its detailed routing is the route step of eco.tcl.
+# The last rounds repair setup, hold and slew on the round before's routed layout from its extraction, with no
+# port or shift edits, so that few nets change. The fourth round alone also trims the clock. Its detailed routing
+# is the route step of eco.tcl.
 
 # LOAD
 # These rounds are given no sign-off extraction, so they read the flow's own extraction of the round before
@@ -73,6 +74,18 @@ report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -forma
 remove_fillers
 set block [ord::get_db_block]
 record_cells
+
+# CLOCK TRIM
+# The last round makes the last clock edit, on its extraction and ahead of its full route: the leaf drivers are
+# resized until each group of sinks is within 2 ps of the median group. It runs before the repairs estimate any
+# net, so that every clock net keeps its extracted wires while the trim measures.
+if {[env_var_exists_and_non_empty ECO_CLOCK_TRIM]} {
+  set ::clock_parasitics spef
+  source $::env(TOP_FLOW)/clock_trim.tcl
+  report_tile_clock
+  trim_clock 2 6
+  report_tile_clock
+}
 # Nets that the repairs change are estimated from placement; the others keep their extraction
 est::set_parasitics_src placement
 global_route -start_incremental
