@@ -8,8 +8,8 @@ source $::env(TOP_FLOW)/tile_clock.tcl
 # estimates): BUFx24 loads its parent net with a large input, so BUFx12f is 8.9 ps faster. BUFx2 stays out, for
 # its slew, and sizes slower than BUFx24 are kept for groups of 40 registers or fewer. Each round every group
 # further than the tolerance from the median group moves one size along the ladder, and the tree is timed again
-# before the next round, since siblings on one parent net move each other. A group that is late by more than
-# half a delay step and ends in a delay buffer that feeds it alone loses that buffer first.
+# before the next round, since siblings on one parent net move each other. On placement estimates a group that
+# is late by more than half a delay step and ends in a delay buffer that feeds it alone loses that buffer first.
 set ::trim_ladder {BUFx12f BUFx16f BUFx6f BUFx10 BUFx4f BUFx12 BUFx8 BUFx24 BUFx5 BUFx3 BUFx4}
 set ::trim_change {-8.9 -6.4 -5.1 -4.3 -2.6 -2.4 -0.8 0.0 2.0 4.5 11.4}
 
@@ -114,8 +114,11 @@ proc trim_clock {tolerance rounds} {
     }
     set count 0
     dict for {inst time} $means {
-      # A group late by more than half a delay step loses the last buffer of its delay chain
-      if {$time - $target > 12.0 && [chain_end $inst]} {
+      # A group late by more than half a delay step loses the last buffer of its delay chain. This runs on
+      # placement estimates only: on global routes the repair after the trim stopped with EST-0104 (top run 23),
+      # and destroying a cell and its net inside an incremental route is the one edit there that the balance of
+      # release 1.2 did not make.
+      if {$::clock_parasitics eq "placement" && $time - $target > 12.0 && [chain_end $inst]} {
         bypass_delay $inst
         incr count
         continue

@@ -28,6 +28,7 @@ if {[catch {
   set ::clock_delay_prefix grtdelay
   source $::env(TOP_FLOW)/clock_trim.tcl
   estimate_parasitics -global_routing
+  report_clock_structure
   report_tile_clock
   balance_clock 6 18 BUFx24_ASAP7_75t_L 12
   estimate_parasitics -global_routing

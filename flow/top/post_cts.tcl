@@ -49,6 +49,7 @@ foreach iterm $::sram_clock_pins {
 # 6 ps of the latest leaf; resizing the leaf drivers then trims the overshoot of each buffer
 set_propagated_clock [all_clocks]
 source $::env(TOP_FLOW)/clock_trim.tcl
+report_clock_structure
 report_tile_clock
 balance_clock 6 18 BUFx24_ASAP7_75t_L 20
 estimate_parasitics -placement

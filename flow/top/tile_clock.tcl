@@ -97,6 +97,34 @@ proc report_tile_clock {} {
   }
 }
 
+# Arrival of the clock structure's cells at each corner, and the spread of the tile pins
+proc report_clock_structure {} {
+  ::clock_arrival::measure clk
+  set block [ord::get_db_block]
+  foreach prefix {clk_root clk_centre clk_split clk_row clk_spine clk_channel clk_tile} {
+    set times {}
+    foreach inst [$block getInsts] {
+      if {[regexp "^${prefix}\[0-9\]*\$" [$inst getName]]} {
+        dict for {corner time} [pin_arrival "[$inst getName]/Y"] {
+          dict lappend times $corner $time
+        }
+      }
+    }
+    dict for {corner values} $times {
+      puts [format "CLOCK STRUCTURE %s %s: %d cells, outputs %s" $prefix $corner [llength $values] [spread $values]]
+    }
+  }
+  set pins {}
+  foreach inst [insts_of jmm_tile] {
+    dict for {corner time} [pin_arrival "[$inst getName]/clk"] {
+      dict lappend pins $corner $time
+    }
+  }
+  dict for {corner values} $pins {
+    puts [format "CLOCK STRUCTURE tile pins %s: %s" $corner [spread $values]]
+  }
+}
+
 # BALANCE
 # The tree builder balances gated branches and the tiles' insertion only coarsely. The tree is walked from the
 # root at the slow corner: a net whose sinks below are all early gets delay buffers ahead of all its loads, so that
