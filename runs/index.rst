@@ -290,3 +290,23 @@ something follows the table.
      - 0 router; 0 deck
      - 7,793.8
      - ``release-1.2.rst``
+   * - top 22 rule trial
+     - the clock rule on release 1.2's routed base through an incremental global route, three ways, and one
+       detailed route
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0 router; width rules broken on the ruled wires (deck on rebuilt shapes)
+     - n/a
+     - ``top-22-clock-rule-trial.rst``
+   * - top 23
+     - the designed clock structure on top run 22's placement: the tree four ways, then global route, which
+       stopped in its repair (EST-0104)
+     - -1.7 (flow, after the tree)
+     - n/a
+     - +12.0 (flow, after the tree)
+     - 0
+     - n/a
+     - 6,318.5 after the tree (release 1.2: 6,385.7)
+     - ``top-23-clock-structure.rst``

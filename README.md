@@ -43,6 +43,17 @@ balanced for shift. The miss stands in `signoff/pending` with its cause: detaile
 on the global routes (45.1 ps there). The RTL is frozen; the changes after the freeze and their reasons are
 listed in the specification.
 
+Release 1.3, in progress, replaces the top's clock tree with a designed structure (the specification's Clock tree
+section): a root at the `clk` pin, a trunk up the spine's centre line with an H to four row taps, a driver beside
+each tile pin, and leaf roots under which the tree builder makes the leaf trees, which a balance and a trim of the
+leaf drivers then even out. The main branch now builds that structure, which is not signed off yet; release
+1.2's layout is built by commit 26d146c. On top run 23 the new tree spreads the top's flip-flops 27.2 ps and
+the flip-flops of both levels 34.3 ps at SS after the tree, on placement estimates (`make check-skew`), and 26.2
+ps over the top's flip-flops on the global routes after the balance there, at a mean insertion of 581 ps. Its
+routed skew is not measured yet (`runs/top-23-clock-structure.rst`). The rule on the trunk and branches doubles
+the spacing at the minimum width, since the kit allows no wire of twice the minimum width on M6 and M7
+(`runs/top-22-clock-rule-trial.rst`). The testbench and the tile's bench are locked for this release.
+
 Release 1.1 (7aedb69) had the same layout, built in one work area on release 1.0's databases, and failed the
 tile's mutants at the release bars when the top's bench was the tile's. Release 1.0 (3195d86) missed setup at SS
 by 638.2 ps and had 34 slew pins over the limit, since its ECO stage moved a port register and kept the net's old
