@@ -478,7 +478,9 @@ taps, so that up to three trunk nets share the centre line's M7 tracks between t
 from its tap along the pin height: 47.5 um to an inner tile's pin, and 122.9 um to an outer tile's over the inner
 tile on M6. The trunk, split and row nets carry the rule ``clock_upper`` from the tree to the final layout: twice
 the minimum spacing on M6 and M7 (0.064 um) at the minimum width. The kit allows no wire of twice the minimum
-width there, since its deck forbids an even multiple of 0.032 um (M6.W.3, M7.W.3). One cell serves each level of the upper part, so
+width there, since its deck forbids an even multiple of 0.032 um (M6.W.3, M7.W.3). Every clock net above the leaf
+nets routes on M6 and M7 alone, so that the branches cross the tiles straight on M6 rather than around them on M4
+and M5, where the router had sent them (top run 23). One cell serves each level of the upper part, so
 that the levels track each other across corners.
 
 Each sink of ``clk`` joins a leaf root by its position: the clock gates and their copies, the registers without a

@@ -106,6 +106,39 @@ The global route stage on variant 4 routed with no overflow, 946,256 um of wire 
    CLOCK TRIM final: 1028 groups, sinks 566.1 to 592.3 ps (26.2), group means 566.1 to 592.3 ps (26.1)
    [ERROR EST-0104] inconsistent parasitics state
 
+A session that routes variant 4's tree globally with the stage's settings and stops before any repair shows
+where the estimates fail. The trunk arrives as drawn, since all four taps share it, but the row branches do not:
+
+::
+
+   CLOCK STRUCTURE clk_row slow: 4 cells, outputs 204.1 to 206.8 ps (2.7)
+   CLOCK STRUCTURE clk_channel slow: 13 cells, outputs 257.6 to 343.2 ps (85.6)
+   CLOCK STRUCTURE clk_tile slow: 16 cells, outputs 247.3 to 324.8 ps (77.6)
+   CLOCK STRUCTURE tile pins slow: 317.2 to 378.9 ps (61.7)
+   NET clk_root_net       hpwl  137.8 guides M4 8 M5 137 rule clock_upper
+   NET clk_row0_net       hpwl  241.7 guides M4 152 M5 88 M6 98 rule clock_upper
+   NET clk_row1_net       hpwl  241.9 guides M4 207 M5 145 M6 37 M7 18 rule clock_upper
+
+The router puts the trunk on M5 rather than M7, which costs nothing in balance. It takes each row branch, 242 um
+from one outer tile driver to the other, over 390 to 410 um of guides, mostly on M4 and M5 through the channels
+around the tiles rather than on M6 over them, where the tile-to-spine wires already fill the tracks. The tile
+drivers then arrive over 77.6 ps and the channel leaf roots over 85.6 ps. The trunk and branches' routes are
+therefore what the next change must fix, by layer or by drawing them.
+
+A second such session gave the clock nets above the leaves the layers M6 and M7 alone (``set_routing_layers
+-clock M6-M7``). The branches then took 242 to 255 um of M6 each, the trunk M7, and the structure came back close
+to its estimates, while the leaf trees' own nets, which the setting moves up too, did not:
+
+::
+
+   CLOCK STRUCTURE clk_row slow: 4 cells, outputs 163.4 to 165.1 ps (1.6)
+   CLOCK STRUCTURE clk_channel slow: 13 cells, outputs 215.0 to 241.3 ps (26.3)
+   CLOCK STRUCTURE clk_tile slow: 16 cells, outputs 203.8 to 227.9 ps (24.1)
+   CLOCK STRUCTURE tile pins slow: 261.3 to 282.3 ps (21.1)
+   TILE CLOCK slow: top registers 430.5 to 512.0 ps (81.5) mean 465.6, tile registers 441.7 to 462.8 ps (21.1)
+
+It routed without overflow after 18 extra iterations, with 972,408 um of wire.
+
 The balance on the global routes added 340 delay buffers, the mean insertion rose from 491 ps to 581 ps, and the
 trim left 26.2 ps over the top's flip-flops. The tiles' pins, which the structure holds to 5.2 ps on
 estimates, spread over 62 ps before the balance. The repair after the trim then stopped with EST-0104, so the
@@ -119,6 +152,4 @@ Not measured
 
 - No variant was routed in detail, so the routed skew of the new structure is not known. The release build from
   a clean checkout, begun at 279c90c and resumed at 09f0e98 from the tree stage, carries it on.
-- Which part of the structure moves the tile pins by 62 ps on the global routes. The stage now reports every
-  level of the structure on the global routes before the balance.
 - Clock power, the port registers against the mean, and hold buffers after global routing.

@@ -100,7 +100,7 @@ export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/legalizer.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_clock.tcl
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/layer_rc.tcl
 export POST_FINAL_REPORT_TCL = $(TOP_FLOW)/final_report.tcl
