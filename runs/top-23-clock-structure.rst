@@ -137,7 +137,11 @@ to its estimates, while the leaf trees' own nets, which the setting moves up too
    CLOCK STRUCTURE tile pins slow: 261.3 to 282.3 ps (21.1)
    TILE CLOCK slow: top registers 430.5 to 512.0 ps (81.5) mean 465.6, tile registers 441.7 to 462.8 ps (21.1)
 
-It routed without overflow after 18 extra iterations, with 972,408 um of wire.
+It routed without overflow after 18 extra iterations, with 972,408 um of wire. A third session marked every
+clock net but the trunk's and branches' as signal nets for the global route, to keep the range to the structure,
+and gave the same routes to the micron, so the router finds its clock nets from the timing graph and not from the
+nets' type. The stage now routes with ``-clock M6-M7`` (337a725). The leaf trees are balanced again on the global
+routes, and what detailed routing does to them is the open question.
 
 The balance on the global routes added 340 delay buffers, the mean insertion rose from 491 ps to 581 ps, and the
 trim left 26.2 ps over the top's flip-flops. The tiles' pins, which the structure holds to 5.2 ps on

@@ -52,7 +52,7 @@ the flip-flops of both levels 34.3 ps at SS after the tree, on placement estimat
 ps over the top's flip-flops on the global routes after the balance there, at a mean insertion of 581 ps. Its
 routed skew is not measured yet (`runs/top-23-clock-structure.rst`). The rule on the trunk and branches doubles
 the spacing at the minimum width, since the kit allows no wire of twice the minimum width on M6 and M7
-(`runs/top-22-clock-rule-trial.rst`). The testbench and the tile's bench are locked for this release.
+(`runs/top-22-clock-rule-trial.rst`), and the clock nets above the leaves route on M6 and M7 alone. The testbench and the tile's bench are locked for this release.
 
 Release 1.1 (7aedb69) had the same layout, built in one work area on release 1.0's databases, and failed the
 tile's mutants at the release bars when the top's bench was the tile's. Release 1.0 (3195d86) missed setup at SS
