@@ -493,9 +493,16 @@ The tile's own insertion at SS is 180.4 ps, midway between the earliest and the 
 view, so each tile's pin must arrive that much before the top's registers. On placement estimates at SS (top run
 23) the root's output arrives at 37 ps, the centre's at 114 ps, the splits' at 162 ps and the row taps' at 200 ps.
 The spine leaf roots follow at 237 ps and the tile drivers at 248 ps (inner) and 263 ps (outer). Below a leaf root
-a top register sits two to four levels of leaf tree deep, most of them behind a clock gate, at about 400 ps. The
-balance then delays the early leaves and the tile pins to the latest leaf, so that the top's registers arrive at
-a mean of 491 ps and the tile pins at 310 to 315 ps, which puts the tiles' registers at 491 ps too.
+a top register sits two to four levels of leaf tree deep, most of them behind a clock gate, at 323 to 487 ps
+(mean 425 ps) before the balance. The balance then delays the early leaves and the tile pins to the latest leaf,
+so that the top's registers arrive at a mean of 491 ps and the tile pins at 310 to 315 ps, which puts the tiles'
+registers at a mean of 493 ps.
+
+The skew is planned to the targets in steps. After the tree and on the global routes, each on its own
+parasitics, the balance and the trim bring the top's flip-flops to about the target (27.2 ps and 26.2 ps in top
+run 23). Detailed routing then moves the leaf nets again, and the trim in the fourth ECO round, on the extraction
+that sign-off reads, is what must bring the routed tree inside 25 ps and 40 ps. The tile copies add their own
+16.8 ps, so the tile pins must land within 23.2 ps of each other for the 40 ps target.
 
 The tree is balanced in three passes:
 
