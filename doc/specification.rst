@@ -498,9 +498,9 @@ a top register sits two to four levels of leaf tree deep, most of them behind a 
 so that the top's registers arrive at a mean of 491 ps and the tile pins at 310 to 315 ps, which puts the tiles'
 registers at a mean of 493 ps.
 
-The skew is planned to the targets in steps. After the tree and on the global routes, each on its own
-parasitics, the balance and the trim bring the top's flip-flops to about the target (27.2 ps and 26.2 ps in top
-run 23). Detailed routing then moves the leaf nets again, and the trim in the fourth ECO round, on the extraction
+The skew is planned to the targets in steps. After the tree the balance and the trim bring the top's
+flip-flops to about the target on placement estimates (27.2 ps in top run 23), and on the global routes the
+balance again brings them within about 35 ps (34.4 ps in top run 23). Detailed routing then moves the leaf nets again, and the trim in the fourth ECO round, on the extraction
 that sign-off reads, is what must bring the routed tree inside 25 ps and 40 ps. The tile copies add their own
 16.8 ps, so the tile pins must land within 23.2 ps of each other for the 40 ps target.
 
@@ -521,8 +521,8 @@ The tree is balanced in three passes:
 The SRAM clock pins join the nearest ungated leaf net after the tree. The bridge's test clock joins an ungated
 leaf net below the row taps, through delay buffers that put the bridge's registers at the core registers' mean
 arrival. The constraints are then read again, since port delays count from that mean. On global routes the
-delay buffers and the trim run again on the routes' parasitics, each round's changes routed incrementally, and
-timing repair follows. The trim runs a last time in the fourth ECO round, on that round's extraction and ahead of
+delay buffers run again on the routes' parasitics, each round's buffers routed incrementally, and timing repair
+follows. The trim does not run there, since the repair after it stopped (EST-0104). The trim runs a last time in the fourth ECO round, on that round's extraction and ahead of
 its full route, after every other clock edit.
 
 The targets at SS are 25 ps of skew inside a level and 40 ps across the levels, port registers within 50 ps of

@@ -146,10 +146,13 @@ routes, and what detailed routing does to them is the open question.
 The balance on the global routes added 340 delay buffers, the mean insertion rose from 491 ps to 581 ps, and the
 trim left 26.2 ps over the top's flip-flops. The tiles' pins, which the structure holds to 5.2 ps on
 estimates, spread over 62 ps before the balance. The repair after the trim then stopped with EST-0104, so the
-stage wrote no database. The trim's bypass destroys a cell and its net inside an incremental route, which the
-balance of release 1.2 never did there, so the bypass now runs on placement estimates only (09f0e98). The same
-trim followed by a repair on release 1.2's final layout and its extraction, as the last ECO round will run it,
-passed with and without the bypass.
+stage wrote no database. The trim's bypass, which destroys a cell and its net inside an incremental route, was
+the first suspect and now runs on placement estimates only (09f0e98). But the release 1.3 build at 09f0e98
+stopped the same way (27.3 ps after its trim on the global routes), and so did a session that routed variant 4's
+tree globally, trimmed it with no bypass and repaired (``REPAIR ERROR EST-0104``). The resizing itself inside an
+incremental route is what the repair cannot take, so the stage now balances with delay buffers alone and leaves
+the trim to the last ECO round. The same trim followed by a repair on release 1.2's final layout and its
+extraction, as that round runs it, passed with and without the bypass.
 
 Not measured
 ------------

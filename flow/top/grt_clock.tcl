@@ -26,14 +26,14 @@ if {[catch {
   puts "Clock nets without their non-default rule: $rules, with the structure's rule: $kept"
   set ::clock_parasitics global_routing
   set ::clock_delay_prefix grtdelay
-  source $::env(TOP_FLOW)/clock_trim.tcl
+  source $::env(TOP_FLOW)/tile_clock.tcl
   estimate_parasitics -global_routing
   report_clock_structure
   report_tile_clock
+  # Delay buffers only: after the trim's resizing on global routes the repair below stopped with EST-0104, with
+  # and without the trim's bypass (top run 23 and the release 1.3 build), so the trim waits for the last ECO round
   balance_clock 6 18 BUFx24_ASAP7_75t_L 12
   estimate_parasitics -global_routing
-  report_tile_clock
-  trim_clock 2 10
   report_tile_clock
 
   # PORT BUDGETS

@@ -54,8 +54,7 @@ $(eval $(call top_stamp,floorplan,FLOORPLAN PINS POWER_GRID,$(addprefix $(TOP_DI
 $(eval $(call top_stamp,place,PLACEMENT,$(addprefix $(TOP_DIR)/,scan_stitch.tcl resize.tcl detail_place.tcl)))
 $(eval $(call top_stamp,cts,CLOCK_TREE_AND_REPAIR,$(addprefix $(TOP_DIR)/,pre_cts.tcl post_cts.tcl clock_structure.tcl \
   tile_clock.tcl clock_trim.tcl bridge_clock.tcl clock_gates.tcl legalizer.tcl parasitics.tcl) $(TOP_SDC)))
-$(eval $(call top_stamp,route,ROUTING,$(addprefix $(TOP_DIR)/,legalizer.tcl grt_layers.tcl grt_clock.tcl tile_clock.tcl \
-  clock_trim.tcl)))
+$(eval $(call top_stamp,route,ROUTING,$(addprefix $(TOP_DIR)/,legalizer.tcl grt_layers.tcl grt_clock.tcl tile_clock.tcl)))
 # The tile's layout is merged into the top's GDS at the final stage
 $(eval $(call top_stamp,final,,$(addprefix $(TOP_DIR)/,layer_rc.tcl final_report.tcl) $(TOP_TILE_GDS)))
 $(eval $(call top_stamp,views,,$(TOP_DIR)/write_views.tcl $(TOP_SDC)))

@@ -48,8 +48,8 @@ section): a root at the `clk` pin, a trunk up the spine's centre line with an H 
 each tile pin, and leaf roots under which the tree builder makes the leaf trees, which a balance and a trim of the
 leaf drivers then even out. The main branch now builds that structure, which is not signed off yet; release
 1.2's layout is built by commit 26d146c. On top run 23 the new tree spreads the top's flip-flops 27.2 ps and
-the flip-flops of both levels 34.3 ps at SS after the tree, on placement estimates (`make check-skew`), and 26.2
-ps over the top's flip-flops on the global routes after the balance there, at a mean insertion of 581 ps. Its
+the flip-flops of both levels 34.3 ps at SS after the tree, on placement estimates (`make check-skew`), and 34.4
+ps over the top's flip-flops on the global routes after the balance there, at a mean insertion of 582 ps. Its
 routed skew is not measured yet (`runs/top-23-clock-structure.rst`). The rule on the trunk and branches doubles
 the spacing at the minimum width, since the kit allows no wire of twice the minimum width on M6 and M7
 (`runs/top-22-clock-rule-trial.rst`), and the clock nets above the leaves route on M6 and M7 alone. The testbench and the tile's bench are locked for this release.
