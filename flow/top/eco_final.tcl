@@ -82,6 +82,18 @@ record_cells
 if {[env_var_exists_and_non_empty ECO_CLOCK_TRIM]} {
   set ::clock_parasitics spef
   source $::env(TOP_FLOW)/clock_trim.tcl
+  # The round loads the typical corner as well, which the tree stages do not, so the tile's insertion there comes
+  # from the typical view among the corner's libraries. The trim itself measures at SS.
+  rename tile_insertions tile_insertions_slow_fast
+  proc tile_insertions {} {
+    set insertions [tile_insertions_slow_fast]
+    foreach lib $::env(TYPICAL_LIB_FILES) {
+      if {[file tail $lib] eq "jmm_tile_typical.lib"} {
+        dict set insertions typical [tile_insertion $lib]
+      }
+    }
+    return $insertions
+  }
   report_tile_clock
   trim_clock 2 6
   report_tile_clock
@@ -131,6 +143,9 @@ foreach entry [lrange [lsort -real -decreasing -index 2 $detours] 0 29] {
 # row, since M6 and M7 over the western tiles are full; its load saw 458.4 ps at SS after the second round, and
 # this round routed it on the same guides again. A BUFx12f goes to the point of the route farthest from both
 # ends, near the middle of the detour, and takes the net's loads. Only the repeaters move in their legalization.
+# Clock nets get none, since a repeater there moves every sink below it after the trim and the repairs: on
+# release 1.2's third-round layout the trim rerouted clkdelay_265_net11947 (pins 93.8 um apart, global route
+# 244.5 um), and a repeater on it took hold at FF from +11.4 ps to -52.3 ps.
 set ::repeater_route 150.0
 global_route -start_incremental
 set repeaters {}
@@ -139,6 +154,10 @@ foreach entry $detours {
   set net [$block findNet $name]
   set driver [$net getFirstOutput]
   if {$guide_length < $::repeater_route || $driver eq "NULL"} {
+    continue
+  }
+  if {[sta::is_clock [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]]} {
+    puts [format "ECO final detour %s: a clock net, no repeater" $name]
     continue
   }
   lassign [db_location $driver] driver_x driver_y
