@@ -338,8 +338,9 @@ the requirements and release 1.2's logs, and gave four findings.
      - ECO rounds 1 and 2 upsize clock drivers and add midway buffers for slew, which moved 394 port registers by
        over 50 ps in top run 17, and each round routes again.
      - medium
-     - The trim runs again as the last clock edit, in the fourth ECO round on its extraction and ahead of that
-       round's full route. Rounds 3 and 4 make no other clock edit.
+     - The trim runs again as the last clock edits, in the third and fourth ECO rounds, each on the extraction
+       of the round before and ahead of its full route, and delay chains lift the groups that it leaves over
+       12 ps early. Rounds 3 and 4 make no other clock edit.
      - ``make check-skew`` on the final layout, with the figure after the trim beside it
 
 Targets that no finding covers have their own checks as well: ``make tile-check`` also holds the tile's pins,

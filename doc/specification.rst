@@ -500,8 +500,8 @@ registers at a mean of 493 ps.
 
 The skew is planned to the targets in steps. After the tree the balance and the trim bring the top's
 flip-flops to about the target on placement estimates (27.2 ps in top run 23), and on the global routes the
-balance again brings them within about 35 ps (34.4 ps in top run 23). Detailed routing then moves the leaf nets again, and the trim in the fourth ECO round, on the extraction
-that sign-off reads, is what must bring the routed tree inside 25 ps and 40 ps. The tile copies add their own
+balance again brings them within about 35 ps (34.4 ps in top run 23). Detailed routing then moves the leaf nets again, and the trim and delay chains of the third and fourth ECO
+rounds, each on the extraction of the round before, are what must bring the routed tree inside 25 ps and 40 ps. The tile copies add their own
 16.8 ps, so the tile pins must land within 23.2 ps of each other for the 40 ps target.
 
 The tree is balanced in three passes:
@@ -522,8 +522,10 @@ The SRAM clock pins join the nearest ungated leaf net after the tree. The bridge
 leaf net below the row taps, through delay buffers that put the bridge's registers at the core registers' mean
 arrival. The constraints are then read again, since port delays count from that mean. On global routes the
 delay buffers run again on the routes' parasitics, each round's buffers routed incrementally, and timing repair
-follows. The trim does not run there, since the repair after it stopped (EST-0104). The trim runs a last time in the fourth ECO round, on that round's extraction and ahead of
-its full route, after every other clock edit.
+follows. The trim does not run there, since the repair after it stopped (EST-0104). The trim runs again in the third and fourth ECO rounds, each on the extraction of the round
+before and ahead of its full route, after every other clock edit. A group of sinks that the trim leaves more than
+12 ps before the median group then gets a chain of BUFx24 at its sinks' centre, one buffer for each 18 ps it
+lacks, rounded to the nearest and three at most.
 
 The targets at SS are 25 ps of skew inside a level and 40 ps across the levels, port registers within 50 ps of
 the mean at every corner, and 60 ps of clock slew at TT. The skew targets cover flip-flops alone:

@@ -2,8 +2,8 @@
 # The routed top is patched in four rounds, each a flow variant of its own with ORFS's final report and GDS. The
 # first round, eco.tcl, reads the routed top; the second, eco.tcl again, the first round's routed layout and its
 # extraction, so its edits start from routed parasitics of every net that the first round changed. The third and
-# fourth, eco_final.tcl, repair what the round before them still misses on its routed layout, with margins; the
-# fourth round's variant, eco, is the final layout. Each round's detailed routing is the route step of eco.tcl.
+# fourth, eco_final.tcl, repair what the round before them still misses on its routed layout, with margins, and
+# trim the clock on it; the fourth round's variant, eco, is the final layout. Each round's detailed routing is the route step of eco.tcl.
 TOP_ECO1_RESULTS = $(TOP_WORK)/results/asap7/jmm_top/eco1
 TOP_ECO2_RESULTS = $(TOP_WORK)/results/asap7/jmm_top/eco2
 TOP_ECO3_RESULTS = $(TOP_WORK)/results/asap7/jmm_top/eco3
@@ -26,13 +26,16 @@ TOP_ECO_TILE_EARLY_DERATE = 0.87
 
 $(eval $(call top_stamp,eco,,$(addprefix $(TOP_DIR)/,eco.tcl eco_common.tcl eco_shift_hold.tcl) $(TOP_SDC)))
 # The last two rounds' stamps also hash their margin and the derate, so that a change to either reruns the round
-$(eval $(call top_stamp,eco_final3,,$(addprefix $(TOP_DIR)/,eco_final.tcl eco.tcl eco_common.tcl) $(TOP_SDC),\
-  setup_margin=$(TOP_ECO3_SETUP_MARGIN) tile_early_derate=$(TOP_ECO_TILE_EARLY_DERATE)))
+$(eval $(call top_stamp,eco_final3,,$(addprefix $(TOP_DIR)/,eco_final.tcl eco.tcl eco_common.tcl clock_trim.tcl \
+  tile_clock.tcl) $(TOP_SDC),setup_margin=$(TOP_ECO3_SETUP_MARGIN) tile_early_derate=$(TOP_ECO_TILE_EARLY_DERATE) \
+  clock_trim=1))
 $(eval $(call top_stamp,eco_final4,,$(addprefix $(TOP_DIR)/,eco_final.tcl eco.tcl eco_common.tcl clock_trim.tcl \
   tile_clock.tcl) $(TOP_SDC),setup_margin=$(TOP_ECO4_SETUP_MARGIN) tile_early_derate=$(TOP_ECO_TILE_EARLY_DERATE)))
 
 # One round: its variant, its results, the database it patches, the extraction it reads, its edit script and stamp,
-# its setup margin, and whether it trims the clock (the last round alone, after every other clock edit)
+# its setup margin, and whether it trims the clock. The third and fourth rounds trim, after every clock edit of the
+# first two: on release 1.3's routed base the trim alone left the top's flip-flops at 76.5 ps, and the delay chains
+# that go with it cannot be judged before their routes are extracted, which the fourth round's trim then reads.
 define top_eco_round
 $(2)/6_eco_grt.odb: $(3) $(TOP_STAMPS)/$(6).md5
 	$(TOP_ORFS) FLOW_VARIANT=$(1) ECO_ODB=$(3) $$(TOP_ECO_CORNERS) ECO_STEP=edit ECO_SPEF_DIR=$(4) \
@@ -55,7 +58,7 @@ endef
 
 $(eval $(call top_eco_round,eco1,$(TOP_ECO1_RESULTS),$(TOP_RESULTS)/6_final.odb,$(TOP_ECO_SPEF),$(TOP_DIR)/eco.tcl,eco))
 $(eval $(call top_eco_round,eco2,$(TOP_ECO2_RESULTS),$(TOP_ECO1_RESULTS)/6_final.odb,,$(TOP_DIR)/eco.tcl,eco))
-$(eval $(call top_eco_round,eco3,$(TOP_ECO3_RESULTS),$(TOP_ECO2_RESULTS)/6_final.odb,,$(TOP_DIR)/eco_final.tcl,eco_final3,$(TOP_ECO3_SETUP_MARGIN)))
+$(eval $(call top_eco_round,eco3,$(TOP_ECO3_RESULTS),$(TOP_ECO2_RESULTS)/6_final.odb,,$(TOP_DIR)/eco_final.tcl,eco_final3,$(TOP_ECO3_SETUP_MARGIN),1))
 $(eval $(call top_eco_round,eco,$(TOP_ECO_RESULTS),$(TOP_ECO3_RESULTS)/6_final.odb,,$(TOP_DIR)/eco_final.tcl,eco_final4,$(TOP_ECO4_SETUP_MARGIN),1))
 
 .PHONY: top-eco top-eco1 top-eco2 top-eco3

@@ -5,8 +5,8 @@ source $::env(TOP_FLOW)/eco_common.tcl
 
 # FINAL ECO ROUND
 # The last rounds repair setup, hold and slew on the round before's routed layout from its extraction, with no
-# port or shift edits, so that few nets change. The fourth round alone also trims the clock. Its detailed routing
-# is the route step of eco.tcl.
+# port or shift edits, so that few nets change. Both also trim the clock and delay its early groups. Their detailed
+# routing is the route step of eco.tcl.
 
 # LOAD
 # These rounds are given no sign-off extraction, so they read the flow's own extraction of the round before
@@ -76,9 +76,9 @@ set block [ord::get_db_block]
 record_cells
 
 # CLOCK TRIM
-# The last round makes the last clock edit, on its extraction and ahead of its full route: the leaf drivers are
-# resized until each group of sinks is within 2 ps of the median group. It runs before the repairs estimate any
-# net, so that every clock net keeps its extracted wires while the trim measures.
+# The third and fourth rounds make the last clock edits, each on its extraction and ahead of its full route: the
+# leaf drivers are resized until each group of sinks is within 2 ps of the median group. It runs before the repairs
+# estimate any net, so that every clock net keeps its extracted wires while the trim measures.
 if {[env_var_exists_and_non_empty ECO_CLOCK_TRIM]} {
   set ::clock_parasitics spef
   source $::env(TOP_FLOW)/clock_trim.tcl
@@ -102,6 +102,49 @@ if {[env_var_exists_and_non_empty ECO_CLOCK_TRIM]} {
 est::set_parasitics_src placement
 global_route -start_incremental
 unset_dont_use [get_lib_cells */HB*]
+
+# EARLY CLOCK GROUPS
+# The trim moves a group by 11 ps at most. On release 1.3's routed base the gated branches under the weight skid
+# and weight stage gates arrived up to 50 ps before the median group at SS, and the trim, measured there on the
+# extraction, left the top's flip-flops at 76.5 ps from 80.8 ps. A group still earlier than the median group by
+# more than 12 ps therefore gets a chain of BUFx24 at its sinks' centre, one buffer for each 18 ps it lacks,
+# rounded to the nearest and three at most, as the port register clocks of the first rounds do. The chains' nets
+# are estimated from placement, and the repairs below see their sinks' new arrivals. The spread measured right
+# after the chains mixes the extraction with those estimates and is reported only: on the routed base it read
+# 83.5 ps, the earliest group at 537.8 ps; the next round's trim reads the chains' routes extracted.
+if {[env_var_exists_and_non_empty ECO_CLOCK_TRIM]} {
+  # Both rounds make chains, so the names carry the round's variant
+  set ::buffer_prefix eco_final_clock_delay_$::env(FLOW_VARIANT)_
+  set ::eco_count 0
+  set ::delay_step 18.0
+  set arrivals [sink_arrivals]
+  set groups [trim_groups $arrivals]
+  set means [group_means $arrivals $groups]
+  set target [median [dict values $means]]
+  set chains 0
+  set inserted 0
+  dict for {inst time} $means {
+    set count [expr {min(3, int(($target - $time) / $::delay_step + 0.5))}]
+    if {$target - $time <= 12.0 || $count < 1} {
+      continue
+    }
+    set names [dict get $groups $inst]
+    lassign [mean_location $names] x y
+    for {set step 0} {$step < $count} {incr step} {
+      insert_at BUFx24_ASAP7_75t_L [get_pins $names] $x $y
+      incr inserted
+    }
+    incr chains
+    puts [format "ECO final clock delay %s: %d sinks at %.1f ps, %.1f ps before the median group, %d buffers" \
+      [$inst getName] [llength $names] $time [expr {$target - $time}] $count]
+  }
+  puts [format "ECO final clock delay: median group %.1f ps, %d early groups, %d buffers" $target $chains $inserted]
+  legalize
+  sta::find_timing_cmd 0
+  set arrivals [sink_arrivals]
+  trim_report "after the delay chains" $arrivals [trim_groups $arrivals]
+  report_tile_clock
+}
 
 # REPAIR
 # Slew first, since a slow edge is what most of the second round's misses hold; then setup with the margin, which
