@@ -1,0 +1,122 @@
+Top run 24: release 1.3's build from a clean checkout, to the second ECO round
+==============================================================================
+
+Release 1.3's build runs ``make release`` with no argument in a clone with an empty build folder, on cores 3 to
+14. It began at 279c90c and was resumed by the same command at 09f0e98, at 34dafd9 and at e8f1954; the commits
+between them change no input of a stage that had already run, which the stage stamps confirm by running only the
+stages after it. The tile is tile run 7 again: every database from the floorplan to ``6_final.odb``, the netlist
+and the views are the same bytes. This record covers the top from the tree to the second ECO round. Figures are at
+SS unless named; those of the flow come from its stage logs and JSON, and the skew figures from ``make
+check-skew`` with ``PHYS_TOP_ODB`` on the named database.
+
+Tree
+----
+
+The tree stage ran at 09f0e98, whose tree scripts are those of main. The structure after the tree, from
+``report_clock_structure``:
+
+::
+
+   CLOCK STRUCTURE clk_row slow: 4 cells, outputs 196.1 to 196.5 ps (0.4)
+   CLOCK STRUCTURE clk_channel slow: 13 cells, outputs 257.5 to 275.4 ps (18.0)
+   CLOCK STRUCTURE clk_tile slow: 16 cells, outputs 245.6 to 263.8 ps (18.2)
+   TILE CLOCK slow: top registers 323.2 to 487.0 ps (163.8) mean 424.9        (before the balance)
+   Clock balance round 0: target 483.8 ps at the slow corner, 83 delay buffers
+   CLOCK TRIM final: 995 groups, sinks 477.0 to 498.1 ps (21.1), group means 477.0 to 498.0 ps (21.0)
+   TILE CLOCK slow: top registers 477.0 to 499.8 ps (22.8) mean 491.1, tile registers 490.5 to 495.7 ps (5.2)
+
+The repair after the tree added 382 hold buffers (top run 23's variant 4: 400).
+
+Global routes
+-------------
+
+The global route stage ran at 34dafd9, with the clock nets above the leaves on M6 and M7 and no trim. It took
+1 h 51 min. The router needed 18 extra iterations and ended with no overflow and 976,954 um of wire (M6 17.1%,
+M7 6.0% used). The stock repair added 1,745 buffers for slew and 163 hold buffers. The stage's clock lines:
+
+::
+
+   CLOCK STRUCTURE clk_row slow: 4 cells, outputs 182.7 to 187.3 ps (4.6)
+   CLOCK STRUCTURE clk_channel slow: 13 cells, outputs 243.9 to 286.8 ps (42.9)
+   CLOCK STRUCTURE clk_tile slow: 16 cells, outputs 231.4 to 271.3 ps (40.0)
+   CLOCK STRUCTURE tile pins slow: 298.0 to 324.3 ps (26.4)
+   TILE CLOCK slow: top registers 466.7 to 631.4 ps (164.6) mean 494.5
+   Clock balance round 0: target 631.4 ps at the slow corner, 106 delay buffers
+   ...                                                       (431 delay buffers in six rounds)
+   TILE CLOCK slow: top registers 613.2 to 656.1 ps (42.9) mean 623.7, tile registers 614.5 to 636.2 ps (21.7)
+   [INFO RSZ-0032] Inserted 728 hold buffers.
+   TILE CLOCK slow: top registers 566.4 to 637.1 ps (70.7) mean 605.8, tile registers 591.2 to 621.7 ps (30.5)
+
+The row taps stayed within 4.6 ps on the clock layers, but the tile drivers and the channel leaf roots spread
+40 to 43 ps before the balance, and one late group set the balance's target at 631.4 ps, so that the balance
+raised the whole tree by about 130 ps. The repair that follows the balance reroutes the nets it changes
+incrementally, and the clock arrivals it leaves moved again: the earliest register went from 613.2 ps to 566.4 ps
+and the spread from 42.9 ps to 70.7 ps. The stage therefore ended at 70.7 ps, against 45.1 ps in release 1.2 at
+the same point. Hold buffers so far: 382 after the tree, 163 and 728 on the global routes.
+
+Routed base
+-----------
+
+Detailed routing took 51 min at twelve threads (25.8 GB), with no antenna violation. The final report gave setup
+-32.4 ps (the enable of a weight skid clock gate) and TNS -150.6 ps, hold +5.2 ps at SS and +2.3 ps at FF on
+the clock group, and 2,280 clock buffers and 470 clock inverters. ``make check-skew`` on ``base/6_final.odb`` (extracted):
+
+=====================  ======================  ======================  ======================
+corner                 top's flip-flops        both levels             each tile copy
+=====================  ======================  ======================  ======================
+SS                     80.8 (545.8 to 626.6)   85.4                    16.8
+TT                     40.0 (444.6 to 484.6)   46.2                    14.8
+FF                     50.5 (365.1 to 415.6)   50.5                    14.0
+=====================  ======================  ======================  ======================
+
+The middle 98% of the top's flip-flops spans 568.0 to 616.5 ps at SS. The tile pins arrive at 405.7 to 438.6 ps
+(32.9 ps), against 246 to 265 ps planned after the tree, and the 24 lockup latches on ``clk`` at 380.4 to
+714.3 ps. At TT the spread is half of release 1.2's (70.8 ps), while at SS it is wider than release 1.2's routed
+base (74.3 ps). A probe session read every leaf group's mean arrival from the same extraction: 1,031 groups, the
+bulk of the sinks at 580 to 610 ps, an early tail of about 540 sinks at 545 to 580 ps, all of them gated branches
+under the weight skid, weight stage and weight distribution gates, and a late tail of 164 sinks at 615 to 627 ps,
+nearly all behind the last delay buffers of the balance on the global routes (``grtdelay_*``).
+
+The trim and the ECO rounds
+---------------------------
+
+An edit session of the fourth round's script on this base (the trim on its extraction, then the round's
+repairs) took the top's flip-flops from 80.8 ps to 76.5 ps: 775 drivers resized over six rounds, the spread
+swinging between 75.1 and 94.7 ps from round to round, and the earliest group (545.8 ps, one register under a
+weight skid gate) beyond any size's reach. A resize moves a group by 11.4 ps at most, and the early tail lies up
+to 50 ps before the median group. The third and fourth rounds therefore now trim and then put a chain of BUFx24
+on each group still more than 12 ps early, one for each 18 ps (e8f1954). In the same session the chains took 95
+buffers in 87 groups and the round ended at hold +24.2, +15.0 and +20.5 ps at SS, FF and TT; the spread read
+right after the chains (83.5 ps) mixes the extraction with placement estimates of the changed nets and says
+nothing of the routed result.
+
+The fourth round's script had not run before this build. An edit session of it on release 1.2's third-round
+layout stopped at its first clock report, whose tile insertion knew only SS and FF while the round loads TT as
+well; after that fix, a detour repeater that the round put on a clock delay net after the trim took hold at FF
+from +11.4 ps to -52.3 ps. Clock nets now get no repeater (6bda04c), and the session then ended at +17.2, +11.4
+and +18.6 ps. On release 1.2's tree the trim did nothing (75.4 ps to 75.7 ps, 929 drivers resized). The first
+and third rounds' edit steps, run the same way after the rounds' shared code moved to ``eco_common.tcl``, gave
+every ECO line of release 1.2's build.
+
+The first round on the routed base:
+
+::
+
+   ECO before port skew slow: -214.4 to +89.6 ps, 5 of 1398 port registers over 50 ps
+   ECO before clock slew typical: 268.2 ps worst, 48 pins over 60 ps
+   ECO port clocks round 0: 3 early groups, 9 delay buffers
+   ECO after port skew slow: -33.0 to +90.4 ps, 4 of 1398 port registers over 50 ps
+   ECO after clock slew typical: 195.6 ps worst, 30 pins over 60 ps
+   ECO after slack slow: setup 0.0 ps, hold 25.8 ps
+
+The port registers still over 50 ps are the scan lockup latches at four chain heads, as in release 1.2's build.
+It added 163 hold buffers, and its route took 43 min. Its final report gave setup -18.3 ps and TNS -43.7 ps, and
+hold +7.1 ps at FF. ``make check-skew`` on ``eco1/6_final.odb`` gives 68.9 ps over the top's flip-flops (560.7 to
+629.6 ps, middle 98% 567.9 to 617.9 ps) and 72.7 ps over both levels at SS, and 48.4 and 53.8 ps at TT; the tile
+pins arrive at 404.2 to 440.7 ps at SS.
+
+Not measured yet
+----------------
+
+- The third and fourth rounds, the final layout's skew, and every sign-off figure of release 1.3.
+- Clock power, the port registers against the mean at the final layout, and hold buffers after the last round.
