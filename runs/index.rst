@@ -312,10 +312,10 @@ something follows the table.
      - ``top-23-clock-structure.rst``
    * - top 24
      - release 1.3's build from a clean checkout (279c90c, resumed at 09f0e98, 34dafd9 and e8f1954): the
-       designed clock structure to the routed base and the first ECO rounds
-     - -32.4 (flow, routed base); -18.3 (flow, first round)
-     - -150.6 (flow, routed base); -43.7 (flow, first round)
-     - +2.3 (flow, routed base)
+       designed clock structure to the routed base, two ECO rounds and the third round's edits
+     - -32.4 (flow, routed base); 0.0 (flow, second round)
+     - -150.6 (flow, routed base); 0 (flow, second round)
+     - +2.3 (flow, routed base); +6.7 (flow, second round)
      - 0
      - 0 antenna (router)
      - n/a

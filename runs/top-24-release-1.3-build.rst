@@ -1,11 +1,13 @@
-Top run 24: release 1.3's build from a clean checkout, to the second ECO round
-==============================================================================
+Top run 24: release 1.3's build from a clean checkout, to the third ECO round's edits
+=====================================================================================
 
 Release 1.3's build runs ``make release`` with no argument in a clone with an empty build folder, on cores 3 to
-14. It began at 279c90c and was resumed by the same command at 09f0e98, at 34dafd9 and at e8f1954; the commits
-between them change no input of a stage that had already run, which the stage stamps confirm by running only the
-stages after it. The tile is tile run 7 again: every database from the floorplan to ``6_final.odb``, the netlist
-and the views are the same bytes. This record covers the top from the tree to the second ECO round. Figures are at
+14. It began at 279c90c and was resumed by the same command at 09f0e98 (from the tree) and at 34dafd9 (from the
+global routes). The clone moved to 6bda04c before the ECO rounds reached the script it changes, and to e8f1954 as
+the third round began, where the build was stopped and started again so that make read the new rounds; the
+commits between them change no input of a stage that had already run, which the stage stamps confirm by running
+only the stages after it. The tile is tile run 7 again: every database from the floorplan to ``6_final.odb``, the netlist
+and the views are the same bytes. This record covers the top from the tree to the third ECO round's edit step. Figures are at
 SS unless named; those of the flow come from its stage logs and JSON, and the skew figures from ``make
 check-skew`` with ``PHYS_TOP_ODB`` on the named database.
 
@@ -115,8 +117,39 @@ hold +7.1 ps at FF. ``make check-skew`` on ``eco1/6_final.odb`` gives 68.9 ps ov
 629.6 ps, middle 98% 567.9 to 617.9 ps) and 72.7 ps over both levels at SS, and 48.4 and 53.8 ps at TT; the tile
 pins arrive at 404.2 to 440.7 ps at SS.
 
+The second round made two clock slew upsizes and 8 hold buffers; its route took 50 min, and its final report
+gave setup 0.0 ps, TNS 0 and hold +6.7 ps at FF (release 1.2's build: -44.0 ps and -14.1 ps). ``make check-skew``
+on ``eco2/6_final.odb``:
+
+=====================  ======================  ======================  ======================
+corner                 top's flip-flops        both levels             each tile copy
+=====================  ======================  ======================  ======================
+SS                     69.4 (559.3 to 628.7)   74.0                    16.8
+TT                     48.3 (439.4 to 487.7)   53.5                    14.8
+FF                     46.9 (369.2 to 416.1)   47.5                    14.0
+=====================  ======================  ======================  ======================
+
+The third round's edit step, on the second round's extraction, trimmed and then delayed the early groups:
+
+::
+
+   CLOCK TRIM round 0: 1049 groups, sinks 559.3 to 628.7 ps (69.4), group means 559.4 to 628.7 ps (69.3)
+   CLOCK TRIM round 3: 1049 groups, sinks 552.6 to 662.6 ps (110.0), group means 552.6 to 660.4 ps (107.8)
+   CLOCK TRIM final: 1049 groups, sinks 559.3 to 622.8 ps (63.5), group means 559.4 to 622.8 ps (63.5)
+   CLOCK TRIM: 758 drivers resized
+   ECO final clock delay: median group 597.4 ps, 120 early groups, 144 buffers
+   CLOCK TRIM after the delay chains: 1049 groups, sinks 582.8 to 622.8 ps (40.1)
+   [INFO RSZ-0032] Inserted 115 hold buffers.
+   ECO final after slack slow: setup 0.0 ps, hold 23.6 ps
+   ECO final after slack fast: setup 86.3 ps, hold 15.0 ps
+
+The 40.1 ps after the chains is read on placement estimates of the chains' nets; the round's route, its
+extraction and the fourth round's trim on it were not reached in this session, and the build resumes at the
+third round's route.
+
 Not measured yet
 ----------------
 
-- The third and fourth rounds, the final layout's skew, and every sign-off figure of release 1.3.
+- The third round's route and the fourth round, the final layout's skew, and every sign-off figure of release
+  1.3.
 - Clock power, the port registers against the mean at the final layout, and hold buffers after the last round.

@@ -53,9 +53,9 @@ ps over the top's flip-flops on the global routes after the balance there, at a 
 (`runs/top-23-clock-structure.rst`). Release 1.3's build from a clean checkout (top run 24,
 `runs/top-24-release-1.3-build.rst`) ended its global route stage at 70.7 ps, and on its routed base, before the
 ECO rounds, `make check-skew` gives 80.8 ps over the top's flip-flops and 85.4 ps over both levels at SS, and 40.0
-and 46.2 ps at TT. The early groups are gated branches up to 50 ps before the median, beyond the trim's reach, so
-the third and fourth ECO rounds now trim and then delay each group still more than 12 ps early; the build stands
-in its third round. The rule on the trunk and branches doubles
+and 46.2 ps at TT, and after the second ECO round 69.4 ps and 74.0 ps at SS. The early groups are gated branches
+up to 50 ps before the median, beyond the trim's reach, so the third and fourth ECO rounds now trim and then delay
+each group still more than 12 ps early; the build stands at the third round's route. The rule on the trunk and branches doubles
 the spacing at the minimum width, since the kit allows no wire of twice the minimum width on M6 and M7
 (`runs/top-22-clock-rule-trial.rst`), and the clock nets above the leaves route on M6 and M7 alone. The testbench and the tile's bench are locked for this release.
 
