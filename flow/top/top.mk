@@ -9,8 +9,9 @@ ifndef TOP_CPUS
 TOP_CPUS := $(shell python3 -c 'import os; print(",".join(str(cpu) for cpu in sorted(os.sched_getaffinity(0))))')
 endif
 TOP_RESULTS = $(TOP_WORK)/results/asap7/jmm_top/base
-# The ECO stage patches the routed top into a flow variant of its own, which is the final layout
-TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/jmm_top/eco
+# The ECO stage patches the routed top in rounds, each a flow variant of its own; the last round's is the final layout
+TOP_ECO_VARIANT = eco5
+TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/jmm_top/$(TOP_ECO_VARIANT)
 TOP_REPORTS = $(TOP_WORK)/reports/asap7/jmm_top/base
 TOP_VIEWS = $(TOP_WORK)/views
 TOP_STAMPS = $(TOP_WORK)/stamps
@@ -94,7 +95,7 @@ $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/6_final.gds
 # times, and from constraints without a driver on clk, whose delay would otherwise go into every arc
 $(TOP_VIEWS)/jmm_top.lef: $(TOP_ECO_RESULTS)/6_final.gds $(TOP_STAMPS)/views.md5
 	for corner in slow fast; do \
-	  $(TOP_ORFS) FLOW_VARIANT=eco VIEW_CORNER=$$corner VIEW_DIR=$(TOP_VIEWS) RUN_LOG_NAME_STEM=views_$$corner \
+	  $(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) VIEW_CORNER=$$corner VIEW_DIR=$(TOP_VIEWS) RUN_LOG_NAME_STEM=views_$$corner \
 	    run RUN_SCRIPT=$(TOP_DIR)/write_views.tcl || exit 1; \
 	done
 	cp $(TOP_ECO_RESULTS)/6_final.v $(TOP_VIEWS)/jmm_top.v
