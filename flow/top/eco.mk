@@ -3,9 +3,8 @@
 # first round, eco.tcl, reads the routed top; the second, eco.tcl again, the first round's routed layout and its
 # extraction, so its edits start from routed parasitics of every net that the first round changed. The third and
 # fourth, eco_final.tcl, repair what the round before them still misses on its routed layout, with margins, and
-# trim the clock on it. The fifth, eco_final.tcl without the trim, repairs the fourth round's routed layout and
-# makes no clock edit; its variant, eco5, is the final layout. Each round's detailed routing is the route step of
-# eco.tcl.
+# trim the clock on it. The fifth, eco_close.tcl, repairs the fourth round's routed layout and makes no clock edit;
+# its variant, eco5, is the final layout. Each round's detailed routing is the route step of eco.tcl.
 TOP_ECO1_RESULTS = $(TOP_WORK)/results/asap7/jmm_top/eco1
 TOP_ECO2_RESULTS = $(TOP_WORK)/results/asap7/jmm_top/eco2
 TOP_ECO3_RESULTS = $(TOP_WORK)/results/asap7/jmm_top/eco3
@@ -26,7 +25,7 @@ TOP_ECO_CORNERS = CORNERS='slow fast typical' \
 # in the session, -7.6 ps routed), so the fourth round keeps 20 ps. In release 1.3's build the fourth round ended
 # its edits at setup -4.9 ps on those estimates, and its routed layout at -47.0 ps (TNS -240.8 ps) on paths that
 # its detour repeaters and the third round's delay chains changed, with one pin over its slew limit; the fifth
-# round repairs them on the extraction, with the fourth round's margin.
+# round repairs them on the extraction, with the fourth round's margin (eco_close.tcl says more).
 TOP_ECO3_SETUP_MARGIN = 10
 TOP_ECO4_SETUP_MARGIN = 20
 TOP_ECO5_SETUP_MARGIN = 20
@@ -39,8 +38,8 @@ $(eval $(call top_stamp,eco_final3,,$(addprefix $(TOP_DIR)/,eco_final.tcl eco.tc
   clock_trim=1))
 $(eval $(call top_stamp,eco_final4,,$(addprefix $(TOP_DIR)/,eco_final.tcl eco.tcl eco_common.tcl clock_trim.tcl \
   tile_clock.tcl) $(TOP_SDC),setup_margin=$(TOP_ECO4_SETUP_MARGIN) tile_early_derate=$(TOP_ECO_TILE_EARLY_DERATE)))
-$(eval $(call top_stamp,eco_final5,,$(addprefix $(TOP_DIR)/,eco_final.tcl eco.tcl eco_common.tcl) $(TOP_SDC), \
-  setup_margin=$(TOP_ECO5_SETUP_MARGIN) tile_early_derate=$(TOP_ECO_TILE_EARLY_DERATE) clock_trim=0))
+$(eval $(call top_stamp,eco_close,,$(addprefix $(TOP_DIR)/,eco_close.tcl eco.tcl eco_common.tcl) $(TOP_SDC), \
+  setup_margin=$(TOP_ECO5_SETUP_MARGIN) tile_early_derate=$(TOP_ECO_TILE_EARLY_DERATE)))
 
 # One round: its variant, its results, the database it patches, the extraction it reads, its edit script and stamp,
 # its setup margin, and whether it trims the clock. The third and fourth rounds trim, after every clock edit of the
@@ -70,7 +69,7 @@ $(eval $(call top_eco_round,eco1,$(TOP_ECO1_RESULTS),$(TOP_RESULTS)/6_final.odb,
 $(eval $(call top_eco_round,eco2,$(TOP_ECO2_RESULTS),$(TOP_ECO1_RESULTS)/6_final.odb,,$(TOP_DIR)/eco.tcl,eco))
 $(eval $(call top_eco_round,eco3,$(TOP_ECO3_RESULTS),$(TOP_ECO2_RESULTS)/6_final.odb,,$(TOP_DIR)/eco_final.tcl,eco_final3,$(TOP_ECO3_SETUP_MARGIN),1))
 $(eval $(call top_eco_round,eco,$(TOP_ECO4_RESULTS),$(TOP_ECO3_RESULTS)/6_final.odb,,$(TOP_DIR)/eco_final.tcl,eco_final4,$(TOP_ECO4_SETUP_MARGIN),1))
-$(eval $(call top_eco_round,$(TOP_ECO_VARIANT),$(TOP_ECO_RESULTS),$(TOP_ECO4_RESULTS)/6_final.odb,,$(TOP_DIR)/eco_final.tcl,eco_final5,$(TOP_ECO5_SETUP_MARGIN),))
+$(eval $(call top_eco_round,$(TOP_ECO_VARIANT),$(TOP_ECO_RESULTS),$(TOP_ECO4_RESULTS)/6_final.odb,,$(TOP_DIR)/eco_close.tcl,eco_close,$(TOP_ECO5_SETUP_MARGIN),))
 
 .PHONY: top-eco top-eco1 top-eco2 top-eco3 top-eco4
 top-eco1: $(TOP_ECO1_RESULTS)/6_final.gds
