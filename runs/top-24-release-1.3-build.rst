@@ -143,13 +143,66 @@ The third round's edit step, on the second round's extraction, trimmed and then 
    ECO final after slack slow: setup 0.0 ps, hold 23.6 ps
    ECO final after slack fast: setup 86.3 ps, hold 15.0 ps
 
-The 40.1 ps after the chains is read on placement estimates of the chains' nets; the round's route, its
-extraction and the fourth round's trim on it were not reached in this session, and the build resumes at the
-third round's route.
+The 40.1 ps after the chains is read on placement estimates of the chains' nets.
 
-Not measured yet
-----------------
+The third round's route took 46 min and left no router violation and no antenna violation. Its final report gave
+setup -37.6 ps (TNS -227.1 ps), on the enable of the weight skid's clock gate ``u_wt_skid.u_main_gate.u_icg_group9``
+launched by ``u_wt_skid.m_tdata[257]``, whose group the round had delayed by a chain, and hold +1.1 ps. ``make
+check-skew`` on ``eco3/6_final.odb``:
 
-- The third round's route and the fourth round, the final layout's skew, and every sign-off figure of release
-  1.3.
-- Clock power, the port registers against the mean at the final layout, and hold buffers after the last round.
+=====================  ======================  ======================  ======================
+corner                 top's flip-flops        both levels             each tile copy
+=====================  ======================  ======================  ======================
+SS                     56.8 (584.9 to 641.7)   56.8                    16.8
+TT                     55.4 (450.9 to 506.3)   55.4                    14.8
+FF                     59.2 (373.9 to 433.1)   59.2                    14.0
+=====================  ======================  ======================  ======================
+
+The chains overshot once routed. A probe session read every leaf group on the third round's extraction: the 120
+chained groups arrive at 597.6 to 641.5 ps (mean 611.5 ps) against the median sink at 599.8 ps, and 40 of them
+more than 12 ps late; of the 310 sinks after 615 ps, 145 are behind the third round's chains. Their 18 ps a
+buffer was measured on placement estimates, where the routed chain and its longer net to the sinks' centre come
+out slower. The earliest groups are now at 585 to 587 ps, under clock gates of the reduction columns, the operand
+broadcast and the weight distribution.
+
+The fourth round's edit step read that extraction:
+
+::
+
+   TILE CLOCK slow: top registers 584.9 to 641.7 ps (56.8) mean 599.8, tile registers 594.8 to 623.5 ps (28.7)
+   CLOCK TRIM final: 1049 groups, sinks 584.9 to 637.4 ps (52.5), group means 586.2 to 637.2 ps (50.9)
+   CLOCK TRIM: 403 drivers resized
+   ECO final clock delay: median group 599.8 ps, 32 early groups, 32 buffers
+   [INFO RSZ-0032] Inserted 45 hold buffers.
+   ECO final after slack slow: setup -4.9 ps, hold 24.6 ps
+
+Its route took 40 min with no violation, and its final report gave setup -47.0 ps (TNS -240.8 ps, 14 endpoints),
+hold +8.9 ps and one pin 1.2 ps over its slew limit. The worst path runs from ``u_operand_buffer.row_bank_q``, a
+register behind one of the third round's chains (646.6 ps at SS with the late derate), into
+``u_operand_bcast.g_tile[3].data_q[43]`` (546.0 ps early), through ``eco_final_repeater_024014``, a BUFx12f that
+the round's detour step had put on the select net and that took all 111 of its loads, with 164.5 ps of slew at
+the far loads. The round times nothing after its repeaters, so its edit step did not see this. ``make
+check-skew`` on ``eco/6_final.odb`` gives 52.1 ps over the top's flip-flops (585.7 to 637.8 ps) and 52.1 ps
+over both levels at SS, 51.3 ps at TT and 58.1 ps at FF; the tile pins arrive at 415.8 to 442.8 ps at SS.
+
+The fifth round
+---------------
+
+The build was stopped after the fourth round's final report, and a fifth round was added (2510609, then
+63da3e6): ``eco_close.tcl`` repairs setup, hold and slew on the fourth round's extraction with its margin of
+20 ps, and makes no clock edit and no repeater. A first edit session of it with ``eco_final.tcl`` and no trim
+repaired the worst path to +1.2 ps and then, with a second detour repeater on the same select net, ended at
+-17.2 ps on estimates; it was stopped before its route. The fourth round's variant keeps its name (``eco``), and
+the fifth round's variant, ``eco5``, is the final layout. The fifth round's edit step:
+
+::
+
+   ECO close before slack slow: setup -47.0 ps, hold 26.1 ps
+   [INFO RSZ-0032] Inserted 29 hold buffers.
+   ECO close nets rerouted: 106
+   ECO close after slack slow: setup 0.0 ps, hold 26.1 ps
+   ECO close after slack fast: setup 81.4 ps, hold 15.0 ps
+   ECO close after slack typical: setup 31.1 ps, hold 22.1 ps
+   ECO close after: 2 endpoints under 20.0 ps of setup, 0 pins over their slew limit
+
+FIFTH_ROUND_ROUTED

@@ -42,6 +42,71 @@ est::set_parasitics_src placement
 global_route -start_incremental
 unset_dont_use [get_lib_cells */HB*]
 
+# FANOUT SPLIT
+# The fourth round's repeater eco_final_repeater_024014 drives 111 select inputs of the operand broadcast over
+# 160 um of the spine, and its net routed 269 um around the crowded spine. Placement estimates see neither the
+# detour nor the far loads' slew: the fifth round's first route repaired the path to 0.0 ps on estimates and read
+# -55.0 ps routed, with 190.3 ps of slew at the far loads. A signal net of over 64 loads whose loads span over 150
+# um, and whose driver has less setup slack than the margin, gets its loads split by quadrant around their median
+# point, each quadrant behind a BUFx12f at its loads' centre, so that the long wire carries four loads and each
+# quadrant's wire is short enough for the estimates.
+set ::buffer_prefix eco_close_split_
+set ::eco_count 0
+proc median_of {values} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+set split_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] <= 65} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set driver_pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+  if {[sta::is_clock $driver_pin] || [get_property $driver_pin slack_max] >= $setup_margin} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] <= 64 || [net_extent $net] <= 150.0} {
+    continue
+  }
+  lappend split_nets [list $net $loads]
+}
+foreach entry $split_nets {
+  lassign $entry net loads
+  set name [$net getName]
+  set extent [net_extent $net]
+  set xs {}
+  set ys {}
+  foreach iterm $loads {
+    lassign [db_location $iterm] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set middle_x [median_of $xs]
+  set middle_y [median_of $ys]
+  set quadrants {}
+  foreach iterm $loads x $xs y $ys {
+    dict lappend quadrants [expr {$x < $middle_x}][expr {$y < $middle_y}] \
+      "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  dict for {quadrant pins} $quadrants {
+    lassign [mean_location $pins] x y
+    insert_at BUFx12f_ASAP7_75t_L [get_pins $pins] $x $y
+  }
+  puts [format "ECO close fanout split %s: %d loads over %.1f um, %d buffers" $name [llength $loads] $extent \
+    [dict size $quadrants]]
+}
+puts "ECO close fanout split: [llength $split_nets] nets"
+
 # REPAIR
 # As in the third and fourth rounds: slew, then setup with the margin, then hold, and a buffer midway on each net
 # still over its slew limit. Every buffer stays, since removing one on a routed net stops the incremental router.
