@@ -43,13 +43,12 @@ global_route -start_incremental
 unset_dont_use [get_lib_cells */HB*]
 
 # FANOUT SPLIT
-# The fourth round's repeater eco_final_repeater_024014 drives 111 select inputs of the operand broadcast over
-# 160 um of the spine, and its net routed 269 um around the crowded spine. Placement estimates see neither the
-# detour nor the far loads' slew: the fifth round's first route repaired the path to 0.0 ps on estimates and read
-# -55.0 ps routed, with 190.3 ps of slew at the far loads. A signal net of over 64 loads whose loads span over 150
-# um, and whose driver has less setup slack than the margin, gets its loads split by quadrant around their median
-# point, each quadrant behind a BUFx12f at its loads' centre, so that the long wire carries four loads and each
-# quadrant's wire is short enough for the estimates.
+# The fourth round's repeater eco_final_repeater_024014 drives 111 select inputs of the operand broadcast whose pins
+# span 29.8 um, and its net routed 267.3 um of guides in the crowded spine. Placement estimates see neither the
+# detour nor its slew at the far loads: the fifth round's first route repaired the path to 0.0 ps on estimates and
+# read -55.0 ps routed, with 190.3 ps of slew at the far loads. A signal net of over 48 loads whose driver has less
+# setup slack than the margin gets its loads split by quadrant around their median point, each quadrant behind a
+# BUFx12f at its loads' centre, so that each net the router sees is a quarter of the size.
 set ::buffer_prefix eco_close_split_
 set ::eco_count 0
 proc median_of {values} {
@@ -58,7 +57,7 @@ proc median_of {values} {
 }
 set split_nets {}
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] <= 65} {
+  if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] <= 49} {
     continue
   }
   set driver [$net getFirstOutput]
@@ -75,13 +74,13 @@ foreach net [$block getNets] {
       lappend loads $iterm
     }
   }
-  if {[llength $loads] <= 64 || [net_extent $net] <= 150.0} {
+  if {[llength $loads] <= 48} {
     continue
   }
-  lappend split_nets [list $net $loads]
+  lappend split_nets [list $net $loads [get_property $driver_pin slack_max]]
 }
 foreach entry $split_nets {
-  lassign $entry net loads
+  lassign $entry net loads slack
   set name [$net getName]
   set extent [net_extent $net]
   set xs {}
@@ -102,8 +101,8 @@ foreach entry $split_nets {
     lassign [mean_location $pins] x y
     insert_at BUFx12f_ASAP7_75t_L [get_pins $pins] $x $y
   }
-  puts [format "ECO close fanout split %s: %d loads over %.1f um, %d buffers" $name [llength $loads] $extent \
-    [dict size $quadrants]]
+  puts [format "ECO close fanout split %s: %d loads over %.1f um, driver slack %.1f ps, %d buffers" $name \
+    [llength $loads] $extent $slack [dict size $quadrants]]
 }
 puts "ECO close fanout split: [llength $split_nets] nets"
 
