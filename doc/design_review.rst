@@ -340,8 +340,10 @@ the requirements and release 1.2's logs, and gave four findings.
      - medium
      - The trim runs again as the last clock edits, in the third and fourth ECO rounds, each on the extraction
        of the round before and ahead of its full route, and delay chains lift the groups that it leaves over
-       12 ps early. Rounds 3 and 4 make no other clock edit.
-     - ``make check-skew`` on the final layout, with the figure after the trim beside it
+       12 ps early. Rounds 3 and 4 make no other clock edit, and the fifth round none.
+     - ``make check-skew`` on each round's layout in top run 24: 69.4 ps over the top's flip-flops at SS after
+       round 2, 56.8 ps after round 3 and 52.1 ps after round 4 (the fourth round's trim read 56.8 ps and left
+       52.5 ps on its edits); the targets are missed
 
 Targets that no finding covers have their own checks as well: ``make tile-check`` also holds the tile's pins,
 supply pins, scan swap and chains, ``make top-check-floorplan`` the top's outline ratio, channels, pin sides and

@@ -6,9 +6,9 @@ clock. It takes three AXI4-Streams from the abutting DMA on its west edge, sends
 row to the activation unit on its east edge, and has an APB3 slave, the clocks, the resets and the scan ports
 on its south edge. Sixteen ``jmm_tile`` macros and seven SRAMs are placed inside it.
 
-The macro is signed off at the release bars (release 1.2). Its figures here come from release 1.2, that is top
-run 22's routed base with the ECO stage's four rounds and the tile of tile run 7, built from a clean checkout,
-unless another run is named, and each table names its run. Release 1.2's layout and views are release 1.1's. The behaviour at the
+The macro is signed off at the release bars (release 1.3). Its figures here come from release 1.3, that is top
+run 24 with the ECO stage's five rounds and the tile of tile run 7, built from a clean checkout, unless another
+run is named, and each table names its run. The behaviour at the
 ports is given in the interface specification, and the design in the specification. These notes refer to
 them rather than repeat them.
 
@@ -73,7 +73,7 @@ early and late arrival under the 5% derate. The ``clk`` figures count the top's 
 latches and leave out the clock gates, the tiles and the SRAMs. A lockup latch counts at its falling edge less
 half a period. The ``pclk`` figures count the APB bridge's 57 registers.
 
-.. list-table:: Clock arrival at the register clock pins in ps, release 1.1 (top run 22 with four ECO rounds; release 1.2 has the same layout), functional mode
+.. list-table:: Clock arrival at the register clock pins in ps, release 1.3 (top run 24 with five ECO rounds), functional mode
    :header-rows: 1
    :widths: 8 20 12 12 12 12 12 12
 
@@ -87,59 +87,64 @@ half a period. The ``pclk`` figures count the APB bridge's 57 registers.
      - ``pclk`` max
    * - SS
      - ideal edge
-     - 670.6
-     - 709.4
-     - 835.0
-     - 105.6
-     - 111.3
-     - 117.5
+     - 373.0
+     - 589.4
+     - 720.2
+     - 104.9
+     - 109.3
+     - 115.0
    * - TT
      - ideal edge
-     - 519.6
-     - 554.1
-     - 612.5
-     - 79.5
-     - 85.0
-     - 89.0
+     - 300.6
+     - 458.9
+     - 532.8
+     - 78.9
+     - 83.0
+     - 86.7
    * - FF
      - ideal edge
-     - 431.8
-     - 465.3
-     - 501.2
-     - 64.7
-     - 70.1
-     - 73.9
+     - 263.4
+     - 386.0
+     - 435.0
+     - 64.1
+     - 68.2
+     - 71.7
    * - SS
      - BUFx4
-     - 713.8
-     - 747.9
-     - 873.5
-     - 122.8
-     - 128.5
-     - 134.0
+     - 381.6
+     - 598.5
+     - 728.9
+     - 126.6
+     - 130.9
+     - 135.3
    * - TT
      - BUFx4
-     - 543.5
-     - 577.3
-     - 635.2
-     - 89.9
-     - 95.4
-     - 99.4
+     - 306.8
+     - 465.1
+     - 539.0
+     - 92.2
+     - 96.4
+     - 100.0
    * - FF
      - BUFx4
-     - 446.2
-     - 480.8
-     - 515.8
-     - 71.3
-     - 76.8
-     - 80.5
+     - 268.0
+     - 390.3
+     - 439.6
+     - 72.8
+     - 76.9
+     - 80.3
 
 The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C). The rows with an ideal edge give the
 insertion from the pin itself. The BUFx4 rows drive the clock ports with the buffer that the sign-off constraints
-put on every input, and their ``clk`` means are the ones that the port budgets count from. The ``clk`` maximum at
-SS belongs to a lockup latch (``scan_lockup3_tile_top``, between tile 7's last chain and the top's segment 3).
-The flip-flops alone spread 75.1 ps at SS on the routed layout, the top's and both levels' alike (``make
-check-skew`` on release 1.2's layout, as on release 1.1's), against 45.1 ps on top run 22's global routes.
+put on every input, and their ``clk`` means are the ones that the port budgets count from. The ``clk`` minimum and
+maximum belong to lockup latches at every corner (at SS, 381.6 ps and 728.9 ps). The flip-flops alone arrive at
+584.7 to 636.8 ps at SS, a spread of 52.1 ps for the top's and for both levels' flip-flops (``make check-skew`` on
+release 1.3's layout), against 75.1 ps in release 1.2, whose mean at SS through the BUFx4 was 747.9 ps.
+
+The Liberty views carry the insertion as the ``clk`` pin's clock tree paths, which the chip's tools read for the
+macro's latency. At SS, in ``jmm_top.func.SS.lib``, the minimum path is 328.1 ps and the maximum 648.1 ps; at FF,
+240.7 ps and 431.2 ps. The ``pclk`` paths are 99.6 to 118.5 ps at SS. Release 1.2's views gave 616.2 and 779.3 ps
+for ``clk`` at SS.
 
 Port timing
 -----------
@@ -303,30 +308,30 @@ feed points are generated from the placed top by ``flow/top/bump_sources.tcl`` i
 The SRAMs are counted at 6 mW per 64 x 256, 4 mW per 256 x 128 and 1 mW for the 32 x 46, on top of the power that
 their models give at the workload.
 
-We take the power from the recording sign-off run of release 1.2 at TT on the sustained workload
+We take the power from the recording sign-off run of release 1.3 at TT on the sustained workload
 (``test=workload``, 256 MACs per cycle), in the sign-off command's groups of the top's own cells.
 
-.. list-table:: Power on the sustained workload, release 1.2 at TT
+.. list-table:: Power on the sustained workload, release 1.3 at TT
    :header-rows: 1
    :widths: 70 30
 
    * - part
      - power (mW)
    * - top clock tree and clock gates
-     - 28.17
+     - 21.24
    * - top registers
-     - 13.24
+     - 13.27
    * - top logic
-     - 17.25
+     - 16.85
    * - 16 tiles at 12.55 mW each, from the tile's own sign-off run on its own workload
      - 200.79
-   * - seven SRAMs, 23.9 mW from their models plus the 29 mW above
-     - 52.87
+   * - seven SRAMs, 23.8 mW from their models plus the 29 mW above
+     - 52.84
    * - total
-     - 312.32
+     - 304.99
 
-That is about 446 mA at 0.70 V. Release 1.1 counted each tile at 12.12 mW, from the tile's activity in the top's
-workload, and gave 305.5 mW. The activity comes from a simulation without cell delays, so glitch power is left
+That is about 436 mA at 0.70 V. Release 1.2, with the same tile and release 1.1's clock tree, gave 312.32 mW,
+of which the top's clock tree and gates took 28.17 mW. The activity comes from a simulation without cell delays, so glitch power is left
 out. The SRAM models are typical only, so the SRAM share is an estimate.
 
 Scan
@@ -359,7 +364,7 @@ Views
 ``make views`` brings both levels up to date and writes the hand-off views into ``build/handoff``. ``make
 handoff`` writes them from work areas that are already built and only reads those. Each Liberty view is written
 in a session that loads only its own corner, so the fast view keeps its own clock-to-output times, and without a
-driving cell on ``clk`` and ``pclk``. Release 1.1's views come from the fourth ECO round's layout of top run 22 and from tile run 7.
+driving cell on ``clk`` and ``pclk``. Release 1.3's views come from the fifth ECO round's layout of top run 24 and from tile run 7.
 
 .. list-table:: Views of ``jmm_top`` in ``build/handoff/jmm_top``
    :header-rows: 1
@@ -417,7 +422,7 @@ Known limitations
 Both levels pass sign-off, in the recording runs and at the release bars. The miss below stands in the
 project's pending list.
 
-.. list-table:: Misses of release 1.2
+.. list-table:: Misses of release 1.3
    :header-rows: 1
    :widths: 26 54 20
 
@@ -425,15 +430,14 @@ project's pending list.
      - figure
      - target
    * - clock skew of the flip-flops at SS
-     - 75.1 ps among the top's flip-flops and 75.1 ps among the flip-flops of both levels, on the routed
-       layout (``make check-skew``); the lockup latches open from 749.8 to 873.5 ps and are outside the targets
+     - 52.1 ps among the top's flip-flops and 52.1 ps among the flip-flops of both levels, on the routed
+       layout (``make check-skew``; release 1.2: 75.1 ps); the lockup latches open from 381.6 to 728.9 ps and
+       are outside the targets
      - 25 ps inside a level, 40 ps across
 
-Setup is met at every corner (+5.9 ps at SS, +127.6 ps at TT, +198.7 ps at FF) and hold in both modes at every
-corner (+9.8 ps), with no pin over its slew or load limit, in the sign-off run; timed flat across the tile
-boundary, hold is +14.5 ps at SS and +7.0 ps at FF (``make check-flat-timing``). Port registers lie within 50 ps
-of the mean and clock slew within 60 ps at TT (sign-off's clocks check). The static IR drop of top and tile
-together is at most 2.41% (VSS, ``make check-ir-total``), within 3%.
+Setup is met at every corner (+7.5 ps at SS, +126.3 ps at TT, +197.3 ps at FF) and hold in both modes at every
+corner (+12.8 ps), with no pin over its slew or load limit, in the sign-off run; flat timing across the tile boundary (``make check-flat-timing``) is not yet run on this layout. Port registers lie
+within 38.4 ps of the mean and clock slew within 51.4 ps at TT (sign-off's clocks check). The IR sum of top and tile (``make check-ir-total``) is not yet run on this layout.
 
 The port registers' offset narrows the window of the ports concerned by the same amount, because their budgets
 count from the mean arrival. Timing through the SRAMs rests on typical-only models with a 10% derate, so those

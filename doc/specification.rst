@@ -500,9 +500,13 @@ registers at a mean of 493 ps.
 
 The skew is planned to the targets in steps. After the tree the balance and the trim bring the top's
 flip-flops to about the target on placement estimates (27.2 ps in top run 23), and on the global routes the
-balance again brings them within about 35 ps (34.4 ps in top run 23). Detailed routing then moves the leaf nets again, and the trim and delay chains of the third and fourth ECO
-rounds, each on the extraction of the round before, are what must bring the routed tree inside 25 ps and 40 ps. The tile copies add their own
-16.8 ps, so the tile pins must land within 23.2 ps of each other for the 40 ps target.
+balance again brings them within about 35 ps (34.4 ps in top run 23). Detailed routing then moves the leaf nets
+again, and the trim and delay chains of the third and fourth ECO rounds, each on the extraction of the round
+before, are what must bring the routed tree inside 25 ps and 40 ps. The tile copies add their own 16.8 ps, so the
+tile pins must land within 23.2 ps of each other for the 40 ps target. In release 1.3's build (top run 24) the
+routed tree spread the top's flip-flops 80.8 ps at SS before the ECO rounds, 69.4 ps after the second, 56.8 ps
+after the third and 52.1 ps after the fourth, which misses both targets: the delay chains, sized on placement
+estimates, arrive late once routed, and the trim moves a group by 11 ps at most.
 
 The tree is balanced in three passes:
 
@@ -522,10 +526,11 @@ The SRAM clock pins join the nearest ungated leaf net after the tree. The bridge
 leaf net below the row taps, through delay buffers that put the bridge's registers at the core registers' mean
 arrival. The constraints are then read again, since port delays count from that mean. On global routes the
 delay buffers run again on the routes' parasitics, each round's buffers routed incrementally, and timing repair
-follows. The trim does not run there, since the repair after it stopped (EST-0104). The trim runs again in the third and fourth ECO rounds, each on the extraction of the round
-before and ahead of its full route, after every other clock edit. A group of sinks that the trim leaves more than
-12 ps before the median group then gets a chain of BUFx24 at its sinks' centre, one buffer for each 18 ps it
-lacks, rounded to the nearest and three at most.
+follows. The trim does not run there, since the repair after it stopped (EST-0104). The trim runs again in the
+third and fourth ECO rounds, each on the extraction of the round before and ahead of its full route, after every
+other clock edit. A group of sinks that the trim leaves more than 12 ps before the median group then gets a chain
+of BUFx24 at its sinks' centre, one buffer for each 18 ps it lacks, rounded to the nearest and three at most. A
+fifth ECO round repairs timing on the fourth round's extraction and makes no clock edit.
 
 The targets at SS are 25 ps of skew inside a level and 40 ps across the levels, port registers within 50 ps of
 the mean at every corner, and 60 ps of clock slew at TT. The skew targets cover flip-flops alone:

@@ -311,12 +311,12 @@ something follows the table.
      - 6,318.5 after the tree (release 1.2: 6,385.7)
      - ``top-23-clock-structure.rst``
    * - top 24
-     - release 1.3's build from a clean checkout (279c90c, resumed at 09f0e98, 34dafd9 and e8f1954): the
-       designed clock structure to the routed base, two ECO rounds and the third round's edits
-     - -32.4 (flow, routed base); 0.0 (flow, second round)
-     - -150.6 (flow, routed base); 0 (flow, second round)
-     - +2.3 (flow, routed base); +6.7 (flow, second round)
+     - release 1.3's build from a clean checkout (279c90c, resumed at 09f0e98, 34dafd9, 6bda04c, e8f1954 and
+       fd61fcd): the designed clock structure to the routed base and five ECO rounds, signed off
+     - -32.4 (flow, routed base); +7.5 (sign-off)
+     - -150.6 (flow, routed base); 0 (sign-off)
+     - +2.3 (flow, routed base); +12.8 (sign-off)
      - 0
-     - 0 antenna (router)
-     - n/a
+     - 0 (sign-off)
+     - 7,448.1 (sign-off; release 1.2: 7,793.8)
      - ``top-24-release-1.3-build.rst``
