@@ -209,7 +209,7 @@ Release 1.1's figures are from its own runs (``runs/top-22-eco-rounds.rst``); th
 four sign-off runs above. The top's recording run wrote ``runs/signoff.csv``, which differs from release 1.1's in
 the three rows of the table.
 
-.. figure:: ../doc/jmm_top_routed.png
+.. figure:: ../doc/jmm_top_routed_1.2.png
 
    The fourth round's routed layout of the release 1.2 build, drawn by flow/top/image.tcl on the clone's
    ``eco/6_final.odb`` at 2,000 pixels and scaled to 1,000 pixels wide with ImageMagick's ``convert -resize``.

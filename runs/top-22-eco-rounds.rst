@@ -328,6 +328,6 @@ The release run (``signoff run signoff/jmm_top.toml -j 10 --release --out build/
    PASS  record       17 of 17 items passed, 0 s
    SIGNOFF FAIL jmm_top (not signed off): 29 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults
 
-.. figure:: ../doc/jmm_top_routed.png
+.. figure:: ../doc/jmm_top_routed_1.2.png
 
    The fourth round's routed layout, release 1.1 (flow/top/image.tcl on ``eco/6_final.odb``, 1,000 pixels wide).

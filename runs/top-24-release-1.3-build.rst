@@ -352,3 +352,8 @@ The tiles' early derate
 -----------------------
 
 Not judged yet: it needs ``make check-flat-timing`` on the final layout.
+
+.. figure:: ../doc/jmm_top_routed.png
+
+   The fifth round's routed layout of the release 1.3 build, drawn by flow/top/image.tcl on the clone's
+   ``eco5/6_final.odb`` at 2,000 pixels and scaled to 1,000 pixels wide with ImageMagick's ``convert -resize``.
