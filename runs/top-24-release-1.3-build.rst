@@ -351,7 +351,16 @@ The own checks ran beside the top's release run and had not finished when this r
 The tiles' early derate
 -----------------------
 
-Not judged yet: it needs ``make check-flat-timing`` on the final layout.
+The third to fifth rounds keep a derate of 0.87 on the tiles' early cell delays, since the tiles' Liberty views
+read the hold of the paths that the tiles launch better than the flat layout does. With the new tree the need
+still shows. The edit session of the fifth round's first attempt, on the fourth round's extraction, read the worst
+hold of those paths at 29.0 ps over its three corners from the views (14.8 ps with the derate). ``make
+check-flat-timing`` on the final layout, with both netlists and every tile copy's extraction, gives the worst
+tile-launched hold at FF as 13.9 ps (``u_reduce.g_column[6].u_column.capture_sum_q[89]``), and 23.4 ps at SS
+(``u_reduce.g_column[3].u_column.capture_sum_q[130]``): about 15 ps less than the views, against 25.9 ps in
+release 1.2's build. The two figures come from layouts one round apart, since the fifth round added 29 hold
+buffers. The derate stays; the constraints of this build hold no extra hold uncertainty at the registers that
+capture tile outputs, only the derate in the last three rounds.
 
 .. figure:: ../doc/jmm_top_routed.png
 
