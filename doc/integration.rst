@@ -151,7 +151,7 @@ Port timing
 
 A result row leaves ``res_data`` 8 cycles after the tiles' partial-sum registers took its sums. ``make
 check-latency`` counted 8 register stages on every path from the 1,536 tile ``psum_data`` pins to the 256
-``res_data`` bits of release 1.2's final netlist.
+``res_data`` bits of release 1.3's final netlist.
 
 
 A budget is the time spent outside the macro, each way. An input arrives at most the budget after the clock
@@ -344,7 +344,7 @@ through a third latch into the top's own segment c, which ends at ``scan_out[c]`
 bridge's 52 flops after its tiles, between two lockup latches. Each latch is transparent while ``clk`` is low and
 adds no shift cycle.
 
-The scan shift simulation of release 1.2's final netlist of the top, with the tiles' final netlists,
+The scan shift simulation of release 1.3's final netlist of the top, with the tiles' final netlists,
 traced 44,976 flops and 25 lockup latches. Chains 0 to 5 and 7 hold 5,615 or 5,616 flops and chain 6 holds 5,667, so a full load takes
 5,667 shift cycles, about 57 us at 100 MHz. The specification gives each chain in its section Scan.
 
@@ -436,8 +436,10 @@ project's pending list.
      - 25 ps inside a level, 40 ps across
 
 Setup is met at every corner (+7.5 ps at SS, +126.3 ps at TT, +197.3 ps at FF) and hold in both modes at every
-corner (+12.8 ps), with no pin over its slew or load limit, in the sign-off run; flat timing across the tile boundary (``make check-flat-timing``) is not yet run on this layout. Port registers lie
-within 38.4 ps of the mean and clock slew within 51.4 ps at TT (sign-off's clocks check). The IR sum of top and tile (``make check-ir-total``) is not yet run on this layout.
+corner (+12.8 ps), with no pin over its slew or load limit, in the sign-off run; timed flat, hold is +23.4 ps at SS and +7.0 ps at FF, and +12.4 ps at FF across the tile boundary (``make
+check-flat-timing``). Port registers lie
+within 38.4 ps of the mean and clock slew within 51.4 ps at TT (sign-off's clocks check). The static IR drop of top and tile
+together is at most 2.41% (VSS, ``make check-ir-total``), within 3%.
 
 The port registers' offset narrows the window of the ports concerned by the same amount, because their budgets
 count from the mean arrival. Timing through the SRAMs rests on typical-only models with a 10% derate, so those

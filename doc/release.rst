@@ -3,7 +3,7 @@ Willamette-JMM release 1.3
 
 Release 1.3 is the build of commit fd61fcd by one ``make release``, with no argument, from a clean checkout into
 an empty build folder, begun at 279c90c and resumed by the same command. Both levels are signed off:
-``SIGNOFF PASS jmm_tile`` and ``SIGNOFF PASS jmm_top`` in the recording runs, with the release runs of the top still running when this was written. The project's
+``SIGNOFF PASS jmm_tile`` and ``SIGNOFF PASS jmm_top`` in the recording runs, and at the release bars. The project's
 own checks pass except clock skew, which misses its targets and stands in ``signoff/pending``.
 
 Release 1.3 replaces the top's clock tree with a designed structure (the specification's Clock tree section)
@@ -47,10 +47,10 @@ Build
      - 22 min
      - fd61fcd
    * - sign-off runs (tile record and release, top record and release, ten jobs each)
-     - tile 5 and 5 min, top recording 48 min; the top's release run was running
+     - tile 6 and 5 min, top 58 and 56 min, one after another (11:31 to 13:36)
      - fd61fcd
    * - own checks, beside the sign-off runs, then the IR sum
-     - running
+     - 127 min (11:31 to 13:38)
      - fd61fcd
 
 Sign-off

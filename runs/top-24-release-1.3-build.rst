@@ -236,7 +236,8 @@ Sign-off
      - ``SIGNOFF PASS jmm_tile``: 25 passed
    * - ``jmm_tile``
      - release
-     - ``SIGNOFF PASS jmm_tile``: 26 passed, record 16 of 16
+     - ``SIGNOFF PASS jmm_tile``: 26 passed. Mutants 30 of 30 and 20 of 20 in control logic, one set aside by
+       the command's rule; coverage 51 of 51 lines and 10 of 10 branches; record 16 of 16
    * - ``jmm_top``
      - recording
      - ``SIGNOFF PASS jmm_top``: 28 passed, ``levels`` on the tile's release run; 15 figures written to
@@ -245,10 +246,14 @@ Sign-off
        control logic; coverage 516 of 516 lines and 160 of 160 branches
    * - ``jmm_top``
      - release
-     - running when this record was written
+     - ``SIGNOFF PASS jmm_top``: 29 passed. Mutants 27 of 30 and 18 of 20 in control logic; coverage 516 of
+       516 and 160 of 160; setup +7.531 ps at SS, hold +12.806 ps; ``levels`` PASS on the tile's release run;
+       record 17 of 17
 
-The clone has no copy of the specification's locked limits beside it, so ``lock`` does not apply in its sign-off
-runs; ``signoff lock`` in the project's checkout gives ``LOCK PASS``.
+The sign-off runs went one after another from 11:31 to 13:36 (tile 6 and 5 min, top 58 and 56 min), and the own
+checks beside them from 11:31 to 13:38. ``make release`` ended with status 2, since ``make check-skew`` fails as
+listed; every other step passed. The clone has no copy of the specification's locked limits beside it, so ``lock``
+does not apply in its sign-off runs; ``signoff lock`` in the project's checkout gives ``LOCK PASS``.
 
 Results against release 1.2
 ---------------------------
@@ -346,7 +351,43 @@ both levels and its skew is lower than release 1.2's, so it replaces release 1.2
 Own checks
 ----------
 
-The own checks ran beside the top's release run and had not finished when this record was written, except ``make check-scan-tile`` (PASS, 4 chains, 2,291 flops) and ``make check-skew`` (above).
+.. list-table:: Own checks of the release 1.3 build, run by ``make release`` beside the sign-off runs
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - check
+     - verdict
+     - figure
+   * - ``make check-scan-tile``
+     - PASS
+     - 4 chains, 2,291 flops
+   * - ``make check-scan-top``
+     - PASS
+     - 8 chains of 5,615, 5,616 or 5,667 cells, 44,976 flops and 25 lockup latches, every bit shifted through
+       unchanged; test mode assertion 5,774 cycles, shift window assertion 5,794 cycles
+   * - ``make check-xprop``
+     - PASS
+     - 0 of 8 outputs unknown after the minimum resets, 3 runs of 500 cycles
+   * - ``make check-latency``
+     - PASS
+     - 8 register stages on every path to the 256 ``res_data`` bits
+   * - ``make check-scan-paths``
+     - PASS
+     - five properties on both netlists
+   * - ``make check-vt``
+     - PASS
+     - 0.90% SLVT of 347,507 cells (tile 0.41%, top 4.00%; release 1.2: 0.86%, 0.41%, 3.65%)
+   * - ``make check-skew``
+     - FAIL (listed)
+     - SS: top's flip-flops 52.1 ps (target 25 ps), both levels 52.1 ps (target 40 ps), each tile copy 16.8 ps;
+       TT 50.6, 50.6, 14.8 ps; FF 57.2, 57.2, 14.0 ps
+   * - ``make check-flat-timing``
+     - PASS
+     - func SS setup +6.5 ps, hold +23.4 ps (across the tile boundary +286.6 and +23.4 ps); func FF setup
+       +197.3 ps, hold +7.0 ps (across +12.4 ps); shift SS hold +23.4 ps; shift FF hold +7.0 ps
+   * - ``make check-ir-total``
+     - PASS
+     - 2.41% on VSS (0.373% tile and 2.038% top), 2.31% on VDD (0.368% and 1.944%); limit 3%
 
 The tiles' early derate
 -----------------------

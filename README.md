@@ -18,8 +18,8 @@ argument, from a clean checkout into an empty build folder (top run 24, `runs/to
 
 | level | recording run | release run |
 |---|---|---|
-| `jmm_tile` | `SIGNOFF PASS jmm_tile`, 25 checks | `SIGNOFF PASS jmm_tile`, 26 checks |
-| `jmm_top` | `SIGNOFF PASS jmm_top`, 28 checks | running when this was written |
+| `jmm_tile` | `SIGNOFF PASS jmm_tile`, 25 checks | `SIGNOFF PASS jmm_tile`, 26 checks, record 16 of 16 |
+| `jmm_top` | `SIGNOFF PASS jmm_top`, 28 checks | `SIGNOFF PASS jmm_top`, 29 checks, record 17 of 17 |
 
 The build began at commit 279c90c and was stopped and resumed by the same command at 09f0e98, 34dafd9, 6bda04c,
 e8f1954 and, for a fifth ECO round, at 2510609, 63da3e6, d989577 and fd61fcd. Between them the ECO stage changed: the third and fourth rounds gained the trim and delay chains,
@@ -57,7 +57,9 @@ named run:
 | wire length of the top | 870,505 um | 861,196 um | sign-off, recording runs |
 | DRC violations / router violations | 0 / 0 | 0 / 0 | sign-off, recording runs |
 
-The project's own checks on release 1.3's netlists and layout were running beside the top's release run when this was written; `make check-skew` on the final layout gives the figures above.
+The project's own checks pass on release 1.3's netlists and layout (tile and top scan shift, four-state reset,
+reduction latency, scan-path proof, flat timing across the tile boundary, SLVT share, IR sum) except clock skew, which
+`make check-skew` gives as above.
 
 Release 1.2 (26d146c builds it) had the same tile and release 1.1's top layout, and is signed off at both levels
 from a clean checkout (`runs/release-1.2.rst`, `doc/release.rst`); its top's flip-flops spread 75.1 ps at SS, since
@@ -67,7 +69,7 @@ doubles the spacing at the minimum width, since the kit allows no wire of twice 
 testbench and the tile's bench are locked for this release. The RTL is frozen; the changes after the freeze and
 their reasons are listed in the specification.
 
-Release 1.1 (7aedb69) had the same layout, built in one work area on release 1.0's databases, and failed the
+Release 1.1 (7aedb69) had release 1.2's layout, built in one work area on release 1.0's databases, and failed the
 tile's mutants at the release bars when the top's bench was the tile's. Release 1.0 (3195d86) missed setup at SS
 by 638.2 ps and had 34 slew pins over the limit, since its ECO stage moved a port register and kept the net's old
 parasitics.
@@ -78,17 +80,17 @@ Targets
 | target | specification | measured | source |
 |---|---|---|---|
 | core clock, setup at SS 0.63 V 100 C | 1.0 GHz, 30 ps uncertainty, 5% OCV | tile +23.6 ps; top +7.5 ps (+126.3 ps at TT, +197.3 ps at FF) | release 1.3 sign-off runs |
-| hold | at FF, 10 ps uncertainty | tile +6.4 ps; top +12.8 ps, the worst of both modes at every corner; flat timing across the tile boundary not yet run on this layout | release 1.3 sign-off runs and own checks |
+| hold | at FF, 10 ps uncertainty | tile +6.4 ps; top +12.8 ps, the worst of both modes at every corner; +23.4 ps at SS and +7.0 ps at FF timed flat, +12.4 ps at FF across the tile boundary (`make check-flat-timing`) | release 1.3 sign-off runs and own checks |
 | throughput | at least 250 MACs per cycle | 256.00 | bench `test=workload` |
-| reduction latency, psum register to result port | at most 8 cycles | 8 on every path | `make check-latency`, release 1.2 |
-| SLVT share | at most 32% of cells | tile 0.41%, top 3.65%, whole 0.86% of 349,190 cells | `make check-vt`, release 1.2 |
-| static IR drop per rail | 3% (top 2.5%, tile 0.5%) | tile VDD 0.37%, VSS 0.37%; top VDD 1.94%, VSS 2.04% with the bump map of the integration notes; sum with the tile's drop not yet run on this layout | release 1.3 |
+| reduction latency, psum register to result port | at most 8 cycles | 8 on every path | `make check-latency`, release 1.3 |
+| SLVT share | at most 32% of cells | tile 0.41%, top 4.00%, whole 0.90% of 347,507 cells | `make check-vt`, release 1.3 |
+| static IR drop per rail | 3% (top 2.5%, tile 0.5%) | tile VDD 0.37%, VSS 0.37%; top VDD 1.94%, VSS 2.04% with the bump map of the integration notes; sum 2.41% on VSS (`make check-ir-total`) | release 1.3 |
 | tile starting utilization | 62% | 61.99% after the scan swap | `make tile-check` |
 | channels between tiles | at most 8 um | 7.992 um and 7.902 um | `make top-check-floorplan` |
 | outline | about 1.4:1, wide, at most 103,400 um2 | 384.57 x 268.84 um, 1.430:1, 103,387 um2 | `make top-check-floorplan` |
 | clock skew at SS | 25 ps inside a level, 40 ps across, over flip-flops | tile 16.8 ps alone and in each copy; top's flip-flops 52.1 ps and both levels' 52.1 ps on the routed layout (missed; release 1.2: 75.1 ps), lockup latches reported apart; port registers within 38.4 ps of the mean at SS, TT and FF and clock slew 51.4 ps at TT (sign-off) | `make check-skew`, release 1.3 |
-| scan | 4 chains per tile, 8 at the top | tile: 4 chains of 572 or 573 flops; top: 8 chains through 44,976 flops and 25 lockup latches | `make check-scan-tile`, `make check-scan-top`, release 1.2 |
-| cells | about 337,000 | 349,190 routed (tiles 18,796 each) | `make check-vt`, release 1.2 |
+| scan | 4 chains per tile, 8 at the top | tile: 4 chains of 572 or 573 flops; top: 8 chains through 44,976 flops and 25 lockup latches | `make check-scan-tile`, `make check-scan-top`, release 1.3 |
+| cells | about 337,000 | 347,507 routed (tiles 18,796 each) | `make check-vt`, release 1.3 |
 | routing layers | tile M1-M5; top M1-M7, M8-M9 power | tile M2-M5; top M2-M7 signal, M8/M9 mesh | `make tile-check`, `make top-check-floorplan` |
 | power, sustained workload | not specified | 12.55 mW per tile from the tile's own workload; 305.0 mW the whole block, each tile copy at the tile's figure and the SRAMs at the power stated in the limits; the top's clock tree and gates 21.2 mW | release 1.3 |
 
