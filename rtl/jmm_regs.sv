@@ -47,10 +47,12 @@ module jmm_regs (
     .data_out(req_sync)
   );
 
-  // One access per request: the access happens while ack is still low
+  // One access per request: the access happens while ack is still low. No
+  // access is performed in a core reset, so that the response of an access
+  // acknowledged before the reset holds until the bridge has taken it.
   logic access;
 
-  assign access = req_sync & ~ack;
+  assign access = rst_n & req_sync & ~ack;
 
   // ADDRESS DECODE
   logic        mapped;
@@ -124,7 +126,7 @@ module jmm_regs (
 
   // The bridge may still be sampling an acknowledge that a core reset has
   // just cleared, so the response data keeps no reset and holds until the
-  // next access.
+  // next access after the reset.
   always_ff @(posedge clk) begin
     if (access) begin
       ack_rdata <= req_write ? 32'd0 : read_value;
