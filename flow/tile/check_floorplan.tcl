@@ -28,8 +28,8 @@ foreach {name expected} {MAX_ROUTING_LAYER M5 POST_FLOORPLAN_TCL */flow/common/s
 }
 
 # UTILIZATION AFTER THE SCAN SWAP
-# 62% counts the cells, the taps and the hold allowance of one BUFx2 for every two scan flops.
-# The tolerance of half a point is about one row of the core, the step of the outline.
+# 62% counts the cells and the taps. The tolerance of half a point is about one row of the core,
+# the step of the outline.
 set block [open_block $::env(FLOORPLAN_ODB)]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -47,12 +47,9 @@ foreach inst [$block getInsts] {
     incr plain_flops
   }
 }
-# BUFx2 is 0.27 x 0.27 um
-set allowance [expr {0.5 * $scan_flops * 0.27 * 0.27}]
-set utilization [expr {100.0 * ($cell_area + $allowance) / $core_area}]
+set utilization [expr {100.0 * $cell_area / $core_area}]
 judge [expr {abs($utilization - 62.0) <= 0.5}] [format \
-  "starting utilization %.2f%% (cells and taps %.1f um2, hold allowance %.1f um2, core %.1f um2; %.2f%% without the allowance)" \
-  $utilization $cell_area $allowance $core_area [expr {100.0 * $cell_area / $core_area}]]
+  "starting utilization %.2f%% (cells and taps %.1f um2, core %.1f um2)" $utilization $cell_area $core_area]
 judge [expr {$plain_flops == 0 && $scan_flops > 0}] "scan swap: $scan_flops scan flops, $plain_flops plain flops"
 
 # PINS

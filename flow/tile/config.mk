@@ -24,9 +24,9 @@ export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE =
 
 # FLOORPLAN
-# 62% of the core with the scan flops, taps and hold allowance (make tile-outline)
-export DIE_AREA = 0 0 67.392 60.210
-export CORE_AREA = 0.540 0.540 66.852 59.670
+# 62% of the core with the scan flops and taps (make tile-outline)
+export DIE_AREA = 0 0 66.312 59.130
+export CORE_AREA = 0.540 0.540 65.772 58.590
 export FOOTPRINT_TCL = $(TILE_ROOT)/flow/tile/pins.tcl
 export POST_FLOORPLAN_TCL = $(TILE_ROOT)/flow/common/scan_swap.tcl
 export PDN_TCL = $(TILE_ROOT)/flow/tile/pdn.tcl
