@@ -61,7 +61,9 @@ Clocks
   below), so that the macro's registers see the chip's clock edge. The spread between the minimum and the
   maximum is the macro's own skew.
 - ``pclk`` (100 MHz) clocks only the APB bridge and is asynchronous to ``clk``. The bridge and the register file
-  exchange a four-phase request and acknowledge through synchronizers, so the two clocks need no relation.
+  exchange a four-phase request and acknowledge through synchronizers. ``pclk`` runs at most at a tenth of the
+  frequency of ``clk``, which the minimum reset lengths assume, and it may stop between transfers while
+  ``presetn`` is high.
 - ``test_mode`` is static. At 0 the bridge runs on ``pclk``. At 1 a clock mux gives the bridge ``clk``, and
   ``pclk`` reaches no register.
 
@@ -220,7 +222,7 @@ every register except the synchronizers takes its reset at a clock edge. At powe
      - minimum low time
      - set by
    * - ``rst_n``
-     - 50 ns (five ``pclk`` periods)
+     - five ``pclk`` periods (50 ns at 100 MHz)
      - the APB bridge, which must see the core reset through its synchronizer and drop its request before the core
        leaves reset
    * - ``presetn``

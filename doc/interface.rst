@@ -155,9 +155,10 @@ Streams
 -------
 
 The three input streams follow the AXI4-Stream handshake. A beat is transferred at a rising ``clk`` edge at which
-``tvalid`` and ``tready`` are both high. The streams carry no ``tlast``, ``tkeep`` or ``tstrb``. Each input has a
-two-entry skid buffer. ``tready`` comes from a flop, and a source can send one beat per cycle without a gap.
-``tready`` is low while the core is in reset.
+``tvalid`` and ``tready`` are both high. The cycle in which a beat is transferred is the cycle that this edge ends.
+The streams carry no ``tlast``, ``tkeep`` or ``tstrb``. Each input has a two-entry skid buffer. ``tready`` comes
+from a flop, and a source can send one beat per cycle without a gap. The Resets table gives when ``tready`` is
+low in a core reset.
 
 The three streams are independent. A source must not hold back one stream until a transfer on another stream has
 completed, because a weight block can wait for a descriptor that frees its slot (see Ordering rules).
@@ -171,8 +172,8 @@ next descriptor the rows after them, and so on. The stream has no framing, and t
 that the descriptors count.
 
 The operand buffer holds up to 128 rows in two banks of 64, behind the two-entry skid buffer. ``op_tready``
-drops only when both banks are full, which happens when the scheduler is held back by credits, weights or
-descriptors.
+drops when the writer bank is full and the reader bank still holds a row, so the buffer holds 65 to 128 rows.
+This happens when the scheduler is held back by credits, weights or descriptors.
 
 Weight stream
 ~~~~~~~~~~~~~
@@ -192,7 +193,8 @@ bits of ``wt_tdata``    content
 
 - Beat 0 of a block is accepted only while its slot is empty. The stream waits while the slot is full.
 - A beat whose bank is being read by a reload in that cycle waits, and ``wt_tready`` can drop at any beat.
-- The slot is full after its eighth beat has been written.
+- A beat transferred in cycle t is written in cycle t+2 at the earliest, and its slot is full for a reload
+  decided in the cycle of its eighth write.
 
 Descriptor stream
 ~~~~~~~~~~~~~~~~~
@@ -213,10 +215,13 @@ bits     field       meaning
 Bits 31:14 of the second beat must be zero. If they are not, they are ignored, the descriptor is used as if they
 were zero and the sticky bit ``STATUS.DESC_ERR`` is set.
 
-The descriptor queue is a 32-entry FIFO behind the skid buffer, and the scheduler holds up to three more
-descriptors (the segment that issues, the next one and a prefetched one). ``desc_tready`` drops when the queue
-is full. A descriptor reaches the scheduler a few cycles after its second beat is accepted, and that latency is
-not part of the interface.
+The descriptor queue holds 33 descriptors behind the skid buffer (32 in its register file and the head at its
+read port), and the scheduler holds up to three more (the segment that issues, the next one and a prefetched
+one). ``desc_tready`` drops when the queue is full. A descriptor whose second beat is transferred in cycle t is in
+the queue from cycle t+2 at the earliest, later while the queue is full. ``BUSY`` is 1 from the next cycle, and
+``DESC_ERR`` of a bad descriptor is set in that cycle. A descriptor that waits outside a full queue therefore sets
+``DESC_ERR`` only when it enters, and a flag cleared by software can return for a descriptor sent long before.
+The latency from the queue to the scheduler is not part of the interface.
 
 Segments
 ~~~~~~~~
@@ -245,8 +250,8 @@ end flags. Column j (0 to 7) of the result is in ``res_data[32j+31:32j]``:
 rounded as in the specification, section Arithmetic (exact sum, one round-to-nearest-even to FP32, flush of
 results below 2^-126 to a signed zero, overflow to a signed infinity, 0x7FC00000 for any NaN). Outside a
 core reset, while ``res_valid`` is low, ``res_eos`` and ``res_last`` are low and ``res_data`` and ``res_tag`` keep
-the values of the last row. The link has no
-backpressure. The receiver accepts all rows, and the credits guarantee it room.
+the values of the last row. After a core reset, ``res_data`` and ``res_tag`` hold an undefined value until the
+first row. The link has no backpressure. The receiver accepts all rows, and the credits guarantee it room.
 
 Credits
 ~~~~~~~
@@ -304,9 +309,9 @@ address  name              access  content
 =======  ================  ======  ===============================================================================
 
 Unlisted bits read 0. All registers are 0 after a core reset, except ``ID``. A read returns the value at the
-``clk`` cycle in which the register file performs the access. ``BUSY`` is 1 from the cycle after a whole
-descriptor enters the queue until the last issued row has left the result port, and it follows the scheduler's
-state one cycle late. The counters and ``CREDIT_ERR`` also follow their events one cycle late.
+``clk`` cycle in which the register file performs the access. A write takes effect at the end of that cycle.
+``BUSY`` is 1 from the cycle after a whole descriptor enters the queue until the last issued row has left the
+result port, and it follows the scheduler's state one cycle late. The counters and ``CREDIT_ERR`` also follow their events one cycle late.
 
 APB behaviour
 ~~~~~~~~~~~~~
@@ -316,14 +321,16 @@ acknowledge between ``pclk`` and ``clk``: request up, acknowledge up, request do
 bridge starts the request in the setup phase. A transfer has wait states (``apb_pready`` low) while the
 request crosses to ``clk`` and the acknowledge returns through a two-flop synchronizer on ``pclk``.
 
-- With ``clk`` at 1.0 GHz and ``pclk`` at 100 MHz a transfer on an idle bridge has three wait states.
+- With ``clk`` at 1.0 GHz and ``pclk`` at 100 MHz a transfer after one or more idle ``pclk`` cycles has three
+  wait states.
 - A new request starts only after the acknowledge of the previous one has dropped. A transfer whose setup
   phase directly follows the previous transfer has four.
 - A transfer rejected because the core is in reset has none.
 - A transfer whose setup phase starts at the first ``pclk`` edge after ``presetn`` rises has four.
 
 A master must wait for ``apb_pready`` in any case, since the count depends on the clock frequencies and, in
-``test_mode``, the bridge runs on ``clk``.
+``test_mode``, the bridge runs on ``clk``. ``pclk`` runs at most at a tenth of the frequency of ``clk``, and it may
+stop between transfers while ``presetn`` is high.
 
 - A write to a RO register or to RO bits is ignored without an error.
 - A write of 1 to ``STATUS`` bit 1 or 2 clears it. If the flag is set again in the same cycle, it stays set.
@@ -342,7 +349,8 @@ credits that the reset cleared.
 ===========================  ========================================================================================
 reset                        seen at the ports
 ===========================  ========================================================================================
-``rst_n`` low                ``op_tready``, ``wt_tready``, ``desc_tready`` and ``res_valid`` low. Queued rows, blocks,
+``rst_n`` low                ``op_tready``, ``wt_tready``, ``desc_tready`` and ``res_valid`` are low at every rising
+                             ``clk`` edge from the second after ``rst_n`` falls to E3. Queued rows, blocks,
                              descriptors, slot flags, credits, counters and sticky bits are cleared. Rows in flight
                              are dropped. An APB transfer completes with ``apb_pslverr``, and so does one in
                              progress when ``rst_n`` asserts unless its acknowledge has reached the bridge.
@@ -357,7 +365,7 @@ reset                        seen at the ports
                              earlier waits in wait states.
 ===========================  ========================================================================================
 
-Minimum reset lengths are 50 ns for ``rst_n`` and four ``pclk`` periods for ``presetn``, as derived in the
+``rst_n`` must be low for at least five ``pclk`` periods and ``presetn`` for at least four, as derived in the
 specification, section Resets. A shorter pulse is not supported.
 
 Ordering rules
@@ -398,7 +406,7 @@ Where two requests can meet on one address or resource, the outcome is as follow
        least one row, the banks change roles. The scheduler can take the first row of the new reader bank in
        that same cycle, and rows of consecutive banks issue with no gap. A row accepted in that cycle goes to the
        new writer bank at its first address, and a full writer bank accepts again in that cycle.
-   * - operand buffer full (both banks)
+   * - operand buffer full (writer bank full, reader bank not empty)
      - ``op_tready`` drops after the skid buffer fills and rises when the reader hands over a bank.
    * - descriptor queue full
      - The low word of the next descriptor is still taken, its high word waits, and ``desc_tready`` drops once

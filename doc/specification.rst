@@ -112,7 +112,7 @@ top    stream inputs       two-entry skid buffer on each AXI4-Stream, ``tready``
 top    operand buffer      two 64 x 256 SRAM banks, one written and one read, which change roles when the
                            reader needs rows
 top    weight stage        four 256 x 128 SRAMs as two 256-bit banks, 64 block slots with a full flag each
-top    descriptor queue    32 x 46 two-port register file used as a 32-entry FIFO
+top    descriptor queue    32 x 46 two-port register file and a head register, a FIFO of 33 descriptors
 top    scheduler           pops descriptors, starts weight reloads, issues rows, keeps the result credits
 top    operand broadcast   sends quarter-row q to the four tiles of K-slice q
 top    weight              sends 16 bits per cycle to each tile during a reload
@@ -256,8 +256,9 @@ read in a cycle, never both, and read data appears in the cycle after the addres
   bank in one cycle go to the reload, and the write waits. The waiting beat is held in the weight stage's write
   register rather than in the skid buffer, so the skid buffer's pop never depends on the reload decision of the
   same cycle. A first beat whose slot is full stays in the skid buffer.
-- Descriptor FIFO. The 32-entry FIFO holds assembled 46-bit descriptors. The register file has separate read and
-  write ports, and the FIFO never reads the entry that it writes in the same cycle.
+- Descriptor FIFO. The FIFO holds 33 assembled 46-bit descriptors, 32 in the register file and the head at its
+  read port. The register file has separate read and write ports, and the FIFO never reads the entry that it
+  writes in the same cycle.
 
 Floorplan
 ---------
@@ -416,7 +417,7 @@ Clocks
   and 40 ps among the flip-flops of both levels. The scan lockup latches are outside them, as the clock tree notes
   below explain.
 - ``pclk`` (100 MHz, asynchronous to ``clk``) clocks only the APB bridge. It enters on the south edge next to the
-  APB pins.
+  APB pins. It runs at most at a tenth of the frequency of ``clk``, which the minimum reset lengths assume.
 - The bridge clock comes from the clock mux wrapper ``jmm_clock_mux``. In ``test_mode`` it selects ``clk``, and
   all chains shift on one clock. The select is static, and the wrapper is an instanced AND-OR cell because the
   kit has no clock mux.
@@ -570,7 +571,8 @@ event                        effect
                              the scheduler, the credit counter, the valid bits of all pipelines and the register
                              file. Segment parity restarts at 0. SRAM contents, PE weights and datapath flops are not
                              cleared and are not used before they are written again. All ``tready`` outputs and
-                             ``res_valid`` are low while the core is in reset. APB transfers complete with
+                             ``res_valid`` are low at every rising ``clk`` edge from the second after ``rst_n``
+                             falls to the third after it rises. APB transfers complete with
                              ``apb_pslverr``, as does a transfer in progress when the reset asserts, unless
                              its acknowledge has already reached the bridge.
 ``presetn`` alone            Returns the APB bridge to idle. The core and its traffic are not affected and the
@@ -581,18 +583,21 @@ both                         Both of the above. The bridge is idle and the core 
 Minimum lengths
 ~~~~~~~~~~~~~~~
 
-- ``rst_n`` must be low for at least 50 ns (five ``pclk`` periods). The core itself needs only a few ``clk``
-  cycles: one for the clock gates to open, one for the registered tile reset and one for the registers behind it.
-  The length is set by the APB side. The bridge sees the core reset through a two-flop synchronizer on ``pclk``,
-  which takes up to three ``pclk`` edges, and then completes its transfer with ``apb_pslverr`` and drops its
-  request. The low request must then cross to ``clk`` before the core leaves reset, otherwise the register file
-  would perform a stale request after the reset. That is about 32 ns, and 50 ns leaves more than a ``pclk``
-  period of margin.
+Both lengths hold while ``pclk`` runs at most at a tenth of the frequency of ``clk``, so that three ``clk``
+cycles take at most 0.3 ``pclk`` periods.
+
+- ``rst_n`` must be low for at least five ``pclk`` periods (50 ns at 100 MHz). The core itself needs only a few
+  ``clk`` cycles: one for the clock gates to open, one for the registered tile reset and one for the registers
+  behind it. The length is set by the APB side. The bridge sees the core reset through a two-flop synchronizer on
+  ``pclk``, which takes up to three ``pclk`` edges, and then completes its transfer with ``apb_pslverr`` and drops
+  its request. The low request must then cross to ``clk`` in up to three ``clk`` edges before the core leaves
+  reset, otherwise the register file would perform a stale request after the reset. That is at most 3.3 ``pclk``
+  periods, and five leave more than a period of margin.
 - ``presetn`` must be low for at least four ``pclk`` periods. The bridge drops its request at the first ``pclk``
-  edge, the register file drops its acknowledge within a few ``clk`` cycles, and the bridge's acknowledge
-  synchronizer must then see the low acknowledge at two more ``pclk`` edges. The bridge then leaves reset idle,
-  with no acknowledge of an old transfer in flight. The fourth period is margin for the phase of ``pclk`` against
-  the release.
+  edge, the register file drops its acknowledge within four ``clk`` cycles (0.4 ``pclk`` periods), and the
+  bridge's acknowledge synchronizer must then see the low acknowledge at two more ``pclk`` edges. The bridge then
+  leaves reset idle, with no acknowledge of an old transfer in flight. The fourth period is margin for the phase
+  of ``pclk`` against the release.
 
 After ``rst_n`` rises, the synchronizer releases the core at the second rising ``clk`` edge. ``res_credit``
 pulses sampled at the third rising edge after the rise or later are counted, as the interface specification
@@ -705,15 +710,18 @@ Reset tests
 The testbench applies each reset only at its minimum length, 50 ns for ``rst_n`` and 40 ns (four ``pclk``
 periods) for ``presetn``, and every run starts with both together from power-up. In every run it also checks that
 no port takes a transfer while the logic behind it is in reset. The three ``tready`` outputs and ``res_valid`` must
-be low from the second ``clk`` edge of a core reset to the third edge after ``rst_n`` rises, and ``apb_pready`` and
-``apb_pslverr`` must be low while ``presetn`` is low and at the two ``pclk`` edges after it rises.
+be low at every rising ``clk`` edge from the second after ``rst_n`` falls to the third after it rises, and
+``apb_pready`` and ``apb_pslverr`` must be low while ``presetn`` is low and at the two ``pclk`` edges after it
+rises. A rising ``clk`` edge at the very time ``rst_n`` falls counts as the first edge of that reset.
 
 ``test=crossings`` starts a reset once in every ``clk`` cycle of a register transfer, from its setup phase until
 the acknowledge's fall has crossed back to ``pclk``. That is 70 cycles at 1.0 GHz and 100 MHz, so each reset meets
-every stage of both synchronizers on the way up and on the way down. The transfer that a reset meets and the
-transfer after it read different registers, so a stale acknowledge would return the wrong value. In that run a
-core reset that came before the acknowledge reached the bridge's synchronizer (the first 20 steps) ended the
-transfer with ``apb_pslverr``, and a later one let it complete with its data.
+every stage of both synchronizers on the way up and on the way down. A read that a core reset alone meets reads
+``SLOT_FULL_HI`` with a held slot full. The reset clears that register, so a response that the reset changed
+would read 0 without an error. The other transfers that a reset meets read or write ``ID``, and the transfer after
+each reset reads ``SLOT_FULL_HI``, so a stale acknowledge would return the wrong value. A core reset that comes
+before the acknowledge reaches the bridge's synchronizer (the first 20 steps) must end the transfer with
+``apb_pslverr`` and zero data, and a later one must let it complete with the value at the access.
 
 .. list-table::
    :header-rows: 1
