@@ -51,6 +51,13 @@ Changes after the freeze:
   branch. The stream protocol and the cycle timing are unchanged; the data registers now also load while the
   stream is idle and the entry empty, and hold an undefined value while their valid flag is low. The bench
   passes on the new RTL.
+- No register access in a core reset: the register file performs an access only while its synchronized reset
+  is high (commit 6d4dae0). Reason: the locked testbench's ``test=crossings``, which failed on every seed with
+  "data 00000000, expected 00000100". The request synchronizer has no reset, so the register file performed a
+  request again in every reset cycle and reloaded the response data with the cleared value, which the bridge
+  then returned without an error for an access it had already seen acknowledged. The response data now hold
+  from the acknowledge until the bridge has taken them, as the crossing scheme of the sign-off configuration
+  assumes. The bench passes on the new RTL.
 
 Arithmetic
 ----------
