@@ -90,11 +90,15 @@ set top_limit [expr {$column_top - 0.048}]
 set left_y [stack_column $left_column [lindex $row_y 0] $top_limit]
 # The descriptor register file draws its whole supply current at its centre in the drop analysis, and the grid's
 # M8 pairs straddle the tile rows' centre lines: its centre goes on the centre line of tile row 2, between the
-# weight banks around it
+# weight banks around it. It keeps 6 um from each of them, since pdngen cannot strap a narrower channel between
+# the macros' halos (PDN-0179 at 4.2 um); that can move it off the centre line by up to the pair's half width.
+set descq_gap 6.0
 set descq_height [microns [[[lindex $left_column 2] getMaster] getHeight]]
-set descq_y [snap [expr {[lindex $row_y 2] + $tile_height / 2.0 - $descq_height / 2.0}] 0.048 down]
+set descq_y [snap [expr {min([lindex $row_y 2] + $tile_height / 2.0 - $descq_height / 2.0, \
+  [lindex $left_y 3] - $descq_gap - $descq_height)}] 0.048 down]
 set below_top [expr {[lindex $left_y 1] + [microns [[[lindex $left_column 1] getMaster] getHeight]]}]
-if {$descq_y < $below_top + 2.0 || $descq_y + $descq_height > [lindex $left_y 3] - 2.0} {
+set descq_offset [expr {$descq_y + $descq_height / 2.0 - [lindex $row_y 2] - $tile_height / 2.0}]
+if {$descq_y < $below_top + $descq_gap || abs($descq_offset) > 2.3} {
   utl::error FLW 4 "descriptor register file at $descq_y does not fit between its neighbours"
 }
 lset left_y 2 $descq_y
