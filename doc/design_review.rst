@@ -71,11 +71,10 @@ the project's own checks by their ``make`` target, and the sign-off command's ch
      - Swapping in scan flops takes a 70 x 63 um tile from 61% to about 67% utilization, and 63 um is not a
        whole number of rows.
      - high
-     - The tile is sized from the netlist after the scan swap, with an allowance of one BUFx2 for every two
-       scan flops for hold, in whole rows: 67.392 x 60.210 um (219 core rows), which gives a die of
-       384.568 x 268.840 um. The first allowance of one per four was too small (tile run 2: 1,075 hold
-       buffers, 713 on scan-in pins).
-     - ``make tile-check``, utilization after the scan swap: 61.99% with the allowance
+     - The tile is sized at 62% of its cells and taps after the scan swap, in whole rows: 66.312 x 59.130 um
+       (215 core rows), which gives a die of 380.248 x 264.520 um. Hold repair after the tree then adds about
+       one BUFx2 for every two scan flops (tile run 8: 1,017 buffers, 65% before routing).
+     - ``make tile-check``, utilization after the scan swap: 61.97%
    * - DR9
      - The spine carries about 39 mW in 0.02 mm2, and with one source point per 50 um bump the top alone
        reaches about 3.2% drop.

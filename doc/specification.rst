@@ -298,26 +298,23 @@ Tile size
 ~~~~~~~~~
 
 The outline is computed from the floorplan database after the scan swap (``make tile-outline``). It takes the cells
-there, well taps included, adds an allowance of one BUFx2 (0.073 um2) for every two scan flops for hold repair, and
-divides by the 62% starting utilization. The core keeps the aspect ratio of 1.12 of the first estimate in whole
-rows and sites, inside a margin of two rows.
+there, well taps included, and divides by the 62% starting utilization. The core keeps the aspect ratio of 1.12 of
+the first estimate in whole rows and sites, inside a margin of two rows.
 
 ==========================================  ==================================================
 item                                        figure
 ==========================================  ==================================================
 synthesized tile                            17,162 cells, 2,152 um2, 2,291 flops, all LVT
 scan swap (SDFHx1 for DFFHQNx1)             2,291 x 0.073 um2 = 167 um2
-hold allowance, one BUFx2 per two flops     1,146 x 0.073 um2 = 84 um2
-core                                        66.312 x 59.130 um, 219 rows of 0.27 um, 3,921 um2
-outline                                     67.392 x 60.210 um
-starting utilization (``make tile-check``)  61.99% with the allowance, 59.86% without it
-routed tile (tile run 3)                    about 19,500 cells, 2,545 um2
+cells and taps after the scan swap          2,347 um2
+core                                        65.232 x 58.050 um, 215 rows of 0.27 um, 3,787 um2
+outline                                     66.312 x 59.130 um
+starting utilization (``make tile-check``)  61.97%
 ==========================================  ==================================================
 
-The first allowance was one BUFx2 for every four scan flops, and it was too small. Hold repair in tile run 2
-inserted 1,075 buffers, 713 of them on scan-in pins, and took the tile to 66%. A shift path runs from one
-flop's output to the next flop's scan input over a few microns, and it needs delay rather than drive, about one
-buffer for every two flops.
+Hold repair after the clock tree adds about one BUFx2 for every two scan flops, since a shift path runs from one
+flop's output to the next flop's scan input over a few microns and needs delay rather than drive. In tile run 8
+it inserted 1,017 buffers and took the tile from 62% to 65% before routing.
 
 Synthesis maps to LVT alone, and repair may then swap a cell to SLVT or RVT where the slack calls for it. ABC
 left free picks SLVT wherever it is faster, which gave 35.7% SLVT before any repair (tile run 1).
@@ -325,11 +322,11 @@ left free picks SLVT wherever it is faster, which gave 35.7% SLVT before any rep
 Die size
 ~~~~~~~~
 
-- Width: four tiles of 67.392 um, two 8 um channels and a 95 um spine give a core of 380.568 um. With 2 um at
-  the west and east edges the die is 384.568 um wide.
-- Height: four tile rows of 60.210 um and three 8 um channels give 264.840 um. With 2 um at the south and north
-  edges the die is 268.840 um high.
-- The outline is 384.568 x 268.840 um, 103,400 um2, with an aspect ratio of 1.430.
+- Width: four tiles of 66.312 um, two 8 um channels and a 95 um spine give a core of 376.248 um. With 2 um at
+  the west and east edges the die is 380.248 um wide.
+- Height: four tile rows of 59.130 um and three 8 um channels give 260.520 um. With 2 um at the south and north
+  edges the die is 264.520 um high.
+- The outline is 380.248 x 264.520 um, 100,583 um2, with an aspect ratio of 1.438.
 
 Tile columns snap to the 0.054 um site grid and tile rows to the 0.048 um M4 track pitch, so that tile pins
 meet the top's tracks. The core also snaps to whole rows, which leaves the row channels a little under 8 um.
@@ -337,14 +334,14 @@ meet the top's tracks. The core also snaps to whole rows, which leaves the row c
 ================  ========================================  ==========================
 direction         tile lower edges (um)                     channels (um)
 ================  ========================================  ==========================
-columns, x        2.052, 77.436, 239.760, 315.144           7.992 between tile columns
-rows, y           2.160, 70.272, 138.384, 206.496           7.902 between tile rows
+columns, x        2.052, 76.356, 237.600, 311.904           7.992 between tile columns
+rows, y           2.160, 69.168, 136.176, 203.184           7.878 between tile rows
 ================  ========================================  ==========================
 
 Spine
 ~~~~~
 
-The spine runs from x = 144.828 to 239.760 um (94.93 um). It holds the SRAMs in two columns, the left one MY
+The spine runs from x = 142.668 to 237.600 um (94.93 um). It holds the SRAMs in two columns, the left one MY
 and the right one R0, which turns the SRAM pins (all on the macro's left edge in R0, on M4) toward the central
 logic column. Bank 0 of each kind is on the left and bank 1 on the right. Each column is spread evenly over the
 height of the tile grid.
@@ -385,7 +382,7 @@ Wire lengths
 ~~~~~~~~~~~~
 
 Paths between the levels are register to register within one cycle and carry at most 200 um of wire. The longest
-run goes from an outer tile's partial-sum register to the capture register in the central column: 67.4 um
+run goes from an outer tile's partial-sum register to the capture register in the central column: 66.3 um
 across the inner tile, 8 um of channel and about 55 um inside the spine (the pin strip, an operand macro and
 its hold strip), about 130 um in all. The operand broadcast to an outer tile's input register covers the same
 distance in the other direction.
@@ -686,9 +683,9 @@ item                                      figure
 ========================================  ==========================================================================
 cells                                     about 19,500 per routed tile x 16 + 31,000 placed at the top = 343,000,
                                           against 337,000 estimated, SRAM hold buffers not yet included
-tile outline                              67.392 x 60.210 um (219 core rows), 61.99% starting utilization
-die outline                               384.568 x 268.840 um, 1.430:1
-channels                                  7.992 um between tile columns, 7.902 um between tile rows
+tile outline                              66.312 x 59.130 um (215 core rows), 61.97% starting utilization
+die outline                               380.248 x 264.520 um, 1.438:1
+channels                                  7.992 um between tile columns, 7.878 um between tile rows
 spine                                     94.93 um
 SRAM area                                 8,830 um2
 reduction latency                         8 cycles, partial-sum register (cycle 15) to result port (cycle 23)
