@@ -320,3 +320,13 @@ something follows the table.
      - 0 (sign-off)
      - 7,448.1 (sign-off; release 1.2: 7,793.8)
      - ``top-24-release-1.3-build.rst``
+   * - tile 8
+     - the outline at 62% of the cells and taps after the scan swap (66.312 x 59.130 um), synthesis to GDS and
+       views in a clean clone at aa3fe4d, the first part of top run 25's build
+     - +10.4 (sign-off)
+     - 0 (sign-off)
+     - +6.1 (sign-off)
+     - 0
+     - 0 router; 0 deck
+     - 2,530.4
+     - ``tile-08-62-percent.rst``

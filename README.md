@@ -10,6 +10,21 @@ broadcast, the 8-cycle reduction to FP32, the scheduler and the APB register fil
 
 ![jmm_top of release 1.3, routed after the five ECO rounds and drawn by flow/top/image.tcl: sixteen tiles in a 4 x 4 grid, the SRAM columns and the logic of the spine, signal and clock wires on M2 to M7](doc/jmm_top_routed.png)
 
+The checkout differs from release 1.3 in three ways, and its layout is not signed off yet:
+
+- The register file performs no access while the core is in reset, so the response of an access that was
+  acknowledged before a core reset holds until the APB bridge has taken it (the specification's list of changes
+  after the freeze). The locked testbench's `test=crossings` failed on every seed without it.
+- The tile is sized at 62% of its cells and taps after the scan swap: 66.312 x 59.130 um, 61.97% from
+  `make tile-check`. Release 1.3's tile counted an allowance for hold buffers and started at 59.86% of its real
+  cells. The die follows from the tile: 380.248 x 264.520 um.
+- The descriptor register file keeps 6 um from the weight banks around it, so that the top's grid can strap the
+  channel between them in the smaller spine.
+
+Tile run 8 is the new tile (`runs/tile-08-62-percent.rst`). The top's build from a clean checkout, top run 25, has
+begun and has not reached its final layout. Until it is signed off, release 1.3 below is the signed-off layout,
+and commit 5a4a4d5 builds it.
+
 Release 1.3 replaces the top's clock tree with a designed structure (the specification's Clock tree section): a
 root at the `clk` pin, a trunk up the spine's centre line with an H to four row taps, a driver beside each tile
 pin, and leaf roots under which the tree builder makes the leaf trees, which delay buffers, a trim of the leaf
@@ -85,9 +100,9 @@ Targets
 | reduction latency, psum register to result port | at most 8 cycles | 8 on every path | `make check-latency`, release 1.3 |
 | SLVT share | at most 32% of cells | tile 0.41%, top 4.00%, whole 0.90% of 347,507 cells | `make check-vt`, release 1.3 |
 | static IR drop per rail | 3% (top 2.5%, tile 0.5%) | tile VDD 0.37%, VSS 0.37%; top VDD 1.94%, VSS 2.04% with the bump map of the integration notes; sum 2.41% on VSS (`make check-ir-total`) | release 1.3 |
-| tile starting utilization | 62% | 61.99% after the scan swap | `make tile-check` |
-| channels between tiles | at most 8 um | 7.992 um and 7.902 um | `make top-check-floorplan` |
-| outline | about 1.4:1, wide, at most 103,400 um2 | 384.57 x 268.84 um, 1.430:1, 103,387 um2 | `make top-check-floorplan` |
+| tile starting utilization | 62% | 61.97% of the cells and taps after the scan swap (release 1.3: 59.86% of them, 61.99% with a hold allowance) | `make tile-check`, tile run 8 |
+| channels between tiles | at most 8 um | 7.992 um and 7.878 um (release 1.3: 7.992 and 7.902 um) | `make top-check-floorplan`, CI's floorplan of this checkout |
+| outline | about 1.4:1, wide, at most 103,400 um2 | 380.25 x 264.52 um, 1.438:1, 100,583 um2 (release 1.3: 384.57 x 268.84 um, 103,387 um2) | `make top-check-floorplan`, CI's floorplan of this checkout |
 | clock skew at SS | 25 ps inside a level, 40 ps across, over flip-flops | tile 16.8 ps alone and in each copy; top's flip-flops 52.1 ps and both levels' 52.1 ps on the routed layout (missed; release 1.2: 75.1 ps), lockup latches reported apart; port registers within 38.4 ps of the mean at SS, TT and FF and clock slew 51.4 ps at TT (sign-off) | `make check-skew`, release 1.3 |
 | scan | 4 chains per tile, 8 at the top | tile: 4 chains of 572 or 573 flops; top: 8 chains through 44,976 flops and 25 lockup latches | `make check-scan-tile`, `make check-scan-top`, release 1.3 |
 | cells | about 337,000 | 347,507 routed (tiles 18,796 each) | `make check-vt`, release 1.3 |
