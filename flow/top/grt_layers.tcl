@@ -7,3 +7,10 @@ source $::env(TOP_FLOW)/legalizer.tcl
 # and M7 the branches ran straight over the tiles and the drivers arrived within 24.1 ps (top run 23). The range
 # holds for every clock net that drives no register, so the leaf trees' upper nets move up as well.
 set_routing_layers -clock M6-M7
+
+# LAYER ADJUSTMENT
+# Over the tiles only M6 and M7 carry the top's wires, and the west pins enter over the outer tiles on M6. With the
+# platform's 25% reserve on every layer, 22 GCell edges at the west pin edge stayed over capacity after 30 extra
+# iterations on the floorplan of the 62% tile (top run 25), while M6 and M7 were 17.6% and 6.4% used. M6 and M7
+# keep a 10% reserve.
+set_global_routing_layer_adjustment M6-M7 0.10
