@@ -111,12 +111,13 @@ HANDOFF ?= $(CURDIR)/build/handoff
 HANDOFF_MAKE = $(MAKE) --no-print-directory -f flow/handoff.mk TILE_WORK=$(TILE_WORK) TOP_WORK=$(TOP_WORK) \
   TILE_VIEWS=$(TILE_VIEWS) HANDOFF=$(HANDOFF) HANDOFF_CPUS=$(TOP_CPUS)
 
-.PHONY: handoff handoff-fault-lef handoff-fault-sdc
+.PHONY: handoff handoff-fault-lef handoff-fault-sdc handoff-fault-compare
+# Four sessions at a time: the top's flat comparison sessions take about a quarter of an hour each
 views: tile-views top-views
-	$(HANDOFF_MAKE)
+	$(HANDOFF_MAKE) -j 4
 
-handoff handoff-fault-lef handoff-fault-sdc:
-	$(HANDOFF_MAKE) $@
+handoff handoff-fault-lef handoff-fault-sdc handoff-fault-compare:
+	$(HANDOFF_MAKE) -j 4 $@
 
 include flow/checks.mk
 -include flow/physical_checks.mk

@@ -418,6 +418,65 @@ of tile run 6, read back in a session without the sign-off command, each of
 the eight views gave the same worst and total slack, setup and hold, as its mode's SDC read with it (top run 18,
 functional mode at SS: -420.44 ps setup, -22.64 ps hold).
 
+Each Liberty view is also timed at its ports against the final layout read flat, and it is kept only if it reads
+no more than the level's margin easier than the layout (``flow/handoff_compare.tcl``, one report beside each view
+as ``*.compare.txt``). Both sides get the same clocks, drivers, loads, case analysis and derates, with every port
+timed from a zero delay at its clock and no clock uncertainty. The view sits alone in a wrapper. The layout is the
+level's final netlist with its SPEF, and at the top the tile's netlist with its SPEF read for each copy. The
+comparison gives setup and hold at each input and the maximum and minimum clock to output at each output.
+
+The views read easier than the layout for three reasons:
+
+- ``write_timing_model`` writes the setup and hold arcs of the inputs without the 5% derate of the paths inside,
+  and a derate never applies to a check, so the chip's analysis cannot add it back.
+- Each output has one clock-to-output arc per edge, taken from the slowest path. The minimum is that arc with the
+  early derate, so a faster path to the same output is lost.
+- The arc of an input already holds the delay of the driving cell of the writing session, and the chip's analysis
+  adds its own driver again. This makes setup pessimistic and hold optimistic by 1 to 5 ps.
+
+When the chip is timed with the Liberty views, the margin below must be added to the setup and hold of each input
+and taken from the minimum clock to output of each output. The hold of the outputs into the DMA and the
+activation unit, whose minimum budget is 0 ps, needs it most. A flat analysis with the netlists and SPEF needs no
+margin.
+
+.. list-table:: The tile's Liberty views against its layout (tile run 8), largest optimistic difference in ps
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - view
+     - input setup
+     - input hold
+     - maximum clock to output
+     - minimum clock to output
+   * - func SS
+     - 14.68 (``scan_in[1]``)
+     - 20.05 (``wt_data[6]``)
+     - none (-10.84)
+     - 30.19 (``psum_data[28]``)
+   * - func FF
+     - 8.30 (``scan_in[1]``)
+     - 11.02 (``wt_data[6]``)
+     - none (-4.96)
+     - 16.05 (``psum_data[27]``)
+   * - shift SS
+     - 18.82 (``scan_en``)
+     - 20.05 (``wt_data[6]``)
+     - none (-10.84)
+     - 30.19 (``psum_data[28]``)
+   * - shift FF
+     - 14.11 (``scan_en``)
+     - 11.02 (``wt_data[6]``)
+     - none (-4.96)
+     - 16.05 (``psum_data[27]``)
+
+The margin is 31 ps at both levels (``COMPARE_MARGIN_jmm_tile`` and ``COMPARE_MARGIN_jmm_top`` in
+``flow/handoff.mk``). The top's views have not yet been compared with a final layout of the current checkout, so
+their figures are not given here. ``make handoff-fault-compare`` lowers the hold arc of ``act_data[0]`` in a copy
+of the tile's functional FF view by 100 ps and shows the comparison failing (109.62 ps optimistic on that port).
+The top's flow reads the tile's own views, which share these limits. Its third and fourth ECO rounds therefore
+repair hold with the tiles' early delays derated to 0.87, and ``make check-flat-timing`` times the top flat with
+the tile's netlist and parasitics.
+
 Known limitations
 -----------------
 

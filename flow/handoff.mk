@@ -15,11 +15,12 @@ override HANDOFF := $(abspath $(HANDOFF))
 
 .DEFAULT_GOAL := handoff
 .DELETE_ON_ERROR:
-.PHONY: handoff handoff-fault-lef handoff-fault-sdc
+.PHONY: handoff handoff-fault-lef handoff-fault-sdc handoff-fault-compare
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 HANDOFF_LOGS := $(HANDOFF)/logs
 OPENROAD := taskset -c $(HANDOFF_CPUS) openroad -no_init -no_splash -exit -threads $(HANDOFF_THREADS)
+STA := taskset -c $(HANDOFF_CPUS) sta -no_init -no_splash -exit -threads $(HANDOFF_THREADS)
 
 # A value of the flow's configuration, such as a corner's Liberty list, as ORFS sets it
 orfs_value = $(shell env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -s -C $(FLOW_HOME) DESIGN_CONFIG=$(1) \
@@ -128,6 +129,58 @@ $(HANDOFF)/$(1)/$(1).$(2).$(3).sdc: $(FINAL_$(1)).odb $(HANDOFF)/$(1)/$(1).$(3).
 	@mv $$@.new $$@
 endef
 
+# PORT TIMING OF THE LIBERTY VIEWS
+# Each view is timed at its ports in a wrapper and compared with its final layout read flat, the top with the tile's
+# netlist and parasitics for each copy. The comparison fails where the view reads easier than the layout by more
+# than the level's margin (ps), which the integration notes state. The tile of tile run 8 reads at most 30.19 ps
+# easier, at the minimum clock to output at SS.
+COMPARE_MARGIN_jmm_tile ?= 31
+COMPARE_MARGIN_jmm_top ?= 31
+COMPARE_DIR := $(HANDOFF_LOGS)/compare
+# The views list the supply ports as inputs without arcs, and the final netlists have none
+SUPPLIES := VDD VSS
+COMPARE_NETLISTS_jmm_tile := $(HANDOFF)/jmm_tile/jmm_tile.v
+COMPARE_NETLISTS_jmm_top := $(HANDOFF)/jmm_tile/jmm_tile.v $(HANDOFF)/jmm_top/jmm_top.v
+
+# The corner's cells and SRAMs without the tile's view, the same list on both sides
+compare_libs = $(filter-out $(TILE_VIEW_$(2)),$(call orfs_value,$(CONFIG_$(1)),$(ORFS_CORNER_$(2))_LIB_FILES))
+
+define liberty_compare
+$(COMPARE_DIR)/$(1).$(2).$(3).layout.txt: $(COMPARE_NETLISTS_$(1)) $(HANDOFF)/$(1)/$(1).$(3).spef \
+    $(if $(filter jmm_top,$(1)),$(HANDOFF)/jmm_tile/jmm_tile.$(3).spef) $(HANDOFF_ROOT)/constraints/$(1).$(2).sdc \
+    $(HANDOFF_ROOT)/flow/handoff_compare.tcl
+	@mkdir -p $(COMPARE_DIR)
+	@echo "Timing the ports of $(1) in mode $(2) at $(3) on the layout"
+	@cd $(HANDOFF_ROOT) && HANDOFF_LEVEL=$(1) HANDOFF_SIDE=layout HANDOFF_LIBS='$$(call compare_libs,$(1),$(3))' \
+	  HANDOFF_NETLISTS='$(COMPARE_NETLISTS_$(1))' HANDOFF_SPEF=$(HANDOFF)/$(1)/$(1).$(3).spef \
+	  HANDOFF_TILE_SPEF=$(HANDOFF)/jmm_tile/jmm_tile.$(3).spef HANDOFF_SDC=constraints/$(1).$(2).sdc \
+	  HANDOFF_RELEASE='$(RELEASE_$(1)_$(2))' HANDOFF_BOUNDARY=$(COMPARE_DIR)/$(1).$(2).$(3).boundary.sdc \
+	  HANDOFF_FIGURES=$$@.new $(STA) flow/handoff_compare.tcl > $(COMPARE_DIR)/$(1).$(2).$(3).layout.log 2>&1 \
+	  || $$(call show_log,$(COMPARE_DIR)/$(1).$(2).$(3).layout.log)
+	@mv $$@.new $$@
+
+$(COMPARE_DIR)/$(1).$(2).$(3).view.txt: $(HANDOFF)/$(1)/$(1).$(2).$(3).lib $(COMPARE_DIR)/$(1).$(2).$(3).layout.txt \
+    $(HANDOFF_ROOT)/flow/handoff_compare.tcl
+	@echo "Timing the ports of $(1) in mode $(2) at $(3) on its Liberty view"
+	@HANDOFF_LEVEL=$(1) HANDOFF_SIDE=view HANDOFF_LIBS='$$(call compare_libs,$(1),$(3))' HANDOFF_LIB=$$< \
+	  HANDOFF_SUPPLIES='$(SUPPLIES)' HANDOFF_WRAPPER=$(COMPARE_DIR)/$(1).$(2).$(3).wrapper.v \
+	  HANDOFF_BOUNDARY=$(COMPARE_DIR)/$(1).$(2).$(3).boundary.sdc \
+	  HANDOFF_FIGURES=$$@.new $(STA) $(HANDOFF_ROOT)/flow/handoff_compare.tcl > $(COMPARE_DIR)/$(1).$(2).$(3).view.log 2>&1 \
+	  || $$(call show_log,$(COMPARE_DIR)/$(1).$(2).$(3).view.log)
+	@mv $$@.new $$@
+
+# A failed comparison keeps its report beside the view as .new
+$(HANDOFF)/$(1)/$(1).$(2).$(3).compare.txt: $(COMPARE_DIR)/$(1).$(2).$(3).view.txt \
+    $(COMPARE_DIR)/$(1).$(2).$(3).layout.txt $(HANDOFF_ROOT)/flow/handoff_compare_report.tcl
+	@HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_MARGIN=$(COMPARE_MARGIN_$(1)) \
+	  HANDOFF_VIEW_FIGURES=$(COMPARE_DIR)/$(1).$(2).$(3).view.txt \
+	  HANDOFF_LAYOUT_FIGURES=$(COMPARE_DIR)/$(1).$(2).$(3).layout.txt \
+	  tclsh $(HANDOFF_ROOT)/flow/handoff_compare_report.tcl > $$@.new; \
+	  status=$$$$?; grep -h '^\(LARGEST\|CHECK\)' $$@.new || echo "CHECK handoff_compare $(1) $(2) $(3) FAIL: no result line"; \
+	  [ $$$$status -eq 0 ] || { echo "see $$@.new"; exit 1; }
+	@mv $$@.new $$@
+endef
+
 # The top's clock insertion at clk and pclk at each parasitic corner, for the integration notes, from a session
 # with that corner alone
 CLOCK_LIBS_SS = $(call orfs_value,$(CONFIG_jmm_top),SLOW_LIB_FILES)
@@ -153,9 +206,12 @@ $(foreach level,jmm_tile jmm_top,$(foreach mode,$(MODES),$(foreach corner,$(LIBE
   $(eval $(call liberty_view,$(level),$(mode),$(corner))))))
 $(foreach level,jmm_tile jmm_top,$(foreach mode,$(MODES),$(foreach corner,$(LIBERTY_CORNERS),\
   $(eval $(call sdc_view,$(level),$(mode),$(corner))))))
+$(foreach level,jmm_tile jmm_top,$(foreach mode,$(MODES),$(foreach corner,$(LIBERTY_CORNERS),\
+  $(eval $(call liberty_compare,$(level),$(mode),$(corner))))))
 
 level_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v $(foreach corner,$(PARASITIC_CORNERS),.$(corner).spef) \
-  $(foreach mode,$(MODES),$(foreach corner,$(LIBERTY_CORNERS),.$(mode).$(corner).lib .$(mode).$(corner).sdc)))
+  $(foreach mode,$(MODES),$(foreach corner,$(LIBERTY_CORNERS),.$(mode).$(corner).lib .$(mode).$(corner).compare.txt \
+  .$(mode).$(corner).sdc)))
 
 handoff: $(call level_files,jmm_tile) $(call level_files,jmm_top) $(foreach corner,$(PARASITIC_CORNERS),$(HANDOFF)/jmm_top/jmm_top.clock.$(corner).txt)
 
@@ -188,3 +244,24 @@ handoff-fault-sdc: $(HANDOFF)/jmm_top/jmm_top.func.SS.sdc
 	grep -q 'FAIL no create_clock for pclk' $(HANDOFF_LOGS)/fault/sdc_result.txt
 	grep -q 'FAIL no set_output_delay' $(HANDOFF_LOGS)/fault/sdc_result.txt
 	grep -q 'FAIL set_input_delay without a reference pin' $(HANDOFF_LOGS)/fault/sdc_result.txt
+
+# The tile's functional view at FF, whose comparison passes, must fail it once the hold constraint of act_data[0]
+# is lowered by 100 ps, with that port named
+FAULT_COMPARE := $(HANDOFF_LOGS)/fault/jmm_tile.func.FF
+handoff-fault-compare: $(HANDOFF)/jmm_tile/jmm_tile.func.FF.lib $(HANDOFF)/jmm_tile/jmm_tile.func.FF.compare.txt
+	@mkdir -p $(HANDOFF_LOGS)/fault
+	awk '/pin\("act_data\[0\]"\)/ {port = 1} port && /hold_rising/ {values = 2} \
+	  values && /values\("/ {split($$0, field, "\""); sub(/"[^"]*"/, "\"" field[2] - 100 "\""); values--; port = values > 0} \
+	  {print}' $< > $(FAULT_COMPARE).lib
+	! cmp -s $< $(FAULT_COMPARE).lib
+	HANDOFF_LEVEL=jmm_tile HANDOFF_SIDE=view HANDOFF_LIBS='$(call compare_libs,jmm_tile,FF)' HANDOFF_LIB=$(FAULT_COMPARE).lib \
+	  HANDOFF_SUPPLIES='$(SUPPLIES)' HANDOFF_WRAPPER=$(FAULT_COMPARE).wrapper.v \
+	  HANDOFF_BOUNDARY=$(COMPARE_DIR)/jmm_tile.func.FF.boundary.sdc \
+	  HANDOFF_FIGURES=$(FAULT_COMPARE).view.txt $(STA) $(HANDOFF_ROOT)/flow/handoff_compare.tcl > $(FAULT_COMPARE).view.log 2>&1
+	if HANDOFF_LEVEL=jmm_tile HANDOFF_MODE=func HANDOFF_CORNER=FF HANDOFF_MARGIN=$(COMPARE_MARGIN_jmm_tile) \
+	  HANDOFF_VIEW_FIGURES=$(FAULT_COMPARE).view.txt HANDOFF_LAYOUT_FIGURES=$(COMPARE_DIR)/jmm_tile.func.FF.layout.txt \
+	  tclsh $(HANDOFF_ROOT)/flow/handoff_compare_report.tcl > $(FAULT_COMPARE).compare.txt; then \
+	  echo "handoff_compare_report passed a damaged view"; exit 1; fi
+	grep '^\(LARGEST hold\|CHECK\)' $(FAULT_COMPARE).compare.txt
+	grep -q '^LARGEST hold [0-9.]* act_data\[0\] clk ' $(FAULT_COMPARE).compare.txt
+	grep -q '^CHECK handoff_compare jmm_tile func FF FAIL' $(FAULT_COMPARE).compare.txt

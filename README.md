@@ -137,7 +137,10 @@ its port budgets are resolved to the register nearest the mean clock arrival at 
 without the sign-off command. The abstract blocks every signal layer over the whole outline and is checked against
 the pin map of the specification before it is kept (`make handoff-fault-lef` shows that check failing on a damaged
 abstract). An SDC view is kept only if it sources no file, creates its clocks and gives every port delay a reference
-pin (`make handoff-fault-sdc` shows that check failing). Release 1.3's views come from the fifth ECO round's layout of top run 24 and from tile run 7. `make views` first brings both levels up to date. `make handoff` writes the views from work
+pin (`make handoff-fault-sdc` shows that check failing). Each Liberty view is also timed at its ports against the
+final layout read flat, and kept only if it reads at most 31 ps easier than the layout (`make handoff-fault-compare`
+shows that check failing); the integration notes give the figures and how the chip's analysis must add the margin.
+The tile's views of tile run 8 read at most 30.19 ps easier, at the minimum clock to output at SS. Release 1.3's views come from the fifth ECO round's layout of top run 24 and from tile run 7. `make views` first brings both levels up to date. `make handoff` writes the views from work
 areas that are already built and only reads them, for example
 `make handoff TILE_WORK=... TOP_WORK=... TILE_VIEWS=... HANDOFF=...`.
 
