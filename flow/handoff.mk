@@ -98,7 +98,8 @@ endef
 # Each Liberty view comes from a session of its own, with one corner loaded
 define liberty_view
 $(HANDOFF)/$(1)/$(1).$(2).$(3).lib: $(FINAL_$(1)).odb $(HANDOFF)/$(1)/$(1).$(3).spef \
-    $(HANDOFF_ROOT)/constraints/$(1).$(2).sdc $(HANDOFF_ROOT)/flow/handoff_liberty.tcl $(if $(filter jmm_top,$(1)),$(TILE_VIEW_$(3)))
+    $(HANDOFF_ROOT)/constraints/$(1).$(2).sdc $(HANDOFF_ROOT)/flow/handoff_liberty.tcl $(HANDOFF_ROOT)/flow/handoff_drivers.tcl \
+    $(if $(filter jmm_top,$(1)),$(TILE_VIEW_$(3)))
 	@mkdir -p $(HANDOFF_LOGS)
 	@echo "Writing the Liberty view of $(1) in mode $(2) at $(3)"
 	@cd $(HANDOFF_ROOT) && HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_ODB=$(FINAL_$(1)).odb \
@@ -148,7 +149,7 @@ compare_libs = $(filter-out $(TILE_VIEW_$(2)),$(call orfs_value,$(CONFIG_$(1)),$
 define liberty_compare
 $(COMPARE_DIR)/$(1).$(2).$(3).layout.txt: $(COMPARE_NETLISTS_$(1)) $(HANDOFF)/$(1)/$(1).$(3).spef \
     $(if $(filter jmm_top,$(1)),$(HANDOFF)/jmm_tile/jmm_tile.$(3).spef) $(HANDOFF_ROOT)/constraints/$(1).$(2).sdc \
-    $(HANDOFF_ROOT)/flow/handoff_compare.tcl
+    $(HANDOFF_ROOT)/flow/handoff_compare.tcl $(HANDOFF_ROOT)/flow/handoff_drivers.tcl
 	@mkdir -p $(COMPARE_DIR)
 	@echo "Timing the ports of $(1) in mode $(2) at $(3) on the layout"
 	@cd $(HANDOFF_ROOT) && HANDOFF_LEVEL=$(1) HANDOFF_SIDE=layout HANDOFF_LIBS='$$(call compare_libs,$(1),$(3))' \

@@ -83,24 +83,7 @@ if {$side eq "layout"} {
 # below. The commands that name only ports, clocks and library cells are then written out for the view side, so
 # that both sides have the same clocks, drivers, loads, case analysis and derates.
 if {$side eq "layout"} {
-  rename set_driving_cell sdc_set_driving_cell
-  proc set_driving_cell {args} {
-    set clock_ports {}
-    foreach clock [all_clocks] {
-      foreach source [get_property $clock sources] {
-        lappend clock_ports [get_full_name $source]
-      }
-    }
-    set ports {}
-    foreach port [get_ports [lindex $args end]] {
-      if {[get_full_name $port] ni $clock_ports} {
-        lappend ports $port
-      }
-    }
-    if {[llength $ports]} {
-      sdc_set_driving_cell {*}[lrange $args 0 end-1] $ports
-    }
-  }
+  source [file join [file dirname [info script]] handoff_drivers.tcl]
   rename set_input_delay sdc_set_input_delay
   rename set_output_delay sdc_set_output_delay
   proc set_input_delay {args} {}
