@@ -1,0 +1,88 @@
+Top run 25: the build with the register file fix and the 62% tile
+=================================================================
+
+Top run 25 is ``make release`` with no argument in a clone with an empty build folder, on cores 3 to 14. It began
+at aa3fe4d with tile run 8 (``tile-08-62-percent.rst``) and carries the register file's reset gate on the access
+and the outline derived from the 62% tile. The clone moved to 20c396d and b3f1ca6 before the top's floorplan
+stage ran, and the build was started again at c106eca after its global route stopped. Figures are at SS unless
+named; those of the flow come from its stage logs.
+
+Floorplan
+---------
+
+The first floorplan of the smaller die, in CI at 852bee4, stopped in the power grid:
+
+::
+
+   [WARNING PDN-0178] Remaining channel (148.2120, 175.1680) - (159.1320, 177.2000) on M5 for nets: VSS
+   [ERROR PDN-0179] Unable to repair all channels.
+
+The descriptor register file sits on tile row 2's centre line, and the shorter SRAM column left 4.2 um between it
+and the weight bank above it, too little for the grid's straps between the two macros' halos (release 1.3 had
+5.8 um). The register file now keeps 6 um from each neighbour and may move off the centre line by up to the half
+width of its M8 pair (20c396d); here it sits 1.9 um below the line, at y = 155.472 um. The bump feed points of the
+sign-off configuration were generated again from this floorplan (b3f1ca6).
+
+``make top-check-floorplan`` in CI on the same die: outline 380.25 x 264.52 um (ratio 1.438), channels 7.992 um
+between tile columns and 7.878 um between tile rows.
+
+Tree
+----
+
+::
+
+   CLOCK STRUCTURE clk_channel slow: 13 cells, outputs 254.6 to 272.6 ps (18.0)
+   CLOCK STRUCTURE clk_tile slow: 16 cells, outputs 243.7 to 261.1 ps (17.5)
+   TILE CLOCK slow: top registers 320.8 to 471.6 ps (150.8) mean 421.9      (before the balance)
+   Clock balance round 0: target 470.2 ps at the slow corner, 68 delay buffers
+   CLOCK TRIM final: 1005 groups, sinks 459.1 to 490.4 ps (31.3), group means 459.8 to 490.3 ps (30.6)
+   TILE CLOCK slow: top registers 459.2 to 490.4 ps (31.2) mean 474.1, tile registers 469.8 to 474.5 ps (4.7)
+   [INFO RSZ-0046] Found 6846 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 6505 hold buffers.
+
+Release 1.3's tree stage, with the same scripts, ended at 21.1 ps after its trim and added 382 hold buffers. A
+probe session on ``4_cts.odb`` with the hold buffers removed read, at FF with the flow's constraints, 206 scan
+inputs (SI) below 0 ps and 4,124 between 0 and the 15 ps margin, against 3,988 above it: the shift paths' hold
+slack centres on the margin, so that a few picoseconds move thousands of endpoints across it. Of the loads that
+the hold buffers drive, 4,688 are SI pins, 1,714 gate inputs, 450 port buffers and 228 others (D pins, SRAM and
+latch inputs). The worst endpoints before the repair were the APB bridge's, whose ``pclk`` paths carry 300 ps of
+uncertainty (-296.8 ps at the D pins of ``req_addr`` and ``req_wdata``). Why the shift paths sit lower than in
+release 1.3 was not found.
+
+Global routes
+-------------
+
+The first global route ended after 30 extra iterations with 22 GCell edges over capacity (GRT-0116), all at the
+west pin edge over the outer tiles from the fifteenth iteration on, while M6 and M7 were 17.6% and 6.4% used:
+
+::
+
+   M6             1248264        219395           17.58%             1 /  0 /  9
+   M7             1852257        118319            6.39%             1 /  1 / 13
+   Total          6415801       1524741           23.77%             2 /  1 / 22
+
+Over the tiles only M6 and M7 carry the top's wires, and the platform reserves 25% of every layer. M6 and M7 now
+keep 10% (c106eca), and the stage ran again from the tree's database.
+
+The second global route ended after 13 extra iterations with no overflow and 900,625 um of wire (M6 18.6%, M7
+5.0% used); release 1.3's ended after 18 with 976,954 um.
+The stock repair then added 934 buffers for slew and 210 hold buffers (release 1.3: 1,745 and 163). The stage's
+clock lines:
+
+::
+
+   CLOCK STRUCTURE clk_channel slow: 13 cells, outputs 236.9 to 278.3 ps (41.4)
+   CLOCK STRUCTURE clk_tile slow: 16 cells, outputs 220.4 to 260.2 ps (39.8)
+   CLOCK STRUCTURE tile pins slow: 268.1 to 298.3 ps (30.3)
+   TILE CLOCK slow: top registers 432.1 to 513.2 ps (81.1) mean 469.1
+   Clock balance round 0: target 513.2 ps at the slow corner, 77 delay buffers
+   ...                                                       (137 delay buffers in five rounds)
+   TILE CLOCK slow: top registers 507.2 to 541.9 ps (34.7) mean 518.0, tile registers 511.2 to 530.0 ps (18.8)
+   [INFO RSZ-0032] Inserted 199 hold buffers.
+   TILE CLOCK slow: top registers 507.2 to 541.9 ps (34.7) mean 518.0, tile registers 511.2 to 530.0 ps (18.8)
+   worst slack max 0.02
+   worst slack min 3.39
+
+The latest group before the balance came at 513.2 ps, against 631.4 ps in release 1.3, so the balance raised the
+tree by about 50 ps instead of 130 ps, and the repair after it left the spread at 34.7 ps (release 1.3: 70.7 ps).
+The stage took 53 min.
