@@ -60,3 +60,9 @@ the core and die areas (3,786.7 against 3,921 um2, 3,921 against 4,057.7 um2). T
 the new figures. The setup margin fell by 13.2 ps in the smaller core. The worst path is again the ``rst_n`` pin into a
 row clock gate's enable (``g_row[0].u_row_gate/u_icg``), whose 0.6 ns input budget counts from a register's
 clock that arrives 217 ps after the pin; the register-to-register paths were not read further.
+
+``make check-scan-tile`` on the tile's final netlist, run from the main checkout against this build:
+
+::
+
+   CHECK scan_shift jmm_tile PASS chains 4 flops 2291 lockups 0 test_mode_only 656 shift_period 656
