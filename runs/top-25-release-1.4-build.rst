@@ -86,3 +86,21 @@ clock lines:
 The latest group before the balance came at 513.2 ps, against 631.4 ps in release 1.3, so the balance raised the
 tree by about 50 ps instead of 130 ps, and the repair after it left the spread at 34.7 ps (release 1.3: 70.7 ps).
 The stage took 53 min.
+
+Routed base
+-----------
+
+Detailed routing took 75 min at twelve threads (26.1 GB) and ended with no violation and 809,397 um of wire. The
+final report gave setup -7.1 ps (TNS -12.4 ps) and hold -6.9 ps (TNS -9.0 ps), with 14 pins over their slew limit,
+53,087 cells at the top (7,153.4 um2) and 1,873 clock buffers. Release 1.3's routed base had setup -32.4 ps (TNS
+-150.6 ps) and hold +2.3 ps at FF.
+
+The first ECO round read it as follows:
+
+::
+
+   ECO before port skew slow: -121.7 to +66.2 ps, 3 of 1399 port registers over 50 ps
+   ECO before clock slew typical: 138.9 ps worst, 46 pins over 60 ps
+   ECO before data slew: 36 pins over their limit at some corner
+   ECO before slack slow: setup -7.1 ps, hold 21.7 ps
+   ECO before slack fast: setup 166.7 ps, hold -2.6 ps
