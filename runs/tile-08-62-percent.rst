@@ -66,3 +66,25 @@ clock that arrives 217 ps after the pin; the register-to-register paths were not
 ::
 
    CHECK scan_shift jmm_tile PASS chains 4 flops 2291 lockups 0 test_mode_only 656 shift_period 656
+
+Clock skew
+----------
+
+``make check-skew`` on this tile, alone and as read in top run 25, misses the 25 ps target at SS:
+
+::
+
+   CHECK clock_skew jmm_tile slow FAIL tile_skew_ps 31.0 insertion_min_ps 181.7 insertion_max_ps 212.7
+   CHECK clock_skew jmm_tile typical REPORT tile_skew_ps 25.0
+   CHECK clock_skew jmm_tile fast REPORT tile_skew_ps 21.6
+   TILE jmm_tile flip_flops 2291 arrival_ps 181.7..212.7 skew_ps 31.0 middle_98_percent_ps 183.3..211.9
+     earliest g_row[1].u_pe1/g_buffer[1].stored_q[3]$_DFF_P_/CLK latest g_skew[5].skew_q[39]$_DFF_P_/CLK
+
+Tile run 7 spread 16.8 ps with the same scripts. A probe session on the routed tile (extracted, SS, without
+derates) grouped the registers by the clock gate above them. Inside one leaf net they spread 4.1 ps at most, but
+the gates' branches lie apart: the weight gates of rows 1 and 3 at 199.0 to 200.6 ps, the row gates at 207.9 to
+223.6 ps and the input skew registers' gate at 229.5 ps. The tile's balance step compares only the gated
+registers' mean with the free ones' and leaves each gate's branch as the tree builder made it, since a delay
+buffer at a gate moves it by 25 ps or more. In the smaller core the builder's branches came out further apart.
+A trim of the leaf drivers by size, as the top's tree uses, moves a group by -9 to +11 ps and covers that spread;
+it has not been written for the tile yet.

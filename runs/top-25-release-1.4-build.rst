@@ -104,3 +104,19 @@ The first ECO round read it as follows:
    ECO before data slew: 36 pins over their limit at some corner
    ECO before slack slow: setup -7.1 ps, hold 21.7 ps
    ECO before slack fast: setup 166.7 ps, hold -2.6 ps
+
+``make check-skew`` on the routed base (``base/6_final.odb``, extracted, run from the main checkout with its own
+work folder beside the first ECO round):
+
+=====================  ======================  ======================  ======================
+corner                 top's flip-flops        both levels             each tile copy
+=====================  ======================  ======================  ======================
+SS                     43.6 (490.2 to 533.8)   56.7                    31.0
+TT                     41.5                    47.4                    25.0
+FF                     reported for the tile only                      21.6
+=====================  ======================  ======================  ======================
+
+The top's own flip-flops spread less than on release 1.3's routed base (80.8 ps) and its final layout (52.1 ps),
+but the tile now misses its own target of 25 ps at SS, alone and in every copy, which release 1.3's tile met at
+16.8 ps. The tile's failure is tile run 8's (``tile-08-62-percent.rst``), so this build cannot be released: any
+change to the tile's tree changes its views, and the top is built again from synthesis on them.

@@ -21,9 +21,13 @@ The checkout differs from release 1.3 in three ways, and its layout is not signe
 - The descriptor register file keeps 6 um from the weight banks around it, so that the top's grid can strap the
   channel between them in the smaller spine.
 
-Tile run 8 is the new tile (`runs/tile-08-62-percent.rst`). The top's build from a clean checkout, top run 25, has
-begun and has not reached its final layout. Until it is signed off, release 1.3 below is the signed-off layout,
-and commit 5a4a4d5 builds it.
+Tile run 8 is the new tile (`runs/tile-08-62-percent.rst`). Its sign-off run passed every check but the comparison
+with release 1.3's recorded areas, but its own clock skew misses the target at SS: 31.0 ps against 25 ps
+(`make check-skew`; release 1.3's tile: 16.8 ps), listed in `signoff/pending`. Top run 25
+(`runs/top-25-release-1.4-build.rst`), built on it from a clean checkout, reached a routed layout with no router
+violation, on which the top's own flip-flops spread 43.6 ps at SS. It is not a release, since any change to the
+tile's tree changes its views and takes the top back to synthesis. Until a new layout is signed off, release 1.3
+below is the signed-off layout, and commit 5a4a4d5 builds it.
 
 Release 1.3 replaces the top's clock tree with a designed structure (the specification's Clock tree section): a
 root at the `clk` pin, a trunk up the spine's centre line with an H to four row taps, a driver beside each tile
@@ -103,7 +107,7 @@ Targets
 | tile starting utilization | 62% | 61.97% of the cells and taps after the scan swap (release 1.3: 59.86% of them, 61.99% with a hold allowance) | `make tile-check`, tile run 8 |
 | channels between tiles | at most 8 um | 7.992 um and 7.878 um (release 1.3: 7.992 and 7.902 um) | `make top-check-floorplan`, CI's floorplan of this checkout |
 | outline | about 1.4:1, wide, at most 103,400 um2 | 380.25 x 264.52 um, 1.438:1, 100,583 um2 (release 1.3: 384.57 x 268.84 um, 103,387 um2) | `make top-check-floorplan`, CI's floorplan of this checkout |
-| clock skew at SS | 25 ps inside a level, 40 ps across, over flip-flops | tile 16.8 ps alone and in each copy; top's flip-flops 52.1 ps and both levels' 52.1 ps on the routed layout (missed; release 1.2: 75.1 ps), lockup latches reported apart; port registers within 38.4 ps of the mean at SS, TT and FF and clock slew 51.4 ps at TT (sign-off) | `make check-skew`, release 1.3 |
+| clock skew at SS | 25 ps inside a level, 40 ps across, over flip-flops | this checkout's tile (tile run 8) 31.0 ps (missed); release 1.3: tile 16.8 ps alone and in each copy; top's flip-flops 52.1 ps and both levels' 52.1 ps on the routed layout (missed; release 1.2: 75.1 ps), lockup latches reported apart; port registers within 38.4 ps of the mean at SS, TT and FF and clock slew 51.4 ps at TT (sign-off) | `make check-skew`, release 1.3 |
 | scan | 4 chains per tile, 8 at the top | tile: 4 chains of 572 or 573 flops; top: 8 chains through 44,976 flops and 25 lockup latches | `make check-scan-tile`, `make check-scan-top`, release 1.3 |
 | cells | about 337,000 | 347,507 routed (tiles 18,796 each) | `make check-vt`, release 1.3 |
 | routing layers | tile M1-M5; top M1-M7, M8-M9 power | tile M2-M5; top M2-M7 signal, M8/M9 mesh | `make tile-check`, `make top-check-floorplan` |
