@@ -86,5 +86,15 @@ the gates' branches lie apart: the weight gates of rows 1 and 3 at 199.0 to 200.
 223.6 ps and the input skew registers' gate at 229.5 ps. The tile's balance step compares only the gated
 registers' mean with the free ones' and leaves each gate's branch as the tree builder made it, since a delay
 buffer at a gate moves it by 25 ps or more. In the smaller core the builder's branches came out further apart.
-A trim of the leaf drivers by size, as the top's tree uses, moves a group by -9 to +11 ps and covers that spread;
-it has not been written for the tile yet.
+Every clock gate drives its branch through one BUFx16f. Two probe sessions on this tile's ``4_cts.odb``, on
+placement estimates, resized those 28 root buffers and wrote nothing back:
+
+- One size a round along the top's leaf ladder (fastest to slowest for leaf nets of 5 to 40 registers) widened
+  the branch means from 180.9 to 214.2 ps to 177.5 to 223.0 ps, since a root buffer drives a subtree and the
+  ladder's order does not hold for it.
+- Each root buffer tried at every size of that ladder, keeping the size whose branch mean came nearest the median
+  branch, gave branch means of 183.9 to 206.5 ps and registers of 183.2 to 208.9 ps (25.7 ps). 25 of the 28
+  branches then lie within 3 ps of the median. The weight gates of row 1 and the second of row 3 stay about 16 ps
+  early at every size, so they need a delay that no size of the root buffer gives.
+
+Neither step is in the flow. The routed spread of such a tree was not measured.
