@@ -330,3 +330,14 @@ something follows the table.
      - 0 router; 0 deck
      - 2,530.4
      - ``tile-08-62-percent.rst``
+   * - top 25
+     - the register file fix and tile run 8 from a clean checkout (aa3fe4d, resumed at c106eca after its first
+       global route overflowed): synthesis to the routed base, then the first ECO round, which the session's end
+       stopped in its route; no release, since tile run 8 misses its clock skew target
+     - -7.1 (flow, routed base)
+     - -12.4 (flow, routed base)
+     - -6.9 (flow, routed base)
+     - 22, then 0
+     - 0 router
+     - 7,153.4 (flow, routed base)
+     - ``top-25-release-1.4-build.rst``

@@ -120,3 +120,7 @@ The top's own flip-flops spread less than on release 1.3's routed base (80.8 ps)
 but the tile now misses its own target of 25 ps at SS, alone and in every copy, which release 1.3's tile met at
 16.8 ps. The tile's failure is tile run 8's (``tile-08-62-percent.rst``), so this build cannot be released: any
 change to the tile's tree changes its views, and the top is built again from synthesis on them.
+
+The first ECO round's edits ended at setup +2.1 ps and hold +23.2 ps at SS, +15.0 ps at FF, with no data pin over
+its slew limit and 28 clock pins still over 60 ps at TT, after 165 and 31 hold buffers. Its route was still in its
+first iteration when the session ended, and the round has no routed result.
