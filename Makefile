@@ -111,12 +111,12 @@ HANDOFF ?= $(CURDIR)/build/handoff
 HANDOFF_MAKE = $(MAKE) --no-print-directory -f flow/handoff.mk TILE_WORK=$(TILE_WORK) TOP_WORK=$(TOP_WORK) \
   TILE_VIEWS=$(TILE_VIEWS) HANDOFF=$(HANDOFF) HANDOFF_CPUS=$(TOP_CPUS)
 
-.PHONY: handoff handoff-fault-lef handoff-fault-sdc handoff-fault-compare
+.PHONY: handoff handoff-fault-lef handoff-fault-sdc handoff-fault-compare handoff-fault-correct
 # Four sessions at a time: the top's flat comparison sessions take about a quarter of an hour each
 views: tile-views top-views
 	$(HANDOFF_MAKE) -j 4
 
-handoff handoff-fault-lef handoff-fault-sdc handoff-fault-compare:
+handoff handoff-fault-lef handoff-fault-sdc handoff-fault-compare handoff-fault-correct:
 	$(HANDOFF_MAKE) -j 4 $@
 
 include flow/checks.mk

@@ -418,28 +418,45 @@ of tile run 6, read back in a session without the sign-off command, each of
 the eight views gave the same worst and total slack, setup and hold, as its mode's SDC read with it (top run 18,
 functional mode at SS: -420.44 ps setup, -22.64 ps hold).
 
-Each Liberty view is also timed at its ports against the final layout read flat, and it is kept only if it reads
-no more than the level's margin easier than the layout (``flow/handoff_compare.tcl``, one report beside each view
-as ``*.compare.txt``). Both sides get the same clocks, drivers, loads, case analysis and derates, with every port
-timed from a zero delay at its clock and no clock uncertainty. The view sits alone in a wrapper. The layout is the
-level's final netlist with its SPEF, and at the top the tile's netlist with its SPEF read for each copy. The
-comparison gives setup and hold at each input and the maximum and minimum clock to output at each output.
+Each Liberty view is corrected against the final layout read flat before it is delivered, and checked once more
+after the correction (``flow/handoff_compare.tcl``, ``flow/handoff_correct.tcl``, one report beside each view as
+``*.compare.txt``). The comparison times the ports of a view in a wrapper and the same ports of the layout read
+flat: the level's final netlist with its SPEF, and at the top the tile's netlist with its SPEF read for each copy.
+Both sides get the same clocks, drivers, loads, case analysis and derates, with every port timed from a zero delay
+at its clock and no clock uncertainty. It gives setup and hold at each input and the maximum and minimum clock to
+output at each output.
 
-The views read easier than the layout for three reasons:
+``write_timing_model`` writes a raw view that reads easier than the layout, for three reasons:
 
-- ``write_timing_model`` writes the setup and hold arcs of the inputs without the 5% derate of the paths inside,
-  and a derate never applies to a check, so the chip's analysis cannot add it back.
-- Each output has one clock-to-output arc per edge, taken from the slowest path. The minimum is that arc with the
-  early derate, so a faster path to the same output is lost.
+- It writes the setup and hold arcs of the inputs without the 5% derate of the paths inside, and a derate never
+  applies to a check, so the chip's analysis cannot add it back. The top's clock arrives about 500 ps after its
+  pin, so this counts for more there than in the tile.
+- Each output has one clock-to-output arc per edge, taken from the slowest path, so a faster path to the same
+  output is lost from the minimum. At the top, the layout's earliest path to ``apb_pready`` starts at the bridge's
+  reset synchronizer, and the view's arc comes from a slower one.
 - The arc of an input already holds the delay of the driving cell of the writing session, and the chip's analysis
   adds its own driver again. This makes setup pessimistic and hold optimistic by 1 to 5 ps.
 
-When the chip is timed with the Liberty views, the margin below must be added to the setup and hold of each input
-and taken from the minimum clock to output of each output. The hold of the outputs into the DMA and the
-activation unit, whose minimum budget is 0 ps, needs it most. A flat analysis with the netlists and SPEF needs no
-margin.
+The correction moves each raw arc that reads easier by the difference:
 
-.. list-table:: The tile's Liberty views against its layout (tile run 8), largest optimistic difference in ps
+- an input's setup or hold arcs to that clock get the difference added;
+- an output's clock-to-output arcs get it, divided by the late derate, added where the maximum reads easier, which
+  no port did in the runs below;
+- where the minimum reads easier, each clock-to-output arc of the output gets a copy whose delays are lower by the
+  difference divided by the early derate, with the same transitions. The analysis takes the latest arc for the
+  maximum and the earliest for the minimum, so the copy gives the minimum and the original arc the maximum. The
+  copy carries the condition ``when`` on its own clock pin, which no case analysis holds. OpenSTA keeps only the
+  first of two arcs between the same pins without a condition; a tool that honours conditions must leave this one
+  active.
+
+The tables keep the raw view's slopes, so the correction is exact at the comparison's drivers and loads, those of
+the sign-off SDC, and follows the slowest path's slope at others. A corrected view is kept only if it reads no more
+than the level's margin easier than the layout: 1 ps at both levels (``COMPARE_MARGIN_jmm_tile`` and
+``COMPARE_MARGIN_jmm_top`` in ``flow/handoff.mk``), which covers the rounding of each move up to 0.01 ps. The chip's
+analysis with the delivered views therefore needs no margin at the conditions of the sign-off SDC. A flat
+analysis with the netlists and SPEF needs none either.
+
+.. list-table:: Raw views against the layout, largest optimistic difference in ps; each corrected view read 0.01 ps at most
    :header-rows: 1
    :widths: 16 21 21 21 21
 
@@ -448,34 +465,58 @@ margin.
      - input hold
      - maximum clock to output
      - minimum clock to output
-   * - func SS
-     - 14.68 (``scan_in[1]``)
-     - 20.05 (``wt_data[6]``)
-     - none (-10.84)
-     - 30.19 (``psum_data[28]``)
-   * - func FF
-     - 8.30 (``scan_in[1]``)
-     - 11.02 (``wt_data[6]``)
-     - none (-4.96)
-     - 16.05 (``psum_data[27]``)
-   * - shift SS
-     - 18.82 (``scan_en``)
-     - 20.05 (``wt_data[6]``)
-     - none (-10.84)
-     - 30.19 (``psum_data[28]``)
-   * - shift FF
-     - 14.11 (``scan_en``)
-     - 11.02 (``wt_data[6]``)
-     - none (-4.96)
-     - 16.05 (``psum_data[27]``)
+   * - tile func SS
+     - 14.61 (``scan_in[2]``)
+     - 20.84 (``act_data[15]``)
+     - none (-10.82)
+     - 28.72 (``psum_data[25]``)
+   * - tile func FF
+     - 8.19 (``scan_in[2]``)
+     - 11.42 (``act_data[15]``)
+     - none (-4.95)
+     - 15.32 (``psum_data[26]``)
+   * - tile shift SS
+     - 20.58 (``scan_en``)
+     - 20.84 (``act_data[15]``)
+     - none (-10.82)
+     - 28.72 (``psum_data[25]``)
+   * - tile shift FF
+     - 15.08 (``scan_en``)
+     - 11.42 (``act_data[15]``)
+     - none (-4.95)
+     - 15.32 (``psum_data[26]``)
+   * - top func SS
+     - 62.52 (``apb_penable``, ``pclk``)
+     - 82.62 (``desc_tdata[3]``)
+     - none (-2.43)
+     - 172.32 (``apb_pready``, ``pclk``)
+   * - top func FF
+     - 29.67 (``apb_penable``, ``pclk``)
+     - 49.62 (``desc_tdata[3]``)
+     - none (-1.03)
+     - 92.50 (``apb_pready``, ``pclk``)
+   * - top shift SS
+     - 113.77 (``presetn``)
+     - 82.75 (``apb_penable``)
+     - none (-4.82)
+     - 160.64 (``apb_prdata[29]``)
+   * - top shift FF
+     - 57.82 (``presetn``)
+     - 49.62 (``desc_tdata[3]``)
+     - none (-2.49)
+     - 73.06 (``apb_prdata[29]``)
 
-The margin is 31 ps at both levels (``COMPARE_MARGIN_jmm_tile`` and ``COMPARE_MARGIN_jmm_top`` in
-``flow/handoff.mk``). The top's views have not yet been compared with a final layout of the current checkout, so
-their figures are not given here. ``make handoff-fault-compare`` lowers the hold arc of ``act_data[0]`` in a copy
-of the tile's functional FF view by 100 ps and shows the comparison failing (109.62 ps optimistic on that port).
-The top's flow reads the tile's own views, which share these limits. Its third and fourth ECO rounds therefore
-repair hold with the tiles' early delays derated to 0.87, and ``make check-flat-timing`` times the top flat with
-the tile's netlist and parasitics.
+The tile's figures are from tile run 9. The top's are from top run 25's routed base, built on tile run 8, which is
+not a final layout; each build corrects its own views against its own layout, and the figures of the released
+views are in their ``*.compare.txt``. On those two layouts every corrected view read at most 0.01 ps easier.
+``make handoff-fault-compare`` lowers the hold arc of ``act_data[0]`` in a copy of the tile's corrected functional
+FF view by 100 ps and shows the comparison failing (99.99 ps optimistic on that port, tile run 9). ``make
+handoff-fault-correct`` renames that pin in a copy of the raw view and makes its hold figure 100 ps optimistic, and
+shows the correction stopping because a difference finds no arc to move.
+
+The top's flow reads the tile's own raw views, which read easier as in the table above. Its third and fourth ECO
+rounds therefore repair hold with the tiles' early delays derated to 0.87, and ``make check-flat-timing`` times
+the top flat with the tile's netlist and parasitics.
 
 Known limitations
 -----------------

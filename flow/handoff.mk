@@ -15,7 +15,7 @@ override HANDOFF := $(abspath $(HANDOFF))
 
 .DEFAULT_GOAL := handoff
 .DELETE_ON_ERROR:
-.PHONY: handoff handoff-fault-lef handoff-fault-sdc handoff-fault-compare
+.PHONY: handoff handoff-fault-lef handoff-fault-sdc handoff-fault-compare handoff-fault-correct
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 HANDOFF_LOGS := $(HANDOFF)/logs
@@ -95,13 +95,14 @@ $(HANDOFF)/$(1)/$(1).lef: $(FINAL_$(1)).odb $(HANDOFF_ROOT)/flow/handoff_lef.tcl
 	@mv $$@.new $$@
 endef
 
-# Each Liberty view comes from a session of its own, with one corner loaded
+# Each Liberty view comes from a session of its own, with one corner loaded. This raw view is then corrected against
+# the layout (below) before it is delivered.
 define liberty_view
-$(HANDOFF)/$(1)/$(1).$(2).$(3).lib: $(FINAL_$(1)).odb $(HANDOFF)/$(1)/$(1).$(3).spef \
+$(COMPARE_DIR)/$(1).$(2).$(3).raw.lib: $(FINAL_$(1)).odb $(HANDOFF)/$(1)/$(1).$(3).spef \
     $(HANDOFF_ROOT)/constraints/$(1).$(2).sdc $(HANDOFF_ROOT)/flow/handoff_liberty.tcl $(HANDOFF_ROOT)/flow/handoff_drivers.tcl \
     $(if $(filter jmm_top,$(1)),$(TILE_VIEW_$(3)))
-	@mkdir -p $(HANDOFF_LOGS)
-	@echo "Writing the Liberty view of $(1) in mode $(2) at $(3)"
+	@mkdir -p $(HANDOFF_LOGS) $(COMPARE_DIR)
+	@echo "Writing the raw Liberty view of $(1) in mode $(2) at $(3)"
 	@cd $(HANDOFF_ROOT) && HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_ODB=$(FINAL_$(1)).odb \
 	  HANDOFF_SPEF=$(HANDOFF)/$(1)/$(1).$(3).spef HANDOFF_SDC=constraints/$(1).$(2).sdc \
 	  HANDOFF_LIBS='$$(call orfs_value,$(CONFIG_$(1)),$(ORFS_CORNER_$(3))_LIB_FILES)' \
@@ -132,11 +133,13 @@ endef
 
 # PORT TIMING OF THE LIBERTY VIEWS
 # Each view is timed at its ports in a wrapper and compared with its final layout read flat, the top with the tile's
-# netlist and parasitics for each copy. The comparison fails where the view reads easier than the layout by more
-# than the level's margin (ps), which the integration notes state. The tile of tile run 8 reads at most 30.19 ps
-# easier, at the minimum clock to output at SS.
-COMPARE_MARGIN_jmm_tile ?= 31
-COMPARE_MARGIN_jmm_top ?= 31
+# netlist and parasitics for each copy. The raw view from write_timing_model is timed first, and each of its arcs
+# that reads easier than the layout is corrected by the difference (flow/handoff_correct.tcl). The corrected view is
+# timed again, and its comparison fails where it still reads easier by more than the level's margin (ps), which
+# covers the correction's rounding. Raw views read up to 28.72 ps easier at the tile (tile run 9) and 172.32 ps at
+# the top (top run 25's routed base), mostly on the minimum clock to output; corrected, 0.01 ps at most.
+COMPARE_MARGIN_jmm_tile ?= 1
+COMPARE_MARGIN_jmm_top ?= 1
 COMPARE_DIR := $(HANDOFF_LOGS)/compare
 # The views list the supply ports as inputs without arcs, and the final netlists have none
 SUPPLIES := VDD VSS
@@ -160,6 +163,28 @@ $(COMPARE_DIR)/$(1).$(2).$(3).layout.txt: $(COMPARE_NETLISTS_$(1)) $(HANDOFF)/$(
 	  || $$(call show_log,$(COMPARE_DIR)/$(1).$(2).$(3).layout.log)
 	@mv $$@.new $$@
 
+$(COMPARE_DIR)/$(1).$(2).$(3).raw.txt: $(COMPARE_DIR)/$(1).$(2).$(3).raw.lib $(COMPARE_DIR)/$(1).$(2).$(3).layout.txt \
+    $(HANDOFF_ROOT)/flow/handoff_compare.tcl
+	@echo "Timing the ports of $(1) in mode $(2) at $(3) on its raw Liberty view"
+	@HANDOFF_LEVEL=$(1) HANDOFF_SIDE=view HANDOFF_LIBS='$$(call compare_libs,$(1),$(3))' HANDOFF_LIB=$$< \
+	  HANDOFF_SUPPLIES='$(SUPPLIES)' HANDOFF_WRAPPER=$(COMPARE_DIR)/$(1).$(2).$(3).raw.wrapper.v \
+	  HANDOFF_BOUNDARY=$(COMPARE_DIR)/$(1).$(2).$(3).boundary.sdc \
+	  HANDOFF_FIGURES=$$@.new $(STA) $(HANDOFF_ROOT)/flow/handoff_compare.tcl > $(COMPARE_DIR)/$(1).$(2).$(3).raw.log 2>&1 \
+	  || $$(call show_log,$(COMPARE_DIR)/$(1).$(2).$(3).raw.log)
+	@mv $$@.new $$@
+
+# The delivered view: the raw view with each arc that reads easier than the layout corrected
+$(HANDOFF)/$(1)/$(1).$(2).$(3).lib: $(COMPARE_DIR)/$(1).$(2).$(3).raw.lib $(COMPARE_DIR)/$(1).$(2).$(3).raw.txt \
+    $(COMPARE_DIR)/$(1).$(2).$(3).layout.txt $(HANDOFF_ROOT)/flow/handoff_correct.tcl $(HANDOFF_ROOT)/flow/handoff_figures.tcl \
+    $(HANDOFF_ROOT)/constraints/$(1).$(2).sdc
+	@mkdir -p $$(@D)
+	@HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_RAW_LIB=$$< HANDOFF_SDC=$(HANDOFF_ROOT)/constraints/$(1).$(2).sdc \
+	  HANDOFF_VIEW_FIGURES=$(COMPARE_DIR)/$(1).$(2).$(3).raw.txt HANDOFF_LAYOUT_FIGURES=$(COMPARE_DIR)/$(1).$(2).$(3).layout.txt \
+	  HANDOFF_LIB=$$@.new tclsh $(HANDOFF_ROOT)/flow/handoff_correct.tcl > $(COMPARE_DIR)/$(1).$(2).$(3).correct.log 2>&1 \
+	  || $$(call show_log,$(COMPARE_DIR)/$(1).$(2).$(3).correct.log)
+	@grep -h '^CORRECTED' $(COMPARE_DIR)/$(1).$(2).$(3).correct.log
+	@mv $$@.new $$@
+
 $(COMPARE_DIR)/$(1).$(2).$(3).view.txt: $(HANDOFF)/$(1)/$(1).$(2).$(3).lib $(COMPARE_DIR)/$(1).$(2).$(3).layout.txt \
     $(HANDOFF_ROOT)/flow/handoff_compare.tcl
 	@echo "Timing the ports of $(1) in mode $(2) at $(3) on its Liberty view"
@@ -172,7 +197,8 @@ $(COMPARE_DIR)/$(1).$(2).$(3).view.txt: $(HANDOFF)/$(1)/$(1).$(2).$(3).lib $(COM
 
 # A failed comparison keeps its report beside the view as .new
 $(HANDOFF)/$(1)/$(1).$(2).$(3).compare.txt: $(COMPARE_DIR)/$(1).$(2).$(3).view.txt \
-    $(COMPARE_DIR)/$(1).$(2).$(3).layout.txt $(HANDOFF_ROOT)/flow/handoff_compare_report.tcl
+    $(COMPARE_DIR)/$(1).$(2).$(3).layout.txt $(HANDOFF_ROOT)/flow/handoff_compare_report.tcl \
+    $(HANDOFF_ROOT)/flow/handoff_figures.tcl
 	@HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_MARGIN=$(COMPARE_MARGIN_$(1)) \
 	  HANDOFF_VIEW_FIGURES=$(COMPARE_DIR)/$(1).$(2).$(3).view.txt \
 	  HANDOFF_LAYOUT_FIGURES=$(COMPARE_DIR)/$(1).$(2).$(3).layout.txt \
@@ -266,3 +292,23 @@ handoff-fault-compare: $(HANDOFF)/jmm_tile/jmm_tile.func.FF.lib $(HANDOFF)/jmm_t
 	grep '^\(LARGEST hold\|CHECK\)' $(FAULT_COMPARE).compare.txt
 	grep -q '^LARGEST hold [0-9.]* act_data\[0\] clk ' $(FAULT_COMPARE).compare.txt
 	grep -q '^CHECK handoff_compare jmm_tile func FF FAIL' $(FAULT_COMPARE).compare.txt
+
+# The correction must stop when an optimistic figure finds no arc to move: the tile's raw functional view at FF,
+# with the pin act_data[0] renamed and its hold figure made 100 ps optimistic
+FAULT_CORRECT := $(HANDOFF_LOGS)/fault/jmm_tile.func.FF.correct
+handoff-fault-correct: $(COMPARE_DIR)/jmm_tile.func.FF.raw.lib $(COMPARE_DIR)/jmm_tile.func.FF.raw.txt \
+    $(COMPARE_DIR)/jmm_tile.func.FF.layout.txt
+	@mkdir -p $(HANDOFF_LOGS)/fault
+	sed 's/pin("act_data\[0\]")/pin("act_data_renamed")/' $< > $(FAULT_CORRECT).raw.lib
+	awk '$$1 == "FIGURE" && $$2 == "act_data[0]" && $$4 == "hold" {$$5 = sprintf("%.2f", $$5 - 100)} {print}' \
+	  $(COMPARE_DIR)/jmm_tile.func.FF.raw.txt > $(FAULT_CORRECT).raw.txt
+	! cmp -s $< $(FAULT_CORRECT).raw.lib
+	! cmp -s $(COMPARE_DIR)/jmm_tile.func.FF.raw.txt $(FAULT_CORRECT).raw.txt
+	if HANDOFF_LEVEL=jmm_tile HANDOFF_MODE=func HANDOFF_CORNER=FF HANDOFF_RAW_LIB=$(FAULT_CORRECT).raw.lib \
+	  HANDOFF_SDC=$(HANDOFF_ROOT)/constraints/jmm_tile.func.sdc HANDOFF_VIEW_FIGURES=$(FAULT_CORRECT).raw.txt \
+	  HANDOFF_LAYOUT_FIGURES=$(COMPARE_DIR)/jmm_tile.func.FF.layout.txt HANDOFF_LIB=$(FAULT_CORRECT).lib \
+	  tclsh $(HANDOFF_ROOT)/flow/handoff_correct.tcl > $(FAULT_CORRECT).log 2>&1; then \
+	  echo "handoff_correct passed a view without the arcs to move"; exit 1; fi
+	cat $(FAULT_CORRECT).log
+	grep -Eq '^ERROR handoff_correct jmm_tile func FF: .* found no arc in the view, for example act_data\[0\] clk (setup|hold)$$' \
+	  $(FAULT_CORRECT).log

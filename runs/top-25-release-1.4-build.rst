@@ -113,7 +113,7 @@ corner                 top's flip-flops        both levels             each tile
 =====================  ======================  ======================  ======================
 SS                     43.6 (490.2 to 533.8)   56.7                    31.0
 TT                     41.5                    47.4                    25.0
-FF                     reported for the tile only                      21.6
+FF                     not reported            not reported            21.6
 =====================  ======================  ======================  ======================
 
 The top's own flip-flops spread less than on release 1.3's routed base (80.8 ps) and its final layout (52.1 ps),
@@ -124,3 +124,35 @@ change to the tile's tree changes its views, and the top is built again from syn
 The first ECO round's edits ended at setup +2.1 ps and hold +23.2 ps at SS, +15.0 ps at FF, with no data pin over
 its slew limit and 28 clock pins still over 60 ps at TT, after 165 and 31 hold buffers. Its route was still in its
 first iteration when the session ended, and the round has no routed result.
+
+Views of the routed base
+------------------------
+
+The routed base and tile run 8's final layout were copied out of the clone before the next build overwrote them,
+and ``flow/handoff.mk`` wrote the top's four Liberty views from them with ``FINAL_jmm_top`` pointing at the base,
+then compared each with the layout read flat (tile netlist and SPEF for each copy). The raw views from
+``write_timing_model`` read easier than the layout by up to these figures (ps):
+
+========  =======================  =========================  ====================  ===========================
+view      input setup              input hold                 max. clock to output  min. clock to output
+========  =======================  =========================  ====================  ===========================
+func SS   62.52 (``apb_penable``)  82.62 (``desc_tdata[3]``)  none (-2.43)          172.32 (``apb_pready``)
+func FF   29.67 (``apb_penable``)  49.62 (``desc_tdata[3]``)  none (-1.03)          92.50 (``apb_pready``)
+shift SS  113.77 (``presetn``)     82.75 (``apb_penable``)    none (-4.82)          160.64 (``apb_prdata[29]``)
+shift FF  57.82 (``presetn``)      49.62 (``desc_tdata[3]``)  none (-2.49)          73.06 (``apb_prdata[29]``)
+========  =======================  =========================  ====================  ===========================
+
+Every view failed the 31 ps margin of that checkout. The correction of the views (``flow/handoff_correct.tcl``)
+was written against these figures, and on the same layout the corrected views read at most 0.01 ps easier:
+
+::
+
+   CORRECTED jmm_top func SS: 1408 arcs moved, 318 minimum clock-to-output arcs added, largest move 181.39 ps (derates 0.95 early, 1.05 late)
+   CHECK handoff_compare jmm_top func SS PASS largest_optimistic_ps 0.01 (setup wt_tdata[51]) margin_ps 1 compared 1782 view_only 16
+   CHECK handoff_compare jmm_top func FF PASS largest_optimistic_ps 0.01 (setup op_tdata[26]) margin_ps 1 compared 1782 view_only 16
+   CHECK handoff_compare jmm_top shift SS PASS largest_optimistic_ps 0.01 (setup op_tdata[214]) margin_ps 1 compared 1800 view_only 0
+   CHECK handoff_compare jmm_top shift FF PASS largest_optimistic_ps 0.01 (setup desc_tvalid) margin_ps 1 compared 1800 view_only 0
+
+A first version added the earlier clock-to-output arc without a condition, and OpenSTA kept only the first of the
+two arcs: the minimum still read 172.32 ps easier. With the condition on the clock pin it read 8.61 ps easier,
+which is the early derate of 0.95 acting on the 172.33 ps move, so the move is now divided by that derate.
