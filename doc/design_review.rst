@@ -7,7 +7,7 @@ reading the plan against itself, and were fixed the same way. DR16 to DR23 come 
 routed tops and their sign-off reports, and DR24 to DR28 from reading the top's clock plan against the logs
 of top runs 17 and 18 while top run 18 ran. DR29 to DR31 come from the release build's sign-off and from
 probes of its ECO stage's routed layouts, DR32 and DR33 from the project's checks and the session logs of the ECO
-rounds after it. Bench runs are named by their ``test=`` argument,
+rounds after it, and DR34 and DR35 from the records of tile run 8 and top run 25. Bench runs are named by their ``test=`` argument,
 the project's own checks by their ``make`` target, and the sign-off command's checks by name.
 
 .. list-table::
@@ -288,6 +288,25 @@ the project's own checks by their ``make`` target, and the sign-off command's ch
        farthest from both ends; the repeaters' nets are routed again (``net23780``'s two halves 76.9 um and
        74.1 um). Release 1.1 has no pin over its slew limit.
      - signoff's electrical check on the final layout
+   * - DR34
+     - The tile's tree builder leaves its 28 clock gates' branches apart: in the outline at 62% (tile run 8) their
+       means lay 181.0 to 214.2 ps at SS on placement estimates, and the routed flip-flops spread 31.0 ps against
+       the 25 ps target, while leaf nets spread 4.1 ps at most.
+     - high
+     - After the tree, each gate's root buffer is tried at every size, alone and behind a delay buffer at the
+       gate, in all branches at once, and each branch keeps the trial nearest a common target. The branches then
+       lay 204.4 to 208.5 ps, with 10 delay buffers.
+     - ``make check-skew`` on tile run 9: 10.8 ps at SS
+   * - DR35
+     - The Liberty views from ``write_timing_model`` read easier than the flat layout at their ports: the check
+       arcs lack the derate, each output keeps only its slowest path's arc, and the input driver counts twice. On
+       top run 25's routed base the top's views read up to 172.32 ps easier on the minimum clock to output of
+       ``apb_pready`` and 113.77 ps on the setup of ``presetn``; the tile's (tile run 9) up to 28.72 ps.
+     - high
+     - Each arc that reads easier is moved by the difference, and an output whose minimum reads easier gets a
+       second, earlier arc under a condition on its clock. The corrected views read 0.01 ps easier at most.
+     - each view's comparison against its final layout, kept only within 1 ps; ``make handoff-fault-compare``
+       and ``make handoff-fault-correct``
 
 Release 1.3 clock structure
 ---------------------------

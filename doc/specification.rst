@@ -507,8 +507,8 @@ The skew is planned to the targets in steps. After the tree the balance and the 
 flip-flops to about the target on placement estimates (27.2 ps in top run 23), and on the global routes the
 balance again brings them within about 35 ps (34.4 ps in top run 23). Detailed routing then moves the leaf nets
 again, and the trim and delay chains of the third and fourth ECO rounds, each on the extraction of the round
-before, are what must bring the routed tree inside 25 ps and 40 ps. The tile copies add their own 16.8 ps, so the
-tile pins must land within 23.2 ps of each other for the 40 ps target. In release 1.3's build (top run 24) the
+before, are what must bring the routed tree inside 25 ps and 40 ps. The tile copies add their own 10.8 ps (tile
+run 9), so the tile pins must land within 29.2 ps of each other for the 40 ps target. In release 1.3's build (top run 24) the
 routed tree spread the top's flip-flops 80.8 ps at SS before the ECO rounds, 69.4 ps after the second, 56.8 ps
 after the third and 52.1 ps after the fourth, which misses both targets: the delay chains, sized on placement
 estimates, arrive late once routed, and the trim moves a group by 11 ps at most.
@@ -536,6 +536,25 @@ third and fourth ECO rounds, each on the extraction of the round before and ahea
 other clock edit. A group of sinks that the trim leaves more than 12 ps before the median group then gets a chain
 of BUFx24 at its sinks' centre, one buffer for each 18 ps it lacks, rounded to the nearest and three at most. A
 fifth ECO round repairs timing on the fourth round's extraction and makes no clock edit.
+
+The tile's tree is the tree builder's, with two changes after it (``flow/tile/cts_balance.tcl``), ahead of
+timing repair:
+
+1. Clock gate branches. Each of the 28 clock gates drives one root buffer, and the tree builder leaves the gates'
+   branches apart: in tile run 8 their mean arrivals lay 181.0 to 214.2 ps at SS on placement estimates, and its
+   routed flip-flops spread 31.0 ps. Every root is tried at every size from BUFx3 to BUFx24, alone and behind a
+   delay buffer of BUFx2 to BUFx6f at the gate's output, in all branches at once, since a change below a gate
+   leaves the gate's clock pin alone. The target is the arrival, from the median branch upwards, at which the
+   chosen trials lie closest together, since some branches come no earlier at any size. A branch keeps its size
+   unless another comes more than 1 ps nearer, takes a delay buffer only where no size alone comes within 4 ps,
+   and no trial may leave a clock pin slower than the slowest one as built. In tile run 9 the branches went from
+   181.0 to 214.2 ps to 204.4 to 208.5 ps, with 10 delay buffers.
+2. Free registers. The six registers without a gate sit behind a chain of delay buffers that the tree builder
+   adds. Its buffers are bypassed, one at a time, while those registers are more than half a buffer (10 ps) later
+   than the gated ones.
+
+Routed, tile run 9's 2,291 flip-flops spread 10.8 ps at SS (199.4 to 210.2 ps), 11.6 ps at TT and 12.4 ps at FF
+(``make check-skew``).
 
 The targets at SS are 25 ps of skew inside a level and 40 ps across the levels, port registers within 50 ps of
 the mean at every corner, and 60 ps of clock slew at TT. The skew targets cover flip-flops alone:

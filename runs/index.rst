@@ -330,6 +330,16 @@ something follows the table.
      - 0 router; 0 deck
      - 2,530.4
      - ``tile-08-62-percent.rst``
+   * - tile 9
+     - tile run 8 with the clock gates' branches balanced after the tree (ab27162), from the tree stage to GDS
+       and views in tile run 8's clean clone, the first part of top run 26's build
+     - +7.9 (sign-off)
+     - 0 (sign-off)
+     - +6.5 (sign-off)
+     - 0
+     - 0 router; 0 deck
+     - 2,526.4
+     - ``tile-09-gate-balance.rst``
    * - top 25
      - the register file fix and tile run 8 from a clean checkout (aa3fe4d, resumed at c106eca after its first
        global route overflowed): synthesis to the routed base, then the first ECO round, which the session's end

@@ -10,7 +10,7 @@ broadcast, the 8-cycle reduction to FP32, the scheduler and the APB register fil
 
 ![jmm_top of release 1.3, routed after the five ECO rounds and drawn by flow/top/image.tcl: sixteen tiles in a 4 x 4 grid, the SRAM columns and the logic of the spine, signal and clock wires on M2 to M7](doc/jmm_top_routed.png)
 
-The checkout differs from release 1.3 in three ways, and its layout is not signed off yet:
+The checkout differs from release 1.3 in five ways, and its layout is not signed off yet:
 
 - The register file performs no access while the core is in reset, so the response of an access that was
   acknowledged before a core reset holds until the APB bridge has taken it (the specification's list of changes
@@ -20,12 +20,17 @@ The checkout differs from release 1.3 in three ways, and its layout is not signe
   cells. The die follows from the tile: 380.248 x 264.520 um.
 - The descriptor register file keeps 6 um from the weight banks around it, so that the top's grid can strap the
   channel between them in the smaller spine.
+- The tile's tree step balances the branches of its 28 clock gates by the size of each gate's root buffer and,
+  where that is not enough, a delay buffer at the gate (the specification's Clock tree section).
+- Each Liberty view is corrected against the flat timing of its final layout before it is delivered (Building and
+  testing, below).
 
-Tile run 8 is the new tile (`runs/tile-08-62-percent.rst`). Its sign-off run passed every check but the comparison
-with release 1.3's recorded areas, but its own clock skew misses the target at SS: 31.0 ps against 25 ps
-(`make check-skew`; release 1.3's tile: 16.8 ps), listed in `signoff/pending`. Top run 25
-(`runs/top-25-release-1.4-build.rst`), built on it from a clean checkout, reached a routed layout with no router
-violation, on which the top's own flip-flops spread 43.6 ps at SS. It is not a release, since any change to the
+Tile run 9 is the new tile (`runs/tile-09-gate-balance.rst`). Its flip-flops spread 10.8 ps at SS (`make
+check-skew`; tile run 8, the same outline without the balance: 31.0 ps; release 1.3's tile: 16.8 ps), and its
+sign-off run passed every check but the comparison with release 1.3's recorded areas (setup +7.9 ps, hold +6.5 ps).
+Top run 26 is being built on it from a clean checkout, and has not reached its final layout.
+Top run 25 (`runs/top-25-release-1.4-build.rst`), built on tile run 8, reached a routed layout with no router
+violation, on which the top's own flip-flops spread 43.6 ps at SS; it is not a release, since any change to the
 tile's tree changes its views and takes the top back to synthesis. Until a new layout is signed off, release 1.3
 below is the signed-off layout, and commit 5a4a4d5 builds it.
 
@@ -107,7 +112,7 @@ Targets
 | tile starting utilization | 62% | 61.97% of the cells and taps after the scan swap (release 1.3: 59.86% of them, 61.99% with a hold allowance) | `make tile-check`, tile run 8 |
 | channels between tiles | at most 8 um | 7.992 um and 7.878 um (release 1.3: 7.992 and 7.902 um) | `make top-check-floorplan`, CI's floorplan of this checkout |
 | outline | about 1.4:1, wide, at most 103,400 um2 | 380.25 x 264.52 um, 1.438:1, 100,583 um2 (release 1.3: 384.57 x 268.84 um, 103,387 um2) | `make top-check-floorplan`, CI's floorplan of this checkout |
-| clock skew at SS | 25 ps inside a level, 40 ps across, over flip-flops | this checkout's tile (tile run 8) 31.0 ps (missed); release 1.3: tile 16.8 ps alone and in each copy; top's flip-flops 52.1 ps and both levels' 52.1 ps on the routed layout (missed; release 1.2: 75.1 ps), lockup latches reported apart; port registers within 38.4 ps of the mean at SS, TT and FF and clock slew 51.4 ps at TT (sign-off) | `make check-skew`, release 1.3 |
+| clock skew at SS | 25 ps inside a level, 40 ps across, over flip-flops | this checkout's tile (tile run 9) 10.8 ps alone; release 1.3: tile 16.8 ps alone and in each copy; top's flip-flops 52.1 ps and both levels' 52.1 ps on the routed layout (missed; release 1.2: 75.1 ps), lockup latches reported apart; port registers within 38.4 ps of the mean at SS, TT and FF and clock slew 51.4 ps at TT (sign-off) | `make check-skew`, tile run 9 and release 1.3 |
 | scan | 4 chains per tile, 8 at the top | tile: 4 chains of 572 or 573 flops; top: 8 chains through 44,976 flops and 25 lockup latches | `make check-scan-tile`, `make check-scan-top`, release 1.3 |
 | cells | about 337,000 | 347,507 routed (tiles 18,796 each) | `make check-vt`, release 1.3 |
 | routing layers | tile M1-M5; top M1-M7, M8-M9 power | tile M2-M5; top M2-M7 signal, M8/M9 mesh | `make tile-check`, `make top-check-floorplan` |
@@ -141,10 +146,14 @@ its port budgets are resolved to the register nearest the mean clock arrival at 
 without the sign-off command. The abstract blocks every signal layer over the whole outline and is checked against
 the pin map of the specification before it is kept (`make handoff-fault-lef` shows that check failing on a damaged
 abstract). An SDC view is kept only if it sources no file, creates its clocks and gives every port delay a reference
-pin (`make handoff-fault-sdc` shows that check failing). Each Liberty view is also timed at its ports against the
-final layout read flat, and kept only if it reads at most 31 ps easier than the layout (`make handoff-fault-compare`
-shows that check failing); the integration notes give the figures and how the chip's analysis must add the margin.
-The tile's views of tile run 8 read at most 30.19 ps easier, at the minimum clock to output at SS. Release 1.3's views come from the fifth ECO round's layout of top run 24 and from tile run 7. `make views` first brings both levels up to date. `make handoff` writes the views from work
+pin (`make handoff-fault-sdc` shows that check failing). Each Liberty view is timed at its ports against the final
+layout read flat, and each arc of the raw view from `write_timing_model` that reads easier than the layout is
+corrected by the difference (`flow/handoff_correct.tcl`; `make handoff-fault-correct` shows it stopping on a view
+without the arcs to move). The corrected view is timed again and kept only if it reads at most 1 ps easier (`make
+handoff-fault-compare` shows that check failing); the integration notes give the figures. Raw views read up to
+28.72 ps easier at the tile (tile run 9) and 172.32 ps at the top (top run 25's routed base), mostly on the
+minimum clock to output, and the corrected ones 0.01 ps at most. Release 1.3's views, written before the
+correction, come from the fifth ECO round's layout of top run 24 and from tile run 7. `make views` first brings both levels up to date. `make handoff` writes the views from work
 areas that are already built and only reads them, for example
 `make handoff TILE_WORK=... TOP_WORK=... TILE_VIEWS=... HANDOFF=...`.
 
