@@ -547,8 +547,8 @@ timing repair:
    leaves the gate's clock pin alone. The target is the arrival, from the median branch upwards, at which the
    chosen trials lie closest together, since some branches come no earlier at any size. A branch keeps its size
    unless another comes more than 1 ps nearer, takes a delay buffer only where no size alone comes within 4 ps,
-   and no trial may leave a clock pin of its branch with more slew than the largest in any branch as built. In tile run 9 the branches went from
-   181.0 to 214.2 ps to 204.4 to 208.5 ps, with 10 delay buffers.
+   and no trial may leave a clock pin of its branch with more slew than the largest in any branch as built. In
+   tile run 9 the branches went from 181.0 to 214.2 ps to 204.4 to 208.5 ps, with 10 delay buffers.
 2. Free registers. The six registers without a gate sit behind a chain of delay buffers that the tree builder
    adds. Its buffers are bypassed, one at a time, while those registers are more than half a buffer (10 ps) later
    than the gated ones.
