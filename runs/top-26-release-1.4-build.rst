@@ -1,0 +1,55 @@
+Top run 26: the build on tile run 9
+===================================
+
+Top run 26 is ``make release`` with no argument in top run 25's clone (``/var/cache`` work area), on cores 3 to 14,
+started at ab27162 with tile run 9 (``tile-09-gate-balance.rst``). Tile run 9's views changed, so the stamps took
+the top back to synthesis; the top's scripts and settings are those of top run 25. Figures are at SS unless named;
+those of the flow come from its stage logs. The build reached its routed base and its first ECO round in this
+session. The correction of the hand-off views (0d52b5e) came after its start, so the build is to be resumed on a
+later commit, as release 1.3's was.
+
+Tree
+----
+
+::
+
+   CLOCK STRUCTURE clk_row slow: 4 cells, outputs 193.9 to 194.2 ps (0.3)
+   CLOCK STRUCTURE tile pins slow: 244.2 to 262.1 ps (17.9)
+   TILE CLOCK slow: top registers 316.4 to 493.8 ps (177.4) mean 426.2, tile registers 430.4 to 448.3 ps (17.9) mean 439.6, tile mean - top mean 13.4 ps
+   CLOCK TRIM final: 1014 groups, sinks 477.0 to 524.3 ps (47.3), group means 477.0 to 522.5 ps (45.5)
+   TILE CLOCK slow: top registers 477.0 to 524.3 ps (47.3) mean 498.6, tile registers 496.8 to 500.1 ps (3.3) mean 498.7, tile mean - top mean 0.1 ps
+   [INFO RSZ-0046] Found 7055 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 3599 hold buffers.
+
+The balance's delay buffers brought the top's registers to 36.4 ps; the trim's six rounds then swung between 39.6
+and 81.6 ps and ended at 47.3 ps (top run 25: 31.3 ps after its trim). The tree stage took 16 minutes.
+
+Global routes
+-------------
+
+No overflow, 895,566 um of wire, in 59 minutes. The balance on the global routes took the top's registers from
+59.6 ps to 51.7 ps (top run 25: 34.7 ps), and the two repairs added 260 and 663 hold buffers. The stage ended at
+setup -28.4 ps and hold -2.1 ps.
+
+Routed base
+-----------
+
+Detailed routing took 83 minutes at twelve threads (26.2 GB) and ended with no violation and 806,416 um of wire.
+The final report gave setup -28.2 ps (TNS -306.3 ps, 23 endpoints) and hold -18.5 ps (TNS -72.9 ps, 18
+endpoints), with 25 pins over their slew limit, 53,768 cells at the top (7,249.6 um2) and 1,990 clock buffers.
+Top run 25's routed base had setup -7.1 ps and hold -6.9 ps; release 1.3's, setup -32.4 ps and hold +2.3 ps at FF.
+The ECO rounds are what close timing.
+
+``make check-skew`` on the routed base (``base/6_final.odb``, extracted, from the main checkout with its own work
+folder beside the first ECO round):
+
+::
+
+   TOP flip_flops 8271 arrival_ps 493.9..560.5 skew_ps 66.6 middle_98_percent_ps 495.5..558.5
+   CROSS flip_flops 44927 arrival_ps 493.9..564.1 skew_ps 70.2 middle_98_percent_ps 500.5..560.7
+   CHECK clock_skew jmm_top slow FAIL top_skew_ps 66.6 tile_skew_ps 10.8 cross_skew_ps 70.2 latch_arrival_ps 416.1..605.2 latch_after_flip_flop_ps -142.6..83.8 top_arrival_ps 493.9..560.5 tile_pin_ps 320.6..365.9 tile_insertion_ps 183.8..200.9 flip_flops 44927 top_flip_flops 8271 latches 24 top 6_final.odb extracted
+
+Each tile copy spreads 10.8 ps, as tile run 9 alone. The tile pins arrive at 320.6 to 365.9 ps (45.3 ps), with
+``g_tile[8]`` the latest by 18.8 ps; the top's own flip-flops spread 66.6 ps (top run 25: 43.6 ps; release 1.3's
+routed base: 80.8 ps). The third and fourth ECO rounds' trim and delay chains act on this spread; the top's skew
+targets stay a listed miss (``clock_skew_top`` in ``signoff/pending``).

@@ -28,7 +28,9 @@ The checkout differs from release 1.3 in five ways, and its layout is not signed
 Tile run 9 is the new tile (`runs/tile-09-gate-balance.rst`). Its flip-flops spread 10.8 ps at SS (`make
 check-skew`; tile run 8, the same outline without the balance: 31.0 ps; release 1.3's tile: 16.8 ps), and its
 sign-off run passed every check but the comparison with release 1.3's recorded areas (setup +7.9 ps, hold +6.5 ps).
-Top run 26 is being built on it from a clean checkout, and has not reached its final layout.
+Top run 26 (`runs/top-26-release-1.4-build.rst`) is being built on it from a clean checkout and has reached its
+routed base (setup -28.2 ps, hold -18.5 ps in the flow's final report, ahead of the ECO rounds), not its final
+layout.
 Top run 25 (`runs/top-25-release-1.4-build.rst`), built on tile run 8, reached a routed layout with no router
 violation, on which the top's own flip-flops spread 43.6 ps at SS; it is not a release, since any change to the
 tile's tree changes its views and takes the top back to synthesis. Until a new layout is signed off, release 1.3
