@@ -62,7 +62,9 @@ $(2)/6_final.gds: $(2)/6_1_fill.odb
 	$(TOP_ORFS) FLOW_VARIANT=$(1) do-6_report do-gds
 	cp $(2)/6_1_fill.sdc $(2)/6_final.sdc
 
+# As for the routed base in top.mk, the recipe makes make read the database's new date
 $(2)/6_final.odb: $(2)/6_final.gds
+	@test -e $$@
 endef
 
 $(eval $(call top_eco_round,eco1,$(TOP_ECO1_RESULTS),$(TOP_RESULTS)/6_final.odb,$(TOP_ECO_SPEF),$(TOP_DIR)/eco.tcl,eco))

@@ -88,7 +88,11 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(TOP_STAMPS)/final.md5
 	$(TOP_ORFS) do-finish do-gds
 
+# The final stage writes the database beside the GDS. The recipe makes make read its new date: without one, make
+# keeps the date it read at its start, and a round of the ECO stage left from an earlier build of this work area
+# then counted as newer than the new database (top run 26's first round was routed from top run 25's edits).
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/6_final.gds
+	@test -e $@
 
 # VIEWS
 # Each Liberty view is written in a session with its corner alone, so the fast view keeps its own clock-to-output
