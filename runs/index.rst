@@ -352,8 +352,8 @@ something follows the table.
      - 7,153.4 (flow, routed base)
      - ``top-25-release-1.4-build.rst``
    * - top 26
-     - tile run 9 from a clean checkout at ab27162: synthesis to the routed base, then the first ECO round, still
-       running when this row was written; to be resumed with the views' correction
+     - tile run 9 from a clean checkout at ab27162: synthesis to the routed base; resumed at 7ea880b for the ECO
+       rounds, the first of them still running when this row was written
      - -28.2 (flow, routed base)
      - -306.3 (flow, routed base)
      - -18.5 (flow, routed base)

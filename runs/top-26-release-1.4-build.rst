@@ -53,3 +53,15 @@ Each tile copy spreads 10.8 ps, as tile run 9 alone. The tile pins arrive at 320
 ``g_tile[8]`` the latest by 18.8 ps; the top's own flip-flops spread 66.6 ps (top run 25: 43.6 ps; release 1.3's
 routed base: 80.8 ps). The third and fourth ECO rounds' trim and delay chains act on this spread; the top's skew
 targets stay a listed miss (``clock_skew_top`` in ``signoff/pending``).
+
+First ECO round
+---------------
+
+The first attempt at the first round ran no edit step: make went straight to the round's route, from the edited
+database that top run 25's first round had left in this work area (``eco1/6_eco_grt.odb``, written before this
+build began). The rule of the routed base's database, ``base/6_final.odb``, had no recipe, since the final stage
+writes it beside the GDS, so make kept the date it had read at its start, which was older than top run 25's edits.
+A small makefile showed the same. The route was stopped, each database rule got a recipe (7ea880b), top run 25's
+round-1 files were moved out of the work area, and ``make release`` was started again at 7ea880b; it began with the
+round's edit step on this build's routed base. A build into an empty folder, as CI and a release run start, has no
+such files and was not affected.
