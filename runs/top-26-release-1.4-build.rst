@@ -63,5 +63,6 @@ build began). The rule of the routed base's database, ``base/6_final.odb``, had 
 writes it beside the GDS, so make kept the date it had read at its start, which was older than top run 25's edits.
 A small makefile showed the same. The route was stopped, each database rule got a recipe (7ea880b), top run 25's
 round-1 files were moved out of the work area, and ``make release`` was started again at 7ea880b; it began with the
-round's edit step on this build's routed base. A build into an empty folder, as CI and a release run start, has no
-such files and was not affected.
+round's edit step on this build's routed base. In a build into an empty folder, as CI and a release run start, none
+of the later files exists before its step, so every step runs; only a resumed build in a used work area could meet
+this.
