@@ -61,7 +61,7 @@ Clocks
   below), so that the macro's registers see the chip's clock edge. The spread between the minimum and the
   maximum is the macro's own skew.
 - ``pclk`` (100 MHz) clocks only the APB bridge and is asynchronous to ``clk``. The bridge and the register file
-  exchange a four-phase request and acknowledge through synchronizers. ``pclk`` runs at most at a tenth of the
+  exchange a four-phase request and acknowledge through synchronizers. ``pclk`` runs at most at an eighth of the
   frequency of ``clk``, which the minimum reset lengths assume, and it may stop between transfers while
   ``presetn`` is high.
 - ``test_mode`` is static. At 0 the bridge runs on ``pclk``. At 1 a clock mux gives the bridge ``clk``, and

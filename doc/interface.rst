@@ -329,7 +329,7 @@ request crosses to ``clk`` and the acknowledge returns through a two-flop synchr
 - A transfer whose setup phase starts at the first ``pclk`` edge after ``presetn`` rises has four.
 
 A master must wait for ``apb_pready`` in any case, since the count depends on the clock frequencies and, in
-``test_mode``, the bridge runs on ``clk``. ``pclk`` runs at most at a tenth of the frequency of ``clk``, and it may
+``test_mode``, the bridge runs on ``clk``. ``pclk`` runs at most at an eighth of the frequency of ``clk``, and it may
 stop between transfers while ``presetn`` is high.
 
 - A write to a RO register or to RO bits is ignored without an error.

@@ -51,13 +51,9 @@ Changes after the freeze:
   branch. The stream protocol and the cycle timing are unchanged; the data registers now also load while the
   stream is idle and the entry empty, and hold an undefined value while their valid flag is low. The bench
   passes on the new RTL.
-- No register access in a core reset: the register file performs an access only while its synchronized reset
-  is high (commit 6d4dae0). Reason: the locked testbench's ``test=crossings``, which failed on every seed with
-  "data 00000000, expected 00000100". The request synchronizer has no reset, so the register file performed a
-  request again in every reset cycle and reloaded the response data with the cleared value, which the bridge
-  then returned without an error for an access it had already seen acknowledged. The response data now hold
-  from the acknowledge until the bridge has taken them, as the crossing scheme of the sign-off configuration
-  assumes. The bench passes on the new RTL.
+- No register access in a core reset (commit 6d4dae0): the register file performs an access only while its
+  synchronized reset is high, so the response of an access acknowledged before a core reset holds until the
+  bridge has taken it, as the crossing scheme of the sign-off configuration assumes.
 
 Arithmetic
 ----------
@@ -421,7 +417,7 @@ Clocks
   and 40 ps among the flip-flops of both levels. The scan lockup latches are outside them, as the clock tree notes
   below explain.
 - ``pclk`` (100 MHz, asynchronous to ``clk``) clocks only the APB bridge. It enters on the south edge next to the
-  APB pins. It runs at most at a tenth of the frequency of ``clk``, which the minimum reset lengths assume.
+  APB pins. It runs at most at an eighth of the frequency of ``clk``, which the minimum reset lengths assume.
 - The bridge clock comes from the clock mux wrapper ``jmm_clock_mux``. In ``test_mode`` it selects ``clk``, and
   all chains shift on one clock. The select is static, and the wrapper is an instanced AND-OR cell because the
   kit has no clock mux.
@@ -606,18 +602,18 @@ both                         Both of the above. The bridge is idle and the core 
 Minimum lengths
 ~~~~~~~~~~~~~~~
 
-Both lengths hold while ``pclk`` runs at most at a tenth of the frequency of ``clk``, so that three ``clk``
-cycles take at most 0.3 ``pclk`` periods.
+Both lengths hold while ``pclk`` runs at most at an eighth of the frequency of ``clk``, so that three ``clk``
+cycles take at most 0.375 ``pclk`` periods.
 
 - ``rst_n`` must be low for at least five ``pclk`` periods (50 ns at 100 MHz). The core itself needs only a few
   ``clk`` cycles: one for the clock gates to open, one for the registered tile reset and one for the registers
   behind it. The length is set by the APB side. The bridge sees the core reset through a two-flop synchronizer on
   ``pclk``, which takes up to three ``pclk`` edges, and then completes its transfer with ``apb_pslverr`` and drops
   its request. The low request must then cross to ``clk`` in up to three ``clk`` edges before the core leaves
-  reset, otherwise the register file would perform a stale request after the reset. That is at most 3.3 ``pclk``
+  reset, otherwise the register file would perform a stale request after the reset. That is at most 3.4 ``pclk``
   periods, and five leave more than a period of margin.
 - ``presetn`` must be low for at least four ``pclk`` periods. The bridge drops its request at the first ``pclk``
-  edge, the register file drops its acknowledge within four ``clk`` cycles (0.4 ``pclk`` periods), and the
+  edge, the register file drops its acknowledge within four ``clk`` cycles (0.5 ``pclk`` periods), and the
   bridge's acknowledge synchronizer must then see the low acknowledge at two more ``pclk`` edges. The bridge then
   leaves reset idle, with no acknowledge of an old transfer in flight. The fourth period is margin for the phase
   of ``pclk`` against the release.

@@ -14,7 +14,7 @@ The checkout differs from release 1.3 in five ways, and its layout is not signed
 
 - The register file performs no access while the core is in reset, so the response of an access that was
   acknowledged before a core reset holds until the APB bridge has taken it (the specification's list of changes
-  after the freeze). The locked testbench's `test=crossings` failed on every seed without it.
+  after the freeze).
 - The tile is sized at 62% of its cells and taps after the scan swap: 66.312 x 59.130 um, 61.97% from
   `make tile-check`. Release 1.3's tile counted an allowance for hold buffers and started at 59.86% of its real
   cells. The die follows from the tile: 380.248 x 264.520 um.
