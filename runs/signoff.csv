@@ -1,18 +1,18 @@
 name,figure,value
 jmm_tile,bench_cycles,2448
 jmm_tile,bench_macs_per_cycle,16
-jmm_tile,cell_area_um2,2525.34
-jmm_tile,core_area_um2,3921.03
-jmm_tile,die_area_um2,4057.67
+jmm_tile,cell_area_um2,2526.41
+jmm_tile,core_area_um2,3786.72
+jmm_tile,die_area_um2,3921.03
 jmm_tile,excepted_endpoints,0
 jmm_tile,exceptions,4
-jmm_tile,hold_slack_ns,0.006421
+jmm_tile,hold_slack_ns,0.006544
 jmm_tile,period_ns,1
-jmm_tile,power_mw,12.5493
-jmm_tile,setup_slack_ns,0.023568
+jmm_tile,power_mw,12.5694
+jmm_tile,setup_slack_ns,0.007863
 jmm_tile,synth_cells,17162
 jmm_tile,timed_endpoints,9420
-jmm_tile,wire_length_um,63716.2
+jmm_tile,wire_length_um,63940.7
 jmm_top,bench_cycles,2448
 jmm_top,bench_macs_per_cycle,256
 jmm_top,cell_area_um2,7448.06

@@ -86,15 +86,19 @@ gave setup +16.2 ps at SS with TNS 0.
 
 A sign-off run of the tile in the clone (``signoff run signoff/jmm_tile.toml --out build/signoff/early9.jmm_tile``,
 ahead of the build's own runs) passed every check but ``record``, which compares with release 1.3's figures and
-failed on the core and die areas of the smaller outline, as in run 8:
+failed on the core and die areas of the smaller outline, as in run 8. The recording run at 64fa2ae (``signoff run
+signoff/jmm_tile.toml -j 3 --record``, in the clone, 1,444 s) then passed and wrote the tile's rows of
+``runs/signoff.csv``, and the release run (``--release --out build/signoff/release.jmm_tile``, from the main
+checkout, with the specification's lock compared, 1,435 s) passed:
 
 ::
 
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
    figures: bench_macs_per_cycle=16 bench_cycles=2448 synth_cells=17162 die_area_um2=3921 core_area_um2=3786.7 cell_area_um2=2526.4 wire_length_um=63941 power_mw=12.569 period_ns=1 setup_slack_ns=0.007863 hold_slack_ns=0.006544 timed_endpoints=9420 exceptions=4 excepted_endpoints=0
-   SIGNOFF FAIL jmm_tile (not signed off): 25 passed; failed: record; not applicable: lock, frozen, macros, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS jmm_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
 
-The clone has no specification lock beside it, so that run compared none; the build's recording run writes the
-new figures. ``make check-scan-tile`` on the tile's final netlist passed:
+``make check-scan-tile`` on the tile's final netlist passed:
 
 ::
 

@@ -27,7 +27,8 @@ The checkout differs from release 1.3 in five ways, and its layout is not signed
 
 Tile run 9 is the new tile (`runs/tile-09-gate-balance.rst`). Its flip-flops spread 10.8 ps at SS (`make
 check-skew`; tile run 8, the same outline without the balance: 31.0 ps; release 1.3's tile: 16.8 ps), and its
-sign-off run passed every check but the comparison with release 1.3's recorded areas (setup +7.9 ps, hold +6.5 ps).
+sign-off release run passes (SIGNOFF PASS at 64fa2ae, setup +7.9 ps, hold +6.5 ps; its figures are the tile's rows of
+`runs/signoff.csv`).
 Top run 26 (`runs/top-26-release-1.4-build.rst`) is being built on it from a clean checkout and has reached its
 routed base (setup -28.2 ps, hold -18.5 ps in the flow's final report, ahead of the ECO rounds), not its final
 layout.
