@@ -353,7 +353,8 @@ something follows the table.
      - ``top-25-release-1.4-build.rst``
    * - top 26
      - tile run 9 from a clean checkout at ab27162: synthesis to the routed base; resumed at 7ea880b for the ECO
-       rounds, the first of them still running when this row was written
+       rounds, of which four ended (fourth: setup -4.9 ps, hold +4.4 ps, flow) and the fifth was routing when this
+       row was written; 180 port registers of the weight skid 63 to 77 ps late on the first round's layout
      - -28.2 (flow, routed base)
      - -306.3 (flow, routed base)
      - -18.5 (flow, routed base)

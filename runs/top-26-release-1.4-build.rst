@@ -66,3 +66,73 @@ round-1 files were moved out of the work area, and ``make release`` was started 
 round's edit step on this build's routed base. In a build into an empty folder, as CI and a release run start, none
 of the later files exists before its step, so every step runs; only a resumed build in a used work area could meet
 this.
+
+ECO rounds
+----------
+
+The build was resumed at 7ea880b (``make release`` in the clone, cores 3 to 14) and ran the first four rounds and
+most of the fifth's route in this session. Figures from each round's flow final report at SS (setup worst and
+total, hold worst) and from the edit logs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - edits' own estimate, setup / hold
+     - routed, setup (TNS)
+     - routed, hold
+     - cells at the top
+   * - 1 (eco.tcl)
+     - -10.6 / +24.4 ps
+     - -159.5 ps (-7,151.1 ps)
+     - -1.3 ps
+     - 54,987
+   * - 2 (eco.tcl)
+     - +1.9 / +26.6 ps
+     - -97.5 ps (-3,010.8 ps)
+     - -1.5 ps
+     - 55,231
+   * - 3 (eco_final.tcl)
+     - -44.9 / +23.1 ps
+     - -18.2 ps (-127.0 ps)
+     - +8.3 ps
+     - 55,391
+   * - 4 (eco_final.tcl)
+     - +2.5 / +23.9 ps
+     - -4.9 ps (-7.7 ps)
+     - +4.4 ps
+     - 55,473
+   * - 5 (eco_close.tcl)
+     - +20.4 / +27.7 ps
+     - route running when this was written
+     -
+     -
+
+The first round's routed setup miss is a detour: ``net10277`` (``place10286``, BUFx6f, to ``wire21171``), 89.3 um
+between its pins, was globally routed over 446.3 um; its load saw 407.6 ps of slew and 135.9 ps of wire delay, and
+the paths from ``u_wt_skid.m_tdata[256]`` into the clock gate enables of the weight skid and the weight stage missed
+by up to 159.5 ps (an sta session on ``eco1/6_final.odb`` with its extraction). The first round's own figure had
+timed that net from placement. The third and fourth rounds' repairs and detour repeaters closed it.
+
+Late port registers
+~~~~~~~~~~~~~~~~~~~
+
+The first round's clock slew fix gave ``clknet_1_1_0_clk_channel8_net`` (BUFx24, 9 slow clock gate pins) a buffer
+midway, and that buffer's net a second one (``eco_buffer_26``, ``eco_buffer_33``). The weight skid's gates west of
+the spine sit below them. On the first round's routed layout, the second round's edit log lists 180 port
+registers of the weight skid (114 ``skid_data_q``, 66 ``m_tdata``) at +64.7 to +77.4 ps from the mean at SS,
++64.4 to +75.0 ps at TT and +63.4 to +75.0 ps at FF; the specification's limit is 50 ps at every corner. On the
+routed base, before any edit, the latest was +49.3 ps at SS and +61.7 ps at FF (213 over the limit at FF). The
+clock path of ``u_wt_skid.m_tdata[176]`` at SS (same sta session) shows why the branch is late: the row driver
+``clk_row2`` (BUFx24 at x = 190 um) reaches ``clk_channel8`` 117 um west with 116.0 ps of wire delay, then the two
+slew buffers, the gate, and a delay buffer of the tree's balance at the gate's output (``clkdelay_33``, 31.8 ps).
+
+``flow/eco.tcl`` mends early port registers only, and the trim of the third and fourth rounds moves a group by
+11 ps at most; neither round reports the port registers. After the fourth round's trim the top's sinks spread
+499.4 to 611.0 ps at SS on the extraction (111.6 ps). So this layout is expected to fail sign-off's port register
+check unless a further edit pulls these branches in. A probe on the first round's layout (``eco1/6_final.odb``, a
+session of its own on three cores) bypassed seven delay buffers of the balance above the late port registers,
+each fed alone by its input net, by reconnecting their loads inside an incremental global route and deleting the
+buffers after it: each moved its registers 26 to 29 ps at SS and 16 to 17 ps at FF, and the router took the
+deletions after the route had ended. The latest port register read +78.0 ps after them, so the bypasses as written
+did not reach the latest registers; the probe ended there and nothing of it is in the flow.
