@@ -29,9 +29,10 @@ Tile run 9 is the new tile (`runs/tile-09-gate-balance.rst`). Its flip-flops spr
 check-skew`; tile run 8, the same outline without the balance: 31.0 ps; release 1.3's tile: 16.8 ps), and its
 sign-off release run passes (SIGNOFF PASS at 64fa2ae, setup +7.9 ps, hold +6.5 ps; its figures are the tile's rows of
 `runs/signoff.csv`).
-Top run 26 (`runs/top-26-release-1.4-build.rst`) is being built on it from a clean checkout and has reached its
-routed base (setup -28.2 ps, hold -18.5 ps in the flow's final report, ahead of the ECO rounds), not its final
-layout.
+Top run 26 (`runs/top-26-release-1.4-build.rst`) is being built on it from a clean checkout. It has routed four of its five ECO
+rounds (fourth round: setup -4.9 ps, hold +4.4 ps in the flow's final report at SS), but not its final layout.
+On the first round's layout, 180 port registers of the weight skid arrived 63 to 77 ps after the mean, against
+the specification's 50 ps; the record gives the cause.
 Top run 25 (`runs/top-25-release-1.4-build.rst`), built on tile run 8, reached a routed layout with no router
 violation, on which the top's own flip-flops spread 43.6 ps at SS; it is not a release, since any change to the
 tile's tree changes its views and takes the top back to synthesis. Until a new layout is signed off, release 1.3
