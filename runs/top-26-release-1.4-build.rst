@@ -71,7 +71,9 @@ ECO rounds
 ----------
 
 The build was resumed at 7ea880b (``make release`` in the clone, cores 3 to 14) and ran the first four rounds and
-most of the fifth's route in this session. Figures from each round's flow final report at SS (setup worst and
+the fifth in this session. The fifth round's route
+ended with no violation, and its variant ``eco5`` is the final layout; the views were being written when this session
+ended, and no sign-off or own check has run on it. Figures from each round's flow final report at SS (setup worst and
 total, hold worst) and from the edit logs:
 
 .. list-table::
@@ -104,9 +106,9 @@ total, hold worst) and from the edit logs:
      - 55,473
    * - 5 (eco_close.tcl)
      - +20.4 / +27.7 ps
-     - route running when this was written
-     -
-     -
+     - +15.2 ps (0.0 ps)
+     - +7.7 ps
+     - 55,514
 
 The first round's routed setup miss is a detour: ``net10277`` (``place10286``, BUFx6f, to ``wire21171``), 89.3 um
 between its pins, was globally routed over 446.3 um; its load saw 407.6 ps of slew and 135.9 ps of wire delay, and

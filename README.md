@@ -29,8 +29,8 @@ Tile run 9 is the new tile (`runs/tile-09-gate-balance.rst`). Its flip-flops spr
 check-skew`; tile run 8, the same outline without the balance: 31.0 ps; release 1.3's tile: 16.8 ps), and its
 sign-off release run passes (SIGNOFF PASS at 64fa2ae, setup +7.9 ps, hold +6.5 ps; its figures are the tile's rows of
 `runs/signoff.csv`).
-Top run 26 (`runs/top-26-release-1.4-build.rst`) is being built on it from a clean checkout. It has routed four of its five ECO
-rounds (fourth round: setup -4.9 ps, hold +4.4 ps in the flow's final report at SS), but not its final layout.
+Top run 26 (`runs/top-26-release-1.4-build.rst`) is being built on it from a clean checkout. Its final layout (fifth ECO round) has no
+router violation and reads setup +15.2 ps, hold +7.7 ps in the flow's final report at SS; it has no sign-off yet.
 On the first round's layout, 180 port registers of the weight skid arrived 63 to 77 ps after the mean, against
 the specification's 50 ps; the record gives the cause.
 Top run 25 (`runs/top-25-release-1.4-build.rst`), built on tile run 8, reached a routed layout with no router
