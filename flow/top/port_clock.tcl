@@ -200,9 +200,9 @@ proc stays_inside {offsets below delays early_limit} {
 }
 
 # BALANCE DELAY BUFFERS
-# A delay buffer of the balance above a late port register, fed alone by its input net, hands its loads to that
-# net, so that everything below it arrives earlier by the buffer's delay. Buffers go from the sinks upwards until
-# the latest port register below is within the target. Returns the bypassed buffers' names: each still stands,
+# A delay buffer of the balance between a late port register and its nearest clock gate, fed alone by its input
+# net, hands its loads to that net, so that everything below it arrives earlier by the buffer's delay. Buffers go
+# from the sinks upwards until the latest port register below is within the target. Returns the bypassed buffers' names: each still stands,
 # without loads, until delete_unloaded.
 proc bypass_late_port_clocks {port_pins target early_limit} {
   set offsets [register_offsets]
@@ -218,7 +218,9 @@ proc bypass_late_port_clocks {port_pins target early_limit} {
   set tried {}
   foreach pin $late {
     foreach inst [clock_cells_above $pin] {
-      if {[pin_offset $offsets $pin] <= $target} {
+      # Only the register's own gate branch: a buffer above the nearest gate moves registers of other branches,
+      # and the mean with them (the balance's grtdelay_2920239 above the weight skid's gates carries 366)
+      if {[pin_offset $offsets $pin] <= $target || [regexp {^ICG} [[$inst getMaster] getName]]} {
         break
       }
       if {[dict exists $tried [$inst getName]] || ![bypass_candidate $inst]} {
