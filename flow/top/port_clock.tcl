@@ -264,10 +264,10 @@ proc bypass_late_port_clocks {port_pins target early_limit} {
 }
 
 # CLOCK GATES
-# A late port register whose branch has no delay buffer left moves up at its nearest clock gate: the gate's clock
-# pin leaves the buffer that drives it for that buffer's input net, one buffer at a time, while the registers below
-# stay inside the early limit and the new net's loads inside the clock slew target at TT. Returns the buffers that
-# the moves leave without loads.
+# A late port register whose branch has no delay buffer left moves up at its nearest clock gate, or at its own clock
+# pin where no gate is above it: the pin leaves the buffer that drives it for that buffer's input net, one buffer at
+# a time, while the registers below stay inside the early limit and the new net's loads inside the clock slew
+# target at TT. Returns the buffers that the moves leave without loads.
 proc hoist_late_port_gates {port_pins target early_limit} {
   set drivers {}
   for {set step 0} {$step < 4} {incr step} {
@@ -289,8 +289,12 @@ proc hoist_late_port_gates {port_pins target early_limit} {
         }
       }
       if {$gate eq ""} {
-        puts [format "ECO port clock %s: %+.1f ps, no clock gate above, left" $pin [pin_offset $offsets $pin]]
-        continue
+        # A register under no gate, such as a scan lockup latch, moves by its own clock pin
+        set clock_pin [sta::sta_to_db_pin [get_pins $pin]]
+        set gate [$clock_pin getInst]
+        set driver [lindex $cells 0]
+      } else {
+        set clock_pin [$gate findITerm CLK]
       }
       if {[dict exists $seen [$gate getName]]} {
         continue
@@ -301,7 +305,11 @@ proc hoist_late_port_gates {port_pins target early_limit} {
           [pin_offset $offsets $pin]]
         continue
       }
-      set below [registers_under $gate]
+      if {[regexp {^ICG} [[$gate getMaster] getName]]} {
+        set below [registers_under $gate]
+      } else {
+        set below [list $pin]
+      }
       if {![llength $below]} {
         puts [format "ECO port clock gate %s: no registers found below, left" [$gate getName]]
         continue
@@ -312,7 +320,6 @@ proc hoist_late_port_gates {port_pins target early_limit} {
           [$gate getName] [llength $below] [$driver getName]]
         continue
       }
-      set clock_pin [$gate findITerm CLK]
       set old [$clock_pin getNet]
       set new [[$driver findITerm A] getNet]
       $clock_pin disconnect
