@@ -531,7 +531,12 @@ follows. The trim does not run there, since the repair after it stopped (EST-010
 third and fourth ECO rounds, each on the extraction of the round before and ahead of its full route, after every
 other clock edit. A group of sinks that the trim leaves more than 12 ps before the median group then gets a chain
 of BUFx24 at its sinks' centre, one buffer for each 18 ps it lacks, rounded to the nearest and three at most. A
-fifth ECO round repairs timing on the fourth round's extraction and makes no clock edit.
+fifth ECO round repairs timing on the fourth round's extraction and makes no clock edit. A sixth ECO round, on
+the fifth round's extraction, moves port registers that lie more than 45 ps after the mean register arrival at
+any corner earlier, 5 ps inside the port register limit below: first it bypasses the balance's delay buffers between such
+a register and its nearest clock gate, then it moves the gate's clock pin, or the register's own where no gate is
+above it, one buffer up the tree at a time. No register below a move may come more than 35 ps before the mean,
+and the new net's loads stay under 50 ps of slew at TT. Timing repair with a 10 ps setup margin follows.
 
 The tile's tree is the tree builder's, with two changes after it (``flow/tile/cts_balance.tcl``), ahead of
 timing repair:

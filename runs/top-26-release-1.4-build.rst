@@ -70,11 +70,11 @@ this.
 ECO rounds
 ----------
 
-The build was resumed at 7ea880b (``make release`` in the clone, cores 3 to 14) and ran the first four rounds and
-the fifth in this session. The fifth round's route
-ended with no violation, and its variant ``eco5`` is the final layout; the views were being written when this session
-ended, and no sign-off or own check has run on it. Figures from each round's flow final report at SS (setup worst and
-total, hold worst) and from the edit logs:
+The build was resumed at 7ea880b (``make release`` in the clone, cores 3 to 14) and ran the first five rounds. The
+fifth round's route ended with no violation, but its layout left 180 port registers of the weight skid beyond the
+specification's 50 ps (below), so a sixth round was added (29e6488 to f1112f7) and the build resumed at f1112f7;
+its variant ``eco6`` is the final layout. Figures from each round's flow final report at SS (setup worst and total,
+hold worst) and from the edit logs:
 
 .. list-table::
    :header-rows: 1
@@ -109,6 +109,11 @@ total, hold worst) and from the edit logs:
      - +15.2 ps (0.0 ps)
      - +7.7 ps
      - 55,514
+   * - 6 (eco_port_clock.tcl)
+     - +10.2 / +26.8 ps
+     - +3.0 ps (0.0 ps)
+     - +4.3 ps
+     - 55,535
 
 The first round's routed setup miss is a detour: ``net10277`` (``place10286``, BUFx6f, to ``wire21171``), 89.3 um
 between its pins, was globally routed over 446.3 um; its load saw 407.6 ps of slew and 135.9 ps of wire delay, and
@@ -138,3 +143,54 @@ each fed alone by its input net, by reconnecting their loads inside an increment
 buffers after it: each moved its registers 26 to 29 ps at SS and 16 to 17 ps at FF, and the router took the
 deletions after the route had ended. The latest port register read +78.0 ps after them, so the bypasses as written
 did not reach the latest registers; the probe ended there and nothing of it is in the flow.
+
+On the fifth round's layout, the edit log of the sixth round (flow extraction) puts 180 port registers beyond the
+limit at every corner: -22.1 to +64.1 ps at SS, -27.8 to +67.4 ps at FF and -28.0 to +66.5 ps at TT. A sign-off
+run of the ``clocks`` check alone on that layout (``--only clocks``, three cores) was stopped after 2.5 hours
+without a verdict; its SS timing session had by then written the clock arrivals, which put
+``u_wt_skid.m_tdata[189]`` 64.1 ps and ``g_tile[10]``'s scan lockup latch 46.6 ps after the mean of 8,295 sinks.
+The probe's bypasses had missed the latest registers because the weight skid's own gates (``u_skid_gate``) have
+no delay buffer at their outputs: the latest registers sit under ``u_icg_group16`` (ICGx1), which the two slew
+buffers of the first round feed directly.
+
+Sixth round
+~~~~~~~~~~~
+
+``flow/top/eco_port_clock.tcl`` (procedures in ``flow/top/port_clock.tcl``) works on the fifth round's layout and
+extraction. Port registers more than 45 ps after the mean at any corner first lose the balance's delay buffers
+between them and their nearest clock gate; then the gate's clock pin, or the register's own where no gate is above
+it, moves one buffer up the tree, while no register below comes more than 35 ps before the mean and the new net's
+loads stay under 50 ps of slew at TT. Repair of setup (10 ps margin), hold and slew follows, as in the fifth
+round. The edit log at f1112f7 (twelve threads, 6 minutes):
+
+::
+
+   ECO port clock before port skew slow: -22.1 to +64.1 ps, 180 of 1399 port registers over 50 ps
+   ECO port clock ... 6 bypasses (clkdelay_2911735 to clkdelay_3311739, clkdelay_23611942), 16.2 to 16.6 ps each at FF
+   ECO port clock gate g_tile[10].g_chain_head.u_scan_lockup.q$_DLATCH_N_ moved above clkbuf_leaf_15_clk_spine2_net_regs
+   ECO port clock gate u_wt_skid.u_skid_gate.u_icg_group16 moved above eco_buffer_3321112: 33 registers below
+   ... nine gates of u_main_gate and u_skid_gate in all, 16.9 to 17.6 ps each at FF, 10.3 to 15.8 ps of slew at TT
+   ECO port clock after the clock edits slack slow: setup -20.2 ps, hold 26.8 ps
+   ECO port clock after the clock edits slack fast: setup 199.7 ps, hold -2.9 ps
+   ECO port clock after slack slow: setup 10.2 ps, hold 26.8 ps
+   ECO port clock after slack fast: setup 199.7 ps, hold 15.0 ps
+   ECO port clock after port skew slow: -21.0 to +25.3 ps, 0 of 1399 port registers over 50 ps
+   ECO port clock after port skew fast: -30.8 to +37.6 ps, 0 of 1399 port registers over 50 ps
+   ECO port clock after port skew typical: -27.1 to +33.7 ps, 0 of 1399 port registers over 50 ps
+
+88 nets were routed again globally; three input nets of the weight skid that the hold repair buffered
+(``wt_tdata[176]``, ``[181]``, ``[188]``) detoured to 126.5 to 168.7 um of guides for 25.1 to 37.5 um of pin
+extent. The route took 90 minutes at twelve threads (18,376 violations after the first pass, then 2,248, 1,407,
+52, 12, 18 and 0) with 821,983 um of wire. The flow's final report: setup +2.98 ps at SS
+(``u_scheduler.lead_done_q`` to ``u_scheduler.target_select_q[9]``), hold +4.32 ps (``u_wt_skid.m_tdata[215]`` to
+``u_weight_stage.write_data_q[215]``), no slew, capacitance or fanout violation, 55,535 cells at the top.
+
+Two earlier edit sessions of the round were not routed. The first, a session of its own on three cores with the
+script before 29e6488, let bypassed buffers, which stand without loads until the route has ended, hide the
+registers under them, so that a gate move saw no register to keep inside the early limit; it ended at -26.9 to
++48.0 ps. The second, the flow's at 29e6488, no longer hid them and so also bypassed the balance's
+``grtdelay_2920239`` above the weight skid's gates, with 366 registers below; its estimates put 32 port registers
+66.4 ps before the mean at SS, and it was stopped before its route. Bypasses now stop at the nearest gate
+(83b70f7, stopped at once for the next commit), and a register under no gate moves by its own clock pin
+(f1112f7), for ``g_tile[10]``'s lockup latch, which the second session listed as the only port register left
+over the 45 ps aim (+49.2 ps at SS, gate-less).
