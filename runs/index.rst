@@ -352,13 +352,14 @@ something follows the table.
      - 7,153.4 (flow, routed base)
      - ``top-25-release-1.4-build.rst``
    * - top 26
-     - tile run 9 from a clean checkout at ab27162: synthesis to the routed base; resumed at 7ea880b for the ECO
-       rounds, of which four ended (fourth: setup -4.9 ps, hold +4.4 ps, flow) and the fifth was routing when this
-       row was written; 180 port registers of the weight skid 63 to 77 ps late on the first round's layout
-     - -28.2 (flow, routed base)
-     - -306.3 (flow, routed base)
-     - -18.5 (flow, routed base)
+     - tile run 9 from a clean checkout at ab27162: synthesis to the routed base; resumed at 7ea880b for five ECO
+       rounds and at f1112f7 for a sixth, which moves late port registers' clocks (final layout ``eco6``); its
+       sign-off recording run fails ``clocks``: port registers of the weight skid 50.66 ps after the mean at TT
+       and 53.65 ps at FF (limit 50 ps)
+     - +3.0 (flow, sixth round)
+     - 0.0 (flow, sixth round)
+     - +4.3 (flow, sixth round)
      - 0
      - 0 router
-     - 7,249.6 (flow, routed base)
+     - 7,412.6 (flow, sixth round)
      - ``top-26-release-1.4-build.rst``

@@ -194,3 +194,57 @@ registers under them, so that a gate move saw no register to keep inside the ear
 (83b70f7, stopped at once for the next commit), and a register under no gate moves by its own clock pin
 (f1112f7), for ``g_tile[10]``'s lockup latch, which the second session listed as the only port register left
 over the 45 ps aim (+49.2 ps at SS, gate-less).
+
+Sign-off and own checks on the sixth round's layout
+---------------------------------------------------
+
+The ``make release`` of the clone was stopped once ``eco6``'s GDS was written, and its remaining steps were run
+one by one in the clone at f1112f7, side by side: ``make views`` (cores 7 to 11), the own checks (``make -k -j 3
+checks check-vt check-skew check-flat-timing``, cores 12 to 14) and the top's recording run (``signoff run
+signoff/jmm_top.toml -j 7 --record``, cores 0 to 6). That first recording run ran out of memory: the kernel
+ended its ``routing`` check's router session (exit -9) while four view comparisons and two own checks ran beside
+it. It was stopped, the two own checks were stopped for a later run of their own, and a second recording run
+(``-j 6``, cores 0 to 6) began at 18:20.
+
+The second recording run fails ``clocks`` and passes every other check that it reported before this record was
+written (placement, size, design, structure, grid, crossings, equiv, lvs, rtl, bench, coverage, power, routing, ir,
+macros, gatesim, electrical, parasitics, corners, slack, exceptions, constrained, sdc, mutants):
+
+::
+
+   FAIL  clocks       11 of 13 items passed, 5397 s
+           fail port_skew/func/TT/clk: 0.05066 ns (at most 0.05), u_wt_skid.skid_data_q[231]$_DFF_P_/CLK at 0.4527, mean 0.402; 11 of 1393 port registers over
+           fail port_skew/func/FF/clk: 0.053648 ns (at most 0.05), u_wt_skid.skid_data_q[231]$_DFF_P_/CLK at 0.3889, mean 0.3352; 33 of 1393 port registers over
+
+An sta session on ``eco6/6_final.odb`` with the flow's extraction, with the round's own offset measure, gives the
+same figures (+53.6 ps at FF, +50.7 ps at TT, +43.8 ps at SS for ``skid_data_q[231]``; 33 port registers over
+50 ps, all ``u_wt_skid.skid_data_q`` under ``u_skid_gate.u_icg_group16`` and its neighbours). The gate's clock
+pin now hangs on ``eco_buffer_2621105``'s net: routed, its arrival moved from 337.1 to 327.6 ps at FF (9.5 ps),
+where the edit session, on placement parasitics for the changed net, had taken the buffer's 16.9 ps; the new wire
+to the gate takes 11.7 ps at FF and 11.1 ps at SS. The edit session's +37.6 ps at FF was therefore 16 ps short.
+A further round on this layout's extraction, aiming lower or moving these gates a second buffer up to
+``clkbuf_1_1_0_clk_channel8_net``'s net, is the next step; it was not run, since its route and sign-off take
+longer than this session had left.
+
+Own checks on ``eco6`` (the clone at f1112f7; ``check-flat-timing``'s shift session at FF and ``check-skew``'s
+top session at FF were run again alone after being stopped):
+
+::
+
+   CHECK scan_shift jmm_top PASS chains 8 flops 44976 lockups 25 test_mode_only 5774 shift_period 5794
+   CHECK scan_shift jmm_tile PASS chains 4 flops 2291 lockups 0 test_mode_only 656 shift_period 656
+   CHECK xprop_reset jmm_top PASS rst_ns 50 presetn_ns 40 runs 3 cycles 500 outputs 8 unknown 0
+   CHECK reduction_latency jmm_top PASS cycles 8 shortest 8 res_data_bits 256/256
+   CHECK vt_share jmm_top PASS slvt_pct 0.88 tile_slvt_pct 0.46 top_slvt_pct 3.68 cells 346248 tiles 16 limit_pct 32.0
+   CHECK flat_timing jmm_top func slow PASS setup_wns_ns 0.0020 ... hold_wns_ns 0.0227 ... cross_hold_wns_ns 0.0305
+   CHECK flat_timing jmm_top func fast PASS setup_wns_ns 0.2511 ... hold_wns_ns 0.0065 ... cross_hold_wns_ns 0.0163
+   CHECK flat_timing jmm_top shift slow PASS setup_wns_ns 0.1247 ... hold_wns_ns 0.0215
+   CHECK flat_timing jmm_top shift fast PASS setup_wns_ns 0.7904 ... hold_wns_ns 0.0065
+   CHECK clock_skew jmm_top slow FAIL top_skew_ps 127.1 tile_skew_ps 10.8 cross_skew_ps 127.1 ... top_arrival_ps 491.5..618.6
+   CHECK clock_skew jmm_top typical REPORT top_skew_ps 119.1 ...
+   CHECK clock_skew jmm_top fast REPORT top_skew_ps 113.5 ...
+
+The five scan-path proofs pass as well. ``make views`` wrote and compared the hand-off views; every comparison
+passed (the top's largest optimism 0.01 ps). ``make check-ir-total`` reads both levels' sign-off reports and was
+not run. The top's flip-flops spread 127.1 ps at SS, against 52.1 ps in release 1.3: the sixth round's moves
+pulled 180 registers 10 to 30 ps earlier, and the spread was already 111.6 ps on the fourth round's extraction.

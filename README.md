@@ -29,10 +29,23 @@ Tile run 9 is the new tile (`runs/tile-09-gate-balance.rst`). Its flip-flops spr
 check-skew`; tile run 8, the same outline without the balance: 31.0 ps; release 1.3's tile: 16.8 ps), and its
 sign-off release run passes (SIGNOFF PASS at 64fa2ae, setup +7.9 ps, hold +6.5 ps; its figures are the tile's rows of
 `runs/signoff.csv`).
-Top run 26 (`runs/top-26-release-1.4-build.rst`) is being built on it from a clean checkout. Its final layout (fifth ECO round) has no
-router violation and reads setup +15.2 ps, hold +7.7 ps in the flow's final report at SS; it has no sign-off yet.
-On the first round's layout, 180 port registers of the weight skid arrived 63 to 77 ps after the mean, against
-the specification's 50 ps; the record gives the cause.
+Top run 26 (`runs/top-26-release-1.4-build.rst`) is built on it from a clean checkout and is not signed off.
+The fifth ECO round's layout left 180 port registers of the weight skid 60 to 67 ps after the mean register
+arrival at every corner (the specification's limit is 50 ps), so a sixth round, `flow/top/eco_port_clock.tcl`,
+now moves late port registers' clocks earlier: it bypasses the tree balance's delay buffers inside their gate
+branches and moves their clock gates, or a gate-less register's own clock pin, up the tree. Its layout, `eco6`
+(picture below), routes with no violation and reads setup +3.0 ps and hold +4.3 ps in the flow's final report at
+SS. Its sign-off recording run (`signoff run signoff/jmm_top.toml -j 6 --record` in the build's clone at
+f1112f7) fails one check, `clocks`: `u_wt_skid.skid_data_q[231]` lies 50.66 ps after the mean at TT and
+53.65 ps at FF, with 11 and 33 of 1,393 port registers over the limit. The round's edit session had estimated
++37.6 ps at FF for the latest port register from placement parasitics; routed, its gate moved 9.5 ps at FF
+instead of the 16.9 ps estimated, since the new clock wire to the gate took 11.7 ps. Every other check that the run reported passed (the run's
+last checks were still going when this was written; the record says which). The project's own checks on `eco6`
+pass but clock skew: the top's flip-flops spread 127.1 ps at SS (`make check-skew`), and flat timing across the
+tile boundary holds (setup +2.0 ps at SS, hold +6.5 ps at FF, `make check-flat-timing`).
+
+![jmm_top of top run 26 after its sixth ECO round (eco6), not signed off, drawn by flow/top/image.tcl](doc/jmm_top_run26.png)
+
 Top run 25 (`runs/top-25-release-1.4-build.rst`), built on tile run 8, reached a routed layout with no router
 violation, on which the top's own flip-flops spread 43.6 ps at SS; it is not a release, since any change to the
 tile's tree changes its views and takes the top back to synthesis. Until a new layout is signed off, release 1.3
