@@ -217,8 +217,8 @@ macros, gatesim, electrical, parasitics, corners, slack, exceptions, constrained
            fail port_skew/func/FF/clk: 0.053648 ns (at most 0.05), u_wt_skid.skid_data_q[231]$_DFF_P_/CLK at 0.3889, mean 0.3352; 33 of 1393 port registers over
 
 An sta session on ``eco6/6_final.odb`` with the flow's extraction, with the round's own offset measure, gives the
-same figures (+53.6 ps at FF, +50.7 ps at TT, +43.8 ps at SS for ``skid_data_q[231]``; 33 port registers over
-50 ps, all ``u_wt_skid.skid_data_q`` under ``u_skid_gate.u_icg_group16`` and its neighbours). The gate's clock
+same figures (+53.6 ps at FF, +50.7 ps at TT, +43.8 ps at SS for ``skid_data_q[231]``, which sits under
+``u_skid_gate.u_icg_group16``; 33 port registers over 50 ps at FF, all of them ``u_wt_skid.skid_data_q``). The gate's clock
 pin now hangs on ``eco_buffer_2621105``'s net: routed, its arrival moved from 337.1 to 327.6 ps at FF (9.5 ps),
 where the edit session, on placement parasitics for the changed net, had taken the buffer's 16.9 ps; the new wire
 to the gate takes 11.7 ps at FF and 11.1 ps at SS. The edit session's +37.6 ps at FF was therefore 16 ps short.
@@ -246,5 +246,5 @@ top session at FF were run again alone after being stopped):
 
 The five scan-path proofs pass as well. ``make views`` wrote and compared the hand-off views; every comparison
 passed (the top's largest optimism 0.01 ps). ``make check-ir-total`` reads both levels' sign-off reports and was
-not run. The top's flip-flops spread 127.1 ps at SS, against 52.1 ps in release 1.3: the sixth round's moves
-pulled 180 registers 10 to 30 ps earlier, and the spread was already 111.6 ps on the fourth round's extraction.
+not run. The top's flip-flops spread 127.1 ps at SS, against 111.6 ps of sinks on the fourth round's extraction
+(its trim's report) and 52.1 ps in release 1.3; which sinks set the two ends on ``eco6`` was not read.
