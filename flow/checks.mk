@@ -2,7 +2,7 @@ CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 CHECKS_WORK := $(CHECKS_ROOT)/build/checks
 CHECKS_PYTHON ?= python3
 TILE_FINAL_NETLIST := $(CHECKS_ROOT)/build/jmm_tile/results/asap7/jmm_tile/base/6_final.v
-TOP_FINAL_NETLIST := $(CHECKS_ROOT)/build/jmm_top/results/asap7/jmm_top/eco6/6_final.v
+TOP_FINAL_NETLIST := $(CHECKS_ROOT)/build/jmm_top/results/asap7/jmm_top/eco7/6_final.v
 TOP_SYNTH_NETLIST := $(CHECKS_ROOT)/build/jmm_top/results/asap7/jmm_top/base/1_2_yosys.v
 SRAM_MODELS := $(addprefix --macro-model $(CHECKS_ROOT)/tb/models/,fakeram7_64x256.sv fakeram_256x128.sv fakeregfile_32x46.sv)
 

@@ -32,7 +32,7 @@ show_log = { tail -n 5 $(1); echo "see $(1)"; exit 1; }
 # LEVELS
 # The flow's final results, which are only read
 FINAL_jmm_tile := $(TILE_WORK)/results/asap7/jmm_tile/base/6_final
-FINAL_jmm_top := $(TOP_WORK)/results/asap7/jmm_top/eco6/6_final
+FINAL_jmm_top := $(TOP_WORK)/results/asap7/jmm_top/eco7/6_final
 CONFIG_jmm_tile := $(HANDOFF_ROOT)/flow/tile/config.mk
 CONFIG_jmm_top := $(HANDOFF_ROOT)/flow/top/config.mk
 

@@ -10,7 +10,7 @@ PHYS_TIMEOUT ?= 3600
 # PHYS_TOP_ODB=build/jmm_top/results/asap7/jmm_top/base/3_place.odb, and the result lines say
 # which database was read and whether its wires were extracted or estimated.
 PHYS_TILE_ODB ?= $(PHYS_ROOT)/build/jmm_tile/results/asap7/jmm_tile/base/6_final.odb
-PHYS_TOP_ODB ?= $(PHYS_ROOT)/build/jmm_top/results/asap7/jmm_top/eco6/6_final.odb
+PHYS_TOP_ODB ?= $(PHYS_ROOT)/build/jmm_top/results/asap7/jmm_top/eco7/6_final.odb
 PHYS_TILE_REPORT ?= $(PHYS_ROOT)/build/signoff/jmm_tile/report.json
 PHYS_TOP_REPORT ?= $(PHYS_ROOT)/build/signoff/jmm_top/report.json
 

@@ -8,8 +8,8 @@ tile_views = "build/jmm_tile/views"
 [files]
 synth = "build/jmm_top/results/asap7/jmm_top/base/1_2_yosys.v"
 # The ECO stage's variant is the final layout
-odb = "build/jmm_top/results/asap7/jmm_top/eco6/6_final.odb"
-gds = "build/jmm_top/results/asap7/jmm_top/eco6/6_final.gds"
+odb = "build/jmm_top/results/asap7/jmm_top/eco7/6_final.odb"
+gds = "build/jmm_top/results/asap7/jmm_top/eco7/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -5,14 +5,16 @@
 # fourth, eco_final.tcl, repair what the round before them still misses on its routed layout, with margins, and
 # trim the clock on it. The fifth, eco_close.tcl, repairs the fourth round's routed layout and makes no clock edit.
 # The sixth, eco_port_clock.tcl, moves the clocks of late port registers earlier on the fifth round's routed layout
-# and repairs what that costs; its variant, eco6, is the final layout. Each round's detailed routing is the route
-# step of eco.tcl.
+# and repairs what that costs. The seventh runs the same script again on the sixth round's routed layout and
+# extraction, since the sixth round's moves gave less once routed than its placement estimates; its variant, eco7,
+# is the final layout. Each round's detailed routing is the route step of eco.tcl.
 TOP_ECO1_RESULTS = $(TOP_WORK)/results/asap7/jmm_top/eco1
 TOP_ECO2_RESULTS = $(TOP_WORK)/results/asap7/jmm_top/eco2
 TOP_ECO3_RESULTS = $(TOP_WORK)/results/asap7/jmm_top/eco3
 # The fourth round keeps the variant name that it had as the last round
 TOP_ECO4_RESULTS = $(TOP_WORK)/results/asap7/jmm_top/eco
 TOP_ECO5_RESULTS = $(TOP_WORK)/results/asap7/jmm_top/eco5
+TOP_ECO6_RESULTS = $(TOP_WORK)/results/asap7/jmm_top/eco6
 # Sign-off's parasitics of the routed top, when a run has extracted them, else the flow's own
 TOP_ECO_SPEF ?=
 # The router routes the whole top again, which took 26.3 GB at twelve threads
@@ -34,7 +36,7 @@ TOP_ECO4_SETUP_MARGIN = 20
 TOP_ECO5_SETUP_MARGIN = 20
 # The sixth round repairs the paths that its clock moves cost, on the fifth round's extraction. Its margin is half the
 # fifth round's: the fifth round's routed layout reads setup +15.2 ps at SS in the flow's report, and a margin of
-# 20 ps would edit paths that the clock moves do not touch.
+# 20 ps would edit paths that the clock moves do not touch. The seventh round keeps it.
 TOP_ECO6_SETUP_MARGIN = 10
 TOP_ECO_TILE_EARLY_DERATE = 0.87
 
@@ -82,12 +84,14 @@ $(eval $(call top_eco_round,eco2,$(TOP_ECO2_RESULTS),$(TOP_ECO1_RESULTS)/6_final
 $(eval $(call top_eco_round,eco3,$(TOP_ECO3_RESULTS),$(TOP_ECO2_RESULTS)/6_final.odb,,$(TOP_DIR)/eco_final.tcl,eco_final3,$(TOP_ECO3_SETUP_MARGIN),1))
 $(eval $(call top_eco_round,eco,$(TOP_ECO4_RESULTS),$(TOP_ECO3_RESULTS)/6_final.odb,,$(TOP_DIR)/eco_final.tcl,eco_final4,$(TOP_ECO4_SETUP_MARGIN),1))
 $(eval $(call top_eco_round,eco5,$(TOP_ECO5_RESULTS),$(TOP_ECO4_RESULTS)/6_final.odb,,$(TOP_DIR)/eco_close.tcl,eco_close,$(TOP_ECO5_SETUP_MARGIN),))
-$(eval $(call top_eco_round,$(TOP_ECO_VARIANT),$(TOP_ECO_RESULTS),$(TOP_ECO5_RESULTS)/6_final.odb,,$(TOP_DIR)/eco_port_clock.tcl,eco_port_clock,$(TOP_ECO6_SETUP_MARGIN),))
+$(eval $(call top_eco_round,eco6,$(TOP_ECO6_RESULTS),$(TOP_ECO5_RESULTS)/6_final.odb,,$(TOP_DIR)/eco_port_clock.tcl,eco_port_clock,$(TOP_ECO6_SETUP_MARGIN),))
+$(eval $(call top_eco_round,$(TOP_ECO_VARIANT),$(TOP_ECO_RESULTS),$(TOP_ECO6_RESULTS)/6_final.odb,,$(TOP_DIR)/eco_port_clock.tcl,eco_port_clock,$(TOP_ECO6_SETUP_MARGIN),))
 
-.PHONY: top-eco top-eco1 top-eco2 top-eco3 top-eco4 top-eco5
+.PHONY: top-eco top-eco1 top-eco2 top-eco3 top-eco4 top-eco5 top-eco6
 top-eco1: $(TOP_ECO1_RESULTS)/6_final.gds
 top-eco2: $(TOP_ECO2_RESULTS)/6_final.gds
 top-eco3: $(TOP_ECO3_RESULTS)/6_final.gds
 top-eco4: $(TOP_ECO4_RESULTS)/6_final.gds
 top-eco5: $(TOP_ECO5_RESULTS)/6_final.gds
+top-eco6: $(TOP_ECO6_RESULTS)/6_final.gds
 top-eco: $(TOP_ECO_RESULTS)/6_final.gds

@@ -10,7 +10,7 @@ TOP_CPUS := $(shell python3 -c 'import os; print(",".join(str(cpu) for cpu in so
 endif
 TOP_RESULTS = $(TOP_WORK)/results/asap7/jmm_top/base
 # The ECO stage patches the routed top in rounds, each a flow variant of its own; the last round's is the final layout
-TOP_ECO_VARIANT = eco6
+TOP_ECO_VARIANT = eco7
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/jmm_top/$(TOP_ECO_VARIANT)
 TOP_REPORTS = $(TOP_WORK)/reports/asap7/jmm_top/base
 TOP_VIEWS = $(TOP_WORK)/views
