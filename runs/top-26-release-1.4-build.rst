@@ -222,9 +222,24 @@ same figures (+53.6 ps at FF, +50.7 ps at TT, +43.8 ps at SS for ``skid_data_q[2
 pin now hangs on ``eco_buffer_2621105``'s net: routed, its arrival moved from 337.1 to 327.6 ps at FF (9.5 ps),
 where the edit session, on placement parasitics for the changed net, had taken the buffer's 16.9 ps; the new wire
 to the gate takes 11.7 ps at FF and 11.1 ps at SS. The edit session's +37.6 ps at FF was therefore 16 ps short.
-A further round on this layout's extraction, aiming lower or moving these gates a second buffer up to
-``clkbuf_1_1_0_clk_channel8_net``'s net, is the next step; it was not run, since its route and sign-off take
-longer than this session had left.
+A seventh round (3d7ea72, variant ``eco7``) runs the same script on this layout and its extraction; a sign-off of
+its layout would not have ended before this session's end. Its edit log (twelve threads, 8 minutes):
+
+::
+
+   ECO port clock before port skew fast: -28.0 to +53.6 ps, 33 of 1399 port registers over 50 ps
+   ECO port clock before port skew typical: -28.2 to +50.7 ps, 11 of 1399 port registers over 50 ps
+   ECO port clock gate u_wt_skid.u_main_gate.u_icg_group15 moved above clkdelay_3811744: 32 registers below, about slow 27.1, fast 16.1, typical 20.0 ps earlier, 9.4 ps of slew at TT
+   ECO port clock gate u_wt_skid.u_skid_gate.u_icg_group15 moved above clkdelay_3811744: 32 registers below, ...
+   ECO port clock gate u_wt_skid.u_skid_gate.u_icg_group19 moved above clkdelay_3811744: 4 registers below, ...
+   ECO port clock gate u_wt_skid.u_skid_gate.u_icg_group16 moved above eco_buffer_2621105: 33 registers below, about slow 27.6, fast 16.2, typical 20.1 ps earlier, 11.0 ps of slew at TT
+   ECO port clock after slack slow: setup 10.6 ps, hold 18.2 ps
+   ECO port clock after slack fast: setup 201.3 ps, hold 15.0 ps
+   ECO port clock after port skew slow: -21.7 to +28.5 ps, 0 of 1399 port registers over 50 ps
+   ECO port clock after port skew fast: -27.6 to +43.0 ps, 0 of 1399 port registers over 50 ps
+   ECO port clock after port skew typical: -27.8 to +38.4 ps, 0 of 1399 port registers over 50 ps
+
+Its route was running when this record was written.
 
 Own checks on ``eco6`` (the clone at f1112f7; ``check-flat-timing``'s shift session at FF and ``check-skew``'s
 top session at FF were run again alone after being stopped):

@@ -43,6 +43,10 @@ instead of the 16.9 ps estimated, since the new clock wire to the gate took 11.7
 last checks were still going when this was written; the record says which). The project's own checks on `eco6`
 pass but clock skew: the top's flip-flops spread 127.1 ps at SS (`make check-skew`), and flat timing across the
 tile boundary holds (setup +2.0 ps at SS, hold +6.5 ps at FF, `make check-flat-timing`).
+A seventh ECO round (3d7ea72) runs the same script on `eco6`'s routed layout and extraction, and its variant,
+`eco7`, is now the flow's final layout. Its edit session moved four gates of the weight skid one buffer further
+up and ended at -27.6 to +43.0 ps at FF on its estimates, setup +10.6 ps at SS and hold +15.0 ps at FF; its
+route had not ended when this was written, and it has no sign-off.
 
 ![jmm_top of top run 26 after its sixth ECO round (eco6), not signed off, drawn by flow/top/image.tcl](doc/jmm_top_run26.png)
 
