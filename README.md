@@ -39,8 +39,9 @@ SS. Its sign-off recording run (`signoff run signoff/jmm_top.toml -j 6 --record`
 f1112f7) fails one check, `clocks`: `u_wt_skid.skid_data_q[231]` lies 50.66 ps after the mean at TT and
 53.65 ps at FF, with 11 and 33 of 1,393 port registers over the limit. The round's edit session had estimated
 +37.6 ps at FF for the latest port register from placement parasitics; routed, its gate moved 9.5 ps at FF
-instead of the 16.9 ps estimated, since the new clock wire to the gate took 11.7 ps. Every other check that the run reported passed (the run's
-last checks were still going when this was written; the record says which). The project's own checks on `eco6`
+instead of the 16.9 ps estimated, since the new clock wire to the gate took 11.7 ps. The run ends `SIGNOFF FAIL jmm_top (not signed off): 27 passed; failed: clocks`; it gives setup +3.0 ps at SS,
+hold +2.8 ps and 300.54 mW. Its figures are not committed to `runs/signoff.csv`, which keeps release 1.3's top
+rows. The project's own checks on `eco6`
 pass but clock skew: the top's flip-flops spread 127.1 ps at SS (`make check-skew`), and flat timing across the
 tile boundary holds (setup +2.0 ps at SS, hold +6.5 ps at FF, `make check-flat-timing`).
 A seventh ECO round (3d7ea72) runs the same script on `eco6`'s routed layout and extraction, and its variant,
