@@ -206,7 +206,7 @@ ended its ``routing`` check's router session (exit -9) while four view compariso
 it. It was stopped, the two own checks were stopped for a later run of their own, and a second recording run
 (``-j 6``, cores 0 to 6) began at 18:20.
 
-The second recording run ended at 20:10 with ``SIGNOFF FAIL jmm_top (not signed off): 27 passed; failed: clocks;
+The second recording run ended with ``SIGNOFF FAIL jmm_top (not signed off): 27 passed; failed: clocks;
 not applicable: lock, frozen, antenna, rebuilt, faults, record`` (6,348 s to its last check). Its figures: setup
 +2.978 ps, hold +2.759 ps, 300.54 mW, cell area 7,123.1 um2, wire 821,980 um, 39,929 timed endpoints. It wrote
 them to the clone's ``runs/signoff.csv``; they are not committed, since the layout is not signed off. The failed
