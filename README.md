@@ -29,25 +29,24 @@ Tile run 9 is the new tile (`runs/tile-09-gate-balance.rst`). Its flip-flops spr
 check-skew`; tile run 8, the same outline without the balance: 31.0 ps; release 1.3's tile: 16.8 ps), and its
 sign-off release run passes (SIGNOFF PASS at 64fa2ae, setup +7.9 ps, hold +6.5 ps; its figures are the tile's rows of
 `runs/signoff.csv`).
-Top run 26 (`runs/top-26-release-1.4-build.rst`) is built on it from a clean checkout and is not signed off.
-The fifth ECO round's layout left 180 port registers of the weight skid 60 to 67 ps after the mean register
-arrival at every corner (the specification's limit is 50 ps), so a sixth round, `flow/top/eco_port_clock.tcl`,
-now moves late port registers' clocks earlier: it bypasses the tree balance's delay buffers inside their gate
-branches and moves their clock gates, or a gate-less register's own clock pin, up the tree. Its layout, `eco6`
-(picture below), routes with no violation and reads setup +3.0 ps and hold +4.3 ps in the flow's final report at
-SS. Its sign-off recording run (`signoff run signoff/jmm_top.toml -j 6 --record` in the build's clone at
-f1112f7) fails one check, `clocks`: `u_wt_skid.skid_data_q[231]` lies 50.66 ps after the mean at TT and
-53.65 ps at FF, with 11 and 33 of 1,393 port registers over the limit. The round's edit session had estimated
-+37.6 ps at FF for the latest port register from placement parasitics; routed, its gate moved 9.5 ps at FF
-instead of the 16.9 ps estimated, since the new clock wire to the gate took 11.7 ps. The run ends `SIGNOFF FAIL jmm_top (not signed off): 27 passed; failed: clocks`; it gives setup +3.0 ps at SS,
-hold +2.8 ps and 300.54 mW. Its figures are not committed to `runs/signoff.csv`, which keeps release 1.3's top
-rows. The project's own checks on `eco6`
-pass but clock skew: the top's flip-flops spread 127.1 ps at SS (`make check-skew`), and flat timing across the
-tile boundary holds (setup +2.0 ps at SS, hold +6.5 ps at FF, `make check-flat-timing`).
-A seventh ECO round (3d7ea72) runs the same script on `eco6`'s routed layout and extraction, and its variant,
-`eco7`, is now the flow's final layout. Its edit session moved four gates of the weight skid one buffer further
-up and ended at -27.6 to +43.0 ps at FF on its estimates, setup +10.6 ps at SS and hold +15.0 ps at FF; its
-route had not ended when this was written, and it has no sign-off.
+Top run 26 (`runs/top-26-release-1.4-build.rst`) is built on it from a clean checkout and is not signed off. The
+fifth ECO round's layout left 180 port registers of the weight skid 60 to 67 ps after the mean register arrival at
+every corner (the specification's limit is 50 ps), so a sixth round, `flow/top/eco_port_clock.tcl`, now moves late
+port registers' clocks earlier: it bypasses the tree balance's delay buffers inside their gate branches and moves
+their clock gates, or a gate-less register's own clock pin, up the tree. Its layout, `eco6` (picture below), routes
+with no violation and reads setup +3.0 ps and hold +4.3 ps in the flow's final report at SS. Its sign-off recording
+run (`signoff run signoff/jmm_top.toml -j 6 --record` in the build's clone at f1112f7) fails one check, `clocks`:
+`u_wt_skid.skid_data_q[231]` lies 50.66 ps after the mean at TT and 53.65 ps at FF, with 11 and 33 of 1,393 port
+registers over the limit. The round's edit session had estimated +37.6 ps at FF for the latest port register from
+placement parasitics; routed, its gate moved 9.5 ps at FF instead of the 16.9 ps estimated, since the new clock
+wire to the gate took 11.7 ps. The run ends `SIGNOFF FAIL jmm_top (not signed off): 27 passed; failed: clocks`; it
+gives setup +3.0 ps at SS, hold +2.8 ps and 300.54 mW. Its figures are not committed to `runs/signoff.csv`, which
+keeps release 1.3's top rows. The project's own checks on `eco6` pass but clock skew: the top's flip-flops spread
+127.1 ps at SS (`make check-skew`), and flat timing across the tile boundary holds (setup +2.0 ps at SS, hold +6.5
+ps at FF, `make check-flat-timing`). A seventh ECO round (3d7ea72) runs the same script on `eco6`'s routed layout
+and extraction, and its variant, `eco7`, is now the flow's final layout. Its edit session moved four gates of the
+weight skid one buffer further up and ended at -27.6 to +43.0 ps at FF on its estimates, setup +10.6 ps at SS and
+hold +15.0 ps at FF; its route had not ended when this was written, and it has no sign-off.
 
 ![jmm_top of top run 26 after its sixth ECO round (eco6), not signed off, drawn by flow/top/image.tcl](doc/jmm_top_run26.png)
 
