@@ -355,7 +355,9 @@ something follows the table.
      - tile run 9 from a clean checkout at ab27162: synthesis to the routed base; resumed at 7ea880b for five ECO
        rounds and at f1112f7 for a sixth, which moves late port registers' clocks (final layout ``eco6``); its
        sign-off recording run fails ``clocks``: port registers of the weight skid 50.66 ps after the mean at TT
-       and 53.65 ps at FF (limit 50 ps); a seventh round (3d7ea72, ``eco7``) runs the same script on that layout
+       and 53.65 ps at FF (limit 50 ps); a seventh round (3d7ea72, ``eco7``) runs the same script on that layout:
+       setup +16.5 ps, hold +7.8 ps (flow), port registers within +49.6 ps at FF on the flow's extraction, no
+       sign-off yet
      - +3.0 (flow, sixth round)
      - 0.0 (flow, sixth round)
      - +4.3 (flow, sixth round)

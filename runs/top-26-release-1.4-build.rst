@@ -241,7 +241,20 @@ its layout would not have ended before this session's end. Its edit log (twelve 
    ECO port clock after port skew fast: -27.6 to +43.0 ps, 0 of 1399 port registers over 50 ps
    ECO port clock after port skew typical: -27.8 to +38.4 ps, 0 of 1399 port registers over 50 ps
 
-Its route was running when this record was written.
+The route took 89 minutes at twelve threads and ended with no violation and 822,190 um of wire. The flow's final
+report at SS: setup +16.5 ps (TNS 0.0), hold +7.8 ps, 55,622 cells at the top (7,421.3 um2). An sta session on
+``eco7/6_final.odb`` with the flow's extraction and the round's own offset measure (three cores), which gave the
+sign-off's figures exactly on ``eco6``:
+
+::
+
+   port registers 1399
+   late over 45: 50, over 50: 0
+   LATE {u_wt_skid.m_tdata[189]$_DFF_P_/CLK} ... {slow 32.27660361037399 fast 49.551539604480475 typical 43.694171481032605}
+   EARLY {g_tile[12].g_chain_head.u_scan_lockup.q$_DLATCH_N_/CLK} ... {slow -21.989987610279037 fast -27.849268380648024 typical -27.99534395409231}
+
+So every port register lies within the specification's 50 ps at every corner on the flow's extraction, with
+0.4 ps to spare at FF. No sign-off run, view or own check has run on ``eco7``.
 
 Own checks on ``eco6`` (the clone at f1112f7; ``check-flat-timing``'s shift session at FF and ``check-skew``'s
 top session at FF were run again alone after being stopped):

@@ -43,10 +43,13 @@ wire to the gate took 11.7 ps. The run ends `SIGNOFF FAIL jmm_top (not signed of
 gives setup +3.0 ps at SS, hold +2.8 ps and 300.54 mW. Its figures are not committed to `runs/signoff.csv`, which
 keeps release 1.3's top rows. The project's own checks on `eco6` pass but clock skew: the top's flip-flops spread
 127.1 ps at SS (`make check-skew`), and flat timing across the tile boundary holds (setup +2.0 ps at SS, hold +6.5
-ps at FF, `make check-flat-timing`). A seventh ECO round (3d7ea72) runs the same script on `eco6`'s routed layout
-and extraction, and its variant, `eco7`, is now the flow's final layout. Its edit session moved four gates of the
-weight skid one buffer further up and ended at -27.6 to +43.0 ps at FF on its estimates, setup +10.6 ps at SS and
-hold +15.0 ps at FF; its route had not ended when this was written, and it has no sign-off.
+ps at FF, `make check-flat-timing`). A seventh ECO round (3d7ea72) runs the same script on `eco6`'s routed layout and extraction, and its variant,
+`eco7`, is now the flow's final layout. Its edit session moved four gates of the weight skid one buffer further up.
+Its route ended with no violation, and the flow's final report at SS reads setup +16.5 ps and hold +7.8 ps. An sta
+session with the round's own offset measure on the flow's extraction of `eco7` (the measure gave the sign-off's
+figures exactly on `eco6`) puts every port register within 50 ps at every corner: the latest,
+`u_wt_skid.m_tdata[189]`, +49.6 ps at FF, +43.7 ps at TT and +32.3 ps at SS. `eco7` has no sign-off run yet, and
+its margin is 0.4 ps.
 
 ![jmm_top of top run 26 after its sixth ECO round (eco6), not signed off, drawn by flow/top/image.tcl](doc/jmm_top_run26.png)
 
