@@ -358,10 +358,10 @@ something follows the table.
        and 53.65 ps at FF (limit 50 ps); a seventh round (3d7ea72, ``eco7``) runs the same script on that layout:
        setup +16.5 ps, hold +7.8 ps (flow), port registers within +49.6 ps at FF on the flow's extraction, no
        sign-off yet
-     - +3.0 (flow, sixth round)
-     - 0.0 (flow, sixth round)
-     - +4.3 (flow, sixth round)
+     - +16.5 (flow, seventh round)
+     - 0.0 (flow, seventh round)
+     - +7.8 (flow, seventh round)
      - 0
      - 0 router
-     - 7,412.6 (flow, sixth round)
+     - 7,421.3 (flow, seventh round)
      - ``top-26-release-1.4-build.rst``
