@@ -15,16 +15,16 @@ jmm_tile,timed_endpoints,9420
 jmm_tile,wire_length_um,63940.7
 jmm_top,bench_cycles,2448
 jmm_top,bench_macs_per_cycle,256
-jmm_top,cell_area_um2,7448.06
-jmm_top,core_area_um2,100676
-jmm_top,die_area_um2,103387
+jmm_top,cell_area_um2,7131.87
+jmm_top,core_area_um2,97908
+jmm_top,die_area_um2,100583
 jmm_top,excepted_endpoints,8552
 jmm_top,exceptions,12
-jmm_top,hold_slack_ns,0.012806
+jmm_top,hold_slack_ns,0.009045
 jmm_top,max_delays_ns,1
 jmm_top,period_ns,1
-jmm_top,power_mw,304.99
-jmm_top,setup_slack_ns,0.007531
-jmm_top,synth_cells,28507
-jmm_top,timed_endpoints,39905
-jmm_top,wire_length_um,861196
+jmm_top,power_mw,300.555
+jmm_top,setup_slack_ns,0.016523
+jmm_top,synth_cells,28493
+jmm_top,timed_endpoints,39929
+jmm_top,wire_length_um,822190
