@@ -352,16 +352,16 @@ something follows the table.
      - 7,153.4 (flow, routed base)
      - ``top-25-release-1.4-build.rst``
    * - top 26
-     - tile run 9 from a clean checkout at ab27162: synthesis to the routed base; resumed at 7ea880b for five ECO
-       rounds and at f1112f7 for a sixth, which moves late port registers' clocks (final layout ``eco6``); its
-       sign-off recording run fails ``clocks``: port registers of the weight skid 50.66 ps after the mean at TT
-       and 53.65 ps at FF (limit 50 ps); a seventh round (3d7ea72, ``eco7``) runs the same script on that layout:
-       setup +16.5 ps, hold +7.8 ps (flow), port registers within +49.6 ps at FF on the flow's extraction, no
-       sign-off yet
-     - +16.5 (flow, seventh round)
-     - 0.0 (flow, seventh round)
-     - +7.8 (flow, seventh round)
+     - release 1.4: tile run 9 from a clean checkout at ab27162: synthesis to the routed base; resumed at 7ea880b
+       for five ECO rounds and at f1112f7 for a sixth, which moves late port registers' clocks (``eco6``), whose
+       sign-off recording run failed ``clocks`` (port registers of the weight skid 53.65 ps after the mean at FF,
+       limit 50 ps); a seventh round at 3d7ea72 ran the same script on that layout (final layout ``eco7``),
+       which passes sign-off: ``SIGNOFF PASS jmm_top`` in the recording and release runs, port registers within
+       49.6 ps at FF
+     - +16.5 (sign-off)
+     - 0 (sign-off)
+     - +9.0 (sign-off)
      - 0
-     - 0 router
-     - 7,421.3 (flow, seventh round)
+     - 0 router; 0 deck
+     - 7,131.9 (sign-off)
      - ``top-26-release-1.4-build.rst``

@@ -5,8 +5,9 @@ Top run 26 is ``make release`` with no argument in top run 25's clone (``/var/ca
 started at ab27162 with tile run 9 (``tile-09-gate-balance.rst``). Tile run 9's views changed, so the stamps took
 the top back to synthesis; the top's scripts and settings are those of top run 25. Figures are at SS unless named;
 those of the flow come from its stage logs. The build reached its routed base and its first ECO round in this
-session. The correction of the hand-off views (0d52b5e) came after its start, so the build is to be resumed on a
-later commit, as release 1.3's was.
+session. The correction of the hand-off views (0d52b5e) came after its start, so the build was resumed on later
+commits, as release 1.3's was. Its seventh ECO round's layout, ``eco7``, is release 1.4 (Sign-off of the seventh
+round's layout, below).
 
 Tree
 ----
@@ -72,8 +73,9 @@ ECO rounds
 
 The build was resumed at 7ea880b (``make release`` in the clone, cores 3 to 14) and ran the first five rounds. The
 fifth round's route ended with no violation, but its layout left 180 port registers of the weight skid beyond the
-specification's 50 ps (below), so a sixth round was added (29e6488 to f1112f7) and the build resumed at f1112f7;
-its variant ``eco6`` is the final layout. Figures from each round's flow final report at SS (setup worst and total,
+specification's 50 ps (below), so a sixth round was added (29e6488 to f1112f7) and the build resumed at f1112f7.
+Sign-off found ``eco6`` 3.65 ps over that limit, and a seventh round (3d7ea72) ran the same script on it; its
+variant ``eco7`` is the final layout. Figures from each round's flow final report at SS (setup worst and total,
 hold worst) and from the edit logs:
 
 .. list-table::
@@ -114,6 +116,11 @@ hold worst) and from the edit logs:
      - +3.0 ps (0.0 ps)
      - +4.3 ps
      - 55,535
+   * - 7 (eco_port_clock.tcl)
+     - +10.6 / +18.2 ps
+     - +16.5 ps (0.0 ps)
+     - +7.8 ps
+     - 55,622
 
 The first round's routed setup miss is a detour: ``net10277`` (``place10286``, BUFx6f, to ``wire21171``), 89.3 um
 between its pins, was globally routed over 446.3 um; its load saw 407.6 ps of slew and 135.9 ps of wire delay, and
@@ -254,7 +261,7 @@ sign-off's figures exactly on ``eco6``:
    EARLY {g_tile[12].g_chain_head.u_scan_lockup.q$_DLATCH_N_/CLK} ... {slow -21.989987610279037 fast -27.849268380648024 typical -27.99534395409231}
 
 So every port register lies within the specification's 50 ps at every corner on the flow's extraction, with
-0.4 ps to spare at FF. No sign-off run, view or own check has run on ``eco7``.
+0.4 ps to spare at FF. Sign-off, below, gives the same figure.
 
 Own checks on ``eco6`` (the clone at f1112f7; ``check-flat-timing``'s shift session at FF and ``check-skew``'s
 top session at FF were run again alone after being stopped):
@@ -278,3 +285,86 @@ The five scan-path proofs pass as well. ``make views`` wrote and compared the ha
 passed (the top's largest optimism 0.01 ps). ``make check-ir-total`` reads both levels' sign-off reports and was
 not run. The top's flip-flops spread 127.1 ps at SS, against 111.6 ps of sinks on the fourth round's extraction
 (its trim's report) and 52.1 ps in release 1.3; which sinks set the two ends on ``eco6`` was not read.
+
+Sign-off of the seventh round's layout
+--------------------------------------
+
+The remaining steps of ``make release`` ran one by one on ``eco7``, with the checkout at d82b2bb, whose flow inputs
+are those of 3d7ea72. The top's recording run ran in the project's checkout, on the clone's work area through
+``build/jmm_top`` and ``build/jmm_tile`` links, so that ``lock`` compared the locked limits; the views and the own
+checks ran in the clone beside it. Three jobs at a time at most, to keep the memory that ended the first
+recording run on ``eco6``:
+
+- ``signoff run signoff/jmm_top.toml -j 8 --record`` (cores 0 to 7), 22:25 to 00:09;
+- ``make views`` (cores 8 to 14), 22:26 to 23:34, then ``make -k -j 3 checks check-vt check-skew
+  check-flat-timing`` (cores 8 to 14), 23:55 to 01:07;
+- ``make check-ir-total``, on the tile's recording run of tile run 9 and the top's recording run above;
+- ``signoff run signoff/jmm_top.toml -j 8 --release --out build/signoff/release.jmm_top`` (cores 0 to 7), in the
+  project's checkout at a58b973, which commits the recording run's figures, from 00:12.
+
+The recording run ended ``SIGNOFF PASS jmm_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults,
+record`` at 00:09, 1 h 44 min after its start (its slowest check, ``clocks``, 5,496 s), and wrote 15 figures to
+``runs/signoff.csv``. Its figures:
+
+::
+
+   PASS  clocks       13 of 13 items passed, 5496 s
+           port_skew/func/SS/clk: 0.033149 ns (at most 0.05), u_wt_skid.skid_data_q[261]$_DFF_P_/CLK at 0.5518, mean 0.5187; 0 of 1393 port registers over
+           port_skew/func/TT/clk: 0.043694 ns (at most 0.05), u_wt_skid.m_tdata[189]$_DFF_P_/CLK at 0.4454, mean 0.4017; 0 of 1393 port registers over
+           port_skew/func/FF/clk: 0.049552 ns (at most 0.05), u_wt_skid.m_tdata[189]$_DFF_P_/CLK at 0.3845, mean 0.335; 0 of 1393 port registers over
+           slew/func/TT: 54.946 ps (at most 60), u_op_skid.m_tdata[218]$_DFF_P_/CLK; 0 of 8352 pins over
+   setup, func:  SS +16.5 ps (u_scheduler.lead_done_q to u_scheduler.target_select_q[29]), TT +175.8 ps, FF +248.2 ps
+   hold, func:   SS +16.4 ps, TT +23.8 ps, FF +9.0 ps (wt_tdata[200] to u_wt_skid.skid_data_q[200])
+   hold, shift:  SS +16.9 ps, TT +22.5 ps, FF +9.6 ps
+   slew and load: 0 pins over at any corner; worst slew place9269/A 307.7 ps at SS (limit 320 ps)
+   power at TT on test=workload: 300.56 mW (clock tree and gates 17.51, registers 13.24, logic 15.91,
+                 tiles and SRAMs 253.90)
+   IR drop: VDD 1.99%, VSS 2.01% (limit 2.5%)
+   placed cells 45,695, cell area 7,131.9 um2, wire 822,190 um, 0 router violations, 0 deck violations
+
+The release run ended at 01:30, 1 h 18 min after its start, with the same figures:
+
+::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  clocks       13 of 13 items passed, 4233 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   mutants: 27 of 30 caught (at least 85%), 18 of 20 in control logic (at least 70%); coverage 516 of 516 and 160 of 160
+   SIGNOFF PASS jmm_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The latest port register at FF is the one that the round's own measure gave on the flow's extraction,
+``u_wt_skid.m_tdata[189]`` at +49.55 ps. Against release 1.3's recording run: setup +16.5 ps against +7.5 ps,
+hold +9.0 ps against +12.8 ps, 300.56 mW against 304.99 mW, clock tree and gates 17.51 mW against 21.24 mW,
+clock slew 54.9 ps against 51.4 ps, wire 822,190 um against 861,196 um.
+
+The own checks on ``eco7`` (the clone):
+
+::
+
+   CHECK scan_shift jmm_top PASS chains 8 flops 44976 lockups 25 test_mode_only 5774 shift_period 5794
+   CHECK scan_shift jmm_tile PASS chains 4 flops 2291 lockups 0 test_mode_only 656 shift_period 656
+   CHECK xprop_reset jmm_top PASS rst_ns 50 presetn_ns 40 runs 3 cycles 500 outputs 8 unknown 0
+   CHECK reduction_latency jmm_top PASS cycles 8 shortest 8 res_data_bits 256/256
+   CHECK vt_share jmm_top PASS slvt_pct 0.88 tile_slvt_pct 0.46 top_slvt_pct 3.70 cells 346335 tiles 16 limit_pct 32.0
+   CHECK flat_timing jmm_top func slow PASS setup_wns_ns 0.0127 ... hold_wns_ns 0.0224 ... cross_hold_wns_ns 0.0315
+   CHECK flat_timing jmm_top func fast PASS setup_wns_ns 0.2482 ... hold_wns_ns 0.0065 ... cross_hold_wns_ns 0.0158
+   CHECK flat_timing jmm_top shift slow PASS setup_wns_ns 0.1261 ... hold_wns_ns 0.0221 ... cross_hold_wns_ns 0.0315
+   CHECK flat_timing jmm_top shift fast PASS setup_wns_ns 0.7904 ... hold_wns_ns 0.0065 ... cross_hold_wns_ns 0.0158
+   CHECK clock_skew jmm_tile slow PASS tile_skew_ps 10.8 insertion_min_ps 199.4 insertion_max_ps 210.2
+   CHECK clock_skew jmm_top slow FAIL top_skew_ps 131.1 tile_skew_ps 10.8 cross_skew_ps 131.1 latch_arrival_ps 434.1..604.6 ... top_arrival_ps 491.3..622.4 tile_pin_ps 326.3..368.7
+   CHECK clock_skew jmm_top typical REPORT top_skew_ps 121.9 ...
+   CHECK clock_skew jmm_top fast REPORT top_skew_ps 115.6 ...
+   CHECK ir_total jmm_top PASS ir_drop_pct 2.348 limit_pct 3 VDD_pct 2.343 (0.350 tile + 1.993 top) VSS_pct 2.348 (0.341 tile + 2.007 top)
+
+The five scan-path proofs pass too. The top's flip-flops spread 131.1 ps at SS; the earliest is
+``tile_rst_n_q[1]`` at 491.3 ps and the latest ``u_weight_dist.g_tile[12].data_q[14]`` at 622.4 ps, and the middle
+98% lie within 505.6 to 603.2 ps, so the spread is not a few outliers. That latest register is also the latest port
+register of the shift mode in sign-off (+103.8 ps at SS, against that mode's 500 ps limit). The miss stays in
+``signoff/pending`` (``clock_skew_top``); release 1.3 spread 52.1 ps.
+
+``make views`` wrote and checked the hand-off views: the abstract (380.248 x 264.520 um, 933 signal pins and the two
+supply pins) against the pin map, the four SDC views, and each Liberty view against flat timing of ``eco7``, where every corrected view read at
+most 0.01 ps easier. The raw views from ``write_timing_model`` read, at most, easier by 56.58 ps (input setup),
+78.04 ps (input hold) and 199.33 ps (minimum clock to output, ``apb_pslverr``) in the functional view at SS
+(``flow/handoff_compare_report.tcl`` run by hand on the raw figures in ``build/handoff/logs/compare``).
