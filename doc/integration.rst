@@ -1,13 +1,13 @@
 Willamette-JMM integration notes
 ================================
 
-``jmm_top`` is delivered as a hardened ASAP7 macro of 384.568 x 268.840 um that runs at 1.0 GHz on one core
+``jmm_top`` is delivered as a hardened ASAP7 macro of 380.248 x 264.520 um that runs at 1.0 GHz on one core
 clock. It takes three AXI4-Streams from the abutting DMA on its west edge, sends one FP32 result row per operand
 row to the activation unit on its east edge, and has an APB3 slave, the clocks, the resets and the scan ports
 on its south edge. Sixteen ``jmm_tile`` macros and seven SRAMs are placed inside it.
 
-The macro is signed off at the release bars (release 1.3). Its figures here come from release 1.3, that is top
-run 24 with the ECO stage's five rounds and the tile of tile run 7, built from a clean checkout, unless another
+The macro is signed off at the release bars (release 1.4). Its figures here come from release 1.4, that is top
+run 26 with the ECO stage's seven rounds and the tile of tile run 9, built in clean clones, unless another
 run is named, and each table names its run. The behaviour at the
 ports is given in the interface specification, and the design in the specification. These notes refer to
 them rather than repeat them.
@@ -15,11 +15,11 @@ them rather than repeat them.
 Outline and pins
 ----------------
 
-The outline is 384.568 x 268.840 um (103,387 um2). Signals route inside on M1 to M7 and the supply mesh uses M8
+The outline is 380.248 x 264.520 um (100,583 um2). Signals route inside on M1 to M7 and the supply mesh uses M8
 and M9. The abstract obstructs M1 to M9 over the whole outline, so the chip routes nothing over the macro and
 reaches it only at the edge pins and the M9 supply straps.
 
-.. list-table:: Signal pins in the abstract of top run 22 (releases 1.0 and 1.1)
+.. list-table:: Signal pins in the abstract of release 1.4 (top run 26)
    :header-rows: 1
    :widths: 8 8 8 46 30
 
@@ -32,24 +32,25 @@ reaches it only at the edge pins and the M9 supply straps.
      - M6
      - 556
      - ``op_``, ``wt_`` and ``desc_`` streams, facing the DMA
-     - y 90.6 to 192.7
+     - y 86.8 to 189.3
    * - east
      - M6
      - 274
      - ``res_valid``, ``res_data``, ``res_tag``, ``res_eos``, ``res_last``, ``res_credit``
-     - y 56.1 to 207.5
+     - y 55.3 to 201.5
    * - south
      - M5
-     - 74
-     - ``clk``, ``pclk``, ``scan_en``, ``test_mode``, eight ``scan_in``, six ``scan_out`` and 56 ``apb_`` pins
-     - x 0.8 to 238.3
+     - 80
+     - ``clk``, ``pclk``, ``rst_n``, ``presetn``, ``scan_en``, ``test_mode``, eight ``scan_in``, seven
+       ``scan_out`` and 59 ``apb_`` pins
+     - x 0.8 to 236.5
    * - south
      - M7
-     - 29
-     - ``rst_n``, ``presetn``, two ``scan_out`` and 25 ``apb_`` pins
-     - x 166.8 to 197.5
+     - 23
+     - one ``scan_out`` and 22 ``apb_`` pins
+     - x 166.2 to 194.1
 
-``clk`` is at x = 188.4 um, 3.9 um west of the centre, and ``pclk`` at x = 165.4 um. The pin placer chooses
+``clk`` is at x = 186.2 um, 4.0 um west of the centre, and ``pclk`` at x = 162.9 um (pin centres). The pin placer chooses
 between M5 and M7 on the south edge, so the layer of each south pin is taken from the LEF. The 30
 ``apb_pwdata`` bits that no register reads (all but bits 2:1) sit at the south-west corner.
 
@@ -75,7 +76,7 @@ early and late arrival under the 5% derate. The ``clk`` figures count the top's 
 latches and leave out the clock gates, the tiles and the SRAMs. A lockup latch counts at its falling edge less
 half a period. The ``pclk`` figures count the APB bridge's 57 registers.
 
-.. list-table:: Clock arrival at the register clock pins in ps, release 1.3 (top run 24 with five ECO rounds), functional mode
+.. list-table:: Clock arrival at the register clock pins in ps, release 1.4 (top run 26 with seven ECO rounds), functional mode
    :header-rows: 1
    :widths: 8 20 12 12 12 12 12 12
 
@@ -89,63 +90,64 @@ half a period. The ``pclk`` figures count the APB bridge's 57 registers.
      - ``pclk`` max
    * - SS
      - ideal edge
-     - 373.0
-     - 589.4
-     - 720.2
-     - 104.9
-     - 109.3
-     - 115.0
+     - 424.8
+     - 508.7
+     - 612.5
+     - 133.1
+     - 137.0
+     - 148.0
    * - TT
      - ideal edge
-     - 300.6
-     - 458.9
-     - 532.8
-     - 78.9
-     - 83.0
-     - 86.7
+     - 322.4
+     - 395.0
+     - 493.2
+     - 101.0
+     - 105.1
+     - 110.1
    * - FF
      - ideal edge
-     - 263.4
-     - 386.0
-     - 435.0
-     - 64.1
-     - 68.2
-     - 71.7
+     - 266.8
+     - 330.2
+     - 423.9
+     - 83.0
+     - 87.2
+     - 91.0
    * - SS
      - BUFx4
-     - 381.6
-     - 598.5
-     - 728.9
-     - 126.6
-     - 130.9
-     - 135.3
+     - 434.1
+     - 518.7
+     - 622.4
+     - 151.2
+     - 155.1
+     - 165.2
    * - TT
      - BUFx4
-     - 306.8
-     - 465.1
-     - 539.0
-     - 92.2
-     - 96.4
-     - 100.0
+     - 329.1
+     - 401.7
+     - 499.9
+     - 112.4
+     - 116.4
+     - 121.5
    * - FF
      - BUFx4
-     - 268.0
-     - 390.3
-     - 439.6
-     - 72.8
-     - 76.9
-     - 80.3
+     - 271.8
+     - 335.0
+     - 428.7
+     - 90.6
+     - 94.8
+     - 98.6
 
 The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C). The rows with an ideal edge give the
 insertion from the pin itself. The BUFx4 rows drive the clock ports with the buffer that the sign-off constraints
-put on every input, and their ``clk`` means are the ones that the port budgets count from. The ``clk`` minimum and
-maximum belong to lockup latches at every corner (at SS, 381.6 ps and 728.9 ps). The flip-flops alone arrive at
-584.7 to 636.8 ps at SS, a spread of 52.1 ps for the top's and for both levels' flip-flops (``make check-skew`` on
-release 1.3's layout), against 75.1 ps in release 1.2, whose mean at SS through the BUFx4 was 747.9 ps.
+put on every input, and their ``clk`` means are the ones that the port budgets count from. The ``clk`` minimum
+belongs to a lockup latch at every corner (at SS, 434.1 ps), and the maximum to a flip-flop of the weight
+distribution, ``u_weight_dist.g_tile[12].data_q[14]`` (622.4 ps at SS). The flip-flops alone arrive at 491.3 to
+622.4 ps at SS, a spread of 131.1 ps for the top's and for both levels' flip-flops (``make check-skew`` on release
+1.4's layout), against 52.1 ps in release 1.3, whose mean at SS through the BUFx4 was 598.5 ps.
 
 The Liberty views carry the insertion as the ``clk`` pin's clock tree paths, which the chip's tools read for the
-macro's latency. At SS, in ``jmm_top.func.SS.lib``, the minimum path is 328.1 ps and the maximum 648.1 ps; at FF,
-240.7 ps and 431.2 ps. The ``pclk`` paths are 99.6 to 118.5 ps at SS. Release 1.2's views gave 616.2 and 779.3 ps
+macro's latency. At SS, in ``jmm_top.func.SS.lib``, the minimum path is 370.6 ps and the maximum 622.9 ps; at FF,
+248.3 ps and 430.6 ps. The ``pclk`` paths are 127.4 to 146.3 ps at SS. Release 1.3's views gave 328.1 and 648.1 ps
 for ``clk`` at SS.
 
 Port timing
@@ -153,7 +155,7 @@ Port timing
 
 A result row leaves ``res_data`` 8 cycles after the tiles' partial-sum registers took its sums. ``make
 check-latency`` counted 8 register stages on every path from the 1,536 tile ``psum_data`` pins to the 256
-``res_data`` bits of release 1.3's final netlist.
+``res_data`` bits of release 1.4's final netlist.
 
 
 A budget is the time spent outside the macro, each way. An input arrives at most the budget after the clock
@@ -267,7 +269,7 @@ The macro's supply pins are the M9 straps of its M8 and M9 mesh, which reaches t
 M5 straps (the specification, section Power). The static IR drop of 3% per rail is shared out as 2.5% for the
 top's own grid and 0.5% inside each tile.
 
-.. list-table:: Supply straps in the abstract of top run 22 (releases 1.0 and 1.1)
+.. list-table:: Supply straps in the abstract of release 1.4 (top run 26)
    :header-rows: 1
    :widths: 10 10 12 12 22 34
 
@@ -278,17 +280,17 @@ top's own grid and 0.5% inside each tile.
      - first strap from the west
      - extent
    * - VSS
-     - 64
-     - 1.8 um
-     - 6 um
-     - x = 4.052 um
-     - y 2.151 to 266.769 um
-   * - VDD
      - 63
      - 1.8 um
      - 6 um
+     - x = 4.052 um
+     - y 2.151 to 262.449 um
+   * - VDD
+     - 62
+     - 1.8 um
+     - 6 um
      - x = 7.052 um
-     - y 2.151 to 266.769 um
+     - y 2.151 to 262.449 um
 
 The chip must place its bumps over the macro as below. The power grid and the IR analysis of the flow assume this
 map, and the top's 2.5% does not hold with fewer bumps or a different offset. Coordinates are in the macro's own
@@ -310,30 +312,30 @@ feed points are generated from the placed top by ``flow/top/bump_sources.tcl`` i
 The SRAMs are counted at 6 mW per 64 x 256, 4 mW per 256 x 128 and 1 mW for the 32 x 46, on top of the power that
 their models give at the workload.
 
-We take the power from the recording sign-off run of release 1.3 at TT on the sustained workload
+We take the power from the recording sign-off run of release 1.4 at TT on the sustained workload
 (``test=workload``, 256 MACs per cycle), in the sign-off command's groups of the top's own cells.
 
-.. list-table:: Power on the sustained workload, release 1.3 at TT
+.. list-table:: Power on the sustained workload, release 1.4 at TT
    :header-rows: 1
    :widths: 70 30
 
    * - part
      - power (mW)
    * - top clock tree and clock gates
-     - 21.24
+     - 17.51
    * - top registers
-     - 13.27
+     - 13.24
    * - top logic
-     - 16.85
-   * - 16 tiles at 12.55 mW each, from the tile's own sign-off run on its own workload
-     - 200.79
+     - 15.91
+   * - 16 tiles at 12.57 mW each, from the tile's own sign-off run on its own workload
+     - 201.11
    * - seven SRAMs, 23.8 mW from their models plus the 29 mW above
-     - 52.84
+     - 52.79
    * - total
-     - 304.99
+     - 300.56
 
-That is about 436 mA at 0.70 V. Release 1.2, with the same tile and release 1.1's clock tree, gave 312.32 mW,
-of which the top's clock tree and gates took 28.17 mW. The activity comes from a simulation without cell delays, so glitch power is left
+That is about 429 mA at 0.70 V. Release 1.3 gave 304.99 mW, of which the top's clock tree and gates took
+21.24 mW. The activity comes from a simulation without cell delays, so glitch power is left
 out. The SRAM models are typical only, so the SRAM share is an estimate.
 
 Scan
@@ -346,7 +348,7 @@ through a third latch into the top's own segment c, which ends at ``scan_out[c]`
 bridge's 52 flops after its tiles, between two lockup latches. Each latch is transparent while ``clk`` is low and
 adds no shift cycle.
 
-The scan shift simulation of release 1.3's final netlist of the top, with the tiles' final netlists,
+The scan shift simulation of release 1.4's final netlist of the top, with the tiles' final netlists,
 traced 44,976 flops and 25 lockup latches. Chains 0 to 5 and 7 hold 5,615 or 5,616 flops and chain 6 holds 5,667, so a full load takes
 5,667 shift cycles, about 57 us at 100 MHz. The specification gives each chain in its section Scan.
 
@@ -366,7 +368,7 @@ Views
 ``make views`` brings both levels up to date and writes the hand-off views into ``build/handoff``. ``make
 handoff`` writes them from work areas that are already built and only reads those. Each Liberty view is written
 in a session that loads only its own corner, so the fast view keeps its own clock-to-output times, and without a
-driving cell on ``clk`` and ``pclk``. Release 1.3's views come from the fifth ECO round's layout of top run 24 and from tile run 7.
+driving cell on ``clk`` and ``pclk``. Release 1.4's views come from the seventh ECO round's layout of top run 26 and from tile run 9.
 
 .. list-table:: Views of ``jmm_top`` in ``build/handoff/jmm_top``
    :header-rows: 1
@@ -486,29 +488,30 @@ analysis with the netlists and SPEF needs none either.
      - none (-4.95)
      - 15.32 (``psum_data[26]``)
    * - top func SS
-     - 62.52 (``apb_penable``, ``pclk``)
-     - 82.62 (``desc_tdata[3]``)
-     - none (-2.43)
-     - 172.32 (``apb_pready``, ``pclk``)
-   * - top func FF
-     - 29.67 (``apb_penable``, ``pclk``)
-     - 49.62 (``desc_tdata[3]``)
-     - none (-1.03)
-     - 92.50 (``apb_pready``, ``pclk``)
-   * - top shift SS
-     - 113.77 (``presetn``)
-     - 82.75 (``apb_penable``)
-     - none (-4.82)
-     - 160.64 (``apb_prdata[29]``)
-   * - top shift FF
-     - 57.82 (``presetn``)
-     - 49.62 (``desc_tdata[3]``)
+     - 56.58 (``apb_penable``, ``pclk``)
+     - 78.04 (``wt_tdata[176]``)
      - none (-2.49)
-     - 73.06 (``apb_prdata[29]``)
+     - 199.33 (``apb_pslverr``, ``pclk``)
+   * - top func FF
+     - 27.21 (``apb_penable``, ``pclk``)
+     - 46.90 (``desc_tdata[8]``)
+     - none (-1.18)
+     - 80.28 (``apb_pslverr``, ``pclk``)
+   * - top shift SS
+     - 106.91 (``presetn``)
+     - 79.51 (``apb_penable``)
+     - none (-4.54)
+     - 105.19 (``apb_pready``)
+   * - top shift FF
+     - 54.34 (``presetn``)
+     - 46.90 (``desc_tdata[8]``)
+     - none (-2.39)
+     - 47.04 (``apb_pready``)
 
-The tile's figures are from tile run 9. The top's are from top run 25's routed base, built on tile run 8, which is
-not a final layout; each build corrects its own views against its own layout, and the figures of the released
-views are in their ``*.compare.txt``. On those two layouts every corrected view read at most 0.01 ps easier.
+The tile's figures are from tile run 9 and the top's from release 1.4's layout (top run 26 with seven ECO rounds),
+the raw figures in ``build/handoff/logs/compare`` compared by ``flow/handoff_compare_report.tcl``; each build
+corrects its own views against its own layout, and the figures of the delivered views are in their
+``*.compare.txt``. On both layouts every corrected view read at most 0.01 ps easier.
 ``make handoff-fault-compare`` lowers the hold arc of ``act_data[0]`` in a copy of the tile's corrected functional
 FF view by 100 ps and shows the comparison failing (99.99 ps optimistic on that port, tile run 9). ``make
 handoff-fault-correct`` renames that pin in a copy of the raw view and makes its hold figure 100 ps optimistic, and
@@ -524,7 +527,7 @@ Known limitations
 Both levels pass sign-off, in the recording runs and at the release bars. The miss below stands in the
 project's pending list.
 
-.. list-table:: Misses of release 1.3
+.. list-table:: Misses of release 1.4
    :header-rows: 1
    :widths: 26 54 20
 
@@ -532,16 +535,16 @@ project's pending list.
      - figure
      - target
    * - clock skew of the flip-flops at SS
-     - 52.1 ps among the top's flip-flops and 52.1 ps among the flip-flops of both levels, on the routed
-       layout (``make check-skew``; release 1.2: 75.1 ps); the lockup latches open from 381.6 to 728.9 ps and
-       are outside the targets
+     - 131.1 ps among the top's flip-flops and 131.1 ps among the flip-flops of both levels, on the routed
+       layout (``make check-skew``; release 1.3: 52.1 ps); each tile copy 10.8 ps; the lockup latches open from
+       434.1 to 604.6 ps and are outside the targets
      - 25 ps inside a level, 40 ps across
 
-Setup is met at every corner (+7.5 ps at SS, +126.3 ps at TT, +197.3 ps at FF) and hold in both modes at every
-corner (+12.8 ps), with no pin over its slew or load limit, in the sign-off run; timed flat, hold is +23.4 ps at SS and +7.0 ps at FF, and +12.4 ps at FF across the tile boundary (``make
-check-flat-timing``). Port registers lie
-within 38.4 ps of the mean and clock slew within 51.4 ps at TT (sign-off's clocks check). The static IR drop of top and tile
-together is at most 2.41% (VSS, ``make check-ir-total``), within 3%.
+Setup is met at every corner (+16.5 ps at SS, +175.8 ps at TT, +248.2 ps at FF) and hold in both modes at every
+corner (+9.0 ps), with no pin over its slew or load limit, in the sign-off run; timed flat, hold is +22.1 ps at SS
+and +6.5 ps at FF, and +15.8 ps at FF across the tile boundary (``make check-flat-timing``). Port registers lie
+within 49.6 ps of the mean (0.4 ps inside the limit, at FF) and clock slew within 54.9 ps at TT (sign-off's clocks
+check). The static IR drop of top and tile together is at most 2.35% (VSS, ``make check-ir-total``), within 3%.
 
 The port registers' offset narrows the window of the ports concerned by the same amount, because their budgets
 count from the mean arrival. Timing through the SRAMs rests on typical-only models with a 10% derate, so those

@@ -1,5 +1,147 @@
-Willamette-JMM release 1.3
+Willamette-JMM release 1.4
 ==========================
+
+Release 1.4 is tile run 9 and top run 26 with its seven ECO rounds, built by ``make release`` in clean clones
+and resumed by the same command as the flow changed; its last steps ran one at a time. Both levels are signed
+off: ``SIGNOFF PASS jmm_tile`` and ``SIGNOFF PASS jmm_top`` in the recording runs, and at the release bars. The
+project's own checks pass except clock skew, which misses its targets and stands in ``signoff/pending``.
+
+Release 1.4 carries the register file's fix for an access that a core reset meets, the tile sized at 62% of its
+cells and taps after the scan swap (and the smaller die that follows), the tile's clock-gate branch balance, the
+correction of each Liberty view against flat timing of its layout, and two ECO rounds at the top that move late
+port registers' clocks earlier (``flow/top/eco_port_clock.tcl``). ``runs/tile-09-gate-balance.rst`` and
+``runs/top-26-release-1.4-build.rst`` are the build's records.
+
+Build
+-----
+
+.. list-table:: Stages of the release 1.4 build
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - stage
+     - wall time
+     - commit
+   * - tile run 8, synthesis to placement; tile run 9, the tree to GDS and views (six threads)
+     - see the tile runs' records
+     - aa3fe4d; ab27162
+   * - tile, recording run (3 jobs, in the clone) and release run (from the project's checkout)
+     - 1,444 s and 1,435 s
+     - 64fa2ae
+   * - top, synthesis to the tree (twelve threads)
+     - 16 min for the tree stage
+     - ab27162
+   * - top, global routing with the balance
+     - 59 min
+     - ab27162
+   * - top, detailed routing and the final report
+     - 83 min of detailed routing
+     - ab27162
+   * - ECO rounds 1 to 5
+     - see the build's record
+     - 7ea880b
+   * - ECO round 6: edit and route
+     - 6 min; 90 min
+     - f1112f7
+   * - ECO round 7: edit and route
+     - 8 min; 89 min
+     - 3d7ea72
+   * - views and hand-off (cores 8 to 14)
+     - 68 min (22:26 to 23:34)
+     - d82b2bb
+   * - top recording run (8 jobs, cores 0 to 7)
+     - 1 h 44 min (22:25 to 00:09)
+     - d82b2bb
+   * - own checks (cores 8 to 14, three at a time), then the IR sum
+     - 72 min (23:55 to 01:07)
+     - d82b2bb
+   * - top release run (8 jobs, cores 0 to 7)
+     - 1 h 18 min (00:12 to 01:30)
+     - a58b973, which commits the recording run's figures
+
+The sixth round's layout, ``eco6``, was signed off first and failed ``clocks`` (a port register 53.65 ps after the
+mean at FF); the seventh round was added for it. The commits after 3d7ea72 change only documents and
+``runs/signoff.csv``, none of which is an input of a flow stage. A build of the final commit from an empty folder
+has not been run. ``lock`` is compared in the top's runs, which ran in the project's checkout on the clone's work
+area.
+
+Sign-off
+--------
+
+.. list-table:: Verdicts of release 1.4
+   :header-rows: 1
+   :widths: 14 18 68
+
+   * - level
+     - run
+     - verdict
+   * - ``jmm_tile``
+     - recording
+     - ``SIGNOFF PASS jmm_tile``: 25 checks passed; 14 figures written to ``runs/signoff.csv``
+   * - ``jmm_tile``
+     - release
+     - ``SIGNOFF PASS jmm_tile``: 27 checks passed, with ``lock``. Mutants 30 of 30 and 20 of 20 in control
+       logic, one set aside by the command's rule; coverage 100%; record 16 of 16
+   * - ``jmm_top``
+     - recording
+     - ``SIGNOFF PASS jmm_top``: 29 checks passed, with ``lock`` and ``levels`` on the tile's release run; setup
+       +16.5 ps at SS, hold +9.0 ps, port registers within 49.6 ps of the mean, clock slew 54.9 ps at TT, no pin
+       over its slew or load limit, power 300.56 mW; 15 figures written to ``runs/signoff.csv``
+   * - ``jmm_top``
+     - release
+     - ``SIGNOFF PASS jmm_top``: 30 checks passed, with ``lock``. Mutants 27 of 30 and 18 of 20 in control
+       logic; coverage 100%; ``levels`` on the tile's release run; record 17 of 17
+
+.. list-table:: Own checks of release 1.4
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - check
+     - verdict
+     - figure
+   * - ``make check-scan-tile``
+     - PASS
+     - 4 chains, 2,291 flops
+   * - ``make check-scan-top``
+     - PASS
+     - 8 chains, 44,976 flops, 25 lockup latches; the assertions on test mode (5,774 cycles) and on the shift
+       window (5,794 cycles) held
+   * - ``make check-xprop``
+     - PASS
+     - no output unknown after the minimum resets, 3 runs
+   * - ``make check-latency``
+     - PASS
+     - 8 register stages on every path to the 256 ``res_data`` bits
+   * - ``make check-scan-paths``
+     - PASS
+     - five properties on both netlists
+   * - ``make check-vt``
+     - PASS
+     - 0.88% SLVT of 346,335 cells (tile 0.46%, top 3.70%)
+   * - ``make check-skew``
+     - FAIL (listed)
+     - at SS the top's 8,271 flip-flops spread 131.1 ps (target 25 ps) and the 44,927 flip-flops of both
+       levels 131.1 ps (target 40 ps); each tile copy 10.8 ps; the 24 lockup latches on ``clk`` open at 434.1
+       to 604.6 ps, reported apart
+   * - ``make check-flat-timing``
+     - PASS
+     - func SS setup +12.7 ps, hold +22.4 ps; func FF setup +248.2 ps, hold +6.5 ps; shift SS hold +22.1 ps;
+       shift FF hold +6.5 ps; across the tile boundary hold +15.8 ps at FF
+   * - ``make check-ir-total``
+     - PASS
+     - 2.35% (VSS, 0.34% tile and 2.01% top)
+
+Open items
+----------
+
+- Clock skew at SS: 131.1 ps over the top's flip-flops and over both levels' (targets 25 ps and 40 ps), in
+  ``signoff/pending`` with its cause; release 1.3's 52.1 ps is the best figure.
+- Port registers lie within 49.6 ps of the mean at FF against the specification's 50 ps, a margin of 0.4 ps.
+- The build spans several commits and ran its last steps by hand; a build of the final commit from the start has
+  not been run.
+
+Release 1.3
+-----------
 
 Release 1.3 is the build of commit fd61fcd by one ``make release``, with no argument, from a clean checkout into
 an empty build folder, begun at 279c90c and resumed by the same command. Both levels are signed off:
@@ -13,7 +155,7 @@ floorplan and the tile (tile run 7) are release 1.2's. ``runs/top-24-release-1.3
 record, with every figure against release 1.2.
 
 Build
------
+~~~~~
 
 .. list-table:: Stages of the release 1.3 build
    :header-rows: 1
@@ -54,7 +196,7 @@ Build
      - fd61fcd
 
 Sign-off
---------
+~~~~~~~~
 
 The verdicts and figures are in ``runs/top-24-release-1.3-build.rst``, section Sign-off. Setup is met at every
 corner (+7.5 ps at SS on the top, +23.6 ps on the tile), hold in both modes (+12.8 ps and +6.4 ps), and no pin
@@ -63,7 +205,7 @@ gates take 21.24 mW (release 1.2: 312.32 and 28.17 mW). The ``lock`` check does 
 locked limits beside it; ``signoff lock`` in the project's checkout gives ``LOCK PASS``.
 
 Open items
-----------
+~~~~~~~~~~
 
 - Clock skew at SS: 52.1 ps over the top's flip-flops and over both levels' (targets 25 ps and 40 ps), the third
   well-founded attempt, in ``signoff/pending`` with its cause.

@@ -507,7 +507,9 @@ before, are what must bring the routed tree inside 25 ps and 40 ps. The tile cop
 run 9), so the tile pins must land within 29.2 ps of each other for the 40 ps target. In release 1.3's build (top run 24) the
 routed tree spread the top's flip-flops 80.8 ps at SS before the ECO rounds, 69.4 ps after the second, 56.8 ps
 after the third and 52.1 ps after the fourth, which misses both targets: the delay chains, sized on placement
-estimates, arrive late once routed, and the trim moves a group by 11 ps at most.
+estimates, arrive late once routed, and the trim moves a group by 11 ps at most. In release 1.4's build (top run
+26) the routed base spread them 66.6 ps, and after the seven ECO rounds, whose sixth and seventh move late port
+registers' clocks earlier, 131.1 ps.
 
 The tree is balanced in three passes:
 
@@ -536,7 +538,9 @@ the fifth round's extraction, moves port registers that lie more than 45 ps afte
 any corner earlier, 5 ps inside the port register limit below: first it bypasses the balance's delay buffers between such
 a register and its nearest clock gate, then it moves the gate's clock pin, or the register's own where no gate is
 above it, one buffer up the tree at a time. No register below a move may come more than 35 ps before the mean,
-and the new net's loads stay under 50 ps of slew at TT. Timing repair with a 10 ps setup margin follows.
+and the new net's loads stay under 50 ps of slew at TT. Timing repair with a 10 ps setup margin follows. A
+seventh round runs the same script on the sixth round's layout and extraction, since the routed wire to a moved
+gate takes part of the gain that placement estimates give it.
 
 The tile's tree is the tree builder's, with two changes after it (``flow/tile/cts_balance.tcl``), ahead of
 timing repair:

@@ -8,9 +8,17 @@ cycle) at 1.0 GHz. The block is hardened in ASAP7 in two levels: `jmm_tile`, an 
 systolic sub-array placed sixteen times, and `jmm_top`, which holds the tiles, seven SRAMs, the operand
 broadcast, the 8-cycle reduction to FP32, the scheduler and the APB register file.
 
-![jmm_top of release 1.3, routed after the five ECO rounds and drawn by flow/top/image.tcl: sixteen tiles in a 4 x 4 grid, the SRAM columns and the logic of the spine, signal and clock wires on M2 to M7](doc/jmm_top_routed.png)
+![jmm_top of release 1.4, top run 26 routed after its seven ECO rounds and drawn by flow/top/image.tcl: sixteen tiles in a 4 x 4 grid, the SRAM columns and the logic of the spine, signal and clock wires on M2 to M7](doc/jmm_top_routed.png)
 
-The checkout differs from release 1.3 in five ways, and its layout is not signed off yet:
+Release 1.4 is signed off at both levels: tile run 9 (`runs/tile-09-gate-balance.rst`) and top run 26 with its
+seven ECO rounds (`runs/top-26-release-1.4-build.rst`).
+
+| level | recording run | release run |
+|---|---|---|
+| `jmm_tile` | `SIGNOFF PASS jmm_tile`, 25 checks (64fa2ae) | `SIGNOFF PASS jmm_tile`, 27 checks, record 16 of 16 |
+| `jmm_top` | `SIGNOFF PASS jmm_top`, 29 checks (d82b2bb) | `SIGNOFF PASS jmm_top`, 30 checks, record 17 of 17 (a58b973) |
+
+It differs from release 1.3 in six ways:
 
 - The register file performs no access while the core is in reset, so the response of an access that was
   acknowledged before a core reset holds until the APB bridge has taken it (the specification's list of changes
@@ -21,93 +29,78 @@ The checkout differs from release 1.3 in five ways, and its layout is not signed
 - The descriptor register file keeps 6 um from the weight banks around it, so that the top's grid can strap the
   channel between them in the smaller spine.
 - The tile's tree step balances the branches of its 28 clock gates by the size of each gate's root buffer and,
-  where that is not enough, a delay buffer at the gate (the specification's Clock tree section).
+  where that is not enough, a delay buffer at the gate (the specification's Clock tree section). Its flip-flops
+  spread 10.8 ps at SS (release 1.3's tile: 16.8 ps).
 - Each Liberty view is corrected against the flat timing of its final layout before it is delivered (Building and
   testing, below).
+- Two more ECO rounds at the top, the sixth and the seventh, run `flow/top/eco_port_clock.tcl`. It moves the
+  clocks of port registers that lie more than 45 ps after the mean register arrival earlier: it bypasses the tree
+  balance's delay buffers inside their clock-gate branches, then moves their clock gates, or a gate-less
+  register's own clock pin, up the tree (the specification's Clock tree section). After five rounds, 180 port
+  registers of the weight skid lay 60 to 67 ps after the mean at every corner, against the specification's 50 ps.
+  The sixth round's layout, `eco6`, still failed sign-off by 3.65 ps at FF, since a moved gate's new clock wire
+  took 11.7 ps that placement estimates had not counted. The seventh round, the same script on `eco6`'s routed
+  layout and extraction, moved four gates of the weight skid one buffer further up. Its variant, `eco7`, is the
+  final layout.
 
-Tile run 9 is the new tile (`runs/tile-09-gate-balance.rst`). Its flip-flops spread 10.8 ps at SS (`make
-check-skew`; tile run 8, the same outline without the balance: 31.0 ps; release 1.3's tile: 16.8 ps), and its
-sign-off release run passes (SIGNOFF PASS at 64fa2ae, setup +7.9 ps, hold +6.5 ps; its figures are the tile's rows of
-`runs/signoff.csv`).
-Top run 26 (`runs/top-26-release-1.4-build.rst`) is built on it from a clean checkout and is not signed off. The
-fifth ECO round's layout left 180 port registers of the weight skid 60 to 67 ps after the mean register arrival at
-every corner (the specification's limit is 50 ps), so a sixth round, `flow/top/eco_port_clock.tcl`, now moves late
-port registers' clocks earlier: it bypasses the tree balance's delay buffers inside their gate branches and moves
-their clock gates, or a gate-less register's own clock pin, up the tree. Its layout, `eco6` (picture below), routes
-with no violation and reads setup +3.0 ps and hold +4.3 ps in the flow's final report at SS. Its sign-off recording
-run (`signoff run signoff/jmm_top.toml -j 6 --record` in the build's clone at f1112f7) fails one check, `clocks`:
-`u_wt_skid.skid_data_q[231]` lies 50.66 ps after the mean at TT and 53.65 ps at FF, with 11 and 33 of 1,393 port
-registers over the limit. The round's edit session had estimated +37.6 ps at FF for the latest port register from
-placement parasitics; routed, its gate moved 9.5 ps at FF instead of the 16.9 ps estimated, since the new clock
-wire to the gate took 11.7 ps. The run ends `SIGNOFF FAIL jmm_top (not signed off): 27 passed; failed: clocks`; it
-gives setup +3.0 ps at SS, hold +2.8 ps and 300.54 mW. Its figures are not committed to `runs/signoff.csv`, which
-keeps release 1.3's top rows. The project's own checks on `eco6` pass but clock skew: the top's flip-flops spread
-127.1 ps at SS (`make check-skew`), and flat timing across the tile boundary holds (setup +2.0 ps at SS, hold +6.5
-ps at FF, `make check-flat-timing`). A seventh ECO round (3d7ea72) runs the same script on `eco6`'s routed layout and extraction, and its variant,
-`eco7`, is now the flow's final layout. Its edit session moved four gates of the weight skid one buffer further up.
-Its route ended with no violation, and the flow's final report at SS reads setup +16.5 ps and hold +7.8 ps. An sta
-session with the round's own offset measure on the flow's extraction of `eco7` (the measure gave the sign-off's
-figures exactly on `eco6`) puts every port register within 50 ps at every corner: the latest,
-`u_wt_skid.m_tdata[189]`, +49.6 ps at FF, +43.7 ps at TT and +32.3 ps at SS. `eco7` has no sign-off run yet, and
-its margin is 0.4 ps.
+Tile run 9 was built in a clean clone, from the tree stage on tile run 8's databases, and signed off at 64fa2ae.
+Top run 26 is `make release` in a clean clone on tile run 9, begun at ab27162 and resumed by the same command at
+7ea880b (first to fifth ECO rounds) and f1112f7 (sixth round); the seventh round ran in the same work area at
+3d7ea72 (`make top-eco`). At each resumption the stage stamps reran only the stages whose inputs had changed. The
+remaining steps then ran one at a time, at d82b2bb, whose flow inputs are 3d7ea72's: the views, the own checks,
+the top's recording run, and its release run at a58b973, which commits the recording run's figures. A build of
+the final commit from an empty folder has not been run.
 
-![jmm_top of top run 26 after its sixth ECO round (eco6), not signed off, drawn by flow/top/image.tcl](doc/jmm_top_run26.png)
+The specification's skew targets are still missed, and stay in `signoff/pending`: on release 1.4's layout at SS
+the top's 8,271 flip-flops spread 131.1 ps (target 25 ps) and the 44,927 flip-flops of both levels 131.1 ps
+(target 40 ps), while each tile copy spreads 10.8 ps (`make check-skew`). The earliest is `tile_rst_n_q[1]` at
+491.3 ps and the latest `u_weight_dist.g_tile[12].data_q[14]` at 622.4 ps, and the middle 98% lie within 505.6 to
+603.2 ps. Release 1.3 spread 52.1 ps. Each figure from the named run:
+
+| figure | release 1.2 | release 1.3 | release 1.4 | run |
+|---|---|---|---|---|
+| skew at SS: top's flip-flops / both levels / each tile copy | 75.1 / 75.1 / 16.8 ps | 52.1 / 52.1 / 16.8 ps | 131.1 / 131.1 / 10.8 ps | `make check-skew` on the final layouts |
+| skew at TT | 70.8 / 70.8 / 14.8 ps | 50.6 / 50.6 / 14.8 ps | 121.9 / 121.9 / 11.6 ps | the same |
+| skew at FF | 69.6 / 71.7 / 14.0 ps | 57.2 / 57.2 / 14.0 ps | 115.6 / 115.6 / 12.4 ps | the same |
+| top's flip-flops at SS | 713.8 to 788.9 ps | 584.7 to 636.8 ps | 491.3 to 622.4 ps | the same |
+| 24 lockup latches on `clk` at SS | 749.8 to 873.5 ps | 381.6 to 728.9 ps | 434.1 to 604.6 ps | the same |
+| tile pins at SS | 554.0 to 596.2 ps (42.2) | 414.4 to 440.5 ps (26.1) | 326.3 to 368.7 ps (42.4) | the same |
+| mean insertion at SS, from the pin / through the BUFx4 driver | 709.4 / 747.9 ps | 589.4 / 598.5 ps | 508.7 / 518.7 ps | hand-off clock files; sign-off |
+| port registers against the mean, SS / TT / FF (limit 50 ps) | 40.9 / 37.0 / 33.6 ps | 38.4 / 37.2 / 39.2 ps | 33.1 / 43.7 / 49.6 ps | sign-off, recording runs |
+| clock slew at TT (limit 60 ps) | 46.7 ps | 51.4 ps | 54.9 ps | sign-off, recording runs |
+| clock tree and gates power, TT, workload | 28.17 mW | 21.24 mW | 17.51 mW | sign-off, recording runs |
+| total power, TT, workload | 312.32 mW | 304.99 mW | 300.56 mW | sign-off, recording runs |
+| setup, func, SS / TT / FF | +5.9 / +127.6 / +198.7 ps | +7.5 / +126.3 / +197.3 ps | +16.5 / +175.8 / +248.2 ps | sign-off, recording runs |
+| hold, func, SS / TT / FF | +28.4 / +24.5 / +9.8 ps | +30.5 / +23.8 / +12.8 ps | +16.4 / +23.8 / +9.0 ps | sign-off, recording runs |
+| hold, shift, SS / TT / FF | +26.7 / +23.3 / +9.8 ps | +29.3 / +23.8 / +12.8 ps | +16.9 / +22.5 / +9.6 ps | sign-off, recording runs |
+| hold buffers: after the tree; global route stage; each ECO round | 350; 1,623; 149, 34, 32, 27 (2,215 in all) | 382; 891; 163, 8, 115, 45, 29 (1,633 in all) | 3,599; 923; 82, 5, 25, 41, 27, 19, 28 (4,749 in all) | `RSZ-0032` lines of the flow logs of the builds |
+| placed cells of the top / cell area | 48,454 / 7,793.8 um2 | 46,771 / 7,448.1 um2 | 45,695 / 7,131.9 um2 | sign-off, recording runs |
+| wire length of the top | 870,505 um | 861,196 um | 822,190 um | sign-off, recording runs |
+| DRC violations / router violations | 0 / 0 | 0 / 0 | 0 / 0 | sign-off, recording runs |
+
+The top's flip-flops spread 66.6 ps at SS on top run 26's routed base; the clock edits of the ECO rounds (the
+trim and delay chains of the third and fourth, the port clock moves of the sixth and seventh) left 131.1 ps.
+Which clock branches set the two ends was not read.
+
+The project's own checks pass on release 1.4's netlists and layout (tile and top scan shift, four-state reset,
+reduction latency, the five scan-path proofs, flat timing across the tile boundary, SLVT share, IR sum) except
+clock skew, which `make check-skew` gives as above.
 
 Top run 25 (`runs/top-25-release-1.4-build.rst`), built on tile run 8, reached a routed layout with no router
 violation, on which the top's own flip-flops spread 43.6 ps at SS; it is not a release, since any change to the
-tile's tree changes its views and takes the top back to synthesis. Until a new layout is signed off, release 1.3
-below is the signed-off layout, and commit 5a4a4d5 builds it.
+tile's tree changes its views and takes the top back to synthesis.
 
-Release 1.3 replaces the top's clock tree with a designed structure (the specification's Clock tree section): a
-root at the `clk` pin, a trunk up the spine's centre line with an H to four row taps, a driver beside each tile
-pin, and leaf roots under which the tree builder makes the leaf trees, which delay buffers, a trim of the leaf
-drivers and delay chains then even out. It is signed off at both levels from one `make release`, with no
-argument, from a clean checkout into an empty build folder (top run 24, `runs/top-24-release-1.3-build.rst`):
-
-| level | recording run | release run |
-|---|---|---|
-| `jmm_tile` | `SIGNOFF PASS jmm_tile`, 25 checks | `SIGNOFF PASS jmm_tile`, 26 checks, record 16 of 16 |
-| `jmm_top` | `SIGNOFF PASS jmm_top`, 28 checks | `SIGNOFF PASS jmm_top`, 29 checks, record 17 of 17 |
-
-The build began at commit 279c90c and was stopped and resumed by the same command at 09f0e98, 34dafd9, 6bda04c,
-e8f1954 and, for a fifth ECO round, at 2510609, 63da3e6, d989577 and fd61fcd. Between them the ECO stage changed: the third and fourth rounds gained the trim and delay chains,
-and a fifth round, `flow/top/eco_close.tcl`, was added when the fourth round's routed layout missed setup by
-47.0 ps at SS. The fifth round's variant, `eco5`, is the final layout. At each resumption the stage stamps, which
-hash each stage's inputs, reran only the stages whose inputs had changed; the fifth round, the views, the sign-off
-runs and the own checks ran at fd61fcd, and the commits after it change only documents. The tile is tile run 7,
-the same bytes as release 1.2's.
-
-The specification's skew targets are still missed, and stay in `signoff/pending` as the third well-founded
-attempt: on the final layout at SS the top's 8,271 flip-flops spread 52.1 ps (target 25 ps) and the 44,927
-flip-flops of both levels 52.1 ps (target 40 ps), against 75.1 ps in release 1.2, while each tile copy spreads
-16.8 ps (`make check-skew`). The delay chains of the third ECO round, sized on placement estimates, arrive up to
-42 ps late once routed, and the trim moves a group by 11 ps at most. Against release 1.2, each figure from the
-named run:
-
-| figure | release 1.2 | release 1.3 | run |
-|---|---|---|---|
-| skew at SS: top's flip-flops / both levels / each tile copy | 75.1 / 75.1 / 16.8 ps | 52.1 / 52.1 / 16.8 ps | `make check-skew` on the final layouts |
-| skew at TT | 70.8 / 70.8 / 14.8 ps | 50.6 / 50.6 / 14.8 ps | the same |
-| skew at FF | 69.6 / 71.7 / 14.0 ps | 57.2 / 57.2 / 14.0 ps | the same |
-| top's flip-flops at SS | 713.8 to 788.9 ps | 584.7 to 636.8 ps | the same |
-| 24 lockup latches on `clk` at SS | 749.8 to 873.5 ps | 381.6 to 728.9 ps | the same |
-| tile pins at SS | 554.0 to 596.2 ps (42.2) | 414.4 to 440.5 ps (26.1) | the same |
-| mean insertion at SS, from the pin / through the BUFx4 driver | 709.4 / 747.9 ps | 589.4 / 598.5 ps | hand-off clock files; sign-off |
-| port registers against the mean, SS / TT / FF (limit 50 ps) | 40.9 / 37.0 / 33.6 ps | 38.4 / 37.2 / 39.2 ps | sign-off, recording runs |
-| clock slew at TT | 46.7 ps | 51.4 ps (limit 60) | sign-off, recording runs |
-| clock tree and gates power, TT, workload | 28.17 mW | 21.24 mW | sign-off, recording runs |
-| total power, TT, workload | 312.32 mW | 304.99 mW | sign-off, recording runs |
-| setup, func, SS / TT / FF | +5.9 / +127.6 / +198.7 ps | +7.5 / +126.3 / +197.3 ps | sign-off, recording runs |
-| hold, func, SS / TT / FF | +28.4 / +24.5 / +9.8 ps | +30.5 / +23.8 / +12.8 ps | sign-off, recording runs |
-| hold, shift, SS / TT / FF | +26.7 / +23.3 / +9.8 ps | +29.3 / +23.8 / +12.8 ps | sign-off, recording runs |
-| hold buffers: after the tree; global route stage; each ECO round | 350; 1,623; 149, 34, 32, 27 (2,215 in all) | 382; 891; 163, 8, 115, 45, 29 (1,633 in all) | `RSZ-0032` lines of the flow logs of both clean builds |
-| placed cells of the top / cell area | 48,454 / 7,793.8 um2 | 46,771 / 7,448.1 um2 | sign-off, recording runs |
-| wire length of the top | 870,505 um | 861,196 um | sign-off, recording runs |
-| DRC violations / router violations | 0 / 0 | 0 / 0 | sign-off, recording runs |
-
-The project's own checks pass on release 1.3's netlists and layout (tile and top scan shift, four-state reset,
-reduction latency, scan-path proof, flat timing across the tile boundary, SLVT share, IR sum) except clock skew, which
-`make check-skew` gives as above.
+Release 1.3 (5a4a4d5 builds it) replaced the top's clock tree with a designed structure (the specification's
+Clock tree section): a root at the `clk` pin, a trunk up the spine's centre line with an H to four row taps, a
+driver beside each tile pin, and leaf roots under which the tree builder makes the leaf trees, which delay
+buffers, a trim of the leaf drivers and delay chains then even out. It is signed off at both levels from one
+`make release`, with no argument, from a clean checkout into an empty build folder (top run 24,
+`runs/top-24-release-1.3-build.rst`): `SIGNOFF PASS` in the recording runs (tile 25 checks, top 28) and at the
+release bars (tile 26, top 29). The build began at commit 279c90c and was resumed by the same command at eight
+later commits as its ECO stage gained the trim, the delay chains and a fifth round; the fifth round, the views,
+the sign-off runs and the own checks ran at fd61fcd. The tile was tile run 7, the same bytes as release 1.2's.
+Its skew miss, the third well-founded attempt: the delay chains of the third ECO round, sized on placement
+estimates, arrived up to 42 ps late once routed, and the trim moved a group by 11 ps at most.
 
 Release 1.2 (26d146c builds it) had the same tile and release 1.1's top layout, and is signed off at both levels
 from a clean checkout (`runs/release-1.2.rst`, `doc/release.rst`); its top's flip-flops spread 75.1 ps at SS, since
@@ -127,22 +120,22 @@ Targets
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 1.0 GHz, 30 ps uncertainty, 5% OCV | tile +23.6 ps; top +7.5 ps (+126.3 ps at TT, +197.3 ps at FF) | release 1.3 sign-off runs |
-| hold | at FF, 10 ps uncertainty | tile +6.4 ps; top +12.8 ps, the worst of both modes at every corner; +23.4 ps at SS and +7.0 ps at FF timed flat, +12.4 ps at FF across the tile boundary (`make check-flat-timing`) | release 1.3 sign-off runs and own checks |
+| core clock, setup at SS 0.63 V 100 C | 1.0 GHz, 30 ps uncertainty, 5% OCV | tile +7.9 ps; top +16.5 ps (+175.8 ps at TT, +248.2 ps at FF) | release 1.4 sign-off runs |
+| hold | at FF, 10 ps uncertainty | tile +6.5 ps; top +9.0 ps, the worst of both modes at every corner; +22.1 ps at SS and +6.5 ps at FF timed flat, +15.8 ps at FF across the tile boundary (`make check-flat-timing`) | release 1.4 sign-off runs and own checks |
 | throughput | at least 250 MACs per cycle | 256.00 | bench `test=workload` |
-| reduction latency, psum register to result port | at most 8 cycles | 8 on every path | `make check-latency`, release 1.3 |
-| SLVT share | at most 32% of cells | tile 0.41%, top 4.00%, whole 0.90% of 347,507 cells | `make check-vt`, release 1.3 |
-| static IR drop per rail | 3% (top 2.5%, tile 0.5%) | tile VDD 0.37%, VSS 0.37%; top VDD 1.94%, VSS 2.04% with the bump map of the integration notes; sum 2.41% on VSS (`make check-ir-total`) | release 1.3 |
-| tile starting utilization | 62% | 61.97% of the cells and taps after the scan swap (release 1.3: 59.86% of them, 61.99% with a hold allowance) | `make tile-check`, tile run 8 |
+| reduction latency, psum register to result port | at most 8 cycles | 8 on every path | `make check-latency`, release 1.4 |
+| SLVT share | at most 32% of cells | tile 0.46%, top 3.70%, whole 0.88% of 346,335 cells | `make check-vt`, release 1.4 |
+| static IR drop per rail | 3% (top 2.5%, tile 0.5%) | tile VDD 0.35%, VSS 0.34%; top VDD 1.99%, VSS 2.01% with the bump map of the integration notes; sum 2.35% on VSS (`make check-ir-total`) | release 1.4 |
+| tile starting utilization | 62% | 61.97% of the cells and taps after the scan swap (release 1.3: 59.86% of them, 61.99% with a hold allowance) | `make tile-check`, tile run 8, whose outline tile run 9 keeps |
 | channels between tiles | at most 8 um | 7.992 um and 7.878 um (release 1.3: 7.992 and 7.902 um) | `make top-check-floorplan`, CI's floorplan of this checkout |
 | outline | about 1.4:1, wide, at most 103,400 um2 | 380.25 x 264.52 um, 1.438:1, 100,583 um2 (release 1.3: 384.57 x 268.84 um, 103,387 um2) | `make top-check-floorplan`, CI's floorplan of this checkout |
-| clock skew at SS | 25 ps inside a level, 40 ps across, over flip-flops | this checkout's tile (tile run 9) 10.8 ps alone; release 1.3: tile 16.8 ps alone and in each copy; top's flip-flops 52.1 ps and both levels' 52.1 ps on the routed layout (missed; release 1.2: 75.1 ps), lockup latches reported apart; port registers within 38.4 ps of the mean at SS, TT and FF and clock slew 51.4 ps at TT (sign-off) | `make check-skew`, tile run 9 and release 1.3 |
-| scan | 4 chains per tile, 8 at the top | tile: 4 chains of 572 or 573 flops; top: 8 chains through 44,976 flops and 25 lockup latches | `make check-scan-tile`, `make check-scan-top`, release 1.3 |
-| cells | about 337,000 | 347,507 routed (tiles 18,796 each) | `make check-vt`, release 1.3 |
+| clock skew at SS | 25 ps inside a level, 40 ps across, over flip-flops | tile 10.8 ps alone and in each copy; top's flip-flops 131.1 ps and both levels' 131.1 ps on the routed layout (missed; release 1.3: 52.1 ps), lockup latches reported apart; port registers within 49.6 ps of the mean at SS, TT and FF and clock slew 54.9 ps at TT (sign-off) | `make check-skew`, release 1.4 |
+| scan | 4 chains per tile, 8 at the top | tile: 4 chains of 572 or 573 flops; top: 8 chains through 44,976 flops and 25 lockup latches | `make check-scan-tile`, `make check-scan-top`, release 1.4 |
+| cells | about 337,000 | 346,335 routed (tiles 18,790 each) | `make check-vt`, release 1.4 |
 | routing layers | tile M1-M5; top M1-M7, M8-M9 power | tile M2-M5; top M2-M7 signal, M8/M9 mesh | `make tile-check`, `make top-check-floorplan` |
-| power, sustained workload | not specified | 12.55 mW per tile from the tile's own workload; 305.0 mW the whole block, each tile copy at the tile's figure and the SRAMs at the power stated in the limits; the top's clock tree and gates 21.2 mW | release 1.3 |
+| power, sustained workload | not specified | 12.57 mW per tile from the tile's own workload; 300.6 mW the whole block, each tile copy at the tile's figure and the SRAMs at the power stated in the limits; the top's clock tree and gates 17.5 mW | release 1.4 |
 
-Runs are named as in `runs/index.rst`; release 1.3 is tile run 7 and top run 24 with the ECO stage's five rounds, built from a clean checkout. Timing through the SRAMs rests on the kit's typical-only SRAM models,
+Runs are named as in `runs/index.rst`; release 1.4 is tile run 9 and top run 26 with the ECO stage's seven rounds, built in clean clones. Timing through the SRAMs rests on the kit's typical-only SRAM models,
 with a 10% derate, so those figures are estimates.
 
 Building and testing
@@ -175,9 +168,10 @@ layout read flat, and each arc of the raw view from `write_timing_model` that re
 corrected by the difference (`flow/handoff_correct.tcl`; `make handoff-fault-correct` shows it stopping on a view
 without the arcs to move). The corrected view is timed again and kept only if it reads at most 1 ps easier (`make
 handoff-fault-compare` shows that check failing); the integration notes give the figures. Raw views read up to
-28.72 ps easier at the tile (tile run 9) and 172.32 ps at the top (top run 25's routed base), mostly on the
-minimum clock to output, and the corrected ones 0.01 ps at most. Release 1.3's views, written before the
-correction, come from the fifth ECO round's layout of top run 24 and from tile run 7. `make views` first brings both levels up to date. `make handoff` writes the views from work
+28.72 ps easier at the tile (tile run 9) and 199.33 ps at the top (release 1.4's layout), mostly on the minimum
+clock to output, and the corrected ones 0.01 ps at most. Release 1.4's views come from the seventh ECO round's
+layout of top run 26 and from tile run 9; release 1.3's, written before the correction, from top run 24 and tile
+run 7. `make views` first brings both levels up to date. `make handoff` writes the views from work
 areas that are already built and only reads them, for example
 `make handoff TILE_WORK=... TOP_WORK=... TILE_VIEWS=... HANDOFF=...`.
 
