@@ -403,7 +403,7 @@ release 1.2's build. The two figures come from layouts one round apart, since th
 buffers. The derate stays; the constraints of this build hold no extra hold uncertainty at the registers that
 capture tile outputs, only the derate in the last three rounds.
 
-.. figure:: ../doc/jmm_top_routed.png
+.. figure:: ../doc/jmm_top_routed_1.3.png
 
    The fifth round's routed layout of the release 1.3 build, drawn by flow/top/image.tcl on the clone's
    ``eco5/6_final.odb`` at 2,000 pixels and scaled to 1,000 pixels wide with ImageMagick's ``convert -resize``.
