@@ -1,8 +1,8 @@
 Willamette-JMM release 1.4
 ==========================
 
-Release 1.4 is tile run 9 and top run 26 with its seven ECO rounds, built by ``make release`` in clean clones
-and resumed by the same command as the flow changed; its last steps ran one at a time. Both levels are signed
+Release 1.4 is tile run 9 and top run 26 with its seven ECO rounds, built by ``make release`` in clean clones and
+resumed by the same command as the flow changed; its last steps ran as separate commands. Both levels are signed
 off: ``SIGNOFF PASS jmm_tile`` and ``SIGNOFF PASS jmm_top`` in the recording runs, and at the release bars. The
 project's own checks pass except clock skew, which misses its targets and stands in ``signoff/pending``.
 

@@ -289,10 +289,10 @@ not run. The top's flip-flops spread 127.1 ps at SS, against 111.6 ps of sinks o
 Sign-off of the seventh round's layout
 --------------------------------------
 
-The remaining steps of ``make release`` ran one by one on ``eco7``, with the checkout at d82b2bb, whose flow inputs
-are those of 3d7ea72. The top's recording run ran in the project's checkout, on the clone's work area through
-``build/jmm_top`` and ``build/jmm_tile`` links, so that ``lock`` compared the locked limits; the views and the own
-checks ran in the clone beside it. Three jobs at a time at most, to keep the memory that ended the first
+The remaining steps of ``make release`` ran as separate commands on ``eco7``, with the checkout at d82b2bb, whose
+flow inputs are those of 3d7ea72. The top's recording run ran in the project's checkout, on the clone's work area
+through ``build/jmm_top`` and ``build/jmm_tile`` links, so that ``lock`` compared the locked limits; the views and
+the own checks ran in the clone beside it. Three jobs at a time at most, to keep the memory that ended the first
 recording run on ``eco6``:
 
 - ``signoff run signoff/jmm_top.toml -j 8 --record`` (cores 0 to 7), 22:25 to 00:09;

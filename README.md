@@ -47,9 +47,9 @@ Tile run 9 was built in a clean clone, from the tree stage on tile run 8's datab
 Top run 26 is `make release` in a clean clone on tile run 9, begun at ab27162 and resumed by the same command at
 7ea880b (first to fifth ECO rounds) and f1112f7 (sixth round); the seventh round ran in the same work area at
 3d7ea72 (`make top-eco`). At each resumption the stage stamps reran only the stages whose inputs had changed. The
-remaining steps then ran one at a time, at d82b2bb, whose flow inputs are 3d7ea72's: the views, the own checks,
-the top's recording run, and its release run at a58b973, which commits the recording run's figures. A build of
-the final commit from an empty folder has not been run.
+remaining steps of `make release` then ran as separate commands, side by side, at d82b2bb, whose flow inputs are
+3d7ea72's: the views, the own checks, the top's recording run, and its release run at a58b973, which commits the
+recording run's figures. A build of the final commit from an empty folder has not been run.
 
 The specification's skew targets are still missed, and stay in `signoff/pending`: on release 1.4's layout at SS
 the top's 8,271 flip-flops spread 131.1 ps (target 25 ps) and the 44,927 flip-flops of both levels 131.1 ps
