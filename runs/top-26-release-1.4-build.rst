@@ -360,7 +360,15 @@ The own checks on ``eco7`` (the clone):
 The five scan-path proofs pass too. The top's flip-flops spread 131.1 ps at SS; the earliest is
 ``tile_rst_n_q[1]`` at 491.3 ps and the latest ``u_weight_dist.g_tile[12].data_q[14]`` at 622.4 ps, and the middle
 98% lie within 505.6 to 603.2 ps, so the spread is not a few outliers. That latest register is also the latest port
-register of the shift mode in sign-off (+103.8 ps at SS, against that mode's 500 ps limit). The miss stays in
+register of the shift mode in sign-off (+103.8 ps at SS, against that mode's 500 ps limit). An sta session on
+``eco7/6_final.odb`` with the flow's extraction (three cores, ``report_checks -format full_clock_expanded`` to
+both registers at SS) shows the two branches. The latest hangs under ``clk_row2``, whose wire to ``clk_channel8``
+takes 119.1 ps, then ``grtdelay_2920239``, two tree buffers, ``clkdelay_3711743`` and ``clkdelay_3811744``, the
+first round's slew buffers ``eco_buffer_2721106``, ``eco_buffer_3421113`` and ``eco_buffer_2722333``, the gate
+copy ``clone_1_u_weight_dist.g_tile[12].u_gate.u_icg_group2`` and ``clkdelay_12011826``. The seventh round moved
+the weight skid's gates above ``clkdelay_3811744``, while this gate, whose registers are not port registers in the
+functional mode, stayed below. The earliest hangs under ``clk_row0`` and ``clk_spine0`` behind eight of the tree
+balance's delay buffers, with no gate. The miss stays in
 ``signoff/pending`` (``clock_skew_top``); release 1.3 spread 52.1 ps.
 
 ``make views`` wrote and checked the hand-off views: the abstract (380.248 x 264.520 um, 933 signal pins and the two

@@ -80,7 +80,12 @@ the top's 8,271 flip-flops spread 131.1 ps (target 25 ps) and the 44,927 flip-fl
 
 The top's flip-flops spread 66.6 ps at SS on top run 26's routed base; the clock edits of the ECO rounds (the
 trim and delay chains of the third and fourth, the port clock moves of the sixth and seventh) left 131.1 ps.
-Which clock branches set the two ends was not read.
+An sta session on the final layout with the flow's extraction (SS) reads the two ends' clock paths. The latest
+register hangs on the west channel's branch (`clk_row2` to `clk_channel8`, 119.1 ps of wire), below the first
+round's slew buffers and a copy of the weight distribution's gate for tile 12; the sixth and seventh rounds moved
+only the gates of port registers on that branch, above those buffers, so the registers that are not port
+registers below them stayed late. The earliest is an ungated register on the spine's own branch, behind the
+tree balance's delay buffers.
 
 The project's own checks pass on release 1.4's netlists and layout (tile and top scan shift, four-state reset,
 reduction latency, the five scan-path proofs, flat timing across the tile boundary, SLVT share, IR sum) except
